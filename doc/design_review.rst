@@ -1,0 +1,135 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it. Each finding below
+showed a failing case; the plan and the interface specification were corrected for every one. The last
+column names the test or run that shows the fix holds. Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A hold buffer that paired beats 0 and 1 of a packet in one row ran 129 to 164 byte packets at
+       about 324 Gb/s (three beats need two rows and four cycles against 3.25 at line rate)
+     - serious
+     - a ring of beats in two lanes, each lane writing and reading on opposite phases
+     - slice bench ``test=sizes``
+   * - R2
+     - A generation-0 fill installed behind the scrub after a rotation was hit again two rotations
+       later, under a master key two rotations old; merges on SPI alone mixed generations
+     - serious
+     - misses and fills carry the generation, merges compare SPI and generation, fills are cached only
+       at the current generation, and a rotation starts only when nothing of the overwritten generation
+       is held anywhere
+     - protocol models; slice bench ``test=rotation``; top bench ``test=rotation``
+   * - R3
+     - A fill read its victim, a packet hit the same index one cycle later, and the fill's write gave the
+       packet another SPI's key; a stall before the queue widened the window
+     - serious
+     - an index is pinned from its lookup address register until the packet leaves, and the fill checks
+       pins in its write cycle
+     - lookup pipeline model; slice bench ``test=fills``
+   * - R4
+     - After an odd number of commands an APB reset alone made the core see a command nobody sent; a core
+       reset alone replayed the last one; an APB read during a core reset waited for ever
+     - serious
+     - each side reloads its last-seen toggle from the other's synchronized reset, the core copies the
+       staged key before it acknowledges, and core-domain accesses during a core reset end at once with
+       PSLVERR
+     - top bench ``test=resets``
+   * - R5
+     - After power-up, misses were derived from whatever the round-key SRAMs held, and a refused request
+       left the head packet waiting for ever
+     - serious
+     - a key-valid bit per copy, cleared by core reset, and ``key_fill_err`` answers requests on an
+       invalid copy at once
+     - slice bench ``test=keyerr``; top bench ``test=nokey``
+   * - R6
+     - With a 32-entry packet queue one miss among minimum-size hits dropped ``in_ready`` while the hold
+       buffer held 32 of its 512 beats
+     - serious
+     - 64 entries, sized from the miss round trip (31 packets with an idle top, 57 with one derivation
+       ahead)
+     - slice bench ``test=misses``
+   * - R7
+     - With the buffer split by beat and the tracker keys in the west region, about 1,600 bits crossed
+       each hold-buffer column on M6 against about 1,350 tracks as the router sees them
+     - serious
+     - the buffer is split by bit range into channels A and B, and the tracker's key store sits in
+       channel K, so about 570 bits cross a hold-buffer column and 830 a key column
+     - the slice's global-route congestion map in runs/
+   * - R8
+     - The top's own cells in a 24 um band came to 70% utilization, and measured over the core less the
+       slices to 27%
+     - serious
+     - utilization at the top is measured over the logic band, sized at about 34 um
+     - the floorplan check on the top and the placed band's density in runs/
+   * - R9
+     - Rotation needs the only round unit for one block (K1)
+     - minor
+     - the cost is stated, the key expansion has its own S-boxes, and ``key_cycles`` is measured without
+       rotations
+     - top bench ``test=keys``
+   * - R10
+     - The realigner adds a beat for some sizes (shift 14 for IPv4 with the cookie: 115 to 117 bytes)
+     - minor
+     - stated in the interface specification; the requirement is for minimum-size packets
+     - slice bench ``test=sizes``
+   * - R11
+     - A length error could be found only after the descriptor left
+     - minor
+     - the head waits for the packet's last beat or for the beat that holds byte ``e + 15``
+     - slice bench ``test=errors``
+   * - R12
+     - An APB reset could change the configuration that the slices use
+     - minor
+     - the slices see core-domain copies, written through the handshake
+     - top bench ``test=resets``
+   * - R13
+     - The slice sees a reset only after the synchronizer and pipeline, and what happened to a transfer
+       in those cycles was not stated
+     - minor
+     - the interface specification states resets in cycles of a running clock and their minimum length
+     - slice bench ``test=reset``; top bench ``test=resets``
+   * - R14
+     - ``in_psp_offset`` reaches 127 but the header and cookie must end within two beats
+     - minor
+     - offsets beyond 104 with the cookie, or 112 without, leave with the ``WINDOW`` error
+     - slice bench ``test=errors``
+   * - R15
+     - Hit latency by handshake is 12 cycles, so one stage of margin is left, not two
+     - minor
+     - stated in the plan
+     - bench figure ``hit_latency_cycles``
+   * - R16
+     - A tracker entry freed while a lookup of its SPI is in flight costs a second derivation, and the
+       top must merge against the block in derivation and the broadcast register
+     - minor
+     - stated; the top merges with queued, in-derivation and not yet broadcast requests only
+     - top bench ``test=keys``; message model
+   * - S1
+     - A request still queued at the top when its slot rotates got the new generation at its start, so the
+       tracker entry of the old generation was never filled and the stream hung
+     - serious
+     - each request is derived with the key copy of its own generation and answered with that generation;
+       ``key_fill_err`` when that copy was never valid
+     - message model; top bench ``test=rotation``
+   * - S2
+     - After two rotations a new packet merged with a tracker entry held by a stalled packet two
+       rotations old and left with an obsolete key
+     - serious
+     - a rotation also waits for every slice's ``sts_gen_busy``, which covers tracker entries and lookups
+       of the old generation
+     - message model; top bench ``test=rotation``
+   * - S3
+     - A missed packet pinned both of its places until it left, so the fill of its own key was always
+       skipped and the slice never cached what it asked for
+     - serious
+     - a miss releases both places when its outcome is registered; a hit keeps only the hit bank's
+     - lookup pipeline model; slice bench ``test=fills``
