@@ -46,6 +46,9 @@ Clocks and resets
      - input of a slice, active low
      - synchronous to ``core_clk``, driven by the top from ``core_rst_n`` through two pipeline registers
 
+In functional mode ``core_clk`` must run at least three times as fast as ``apb_pclk``, because the
+handshakes between the clocks count on the core seeing each APB-side change within one APB cycle.
+
 In scan shift (mode ``shift``) both clocks run at 10 ns, ``scan_mode`` is high and holds every internal
 reset inactive, and ``scan_en`` opens every clock gate and selects the scan path of every scan flop.
 In functional mode ``scan_mode`` and ``scan_en`` are low.
@@ -197,8 +200,8 @@ Slice ports
      - 8
      - the slice's scan chains
 
-Parameter ``TRACKER_DEPTH`` of ``psp_slice`` sets the number of miss tracker entries. The top
-instantiates the slices without overriding it.
+Parameter ``TRACKER_DEPTH`` of ``psp_slice`` sets the number of miss tracker entries, a power of two
+from 4 to 16. The top instantiates the slices without overriding it.
 
 Packet streams
 --------------
@@ -400,7 +403,10 @@ A missed packet joins the miss tracker. An entry of the tracker holds an SPI and
 once filled, and the number of packets waiting on it. A miss on the SPI and generation of an entry that
 is still held merges with it. Otherwise a free entry is taken and one key request with that SPI and
 generation is sent. With every entry held, lookups stall and ``in_ready`` may fall. An entry is freed
-when its key has arrived, its last waiting packet has left and its cache write, if any, is done.
+when its key has arrived, its last waiting packet has left, its cache write, if any, is done, and its
+own request has moved to the top. The last condition matters when another slice's broadcast fills the
+entry before its request moves: the request is still sent, and without it a freed and retaken entry
+would leave the slice with more requests than entries.
 
 A broadcast (``key_fill_valid``) fills every tracker entry with equal SPI and generation, with
 ``key_fill_err`` too. A broadcast with ``key_fill_err`` low and ``key_fill_gen`` equal to the current
@@ -413,7 +419,8 @@ pinned, the write is skipped. A lookup that starts 16 or more cycles after the b
 written entry.
 
 An entry is pinned from the cycle its lookup address is registered until the packet that hit it has
-left, stalls included. On a miss, both of the packet's places are released when the outcome is
+left (its last beat has moved out), stalls included. A broadcast is judged against the pins of the
+cycle in which it arrives. On a miss, both of the packet's places are released when the outcome is
 registered; on a hit, the other bank's place is. A pinned entry is never overwritten, so a packet that
 hit leaves with the key it hit.
 
@@ -422,8 +429,11 @@ After a reset the slice clears every cache entry, and ``in_ready`` stays low unt
 entries of the old generation, using cycles that lookups and fills leave free.
 
 ``sts_gen_busy[k]`` is high while the slice holds anything of slot ``k`` at the non-current generation:
-a lookup in flight, a tracker entry or request, or an uncleared cache entry. It rises within 4 cycles of
-a change of ``cfg_slot_gen[k]``.
+a lookup between its address register and its outcome, a held tracker entry (filled or not, its request
+moved or not), or a cache entry that the clear has not reached. It rises within 4 cycles of a change of
+``cfg_slot_gen[k]``. Packets in the queue that hit do not hold it, because their key is in the slice's
+own key SRAM, which the pin protects. The clear removes the valid bit of an old entry even when it is
+pinned, and never writes the key SRAMs.
 
 Key requests and broadcasts
 ---------------------------
@@ -442,7 +452,9 @@ generation. Every request is answered by exactly one broadcast of its SPI and ge
 it moved (a merged one shares the broadcast). The order in which the top answers requests is free, and
 an error answer may overtake derivations.
 
-``key_fill_valid`` is high for one cycle per key, and all four slices see the same broadcast. While it
+``key_fill_valid`` is high for one cycle per key, and all four slices see the same broadcast. Two
+broadcasts without ``key_fill_err`` are at least 56 cycles apart, which gives a slice time to write
+each into its cache. While it
 is low, the other ``key_fill_*`` inputs are zero. With requests always queued and no rotation, the top
 broadcasts one key every 56 cycles.
 
@@ -453,7 +465,12 @@ Each slot has two copies, one per generation value. A rotation of slot ``k`` loa
 into the copy of the non-current generation, expands its round keys, computes its ``K1``, then toggles
 the slot's generation and sets its key-valid bit. A rotation starts only when every slice's
 ``sts_gen_busy[k]`` is low and the top holds no request of slot ``k`` at the non-current generation, so
-no request, tracker entry or cache entry of the copy being overwritten exists anywhere. While it waits
+no request, tracker entry or cache entry of the copy being overwritten exists anywhere. The slices see
+a generation change some cycles after the top makes it, and until then their ``sts_gen_busy`` is still
+computed against the old value, so the top ignores ``sts_gen_busy`` for 8 cycles after any generation
+change. Each copy has its own key-valid bit. It is cleared when a rotation starts loading the copy and
+set when the generation toggles to it, and ``cfg_slot_valid[k]`` is the bit of the current
+generation's copy. While it waits
 or runs, ``STATUS.ROT_BUSY`` is high. A rotation costs the key stream one AES block (28 cycles).
 
 After a reset both slots are at generation 0 with neither copy valid, so requests are answered with

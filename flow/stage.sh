@@ -1,0 +1,88 @@
+#!/bin/bash
+# Runs one flow stage of a level when the content of its inputs has changed.
+# usage: flow/stage.sh LEVEL STAGE [VARIABLE=VALUE ...]
+#
+# Each stage has a key: the hash of the previous stage's key, of every input file's content and of the
+# extra make variables. A stage whose key matches the one stored beside its result is skipped, so a new
+# checkout with new file dates reuses the build folder, and an edited script redoes its stage and those after.
+set -euo pipefail
+
+level=$1
+stage=$2
+shift 2
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+
+work=build/$level
+results=$work/results/asap7/$level/base
+keys=$work/keys
+mkdir -p "$keys"
+
+stages=(synth floorplan place cts grt route finish)
+case $stage in
+  synth)     targets="do-yosys-canonicalize do-yosys do-1_synth"
+             result=1_synth.odb
+             inputs="rtl/common/*.sv rtl/slice/*.sv flow/scripts/synth_psp.tcl flow/$level/config.mk"
+             [[ $level == psp_top ]] && inputs="$inputs rtl/top/*.sv" ;;
+  floorplan) targets="do-floorplan"
+             result=2_floorplan.odb
+             inputs="constraints/$level.sdc flow/scripts/*.tcl" ;;
+  place)     targets="do-place"
+             result=3_place.odb
+             inputs="" ;;
+  cts)       targets="do-cts"
+             result=4_cts.odb
+             inputs="" ;;
+  grt)       targets="do-5_1_grt"
+             result=5_1_grt.odb
+             inputs="" ;;
+  route)     targets="do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
+             result=5_route.odb
+             inputs="" ;;
+  finish)    targets="do-finish do-gds"
+             result=6_final.gds
+             inputs="" ;;
+  *)         echo "stage.sh: unknown stage $stage" >&2
+             exit 2 ;;
+esac
+
+previous=""
+for index in "${!stages[@]}"; do
+  if [[ ${stages[$index]} == "$stage" && $index -gt 0 ]]; then
+    previous_stage=${stages[$((index - 1))]}
+    if [[ ! -f $keys/$previous_stage ]]; then
+      echo "stage.sh: $level $previous_stage has not been built" >&2
+      exit 1
+    fi
+    previous=$(cat "$keys/$previous_stage")
+  fi
+done
+
+# The key
+# Every stage also depends on the flow itself and on the installed tools' versions.
+key=$( {
+  echo "$previous"
+  echo "$*"
+  openroad -version 2>/dev/null | head -1
+  yosys -V 2>/dev/null | head -1
+  for file in $inputs flow/stage.sh; do
+    sha256sum "$file"
+  done
+} | sha256sum | cut -d' ' -f1)
+
+if [[ -f $keys/$stage && $(cat "$keys/$stage") == "$key" && -f $results/$result ]]; then
+  echo "$level $stage: up to date"
+  exit 0
+fi
+
+rm -f "$keys/$stage"
+
+threads=${THREADS:-8}
+export TMPDIR=/tmp
+make -f "$FLOW_HOME/Makefile" \
+  DESIGN_CONFIG="$root/flow/$level/config.mk" \
+  WORK_HOME="$root/$work" \
+  NUM_CORES="$threads" \
+  "$@" $targets
+
+echo "$key" > "$keys/$stage"
