@@ -3,7 +3,6 @@
   "files": [
     "rtl/common/psp_pkg.sv",
     "rtl/common/psp_sync.sv",
-    "rtl/common/psp_reset_sync.sv",
     "rtl/common/psp_sram_256x128.sv",
     "rtl/common/psp_sram_256x34.sv",
     "rtl/slice/psp_desc_build.sv",
@@ -40,9 +39,20 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 20,
+    "seconds": 10,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=sizes +seed=2",
+      "+test=errors +seed=3",
+      "+test=misses +seed=4",
+      "+test=fills +seed=5",
+      "+test=rotation +seed=6",
+      "+test=keyerr +seed=7",
+      "+test=reset +seed=8",
+      "+test=backpressure +seed=9",
+      "+test=backpressure +seed=10",
+      "+test=reset +seed=11",
+      "+test=errors +seed=12"
     ]
   },
   "spec": "doc/interface.rst",
