@@ -419,8 +419,8 @@ pinned, the write is skipped. A lookup that starts 16 or more cycles after the b
 written entry.
 
 An entry is pinned from the cycle its lookup address is registered until the packet that hit it has
-left (its last beat has moved out), stalls included. A broadcast is judged against the pins of the
-cycle in which it arrives. On a miss, both of the packet's places are released when the outcome is
+left (its last beat has moved out), stalls included. A broadcast's write avoids every place that is
+pinned at any cycle from its arrival to its write. On a miss, both of the packet's places are released when the outcome is
 registered; on a hit, the other bank's place is. A pinned entry is never overwritten, so a packet that
 hit leaves with the key it hit.
 
