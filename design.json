@@ -62,9 +62,18 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 30,
+    "seconds": 15,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=keys",
+      "+test=apb",
+      "+test=rotation",
+      "+test=nokey",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=mixed +seed=1",
+      "+test=mixed +seed=2",
+      "+test=sizes"
     ]
   },
   "spec": "doc/interface.rst",
