@@ -5,7 +5,9 @@
 // The key comes from the key SRAM read started when beat 0 entered the stage, or from the
 // packet's tracker entry after a miss. Later beats carry the same descriptor, rebuilt from the
 // header bytes kept from the first beat, because the output fields are zero while out_valid
-// is low.
+// is low. A skid register behind the output register takes the beat that moves while the
+// output stalls, so the pipeline moves on the skid's registered state and out_ready only
+// selects what the output register loads.
 module psp_desc_build #(
   parameter int TRACKER_DEPTH = 8
 ) (
@@ -85,8 +87,34 @@ module psp_desc_build #(
   logic [3:0]   packet_shift;
   logic [7:0]   psp_offset;
   logic [8:0]   enc_offset;
-  logic [34:0]  out_context;
   logic         out_take;
+  logic         out_hold;
+  logic         beat_release;
+  logic [TRACKER_BITS-1:0] beat_entry;
+  logic [511:0] beat_desc;
+  logic [5:0]   beat_empty;
+
+  // skid register
+  logic         skid_valid;
+  logic [511:0] skid_data;
+  logic         skid_sop;
+  logic         skid_eop;
+  logic [5:0]   skid_empty;
+  logic [511:0] skid_desc;
+  logic         skid_release;
+  logic [TRACKER_BITS-1:0] skid_entry;
+
+  // next content of the output register
+  logic         next_valid;
+  logic [511:0] next_data;
+  logic         next_sop;
+  logic         next_eop;
+  logic [5:0]   next_empty;
+  logic [511:0] next_desc;
+  logic         next_release;
+  logic [TRACKER_BITS-1:0] next_entry;
+  logic         out_release;
+  logic [TRACKER_BITS-1:0] out_entry;
   logic         packet_ok;
   logic         context_hit;
   logic         context_error_ok;
@@ -123,7 +151,7 @@ module psp_desc_build #(
   end
 
   // Beat 0's rotation is replaced by the packet's header bytes once the first beat has left.
-  // The next packet's beat 0 comes only after this packet's last beat has reached the output.
+  // The next packet's beat 0 comes only after this packet's last beat has left the stage.
   always_ff @(posedge core_clk) begin
     if (head_start) begin
       first_rotated <= rotated;
@@ -200,10 +228,71 @@ module psp_desc_build #(
     assign beat_data[8*i +: 8] = byte_used[i] ? shifted_data[8*i +: 8] : 8'd0;
   end
 
-  // output register
-  assign out_free = ~out_valid | out_ready;
-  assign out_take = out_valid & out_ready;
+  // beat leaving the stage, with what its departure needs
+  assign beat_empty = stage_eop ? stage_out_empty : 6'd0;
+  assign beat_desc = {desc_upper, desc_key};
+  assign beat_release = ~context_hit & (context_error_ok | (context_error >= ERR_LENGTH));
+  assign beat_entry = stage_context[KEY_REF_LSB +: TRACKER_BITS];
 
+  // The stage may move whenever the skid register is empty. The skid is filled only while the
+  // output register holds a beat, and it is emptied first when that beat is taken.
+  assign out_free = ~skid_valid;
+  assign out_take = out_valid & out_ready;
+  assign out_hold = out_valid & ~out_ready;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+    end else begin
+      skid_valid <= out_hold & (skid_valid | stage_move);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (stage_move) begin
+      skid_data <= beat_data;
+      skid_sop <= stage_sop;
+      skid_eop <= stage_eop;
+      skid_empty <= beat_empty;
+      skid_desc <= beat_desc;
+      skid_release <= beat_release;
+      skid_entry <= beat_entry;
+    end
+  end
+
+  // next output beat, zero when there is none
+  always_comb begin
+    if (skid_valid) begin
+      next_valid = 1'b1;
+      next_data = skid_data;
+      next_sop = skid_sop;
+      next_eop = skid_eop;
+      next_empty = skid_empty;
+      next_desc = skid_desc;
+      next_release = skid_release;
+      next_entry = skid_entry;
+    end else if (stage_move) begin
+      next_valid = 1'b1;
+      next_data = beat_data;
+      next_sop = stage_sop;
+      next_eop = stage_eop;
+      next_empty = beat_empty;
+      next_desc = beat_desc;
+      next_release = beat_release;
+      next_entry = beat_entry;
+    end else begin
+      next_valid = 1'b0;
+      next_data = 512'd0;
+      next_sop = 1'b0;
+      next_eop = 1'b0;
+      next_empty = 6'd0;
+      next_desc = 512'd0;
+      next_release = 1'b0;
+      next_entry = '0;
+    end
+  end
+
+  // output register
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
@@ -212,36 +301,39 @@ module psp_desc_build #(
       out_eop <= 1'b0;
       out_empty <= 6'd0;
       out_desc <= 512'd0;
-    end else begin
-      if (stage_move) begin
-        out_valid <= 1'b1;
-        out_data <= beat_data;
-        out_sop <= stage_sop;
-        out_eop <= stage_eop;
-        out_empty <= stage_eop ? stage_out_empty : 6'd0;
-        out_desc <= {desc_upper, desc_key};
-      end else if (out_take) begin
-        out_valid <= 1'b0;
-        out_data <= 512'd0;
-        out_sop <= 1'b0;
-        out_eop <= 1'b0;
-        out_empty <= 6'd0;
-        out_desc <= 512'd0;
-      end
+    end else if (~out_hold) begin
+      out_valid <= next_valid;
+      out_data <= next_data;
+      out_sop <= next_sop;
+      out_eop <= next_eop;
+      out_empty <= next_empty;
+      out_desc <= next_desc;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (stage_move & stage_sop) begin
-      out_context <= stage_context;
+    if (~out_hold) begin
+      out_release <= next_release;
+      out_entry <= next_entry;
     end
   end
 
-  // departure and events
-  assign packet_depart = out_take & out_eop;
-  assign depart_release = ~out_context[HIT_BIT] & ((out_context[ERROR_LSB +: 4] == ERR_OK) | (out_context[ERROR_LSB +: 4] >= ERR_LENGTH));
-  assign depart_entry = out_context[KEY_REF_LSB +: TRACKER_BITS];
+  // Departures are registered, so out_ready reaches no counter or pin behind the output. A
+  // record thus stays live, and its cache entry pinned, for one cycle after the last beat left.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      packet_depart <= 1'b0;
+    end else begin
+      packet_depart <= out_take & out_eop;
+    end
+  end
 
+  always_ff @(posedge core_clk) begin
+    depart_release <= out_release;
+    depart_entry <= out_entry;
+  end
+
+  // events
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       evt_packet <= 1'b0;

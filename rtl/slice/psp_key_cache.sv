@@ -38,17 +38,12 @@ module psp_key_cache (
   output logic         key_data_valid,
   output logic [255:0] key_data,
 
-  // broadcast
-  input  logic         key_fill_valid,
-  input  logic [31:0]  key_fill_spi,
-  input  logic         key_fill_gen,
-  input  logic         key_fill_err,
-  input  logic [255:0] key_fill_key,
-  output logic         fill_valid,
-  output logic [31:0]  fill_spi,
-  output logic         fill_generation,
-  output logic         fill_error,
-  output logic [255:0] fill_key,
+  // registered broadcast
+  input  logic         fill_valid,
+  input  logic [31:0]  fill_spi,
+  input  logic         fill_generation,
+  input  logic         fill_error,
+  input  logic [255:0] fill_key,
   output logic         cache_busy,
 
   // pins of the fill's places
@@ -108,6 +103,7 @@ module psp_key_cache (
   logic         replacement;
   logic         fill_takes;
   logic         engine_first;
+  logic         lookup_active_last;
   logic [1:0]   lookup_pinned_at_fill;
   logic [1:0]   pinned_at_fill;
   logic         engine_read;
@@ -199,67 +195,60 @@ module psp_key_cache (
     end
   end
 
-  // broadcast register
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      fill_valid <= 1'b0;
-    end else begin
-      fill_valid <= key_fill_valid;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (key_fill_valid) begin
-      fill_spi <= key_fill_spi;
-      fill_generation <= key_fill_gen;
-      fill_error <= key_fill_err;
-      fill_key <= key_fill_key;
-    end
-  end
-
-  // The engine takes a broadcast straight from the pins, reads both places in the same cycle
-  // when no lookup does, and takes the pins that hold in that cycle, so that the place is
-  // chosen as the broadcast finds the cache. A broadcast that arrives while the engine is
-  // busy is not written into the cache. Derived keys come at most every 56 cycles, and the
-  // engine is done within about six.
+  // The engine takes the broadcast one cycle after it arrived at the slice's pins, and reads
+  // both places in the same cycle when no lookup does. Its write avoids every place pinned from
+  // the arrival to the write, so the pins of the arrival cycle are taken from the lookup that
+  // was active then and from the queue's pin compare, whose records stay live for one cycle
+  // after their packet has left. A broadcast that arrives while the engine is busy is not
+  // written into the cache. Derived keys come at most every 56 cycles, and the engine is done
+  // within about ten.
   psp_spi_hash u_fill_hash (
-    .spi    (key_fill_spi),
+    .spi    (fill_spi),
     .index0 (fill_index0),
     .index1 (fill_index1)
   );
 
-  assign fill_takes = (fill_state == FILL_IDLE) & key_fill_valid & ~key_fill_err & scrub_done
-                    & (key_fill_gen == cfg_slot_gen[key_fill_spi[31]]);
+  assign fill_takes = (fill_state == FILL_IDLE) & fill_valid & ~fill_error & scrub_done
+                    & (fill_generation == cfg_slot_gen[fill_spi[31]]);
 
   assign scrub_holding = (scrub_state == SCRUB_CHECK) | (scrub_state == SCRUB_WRITE);
   assign engine_read = (fill_takes | (fill_state == FILL_READ)) & ~lookup_read & ~scrub_holding;
 
-  // pins at the broadcast
+  // pins since the broadcast arrived
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       engine_first <= 1'b0;
+      lookup_active_last <= 1'b0;
     end else begin
       engine_first <= fill_takes;
+      lookup_active_last <= lookup_active;
     end
   end
 
+  // Lookups issue at most every second cycle, so the index registers still hold the lookup
+  // that was active in the arrival cycle.
   always_ff @(posedge core_clk) begin
     if (fill_takes) begin
-      lookup_pinned_at_fill[0] <= lookup_active & (lookup_index0 == fill_index0);
-      lookup_pinned_at_fill[1] <= lookup_active & (lookup_index1 == fill_index1);
+      lookup_pinned_at_fill[0] <= (lookup_active | lookup_active_last) & (lookup_index0 == fill_index0);
+      lookup_pinned_at_fill[1] <= (lookup_active | lookup_active_last) & (lookup_index1 == fill_index1);
+    end else if (cache_busy) begin
+      lookup_pinned_at_fill[0] <= lookup_pinned_at_fill[0] | (lookup_active & (lookup_index0 == engine_index[0]));
+      lookup_pinned_at_fill[1] <= lookup_pinned_at_fill[1] | (lookup_active & (lookup_index1 == engine_index[1]));
     end
     if (engine_first) begin
-      pinned_at_fill[0] <= pinned0 | lookup_pinned_at_fill[0];
-      pinned_at_fill[1] <= pinned1 | lookup_pinned_at_fill[1];
+      pinned_at_fill[0] <= pinned0;
+      pinned_at_fill[1] <= pinned1;
     end
   end
 
   // victim choice among the places that are not pinned, then or now
   assign place_pinned[0] = pinned_at_fill[0]
+                         | lookup_pinned_at_fill[0]
                          | pinned0
                          | (lookup_active & (lookup_index0 == engine_index[0]))
                          | (last_hit & ~last_hit_bank & (last_hit_index == engine_index[0]));
   assign place_pinned[1] = pinned_at_fill[1]
+                         | lookup_pinned_at_fill[1]
                          | pinned1
                          | (lookup_active & (lookup_index1 == engine_index[1]))
                          | (last_hit & last_hit_bank & (last_hit_index == engine_index[1]));
@@ -344,9 +333,9 @@ module psp_key_cache (
 
   always_ff @(posedge core_clk) begin
     if (fill_takes) begin
-      engine_spi <= key_fill_spi;
-      engine_generation <= key_fill_gen;
-      engine_key <= key_fill_key;
+      engine_spi <= fill_spi;
+      engine_generation <= fill_generation;
+      engine_key <= fill_key;
       engine_index[0] <= fill_index0;
       engine_index[1] <= fill_index1;
     end

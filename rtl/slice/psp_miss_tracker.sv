@@ -77,6 +77,11 @@ module psp_miss_tracker #(
   logic [TRACKER_BITS-1:0] request_current;
   logic         request_load;
   logic         request_moved;
+  logic         request_hold;
+  logic         request_waiting;
+  logic [TRACKER_BITS-1:0] request_next_entry;
+  logic [TRACKER_BITS:0]   request_count_kept;
+  logic [TRACKER_BITS:0]   request_count_loaded;
   logic [1:0]   slot_busy [TRACKER_DEPTH];
 
   // compare at the issue
@@ -196,8 +201,15 @@ module psp_miss_tracker #(
     end
   end
 
+  // The next request and both next counts are ready before key_req_ready, which only selects
+  // between holding the request and loading the next one.
   assign request_moved = key_req_valid & key_req_ready;
-  assign request_load = (request_count != '0) & (~key_req_valid | request_moved);
+  assign request_hold = key_req_valid & ~key_req_ready;
+  assign request_waiting = request_count != '0;
+  assign request_load = ~request_hold & request_waiting;
+  assign request_next_entry = request_entry[request_read];
+  assign request_count_kept = request_count + (TRACKER_BITS+1)'(allocate);
+  assign request_count_loaded = request_count + (TRACKER_BITS+1)'(allocate) - (TRACKER_BITS+1)'(1);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -215,16 +227,14 @@ module psp_miss_tracker #(
       if (request_load) begin
         request_read <= request_read + 1'b1;
       end
-      request_count <= request_count + (TRACKER_BITS+1)'(allocate) - (TRACKER_BITS+1)'(request_load);
+      request_count <= request_load ? request_count_loaded : request_count_kept;
+      if (~request_hold) begin
+        key_req_valid <= request_waiting;
+        key_req_spi <= request_waiting ? entry_spi[request_next_entry] : 32'd0;
+        key_req_gen <= request_waiting ? entry_generation[request_next_entry] : 1'b0;
+      end
       if (request_load) begin
-        key_req_valid <= 1'b1;
-        key_req_spi <= entry_spi[request_entry[request_read]];
-        key_req_gen <= entry_generation[request_entry[request_read]];
-        request_current <= request_entry[request_read];
-      end else if (request_moved) begin
-        key_req_valid <= 1'b0;
-        key_req_spi <= 32'd0;
-        key_req_gen <= 1'b0;
+        request_current <= request_next_entry;
       end
     end
   end

@@ -3,8 +3,8 @@
 // The head starts when its error is final (last beat in, or the beat that holds byte e+15)
 // and, after a miss, when its tracker entry has the key. The reader then asks the hold buffer
 // for the packet's beats one per cycle while the realigner has room, and tags each beat.
-// A record stays live until its packet's last beat has left, so that a cache entry it hit
-// stays pinned.
+// A record stays live until the cycle after its packet's last beat has left, so that a cache
+// entry it hit stays pinned.
 module psp_pkt_queue #(
   parameter int TRACKER_DEPTH = 8
 ) (
@@ -395,7 +395,7 @@ module psp_pkt_queue #(
 
   // entries pinned by hit records
   // The compare is registered per record and the records are ORed in the next cycle, because
-  // the fill's indices come straight from the broadcast pins.
+  // the fill's indices come from the hash of the broadcast register.
   for (genvar i = 0; i < 64; i++) begin : g_pin
     assign pin_match[i] = record_live[i] & (record_key_ref[i] == (record_bank[i] ? pin_index1 : pin_index0));
     assign pin_bank[i] = record_bank[i];

@@ -61,6 +61,13 @@ module psp_slice #(
 
   logic         reset_n;
 
+  // broadcast, registered at the slice's edge
+  logic         fill_valid;
+  logic [31:0]  fill_spi;
+  logic         fill_generation;
+  logic         fill_error;
+  logic [255:0] fill_key;
+
   // configuration, registered at the slice's edge
   logic [1:0]   slot_generation;
   logic [1:0]   slot_valid;
@@ -113,11 +120,6 @@ module psp_slice #(
   logic         key_read_valid;
   logic         key_data_valid;
   logic [255:0] key_data;
-  logic         fill_valid;
-  logic [31:0]  fill_spi;
-  logic         fill_generation;
-  logic         fill_error;
-  logic [255:0] fill_key;
   logic         cache_busy;
   logic [7:0]   pin_index0;
   logic [7:0]   pin_index1;
@@ -190,6 +192,25 @@ module psp_slice #(
     version_mask <= cfg_version_mask;
     cookie_allowed <= cfg_cookie_allowed;
     cookie_required <= cfg_cookie_required;
+  end
+
+  // The top's broadcast register drives all four slices over long wires, so the broadcast is
+  // registered at the pins before any logic sees it. The interface's rules for broadcasts are
+  // counted in cycles and leave room for this cycle. The data registers need no enable, because
+  // nothing reads them without fill_valid.
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      fill_valid <= 1'b0;
+    end else begin
+      fill_valid <= key_fill_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    fill_spi <= key_fill_spi;
+    fill_generation <= key_fill_gen;
+    fill_error <= key_fill_err;
+    fill_key <= key_fill_key;
   end
 
   psp_in_stage #(
@@ -299,11 +320,6 @@ module psp_slice #(
     .key_read_index     (key_read_index),
     .key_data_valid     (key_data_valid),
     .key_data           (key_data),
-    .key_fill_valid     (key_fill_valid),
-    .key_fill_spi       (key_fill_spi),
-    .key_fill_gen       (key_fill_gen),
-    .key_fill_err       (key_fill_err),
-    .key_fill_key       (key_fill_key),
     .fill_valid         (fill_valid),
     .fill_spi           (fill_spi),
     .fill_generation    (fill_generation),
