@@ -77,12 +77,15 @@ fi
 
 rm -f "$keys/$stage"
 
+# The platform's own list of unused cells is replaced here, because DFFHQx4 has no scan twin
+# and must not be mapped; scan flops stay free so that repair can size them.
 threads=${THREADS:-8}
 export TMPDIR=/tmp
 make -f "$FLOW_HOME/Makefile" \
   DESIGN_CONFIG="$root/flow/$level/config.mk" \
   WORK_HOME="$root/$work" \
   NUM_CORES="$threads" \
+  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*" \
   "$@" $targets
 
 echo "$key" > "$keys/$stage"

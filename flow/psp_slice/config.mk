@@ -1,0 +1,89 @@
+# psp_slice: one receive slice, hardened once and placed four times by the top
+
+export PLATFORM    = asap7
+export DESIGN_NAME = psp_slice
+
+export PSP_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export FLOW_SCRIPTS  = $(PSP_ROOT)/flow/scripts
+
+# Sources and constraints
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(sort $(wildcard $(PSP_ROOT)/rtl/common/*.sv)) \
+                       $(sort $(wildcard $(PSP_ROOT)/rtl/slice/*.sv))
+export PSP_SDC_FILE  = $(PSP_ROOT)/constraints/psp_slice.sdc
+export SDC_FILE     ?= $(PSP_ROOT)/constraints/psp_slice.sdc
+
+# SRAM macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_256x34.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib
+
+# Libraries and corners
+# The first Vt named gives the flops and clock buffers.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+export SYNTH_SCRIPT            = $(FLOW_SCRIPTS)/synth_psp.tcl
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 2000
+export SYNTH_ARGS              = -noabc
+export ADDER_MAP_FILE          =
+
+# Floorplan
+# The core holds the cells (with their placement padding) and the SRAMs at 48%,
+# at 1.5:1, in whole multiples of 2.16 um high (rows and M4 tracks) and
+# 0.432 um wide (sites and M5 tracks). SLICE_CELL_AREA is the cell area of the
+# first synthesis of the full RTL, 8,231 um2 after the scan swap and with the
+# padding (the plan's first estimate was 6,000). The SRAM area is that of the
+# twelve 256x128 and two 256x34 LEF outlines.
+export SLICE_CELL_AREA   ?= 8300
+export SLICE_SRAM_AREA   := $(shell python3 -c 'print(12 * 16.72 * 84.0 + 2 * 8.93 * 42.0)')
+export SLICE_UTILIZATION  = 0.48
+export SLICE_ASPECT       = 1.5
+export SLICE_MARGIN       = 2.16
+SLICE_CORE_WIDTH  := $(shell python3 -c 'import math; a = ($(SLICE_CELL_AREA) + $(SLICE_SRAM_AREA)) / $(SLICE_UTILIZATION); print(round(round(math.sqrt(a * $(SLICE_ASPECT)) / 0.432) * 0.432, 3))')
+SLICE_CORE_HEIGHT := $(shell python3 -c 'a = ($(SLICE_CELL_AREA) + $(SLICE_SRAM_AREA)) / $(SLICE_UTILIZATION); print(round(round(a / $(SLICE_CORE_WIDTH) / 2.16) * 2.16, 3))')
+export CORE_AREA := $(SLICE_MARGIN) $(SLICE_MARGIN) \
+                   $(shell python3 -c 'print(round($(SLICE_MARGIN) + $(SLICE_CORE_WIDTH), 3), round($(SLICE_MARGIN) + $(SLICE_CORE_HEIGHT), 3))')
+export DIE_AREA  := 0 0 \
+                   $(shell python3 -c 'print(round(2 * $(SLICE_MARGIN) + $(SLICE_CORE_WIDTH), 3), round(2 * $(SLICE_MARGIN) + $(SLICE_CORE_HEIGHT), 3))')
+
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/floorplan_slice.tcl
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+export PDN_TCL             = $(FLOW_SCRIPTS)/pdn_slice.tcl
+
+# Manufacturability rules
+export MFG_RESERVED_LAYER = M6
+export MFG_CLOCK_LAYERS   = M5-M6
+export MFG_SIGNAL_LAYERS  = M2-M6
+export MFG_PADDING_PINS   = 5
+
+# Scan
+export POST_FLOORPLAN_TCL            = $(FLOW_SCRIPTS)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS                   = 8
+
+# Placement
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_SCRIPTS)/mfg_rules.tcl
+export PRE_DETAIL_PLACE_TCL   = $(FLOW_SCRIPTS)/mfg_rules.tcl
+export PLACE_DENSITY          = 0.50
+export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN      = 1
+
+# Clock tree and routing
+export PRE_CTS_TCL          = $(FLOW_SCRIPTS)/mfg_rules.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/mfg_rules.tcl
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M6
+export MIN_CLK_ROUTING_LAYER = M5
+
+# Timing repair after the tree, once the port budgets follow it
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 10

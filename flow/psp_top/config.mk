@@ -1,0 +1,110 @@
+# psp_top: the key derivation unit and the four slices, placed as the slice's abstract
+
+export PLATFORM    = asap7
+export DESIGN_NAME = psp_top
+
+export PSP_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export FLOW_SCRIPTS  = $(PSP_ROOT)/flow/scripts
+
+# Sources and constraints
+# psp_slice comes from its Liberty view in ADDITIONAL_LIBS. Its RTL is left
+# out, since slang elaborates a black box's body too, and the slice's SRAMs
+# have no view at this level.
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(sort $(wildcard $(PSP_ROOT)/rtl/common/*.sv)) \
+                       $(sort $(wildcard $(PSP_ROOT)/rtl/top/*.sv))
+export SDC_FILE     ?= $(PSP_ROOT)/constraints/psp_top.sdc
+export PSP_SDC_FILE  = $(SDC_FILE)
+
+# Slice abstract, one Liberty view a corner
+SLICE_RESULTS        ?= $(PSP_ROOT)/build/psp_slice/results/asap7/psp_slice/base
+export SLICE_LEF      ?= $(SLICE_RESULTS)/psp_slice.lef
+export SLICE_SLOW_LIB ?= $(SLICE_RESULTS)/psp_slice_slow.lib
+export SLICE_FAST_LIB ?= $(SLICE_RESULTS)/psp_slice_fast.lib
+
+# Macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
+                         $(SLICE_LEF)
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
+                         $(SLICE_SLOW_LIB)
+
+# Libraries and corners
+# The first Vt named gives the flops and clock buffers.
+export ASAP7_USE_VT   = LVT RVT SLVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(SLICE_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(SLICE_FAST_LIB)
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/rc_top.tcl
+
+# Synthesis
+export SYNTH_SCRIPT            = $(FLOW_SCRIPTS)/synth_psp.tcl
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 2000
+export SYNTH_ARGS              = -noabc
+export ADDER_MAP_FILE          =
+
+# Floorplan
+# South to north: u_slice0, a channel, u_slice1, the logic band, u_slice2,
+# a channel, u_slice3, and a strip for the APB port buffers under the north
+# edge. The band holds the top's cells and SRAMs at TOP_UTILIZATION over its
+# full width, in whole rows of 2.16 um. TOP_CELL_AREA is the estimate of the
+# plan, padding included; the SRAM area is that of two 128x64 LEF outlines.
+# Heights are multiples of 2.16 um and widths of 0.432 um.
+SLICE_SIZE := $(shell awk '$$1 == "MACRO" && $$2 == "psp_slice" {found = 1} found && $$1 == "SIZE" {print $$2, $$4; exit}' $(SLICE_LEF) 2>/dev/null)
+export SLICE_WIDTH  = $(word 1,$(SLICE_SIZE))
+export SLICE_HEIGHT = $(word 2,$(SLICE_SIZE))
+export TOP_CELL_AREA   ?= 4000
+export TOP_SRAM_AREA    = $(shell python3 -c 'print(2 * 16.72 * 21.6)')
+export TOP_UTILIZATION  = 0.50
+export TOP_CHANNEL      = 10.8
+export TOP_EDGE         = 4.32
+export TOP_NORTH        = 4.32
+TOP_WIDTH  := $(shell python3 -c 'import math; print(round(math.ceil(($(SLICE_WIDTH) + 2 * $(TOP_EDGE)) / 0.432 - 1e-6) * 0.432, 3))')
+export TOP_BAND := $(shell python3 -c 'import math; print(round(math.ceil(($(TOP_CELL_AREA) + $(TOP_SRAM_AREA)) / $(TOP_UTILIZATION) / $(TOP_WIDTH) / 2.16 - 1e-6) * 2.16, 3))')
+TOP_HEIGHT := $(shell python3 -c 'import math; print(round(math.ceil((4 * $(SLICE_HEIGHT) + 2 * $(TOP_CHANNEL) + $(TOP_BAND) + $(TOP_NORTH)) / 2.16 - 1e-6) * 2.16, 3))')
+export DIE_AREA  = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
+export CORE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
+
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/floorplan_top.tcl
+export MACRO_PLACE_HALO    = 1.08 1.08
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+export PDN_TCL             = $(FLOW_SCRIPTS)/pdn_top.tcl
+
+# Manufacturability rules
+export MFG_RESERVED_LAYER = M7
+export MFG_CLOCK_LAYERS   = M6-M7
+export MFG_SIGNAL_LAYERS  = M2-M7
+export MFG_PADDING_PINS   = 5
+
+# Scan
+# Four chains of the top's own: scan_in and scan_out bits 32 to 34 on
+# core_clk, bit 35 on apb_pclk. Bits 8s to 8s+7 are u_slice<s>'s chains,
+# which the RTL joins to the slice.
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export SCAN_CHAINS        = core_clk:3 apb_pclk:1
+export SCAN_FIRST_CHAIN   = 32
+
+# Placement
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_SCRIPTS)/mfg_rules.tcl
+export PRE_DETAIL_PLACE_TCL   = $(FLOW_SCRIPTS)/mfg_rules.tcl
+export PLACE_DENSITY          = 0.55
+export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN      = 1
+
+# Clock tree and routing
+export PRE_CTS_TCL           = $(FLOW_SCRIPTS)/mfg_rules.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/mfg_rules.tcl
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M6
+
+# Power
+export PWR_NETS_VOLTAGES = VDD 0.63
+export GND_NETS_VOLTAGES = VSS 0.0
+
+# Timing repair after the tree, once the port budgets follow it
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 10

@@ -1,0 +1,92 @@
+# psp_slice power grid (ORFS PDN_TCL)
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard-cell grid and SRAMs
+# The fakeram supply pins are horizontal M4 bars across the macro, every
+# 0.768 um. The M5 straps cross the macros and drop onto them.
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_256x34} \
+  -orient {R0 MY} -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid sram -layers {M4 M5}
+
+# The M6 straps are added below, after the grid is built, so pdngen runs
+# here and is then reset, and the flow's own pdngen call adds nothing.
+pdngen
+pdngen -reset
+
+# Straps on M6 between the reserved tracks
+# Every fourth M6 track is kept free of any wire, and a wide strap would need
+# 72 nm of spacing to it, so each strap is one track wide. VDD and VSS take the
+# first and third track after a reserved one, which leaves the middle track for
+# signals. The pitch is 21 reserved-track periods (5.376 um), close to that of
+# the M5 straps. pdngen builds no via from an M5 strap to a one-track M6
+# strap, since it wants the cut's enclosure inside the crossing, so the straps
+# are drawn here with the kit's single-cut VIA56 at every crossing, the via
+# that the router uses on such wires. The straps are the supply pins.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set core [$block getCoreArea]
+set m5 [$tech findLayer M5]
+set m6 [$tech findLayer M6]
+set via [$tech findVia VIA56]
+set m6_tracks [[$block findTrackGrid $m6] getGridY]
+set m6_pitch [expr { [lindex $m6_tracks 1] - [lindex $m6_tracks 0] }]
+set half_width [expr { [$m6 getWidth] / 2 }]
+set first_reserved [lindex $m6_tracks [expr { 4 * int(ceil(([$core yMin] - [lindex $m6_tracks 0]) / (4.0 * $m6_pitch))) }]]
+set strap_pitch [expr { 21 * 4 * $m6_pitch }]
+
+set straps 0
+set vias 0
+foreach net_name {VDD VSS} track_offset {1 3} type {POWER GROUND} {
+  set net [$block findNet $net_name]
+  set swire [lindex [$net getSWires] 0]
+  set m5_straps {}
+  foreach box [$swire getWires] {
+    if { ![$box isVia] && [$box getTechLayer] == $m5 && [$box getWireShapeType] eq "STRIPE" } {
+      lappend m5_straps $box
+    }
+  }
+
+  set bterm [$block findBTerm $net_name]
+  if { $bterm eq "NULL" } {
+    set bterm [odb::dbBTerm_create $net $net_name]
+  }
+  $bterm setSigType $type
+  $bterm setIoType INOUT
+  $bterm setSpecial
+  set pin [odb::dbBPin_create $bterm]
+  $pin setPlacementStatus FIRM
+
+  for { set y [expr { $first_reserved + $track_offset * $m6_pitch }] } { $y + $half_width < [$core yMax] } { incr y $strap_pitch } {
+    set crossings {}
+    foreach strap $m5_straps {
+      if { $y > [$strap yMin] && $y < [$strap yMax] } {
+        lappend crossings [expr { ([$strap xMin] + [$strap xMax]) / 2 }]
+      }
+    }
+    # A strap below the ends of the M5 straps would float.
+    if { [llength $crossings] == 0 } {
+      continue
+    }
+
+    odb::dbSBox_create $swire $m6 [$core xMin] [expr { $y - $half_width }] [$core xMax] [expr { $y + $half_width }] \
+      STRIPE $odb::dbSBox_HORIZONTAL
+    odb::dbBox_create $pin $m6 [$core xMin] [expr { $y - $half_width }] [$core xMax] [expr { $y + $half_width }]
+    incr straps
+    foreach x $crossings {
+      odb::dbSBox_create $swire $via $x $y STRIPE
+      incr vias
+    }
+  }
+}
+utl::info FLW 940 "$straps M6 straps joined to M5 by $vias VIA56 cuts."

@@ -1,0 +1,80 @@
+# psp_top power grid (ORFS PDN_TCL)
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# M7 straps between the reserved tracks
+# Every fourth M7 track, counted from the first of its grid, is kept free of
+# any wire. A strap is 0.16 um wide and fills the three tracks between two
+# reserved ones. VDD and VSS straps alternate every 21 reserved-track periods
+# (5.376 um), the pitch of the slices' M6 supply pins, which they cross.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set m7 [[ord::get_db_tech] findLayer M7]
+set m7_tracks [[$block findTrackGrid $m7] getGridX]
+set m7_pitch [expr { [lindex $m7_tracks 1] - [lindex $m7_tracks 0] }]
+set core_x [[$block getCoreArea] xMin]
+set first_reserved [lindex $m7_tracks [expr { 4 * int(ceil(($core_x - [lindex $m7_tracks 0]) / (4.0 * $m7_pitch))) }]]
+set m7_width 0.16
+set m7_offset [expr { ($first_reserved + 2 * $m7_pitch - $core_x) / double($dbu) }]
+set m7_period [expr { 21 * 4 * $m7_pitch / double($dbu) }]
+set m7_spacing [expr { $m7_period - $m7_width }]
+
+# The M6 straps in the die-edge margins beside the slices end at the slices,
+# so each margin gets a VDD and VSS pair of its own, four tracks apart.
+# Without them pdngen adds repair straps there on reserved tracks.
+set m7_reserved_period [expr { 4 * $m7_pitch / double($dbu) }]
+set die_width [expr { [[$block getDieArea] dx] / double($dbu) }]
+set m7_west [expr { $m7_offset + 2 * $m7_reserved_period }]
+set m7_east [expr { $m7_offset + (floor(($die_width - 0.5 - $m7_offset) / $m7_reserved_period) - 1) * $m7_reserved_period }]
+
+# M5 straps
+# The rows in the die-edge margins beside the slices are reached by M5
+# alone, so the pitch is set near 5.4 um such that the first and the last
+# pair of straps stand over the middle of those rows.
+set margin_middle [expr { ($::env(TOP_EDGE) - $::env(MACRO_ROWS_HALO_X)) / 2 }]
+set m5_offset [expr { $margin_middle - 0.096 }]
+set m5_span [expr { $die_width - 2 * $margin_middle }]
+set m5_pitch [expr { floor($m5_span / round($m5_span / 5.4) * 1000) / 1000 }]
+
+# Standard-cell grid, supply pins on M9
+# The M5 and M6 straps stop at the slices, which use those layers; M7, M8 and
+# M9 run over everything. The M8 and M9 straps stand 25 um apart for each
+# rail, so that the chip's supply points at a 50 um pitch land on them.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset $m5_offset -starts_with POWER
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.5
+# The offset places the centre of the first VDD strap.
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch [expr { 2 * $m7_period }] \
+  -offset $m7_offset -starts_with POWER
+foreach margin_offset [list $m7_west $m7_east] {
+  add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr { $m7_reserved_period - $m7_width }] \
+    -pitch [expr { 2 * $m7_period }] -offset $margin_offset -number_of_straps 1 -starts_with POWER
+}
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25 -offset 5
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 10.9 -pitch 25 -offset 5
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# V6 to V8 cuts of pdngen's default arrays stand closer than the deck allows,
+# so each connection above M6 sets its cut pitch.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Slices
+# A slice's supply pins are its M6 straps. The top's M7 straps cross them.
+define_pdn_grid -name slice -voltage_domains CORE -macro -cells psp_slice -orient {R0 MX} -grid_over_pg_pins
+add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
+
+# SRAMs
+# The fakeram supply pins are horizontal M4 bars across the macro. The band's
+# M5 straps cross the macros and drop onto them.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram7_128x64 \
+  -orient {R0 MY} -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid sram -layers {M4 M5}

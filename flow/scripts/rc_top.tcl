@@ -1,0 +1,8 @@
+# psp_top layer parasitics (ORFS LAYER_PARASITICS_FILE)
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The platform gives M8 and M9 no resistance, which stops the drop analysis
+# (PSM-0021). These are the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

@@ -1,0 +1,30 @@
+Runs
+====
+
+One row per run of a level. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 28 ps of
+setup uncertainty, from placement parasitics until the design is routed. Area is standard cells; the
+slice also holds 17,604 um2 of SRAM. A run that decided something has a record beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - GR overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - r1
+     - ``psp_slice``
+     - detailed placement, trial global route
+     - -227
+     - -183.2
+     - -12.4
+     - 0
+     - not routed
+     - 8,172
+     - `r1 <r1_slice_first_placement.rst>`_
