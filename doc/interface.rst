@@ -603,7 +603,8 @@ Each reset must be held low for at least 4 cycles of ``apb_pclk`` and 16 cycles 
 both clocks running. That covers the two-stage synchronizers on both sides and the slices' reset
 pipeline. After ``core_rst_n`` rises, an access to a core-domain register that starts within 4
 ``apb_pclk`` cycles completes either normally or with ``PSLVERR``; one that starts later completes
-normally. After ``apb_presetn`` rises, the first access is served normally.
+normally. After ``apb_presetn`` rises, the first access is served normally. A transfer whose access phase the
+master holds through an APB reset ends with ``PSLVERR`` and has no effect.
 
 Outcomes where requests meet
 ----------------------------

@@ -1,9 +1,9 @@
 // APB slave of the block.
 // ID and the master-key staging registers answer without wait states. A legal access to a
 // core-domain register is handed to the clock-domain crossing and completes when the core answers,
-// or at once with PSLVERR while the core domain is seen in reset. A transfer whose setup phase came
-// while the slave was still in reset is answered from its access phase, one wait state later, and
-// one already in its access phase when the reset came is never answered again.
+// or at once with PSLVERR while the core domain is seen in reset. The bus is watched through the
+// reset, so a transfer that the master starts while the reset is still in the synchronizer is taken
+// as soon as the reset ends, and an access phase held through a reset completes with PSLVERR only.
 module psp_apb_regs
   import psp_pkg::*;
 (
@@ -42,7 +42,8 @@ module psp_apb_regs
   logic        core_ok;
   logic        decide;
   logic        waiting;
-  logic        setup_in_reset;
+  logic        armed;
+  logic        fresh;
   logic [31:0] mkey [8];
 
   // decode
@@ -58,14 +59,17 @@ module psp_apb_regs
   assign local_ok = (is_id && !pwrite) || (is_mkey && pwrite);
   assign core_ok  = is_rw || (is_status && !pwrite) || (is_rotate && pwrite) || (is_counter && !pwrite);
 
-  // a new transfer, from its setup phase
+  // Set when the bus is idle or in a setup phase, cleared when a transfer is taken. It has no reset
+  // and keeps watching the bus during reset, because the master can start a transfer before our
+  // synchronized reset ends, and inputs that change at the clock edge can hide its setup phase.
   always_ff @(posedge clk) begin
-    setup_in_reset <= !rst_n && psel && (!penable || setup_in_reset);
+    armed <= !decide && (armed || !psel || !penable);
   end
 
-  assign decide = rst_n && psel && !pready && !waiting && (!penable || setup_in_reset);
+  assign decide = rst_n && psel && !pready && !waiting;
+  assign fresh  = !penable || armed;
 
-  assign core_start = decide && core_ok && core_up;
+  assign core_start = decide && fresh && core_ok && core_up;
   assign core_addr  = word;
   assign core_write = pwrite;
   assign core_wdata = pwdata[15:0];
@@ -79,8 +83,8 @@ module psp_apb_regs
     end else if (decide) begin
       waiting <= core_start;
       pready  <= !core_start;
-      pslverr <= !local_ok && !core_start;
-      prdata  <= (is_id && !pwrite) ? BLOCK_ID : 32'd0;
+      pslverr <= !(fresh && local_ok) && !core_start;
+      prdata  <= (fresh && is_id && !pwrite) ? BLOCK_ID : 32'd0;
     end else if (waiting && !core_up) begin
       waiting <= 1'b0;
       pready  <= 1'b1;
@@ -100,7 +104,7 @@ module psp_apb_regs
 
   // master-key staging, kept through an APB reset
   always_ff @(posedge clk) begin
-    if (decide && is_mkey && pwrite) begin
+    if (decide && fresh && is_mkey && pwrite) begin
       mkey[word[2:0]] <= pwdata;
     end
   end
