@@ -84,13 +84,15 @@ module psp_in_stage #(
   assign beat_number = beat_first ? 8'd0 : beat_count;
   assign beat_queue_index = beat_first ? next_queue_index : packet_index;
 
+  // Only full beats are counted. The last beat may end before byte e+15, and the packet queue
+  // learns its length one cycle later, so counting it would let a short head start unchecked.
   always_comb begin
     if (~beat_valid) begin
       current_beats = seen_beats;
     end else if (beat_first) begin
-      current_beats = 3'd1;
-    end else if (seen_beats == 3'd7) begin
-      current_beats = 3'd7;
+      current_beats = {2'd0, ~beat_eop};
+    end else if (beat_eop | (seen_beats == 3'd7)) begin
+      current_beats = seen_beats;
     end else begin
       current_beats = seen_beats + 3'd1;
     end
