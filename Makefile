@@ -7,7 +7,7 @@ export TMPDIR := /tmp
 
 SIGNOFF_CI := lock,design,bench,mutants
 
-.PHONY: all ci test-model bench-slice bench-top early-slice early-top check-floorplan \
+.PHONY: all ci ci-bench ci-flow test-model bench-slice bench-top early-slice early-top check-floorplan \
         model slice top signoff handoff clean
 
 all: signoff
@@ -16,23 +16,36 @@ all: signoff
 .NOTPARALLEL:
 
 # Checks that CI runs
-ci: test-model bench-slice bench-top slice-place early-slice check-floorplan top-synth early-top
+# The flow (eight threads) and the testbenches (four) run side by side; either failing fails CI.
+ci:
+	$(MAKE) ci-flow > build/ci-flow.log 2>&1 & flow=$$!; \
+	$(MAKE) ci-bench; bench=$$?; \
+	wait $$flow; flow_status=$$?; \
+	tail -n 40 build/ci-flow.log; \
+	test $$bench -eq 0 -a $$flow_status -eq 0
+
+ci-bench: test-model bench-slice bench-top
+
+ci-flow: slice-place early-slice check-floorplan slice-abstract-placed top-synth early-top
+
+slice-abstract-placed: slice-place
+	ABSTRACT_SOURCE=3_place flow/stage.sh psp_slice abstract
 
 test-model:
 	python3 tests/test_model.py
 
 bench-slice:
-	signoff run signoff/psp_slice.toml --only $(SIGNOFF_CI) --out build/signoff/ci_psp_slice -j $(THREADS)
+	signoff run signoff/psp_slice.toml --only $(SIGNOFF_CI) --out build/signoff/ci_psp_slice -j 4
 
 bench-top:
-	signoff run signoff/psp_top.toml --only $(SIGNOFF_CI) --out build/signoff/ci_psp_top -j $(THREADS)
+	signoff run signoff/psp_top.toml --only $(SIGNOFF_CI) --out build/signoff/ci_psp_top -j 4
 
 early-slice: slice-place
 	signoff run signoff/psp_slice.toml --early build/psp_slice/results/asap7/psp_slice/base/3_place.odb \
 	  --out build/signoff/early_psp_slice -j $(THREADS)
 
 early-top: top-synth
-	signoff run signoff/psp_top.toml --early build/psp_top/results/asap7/psp_top/base/1_synth.v \
+	signoff run signoff/psp_top.toml --early build/psp_top/results/asap7/psp_top/base/1_2_yosys.v \
 	  --out build/signoff/early_psp_top -j $(THREADS)
 
 check-floorplan: slice-place
@@ -66,7 +79,10 @@ top-finish: top-route
 
 slice: $(addprefix slice-,$(STAGES))
 
-top: slice $(addprefix top-,$(STAGES))
+slice-abstract: slice-finish
+	flow/stage.sh psp_slice abstract
+
+top: slice slice-abstract $(addprefix top-,$(STAGES))
 
 signoff: slice top
 	signoff run signoff/psp_slice.toml -j $(THREADS)

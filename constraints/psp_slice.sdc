@@ -65,12 +65,17 @@ set_output_delay {*}$outside -min 0 $packet_outputs
 # Key requests and fills, configuration, events and reset
 # Each of these ports meets a register at the top. The top takes 500 ps of the period for its register,
 # its buffers and up to 220 um of wire over the next slice, and the slice keeps the rest.
-set top_inputs [get_ports {rst_n key_req_ready key_fill_* cfg_*}]
+set top_inputs [get_ports {key_req_ready key_fill_* cfg_*}]
 set top_outputs [get_ports {key_req_valid key_req_spi* key_req_gen evt_* sts_gen_busy*}]
 set_input_delay {*}$outside -max 500 $top_inputs
 set_input_delay {*}$outside -min 0 $top_inputs
 set_output_delay {*}$outside -max 500 $top_outputs
 set_output_delay {*}$outside -min 0 $top_outputs
+
+# The reset reaches every flop of the slice, so its tree needs most of the period. The top drives it
+# from one register per slice with nothing but repeaters behind it, and keeps 300 ps for that.
+set_input_delay {*}$outside -max 300 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Scan
 # OpenSTA times the SI pins and the chain ends whatever scan_en holds, so in functional mode the scan

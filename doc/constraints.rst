@@ -102,6 +102,12 @@ neighbouring slice (about 45 ps of wire delay at the platform's M7 resistance an
 slice keeps 443 ps, 415 ps after the setup uncertainty, for a path between its pin and a register
 next to it.
 
+The reset is the exception. It reaches every flop of the slice, about 12,000 of them, and its buffer
+tree alone takes most of the period, so at 500 ps the first placement missed by 54 ps on reset paths
+alone. The top drives each slice's ``rst_n`` from one register with nothing but repeaters behind it
+(clock-to-output about 50 ps, 220 um of M7 about 45 ps, two repeaters about 60 ps), so the top keeps
+300 ps and the slice gets 615 ps after the setup uncertainty.
+
 .. list-table::
    :header-rows: 1
 
@@ -120,11 +126,16 @@ next to it.
      - 475
      - 0
      - 440
-   * - ``rst_n``, ``key_req_ready``, ``key_fill_*``, ``cfg_*``
+   * - ``key_req_ready``, ``key_fill_*``, ``cfg_*``
      - top's share of the period
      - 500
      - 0
      - 415
+   * - ``rst_n``
+     - top's register and repeaters
+     - 300
+     - 0
+     - 615
    * - ``key_req_valid``, ``key_req_spi``, ``key_req_gen``, ``evt_*``, ``sts_gen_busy``
      - top's share of the period
      - 500

@@ -99,7 +99,19 @@ Hit latency
      - output register: first beat out
 
 The GCM side takes the first beat at edge 12, so the latency by handshake is 12 cycles against the
-limit of 13, and one stage is left for the floorplan.
+limit of 13, and one stage is left for the floorplan. In the RTL the hit path takes 11 cycles, or 12
+when beat 0's lane is in its write phase at edge 7; the slice bench measures 12 at most.
+
+Slice boundary
+~~~~~~~~~~~~~~
+
+Every input of a slice meets a register or a short select before anything else, because the top's
+wires to the slices take a large part of the period (the budgets are in the constraints document).
+The key broadcast is registered at the pins, so the fill engine starts one cycle after the broadcast
+arrives. ``out_ready`` is the hardest input: it arrives 430 ps into the cycle and would stall over a
+thousand output and pipeline flops. A skid buffer behind the output register lets the pipeline advance
+on a registered ready, so ``out_ready`` only selects whether the output register holds or loads and
+whether the skid register empties. The skid costs about 1,000 flops and no cycle of latency.
 
 Cache rules
 ~~~~~~~~~~~

@@ -42,11 +42,28 @@ case $stage in
   finish)    targets="do-finish do-gds"
              result=6_final.gds
              inputs="" ;;
+  abstract)  targets="do-generate_abstract"
+             result=$level.lef
+             inputs="" ;;
   *)         echo "stage.sh: unknown stage $stage" >&2
              exit 2 ;;
 esac
 
+# The abstract is written from the stage that ABSTRACT_SOURCE names (the routed block by default).
+source_stage=finish
+case ${ABSTRACT_SOURCE:-6_final} in
+  3_place) source_stage=place ;;
+  4_cts)   source_stage=cts ;;
+esac
+
 previous=""
+if [[ $stage == abstract ]]; then
+  if [[ ! -f $keys/$source_stage ]]; then
+    echo "stage.sh: $level $source_stage has not been built" >&2
+    exit 1
+  fi
+  previous="$(cat "$keys/$source_stage") ${ABSTRACT_SOURCE:-6_final}"
+fi
 for index in "${!stages[@]}"; do
   if [[ ${stages[$index]} == "$stage" && $index -gt 0 ]]; then
     previous_stage=${stages[$((index - 1))]}
@@ -81,6 +98,23 @@ rm -f "$keys/$stage"
 # and must not be mapped; scan flops stay free so that repair can size them.
 threads=${THREADS:-8}
 export TMPDIR=/tmp
+
+# Timing views are written one corner a session: with both corners loaded, the fast view gets the
+# slow corner's clock-to-output and hides hold misses at the top.
+if [[ $stage == abstract ]]; then
+  for corner in slow fast; do
+    make -f "$FLOW_HOME/Makefile" \
+      DESIGN_CONFIG="$root/flow/$level/config.mk" \
+      WORK_HOME="$root/$work" \
+      NUM_CORES="$threads" \
+      ABSTRACT_SOURCE="${ABSTRACT_SOURCE:-6_final}" \
+      CORNERS="$corner" \
+      "$@" $targets
+  done
+  echo "$key" > "$keys/$stage"
+  exit 0
+fi
+
 make -f "$FLOW_HOME/Makefile" \
   DESIGN_CONFIG="$root/flow/$level/config.mk" \
   WORK_HOME="$root/$work" \

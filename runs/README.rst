@@ -28,3 +28,13 @@ slice also holds 17,604 um2 of SRAM. A run that decided something has a record b
      - not routed
      - 8,172
      - `r1 <r1_slice_first_placement.rst>`_
+   * - r2
+     - ``psp_slice``
+     - detailed placement
+     - -54
+     - -25.2
+     - -12.5
+     - not run
+     - not routed
+     - 8,776
+     - `r2 <r2_slice_placement.rst>`_

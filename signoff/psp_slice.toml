@@ -3,7 +3,7 @@ design = "designs/psp_slice.json"
 patience = 4
 
 [files]
-synth = "build/psp_slice/results/asap7/psp_slice/base/1_synth.v"
+synth = "build/psp_slice/results/asap7/psp_slice/base/1_2_yosys.v"
 odb = "build/psp_slice/results/asap7/psp_slice/base/6_final.odb"
 gds = "build/psp_slice/results/asap7/psp_slice/base/6_final.gds"
 
@@ -28,3 +28,49 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and chains stitched in the layout"
+
+# Port budgets of the slice, derived from the top's (see the constraints document)
+[[timing.port]]
+name = ["in_valid", "in_data*", "in_sop", "in_eop", "in_empty*", "in_psp_offset*", "out_ready"]
+input_ns = [0.0, 0.430]
+
+[[timing.port]]
+name = ["in_ready", "out_valid", "out_data*", "out_sop", "out_eop", "out_empty*", "out_desc*"]
+output_ns = [0.0, 0.475]
+
+[[timing.port]]
+name = ["key_req_ready", "key_fill_*", "cfg_*"]
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["key_req_valid", "key_req_spi*", "key_req_gen", "evt_*", "sts_gen_busy*"]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["rst_n"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["scan_en", "scan_mode", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.480]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.525]
+
+[[timing.port]]
+name = ["scan_en", "scan_mode", "scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 5.100]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 5.100]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3.0

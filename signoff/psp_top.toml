@@ -3,7 +3,7 @@ design = "design.json"
 patience = 6
 
 [files]
-synth = "build/psp_top/results/asap7/psp_top/base/1_synth.v"
+synth = "build/psp_top/results/asap7/psp_top/base/1_2_yosys.v"
 odb = "build/psp_top/results/asap7/psp_top/base/6_final.odb"
 gds = "build/psp_top/results/asap7/psp_top/base/6_final.gds"
 

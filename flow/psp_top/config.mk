@@ -90,7 +90,9 @@ export SCAN_FIRST_CHAIN   = 32
 export PRE_GLOBAL_PLACE_TCL   = $(FLOW_SCRIPTS)/mfg_rules.tcl
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_SCRIPTS)/mfg_rules.tcl
 export PLACE_DENSITY          = 0.55
-export GPL_ROUTABILITY_DRIVEN = 1
+# Over the slices only M7 is free, so the routability model sees most of the die as overflowed
+# and its cell inflation diverged (GPL-0305). The band is routed and checked at global route.
+export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN      = 1
 
 # Clock tree and routing

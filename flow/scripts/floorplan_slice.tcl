@@ -164,103 +164,33 @@ foreach left $macros {
 # edge, on the layer's tracks.
 set ::pin_rows {}
 
-proc port_names { patterns } {
-  set names {}
-  foreach pattern $patterns {
-    set matched {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-      if { [string match $pattern [$bterm getName]] && [$bterm getSigType] ni {POWER GROUND} } {
-        lappend matched [$bterm getName]
-      }
-    }
-    lappend names {*}[lsort -dictionary $matched]
-  }
-  return $names
-}
-
-proc place_edge_pins { names edge layer_name from to } {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set die [$block getDieArea]
-  set layer [[ord::get_db_tech] findLayer $layer_name]
-  set grid [$block findTrackGrid $layer]
-  if { $edge eq "north" } {
-    set tracks [$grid getGridX]
-  } else {
-    set tracks [$grid getGridY]
-  }
-
-  # Free tracks in the stretch
-  set free {}
-  for { set index 0 } { $index < [llength $tracks] } { incr index } {
-    set track [lindex $tracks $index]
-    if { $track < $from * $dbu || $track > $to * $dbu } {
-      continue
-    }
-    if { $layer_name eq $::env(MFG_RESERVED_LAYER) && $index % 4 == 0 } {
-      continue
-    }
-    lappend free $track
-  }
-  set count [llength $names]
-  if { $count == 0 } {
-    return
-  }
-  set step [expr { [llength $free] / double($count) }]
-  if { $step < 2.0 } {
-    utl::error FLW 918 "$count pins do not fit on $layer_name between $from and $to um."
-  }
-
-  set length 0.24
-  set width [expr { [$layer getWidth] / double($dbu) }]
-  for { set i 0 } { $i < $count } { incr i } {
-    set track [lindex $free [expr { int(($i + 0.5) * $step) }]]
-    set position [expr { $track / double($dbu) }]
-    switch $edge {
-      west {
-        set location [list [expr { [$die xMin] / double($dbu) }] $position]
-        set size [list $length $width]
-      }
-      east {
-        set location [list [expr { [$die xMax] / double($dbu) }] $position]
-        set size [list $length $width]
-      }
-      north {
-        set location [list $position [expr { [$die yMax] / double($dbu) }]]
-        set size [list $width $length]
-      }
-    }
-    set name [lindex $names $i]
-    place_pin -pin_name $name -layer $layer_name -location $location -pin_size $size -force_to_die_boundary
-    lappend ::pin_rows [list $name $edge $layer_name {*}$location]
-  }
-}
+source [file join [file dirname [info script]] pins.tcl]
 
 set y_bottom $core_y
 set y_top [expr { $core_y + $core_height }]
 
 # Packet in and packet out
-place_edge_pins [port_names {in_data* in_valid in_ready in_sop in_eop in_empty* in_psp_offset*}] west M4 $y_bottom $y_top
+place_spread_pins [port_names {in_data* in_valid in_ready in_sop in_eop in_empty* in_psp_offset*}] west M4 $y_bottom $y_top
 # The descriptor shares M4 with the data: a slice that the top mirrors lands on the M4 grid,
 # and M4 and M6 tracks cannot both be on grid after the mirror.
-place_edge_pins [port_names {out_data* out_desc* out_valid out_ready out_sop out_eop out_empty*}] east M4 $y_bottom $y_top
+place_spread_pins [port_names {out_data* out_desc* out_valid out_ready out_sop out_eop out_empty*}] east M4 $y_bottom $y_top
 
 # Key request above the west logic
-place_edge_pins [port_names {key_req_*}] north M5 $core_x [expr { $core_x + $west_width }]
+place_spread_pins [port_names {key_req_*}] north M5 $core_x [expr { $core_x + $west_width }]
 
 # Key fill above channel K, three M5 tracks a pin
 set fill_names [port_names {key_fill_valid key_fill_spi* key_fill_gen key_fill_err key_fill_key*}]
 set fill_half [expr { [llength $fill_names] * 3 * 0.048 / 2 }]
 set channel_k_middle [expr { $x_key0 + $sram_width + ($x_key1 - $x_key0 - $sram_width) / 2 }]
-place_edge_pins $fill_names north M5 [expr { $channel_k_middle - $fill_half }] [expr { $channel_k_middle + $fill_half }]
+place_spread_pins $fill_names north M5 [expr { $channel_k_middle - $fill_half }] [expr { $channel_k_middle + $fill_half }]
 
 # Clock in the middle of the north edge, control, events and scan beside it
 set middle [expr { ([$die xMin] + [$die xMax]) / 2.0 / $dbu }]
-place_edge_pins core_clk north M5 [expr { $middle - 0.1 }] [expr { $middle + 0.1 }]
+place_spread_pins core_clk north M5 [expr { $middle - 0.1 }] [expr { $middle + 0.1 }]
 set control_names [port_names {cfg_* sts_*}]
-place_edge_pins $control_names north M5 [expr { $middle - 1 - [llength $control_names] * 0.192 }] [expr { $middle - 1 }]
+place_spread_pins $control_names north M5 [expr { $middle - 1 - [llength $control_names] * 0.192 }] [expr { $middle - 1 }]
 set test_names [port_names {evt_* rst_n scan_*}]
-place_edge_pins $test_names north M5 [expr { $middle + 1 }] [expr { $middle + 1 + [llength $test_names] * 0.192 }]
+place_spread_pins $test_names north M5 [expr { $middle + 1 }] [expr { $middle + 1 + [llength $test_names] * 0.192 }]
 
 # Every port placed
 foreach bterm [$block getBTerms] {
