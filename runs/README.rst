@@ -38,3 +38,13 @@ slice also holds 17,604 um2 of SRAM. A run that decided something has a record b
      - not routed
      - 8,776
      - `r2 <r2_slice_placement.rst>`_
+   * - r3
+     - ``psp_slice``
+     - detailed placement
+     - -74
+     - -1.8
+     - -12.0
+     - not run
+     - not routed
+     - 8,789
+     - `r3 <r3_slice_placement.rst>`_

@@ -401,6 +401,21 @@ package psp_pkt_pkg;
 
   localparam int VISIBLE_CYCLES = 16;
 
+  localparam int LOOKUP_OPEN    = 0;
+  localparam int LOOKUP_DONE    = 1;
+  localparam int LOOKUP_SKIPPED = 2;
+
+  localparam int LOOKUP_CODES = (1 << ERR_OK) | (1 << ERR_LENGTH);
+
+  // Lookup codes among a set of possible header codes
+  function automatic bit lookup_possible(int codes);
+    return (codes & LOOKUP_CODES) != 0;
+  endfunction
+
+  function automatic bit lookup_certain(int codes);
+    return (codes & ~LOOKUP_CODES) == 0;
+  endfunction
+
   typedef struct {
     byte         kind;
     logic [31:0] spi;
@@ -589,7 +604,13 @@ package psp_pkt_pkg;
   class psp_flight;
     psp_packet    packet;
     int           code;
+    int           codes;
     bit           lookup;
+    int           lookup_state;
+    bit           lookup_steady;
+    logic         lookup_generation;
+    int           lookup_epoch;
+    bit           missed;
     longint       sop_edge;
     longint       eop_edge;
     bit           entered;
@@ -612,7 +633,13 @@ package psp_pkt_pkg;
     function new(psp_packet packet, int code);
       this.packet = packet;
       this.code = code;
+      codes = 1 << code;
       lookup = looked_up(code);
+      lookup_state = LOOKUP_OPEN;
+      lookup_steady = 1'b0;
+      lookup_generation = 1'b0;
+      lookup_epoch = -1;
+      missed = 1'b0;
       sop_edge = -1;
       eop_edge = -1;
       entered = 1'b0;

@@ -18,6 +18,10 @@ module psp_slice_tb;
   localparam int EVENT_LAG_LIMIT = 4;
   localparam int LOOKUP_EVENT_LIMIT = 16;
   localparam int HIT_LATENCY_LIMIT = 13;
+  localparam int CONFIG_CYCLES = 16;
+  localparam int FREE_CYCLES = 16;
+  localparam int READY_STREAK_CYCLES = 64;
+  localparam int REQUEST_READY_LIMIT = 64;
   localparam int MAX_ERRORS = 10;
   localparam int WIRE_EXTRA_BYTES = 24;
   localparam real LINE_GBPS = 400.0;
@@ -224,6 +228,52 @@ module psp_slice_tb;
   bit            spi_seen [logic [31:0]];
   bit            used_place [2][256];
 
+  // Configuration history at the ports
+  longint        config_first[$];
+  longint        config_last[$];
+  psp_config_t   config_settings[$];
+
+  // Lookup events waiting for the packet they belong to
+  typedef struct {
+    longint edge_at;
+    bit     hit;
+    int     ready_streak;
+  } lookup_event_t;
+
+  lookup_event_t lookup_events[$];
+
+  // Broadcast writes judged again once the lookups around them are known
+  typedef struct {
+    logic [31:0] spi;
+    logic        generation;
+    int          epoch;
+    longint      arrival;
+    int          index [2];
+    psp_place_t  prior [2];
+    psp_place_t  later [2];
+  } pending_fill_t;
+
+  pending_fill_t pending_fills[$];
+
+  // Last tracker activity per SPI and generation
+  typedef struct {
+    longint last_miss;
+    longint last_left;
+    longint last_fill;
+    longint last_request;
+    int     open_misses;
+  } activity_t;
+
+  typedef struct {
+    logic [32:0] request;
+    longint      miss_edge;
+    int          ready_cycles;
+  } expected_request_t;
+
+  activity_t         tracker_activity [logic [32:0]];
+  expected_request_t expected_requests[$];
+  int                ready_streak;
+
   // Output monitor state
   logic         last_out_valid;
   logic         last_out_ready;
@@ -349,7 +399,7 @@ module psp_slice_tb;
       else if (flight.left && flight.last_out_edge < now - 1)
         state = PIN_NO;
       else if (flight.bank == bank)
-        state = flight.left_first ? PIN_MAYBE : PIN_YES;
+        state = flight.left ? PIN_MAYBE : PIN_YES;
       else if (flight.bank < 0)
         state = PIN_MAYBE;
       else
@@ -368,19 +418,242 @@ module psp_slice_tb;
     int slot;
     int epoch;
     longint found;
+    pending_fill_t item;
     slot = fill.spi[31];
     if (fill.error)
       return;
+    // Packets that arrive after the broadcast may pin a place before the write, so until the second
+    // judgement every place that is not surely pinned may be pinned
     for (int b = 0; b < 2; b++)
-      pins[b] = pin_state(b, hash_index(b, fill.spi), now);
+      pins[b] = (pin_state(b, hash_index(b, fill.spi), now) == PIN_YES) ? PIN_YES : PIN_MAYBE;
     if (history[slot].steady(now - TOGGLE_GUARD, now)) begin
-      if (history[slot].generation_at(now) == fill.generation)
+      if (history[slot].generation_at(now) == fill.generation) begin
+        for (int b = 0; b < 2; b++) begin
+          item.index[b] = hash_index(b, fill.spi);
+          item.prior[b] = cache.places[b][item.index[b]];
+        end
         cache.fill(fill.spi, fill.generation, fill.epoch, now, pins, 1'b0);
+        for (int b = 0; b < 2; b++)
+          item.later[b] = cache.places[b][item.index[b]];
+        item.spi = fill.spi;
+        item.generation = fill.generation;
+        item.epoch = fill.epoch;
+        item.arrival = now;
+        pending_fills.push_back(item);
+      end
     end else begin
       found = history[slot].find(now - TOGGLE_GUARD, now, 1'b1, fill.generation, 1'b1, epoch);
       if (found >= 0)
         cache.fill(fill.spi, fill.generation, fill.epoch, now, pins, 1'b1);
     end
+  endfunction
+
+  // Bank that a packet hit, judged on the cache as it was before a broadcast, or -1
+  function automatic int fill_hit_bank(psp_flight flight, pending_fill_t item);
+    psp_place_t place;
+    bit known [2];
+    bit match [2];
+    bit fill_place [2];
+    int index;
+    if (!flight.lookup_steady)
+      return -1;
+    if (flight.packet.spi() == item.spi)
+      return flight.bank;
+    for (int b = 0; b < 2; b++) begin
+      index = hash_index(b, flight.packet.spi());
+      fill_place[b] = index == item.index[b];
+      place = fill_place[b] ? item.prior[b] : cache.places[b][index];
+      known[b] = place.kind != PLACE_UNKNOWN && place.changed_at <= flight.sop_edge - VISIBLE_CYCLES;
+      match[b] = place.kind == PLACE_VALID && place.spi == flight.packet.spi()
+                 && place.generation == flight.lookup_generation && place.epoch == flight.lookup_epoch;
+    end
+    if (known[0] && match[0] && (!fill_place[0] || (known[1] && !match[1])))
+      return 0;
+    if (known[0] && !match[0] && known[1] && match[1])
+      return 1;
+    return -1;
+  endfunction
+
+  // A place is pinned for a write if it is pinned in any cycle from the arrival to the write, which
+  // comes within VISIBLE_CYCLES. A packet of another SPI that hit the place around the broadcast proves
+  // that the write did not go there: had it gone there first, the packet could not have hit.
+  function automatic int fill_pin(int bank, pending_fill_t item);
+    int result;
+    int state;
+    int hit_bank;
+    longint arrival;
+    psp_flight flight;
+    result = PIN_NO;
+    arrival = item.arrival;
+    for (int i = 0; i < flights.size() + recent.size(); i++) begin
+      flight = (i < flights.size()) ? flights[i] : recent[i - flights.size()];
+      if (!flight.lookup || !flight.entered || flight.sop_edge >= arrival + VISIBLE_CYCLES)
+        continue;
+      if (hash_index(bank, flight.packet.spi()) != item.index[bank])
+        continue;
+      if (flight.left && flight.last_out_edge < arrival - 1)
+        continue;
+      state = PIN_MAYBE;
+      if (flight.lookup_done) begin
+        hit_bank = fill_hit_bank(flight, item);
+        if (flight.lookup_hit && hit_bank == bank) begin
+          if (flight.packet.spi() != item.spi || flight.lookup_edge < arrival - 1)
+            state = (!flight.left || flight.last_out_edge > arrival + 1) ? PIN_YES : PIN_MAYBE;
+        end else if (flight.lookup_edge < arrival - 1 && (!flight.lookup_hit || hit_bank >= 0)) begin
+          state = PIN_NO;
+        end
+      end
+      if (state == PIN_YES)
+        result = PIN_YES;
+      else if (state == PIN_MAYBE && result == PIN_NO)
+        result = PIN_MAYBE;
+    end
+    return result;
+  endfunction
+
+  function automatic bit same_place(psp_place_t a, psp_place_t b);
+    return a.kind == b.kind && a.spi == b.spi && a.generation == b.generation && a.epoch == b.epoch
+           && a.changed_at == b.changed_at;
+  endfunction
+
+  // Judge a broadcast write again with the lookups of the cycles after it
+  function automatic void refill(pending_fill_t item, longint now);
+    int pins [2];
+    for (int b = 0; b < 2; b++)
+      if (!same_place(cache.places[b][item.index[b]], item.later[b]))
+        return;
+    for (int k = 0; k < 2; k++)
+      if (!history[k].steady(item.arrival - TOGGLE_GUARD, now))
+        return;
+    for (int b = 0; b < 2; b++)
+      pins[b] = fill_pin(b, item);
+    for (int b = 0; b < 2; b++)
+      cache.places[b][item.index[b]] = item.prior[b];
+    cache.fill(item.spi, item.generation, item.epoch, item.arrival, pins, 1'b0);
+  endfunction
+
+  // Configuration history and the header codes that it allows
+  function automatic void update_codes(psp_flight flight, longint now);
+    flight.codes = 0;
+    foreach (config_settings[i])
+      if (config_first[i] <= now && config_last[i] >= flight.sop_edge)
+        flight.codes = flight.codes | (1 << header_error(flight.packet, config_settings[i]));
+    if (flight.lookup_state == LOOKUP_OPEN)
+      flight.lookup = lookup_possible(flight.codes);
+  endfunction
+
+  function automatic void config_sample(longint now);
+    psp_config_t settings;
+    int last;
+    settings.version_mask = cfg_version_mask;
+    settings.cookie_allowed = cfg_cookie_allowed;
+    settings.cookie_required = cfg_cookie_required;
+    last = config_settings.size() - 1;
+    if (last >= 0 && config_settings[last].version_mask == settings.version_mask
+        && config_settings[last].cookie_allowed == settings.cookie_allowed
+        && config_settings[last].cookie_required == settings.cookie_required)
+      return;
+    if (last >= 0)
+      config_last[last] = now + CONFIG_CYCLES - 1;
+    config_first.push_back(now);
+    config_last.push_back(64'h7FFF_FFFF_FFFF_FFFF);
+    config_settings.push_back(settings);
+    foreach (flights[i])
+      if (flights[i].entered && !flights[i].left_first)
+        update_codes(flights[i], now);
+  endfunction
+
+  function automatic string code_list(int codes);
+    string text;
+    text = "";
+    for (int c = 0; c < 16; c++)
+      if (codes & (1 << c))
+        text = {text, (text == "") ? "" : " or ", $sformatf("%0d", c)};
+    return text;
+  endfunction
+
+  // A miss must take a new entry and send its request when no entry can be held
+  function automatic logic [32:0] request_key(logic [31:0] spi, logic generation);
+    return {generation, spi};
+  endfunction
+
+  function automatic void touch_activity(logic [32:0] key);
+    activity_t item;
+    if (tracker_activity.exists(key))
+      return;
+    item.last_miss = -1000;
+    item.last_left = -1000;
+    item.last_fill = -1000;
+    item.last_request = -1000;
+    item.open_misses = 0;
+    tracker_activity[key] = item;
+  endfunction
+
+  function automatic bit tracker_free(logic [32:0] key, longint at, int streak);
+    activity_t item;
+    if (outstanding.exists(key) || streak < READY_STREAK_CYCLES)
+      return 1'b0;
+    if (!tracker_activity.exists(key))
+      return 1'b1;
+    item = tracker_activity[key];
+    return item.open_misses == 0 && at - item.last_left > FREE_CYCLES && at - item.last_miss > FREE_CYCLES
+           && at - item.last_fill > VISIBLE_CYCLES + FREE_CYCLES && at - item.last_request > FREE_CYCLES;
+  endfunction
+
+  function automatic void note_miss(psp_flight flight, longint at, int streak);
+    logic [32:0] key;
+    expected_request_t expected;
+    for (int g = 0; g < 2; g++) begin
+      if (flight.lookup_steady && flight.lookup_generation != g)
+        continue;
+      key = request_key(flight.packet.spi(), g);
+      if (flight.lookup_steady && tracker_free(key, at, streak)) begin
+        expected.request = key;
+        expected.miss_edge = at;
+        expected.ready_cycles = 0;
+        expected_requests.push_back(expected);
+      end
+      touch_activity(key);
+      tracker_activity[key].last_miss = at;
+      tracker_activity[key].open_misses++;
+    end
+  endfunction
+
+  function automatic void note_left(psp_flight flight, longint now);
+    logic [32:0] key;
+    if (!flight.missed)
+      return;
+    for (int g = 0; g < 2; g++) begin
+      if (flight.lookup_steady && flight.lookup_generation != g)
+        continue;
+      key = request_key(flight.packet.spi(), g);
+      touch_activity(key);
+      tracker_activity[key].last_left = now;
+      tracker_activity[key].open_misses--;
+    end
+  endfunction
+
+  function automatic void request_check(longint now);
+    int index;
+    if (key_req_valid && key_req_ready) begin
+      index = -1;
+      foreach (expected_requests[i])
+        if (index < 0 && expected_requests[i].request == {key_req_gen, key_req_spi})
+          index = i;
+      if (index >= 0)
+        expected_requests.delete(index);
+    end
+    for (int i = expected_requests.size() - 1; i >= 0; i--) begin
+      if (key_req_ready)
+        expected_requests[i].ready_cycles++;
+      if (expected_requests[i].ready_cycles > REQUEST_READY_LIMIT) begin
+        fail($sformatf("no key request for SPI %08h generation %0d, which missed at edge %0d with no tracker entry held",
+                       expected_requests[i].request[31:0], expected_requests[i].request[32],
+                       expected_requests[i].miss_edge));
+        expected_requests.delete(i);
+      end
+    end
+    ready_streak = key_req_ready ? ready_streak + 1 : 0;
   endfunction
 
   // Old-generation state of a slot that the slice must report
@@ -465,25 +738,40 @@ module psp_slice_tb;
   function automatic void first_beat(psp_flight flight, longint now);
     int seen_error;
     int out_length;
+    bit allowed;
     logic [511:0] expected;
     seen_error = out_desc[DESC_ERROR_LSB +: 4];
     flight.seen_descriptor = out_desc;
+    update_codes(flight, now);
     flight.left_first = 1'b1;
     flight.first_out_edge = now;
-    if (flight.code != ERR_OK) begin
+    allowed = (seen_error == ERR_KEY) ? (flight.codes & (1 << ERR_OK)) != 0 : (flight.codes & (1 << seen_error)) != 0;
+    if (allowed) begin
+      flight.code = (seen_error == ERR_KEY) ? ERR_OK : seen_error;
+      if (flight.lookup_state == LOOKUP_DONE && !looked_up(flight.code))
+        fail($sformatf("%s left with error %0d, which is not looked up, but a lookup event was taken as its own",
+                       flight_name(flight), seen_error));
+      if (flight.lookup_state == LOOKUP_SKIPPED && looked_up(flight.code))
+        fail($sformatf("%s left with error %0d, which is looked up, but its lookup was judged skipped",
+                       flight_name(flight), seen_error));
+    end
+    if (flight.lookup_state == LOOKUP_OPEN)
+      flight.lookup = allowed ? looked_up(flight.code) : lookup_possible(flight.codes);
+    if (!allowed) begin
+      fail($sformatf("%s left with error %0d, expected %s%s", flight_name(flight), seen_error, code_list(flight.codes),
+                     (flight.codes & (1 << ERR_OK)) ? " (or 9 for a key error)" : ""));
+      flight.out_data = output_bytes(flight.packet, seen_error);
+    end else if (flight.code != ERR_OK) begin
       expected = descriptor(flight.packet, flight.code, '0, 1'b0, 1'b0);
       if (out_desc !== expected)
         fail($sformatf("descriptor of %s\n  expected %h\n  seen     %h", flight_name(flight), expected, out_desc));
       flight.out_data = output_bytes(flight.packet, flight.code);
-    end else if (seen_error == ERR_OK || seen_error == ERR_KEY) begin
+    end else begin
       flight.out_data = output_bytes(flight.packet, seen_error);
       if (flight.lookup_done)
         judge_key(flight);
       else
         judge_queue.push_back(flight);
-    end else begin
-      fail($sformatf("%s left with error %0d, expected 0 (or 9 for a key error)", flight_name(flight), seen_error));
-      flight.out_data = output_bytes(flight.packet, seen_error);
     end
     if (seen_error != ERR_OK)
       count_errors++;
@@ -516,6 +804,7 @@ module psp_slice_tb;
       if (!out_sop)
         fail($sformatf("first output beat of %s without out_sop", flight_name(flight)));
       first_beat(flight, now);
+      resolve_lookups();
     end else begin
       if (out_sop)
         fail($sformatf("out_sop on beat %0d of %s", flight.out_beat, flight_name(flight)));
@@ -541,10 +830,14 @@ module psp_slice_tb;
     if ((out_data & mask) !== (expected & mask))
       fail($sformatf("data of beat %0d of %s\n  expected %h\n  seen     %h", flight.out_beat, flight_name(flight),
                      expected & mask, out_data & mask));
+    if ((out_data & ~mask) !== '0)
+      fail($sformatf("unused bytes of the last beat of %s not zero (out_empty %0d)\n  seen %h", flight_name(flight),
+                     out_empty, out_data & ~mask));
     flight.out_beat++;
     if (last || flight.out_beat >= flight.out_beats) begin
       flight.left = 1'b1;
       flight.last_out_edge = now;
+      note_left(flight, now);
       void'(flights.pop_front());
       recent.push_back(flight);
       count_out_packets++;
@@ -556,23 +849,67 @@ module psp_slice_tb;
 
   // Lookup outcome events, in lookup order
   function automatic void lookup_event(longint now);
-    psp_flight flight;
-    int slot;
-    int state;
-    int expected;
-    logic generation;
-    int epoch;
+    lookup_event_t item;
     if (evt_hit && evt_miss)
       fail("evt_hit and evt_miss in one cycle");
     if (evt_hit)
       count_event_hits++;
     if (evt_miss)
       count_event_misses++;
-    if (lookup_queue.size() == 0) begin
-      fail("lookup event with no packet waiting for its lookup");
-      return;
+    item.edge_at = now;
+    item.hit = evt_hit;
+    item.ready_streak = ready_streak;
+    lookup_events.push_back(item);
+    resolve_lookups();
+  endfunction
+
+  // A packet whose header codes include both looked-up and other codes (a configuration change) waits
+  // for its first beat out before the next event is handed on
+  function automatic void resolve_lookups();
+    psp_flight flight;
+    bit looked;
+    while (lookup_queue.size() > 0) begin
+      flight = lookup_queue[0];
+      if (flight.left_first)
+        looked = flight.lookup;
+      else if (lookup_events.size() == 0)
+        break;
+      else if (!lookup_possible(flight.codes))
+        looked = 1'b0;
+      else if (lookup_certain(flight.codes))
+        looked = 1'b1;
+      else
+        break;
+      if (looked && lookup_events.size() == 0)
+        break;
+      void'(lookup_queue.pop_front());
+      if (!looked) begin
+        flight.lookup = 1'b0;
+        flight.lookup_state = LOOKUP_SKIPPED;
+        continue;
+      end
+      take_lookup(flight, lookup_events.pop_front());
     end
-    flight = lookup_queue.pop_front();
+    if (lookup_queue.size() == 0 && lookup_events.size() > 0) begin
+      fail("lookup event with no packet waiting for its lookup");
+      lookup_events.delete();
+    end
+    while (judge_queue.size() > 0 && judge_queue[0].lookup_done)
+      judge_key(judge_queue.pop_front());
+  endfunction
+
+  function automatic void take_lookup(psp_flight flight, lookup_event_t item);
+    int slot;
+    int state;
+    int expected;
+    logic generation;
+    int epoch;
+    longint now;
+    bit evt_hit;
+    now = item.edge_at;
+    evt_hit = item.hit;
+    flight.lookup = 1'b1;
+    flight.lookup_state = LOOKUP_DONE;
     flight.lookup_done = 1'b1;
     flight.lookup_edge = now;
     flight.lookup_hit = evt_hit;
@@ -581,6 +918,9 @@ module psp_slice_tb;
       state = history[slot].state_at(flight.sop_edge);
       generation = history[slot].generations[state];
       epoch = history[slot].epochs[state];
+      flight.lookup_steady = 1'b1;
+      flight.lookup_generation = generation;
+      flight.lookup_epoch = epoch;
       expected = cache.expect_lookup(flight.packet.spi(), generation, epoch, history[slot].valids[state],
                                      flight.sop_edge);
       flight.expected_lookup = expected;
@@ -599,8 +939,10 @@ module psp_slice_tb;
       if (evt_hit)
         flight.bank = cache.hit_bank(flight.packet.spi(), generation, epoch, flight.sop_edge);
     end
-    while (judge_queue.size() > 0 && judge_queue[0].lookup_done)
-      judge_key(judge_queue.pop_front());
+    if (!evt_hit) begin
+      flight.missed = 1'b1;
+      note_miss(flight, now, item.ready_streak);
+    end
   endfunction
 
   // Top model: requests, derivation, broadcasts, rotation
@@ -799,6 +1141,11 @@ module psp_slice_tb;
     departed_edges.delete();
     departed_errors.delete();
     outstanding.delete();
+    lookup_events.delete();
+    pending_fills.delete();
+    tracker_activity.delete();
+    expected_requests.delete();
+    ready_streak = 0;
     if (sending != null && sending_beat > 0)
       sending = null;
     sending_beat = 0;
@@ -826,9 +1173,9 @@ module psp_slice_tb;
   function automatic void cycle();
     longint now;
     psp_flight flight;
-    psp_config_t settings;
     logic [32:0] request;
     now = edge_count;
+    config_sample(now);
 
     if (now > max_edges) begin
       fail($sformatf("watchdog: run longer than %0d cycles", max_edges));
@@ -890,18 +1237,14 @@ module psp_slice_tb;
       end else begin
         flight = sending.flight;
         if (sending_beat == 0) begin
-          settings.version_mask = cfg_version_mask;
-          settings.cookie_allowed = cfg_cookie_allowed;
-          settings.cookie_required = cfg_cookie_required;
-          flight.code = header_error(flight.packet, settings);
-          flight.lookup = looked_up(flight.code);
           flight.sop_edge = now;
+          flight.code = header_error(flight.packet, config_settings[config_settings.size() - 1]);
+          update_codes(flight, now);
           flight.entered = 1'b1;
           if (now == clear_done_edge)
             first_cycle_packets++;
           flights.push_back(flight);
-          if (flight.lookup)
-            lookup_queue.push_back(flight);
+          lookup_queue.push_back(flight);
           spi_seen[flight.packet.spi()] = 1'b1;
           count_in_packets++;
           if (flight.tag == TAG_MEASURE) begin
@@ -922,7 +1265,9 @@ module psp_slice_tb;
       end
     end
 
-    // Lookup outcomes
+    // Broadcast writes judged again, then lookup outcomes
+    while (pending_fills.size() > 0 && now - pending_fills[0].arrival >= VISIBLE_CYCLES)
+      refill(pending_fills.pop_front(), now);
     if (evt_hit || evt_miss)
       lookup_event(now);
     while (judge_queue.size() > 0 && now - judge_queue[0].first_out_edge > LOOKUP_EVENT_LIMIT) begin
@@ -938,6 +1283,8 @@ module psp_slice_tb;
       request = {key_fill_gen, key_fill_spi};
       if (outstanding.exists(request))
         outstanding.delete(request);
+      touch_activity(request);
+      tracker_activity[request].last_fill = now;
       cache_fill(broadcast_wire, now);
     end
 
@@ -956,7 +1303,7 @@ module psp_slice_tb;
     end
     if (out_valid && out_ready)
       output_beat(now);
-    while (recent.size() > 0 && recent[0].last_out_edge < now - 4)
+    while (recent.size() > 0 && recent[0].last_out_edge < now - 2 * VISIBLE_CYCLES)
       void'(recent.pop_front());
 
     // Packet events
@@ -998,11 +1345,14 @@ module psp_slice_tb;
       if (!spi_seen.exists(key_req_spi))
         fail($sformatf("request for SPI %08h, which no packet carried", key_req_spi));
       outstanding[request] = now;
+      touch_activity(request);
+      tracker_activity[request].last_request = now;
       if (outstanding.num() > max_outstanding)
         max_outstanding = outstanding.num();
       top_request(key_req_spi, key_req_gen, now);
     end
 
+    request_check(now);
     busy_check(now);
     last_sampled_reset = 1'b0;
     drive(now);
@@ -1195,6 +1545,23 @@ module psp_slice_tb;
       return spi;
     end
     fail("no SPI left with unused places");
+    return 32'h1;
+  endfunction
+
+  // An SPI of the slot with the given index in one bank and an unused place in the other
+  function automatic logic [31:0] spi_at(int bank, int index, int slot);
+    logic [31:0] spi;
+    int other;
+    for (int tries = 0; tries < 400000; tries++) begin
+      spi = $urandom;
+      spi[31] = slot;
+      other = hash_index(1 - bank, spi);
+      if (spi[30:0] == 0 || hash_index(bank, spi) != index || used_place[1 - bank][other])
+        continue;
+      used_place[1 - bank][other] = 1'b1;
+      return spi;
+    end
+    fail("no SPI left with that index");
     return 32'h1;
   endfunction
 
@@ -1692,6 +2059,29 @@ module psp_slice_tb;
     send_header(pick(pool), 1000, 42, header, 0, 50);
     wait_idle(5000);
 
+    // Header at every offset, with and without a gap after the first beat
+    for (int p = 0; p <= 112; p++) begin
+      header = error_header(0);
+      if (p <= 104 && p % 2 == 1) begin
+        header.v = 1;
+        header.ext_len = 2;
+        header.crypt_offset = 2 + p % 3;
+      end else begin
+        header.crypt_offset = p % 4;
+      end
+      length = p + 56 + $urandom_range(80);
+      send_header(pick(pool), length, p, header, (p % 3 == 0) ? -1 : 0, p % 5);
+    end
+    wait_idle(5000);
+
+    // Length error at the last beat, which holds byte e + 15, around the key of a miss
+    header = error_header(0);
+    header.crypt_offset = 60;
+    for (int gap = 30; gap < 76; gap++) begin
+      send_header(fresh_spi(gap % 2), 311 + gap % 3, 42, header, 3, gap);
+      wait_idle(3000);
+    end
+
     // Other configurations
     set_config(16'h0000, 1'b1, 1'b0);
     header = error_header(0);
@@ -1723,6 +2113,9 @@ module psp_slice_tb;
     header.version = 5;
     send_header(pick(pool), 82, 42, header, -1, 0);
 
+    // Configuration changes in mid traffic
+    config_traffic(pool);
+
     // Random headers under random configurations
     for (int round = 0; round < 6; round++) begin
       set_config((round == 0) ? 16'h000A : 16'($urandom), $urandom_range(1), $urandom_range(3) == 0);
@@ -1743,6 +2136,53 @@ module psp_slice_tb;
       out_ready_percent = 100;
     end
     set_config(16'h000A, 1'b1, 1'b0);
+  endtask
+
+  function automatic void random_config();
+    int choice;
+    choice = $urandom_range(5);
+    cfg_version_mask = (choice == 0) ? 16'h000A : (choice == 1) ? 16'h0002 : (choice == 2) ? 16'h0008
+                     : (choice == 3) ? 16'hFFFF : 16'($urandom);
+    cfg_cookie_allowed = $urandom_range(3) != 0;
+    cfg_cookie_required = $urandom_range(3) == 0;
+  endfunction
+
+  // Packets whose codes depend on the configuration, with changes between them. A packet whose first beat
+  // arrives CONFIG_CYCLES after a change must see it; nearer ones may see either setting.
+  task automatic config_traffic(logic [31:0] pool[$]);
+    psp_header_t header;
+    psp_packet packet;
+    int offset;
+    int length;
+    for (int round = 0; round < 3; round++) begin
+      out_ready_percent = (round == 1) ? 70 : 100;
+      gap_percent = (round == 2) ? 20 : 0;
+      for (int i = 0; i < 160; i++) begin
+        header = random_header();
+        header.spi = pick(pool);
+        if ($urandom_range(1)) begin
+          header.ext_len = 8'(1 + header.v);
+          header.fixed = 1'b1;
+          header.crypt_offset = header.v ? 6'($urandom_range(3, 1)) : 6'($urandom_range(2));
+        end
+        offset = ($urandom_range(3) == 0) ? $urandom_range(104) : 42;
+        if ($urandom_range(4) == 0)
+          length = $urandom_range(offset + 23, offset + 1);
+        else
+          length = $urandom_range(offset + 200, offset + 40);
+        packet = build_packet(length, offset, header);
+        if (header_undefined(packet))
+          continue;
+        void'(queue_packet(packet, 0, 0));
+      end
+      while (send_queue.size() > 0) begin
+        wait_edges($urandom_range(40, 1));
+        random_config();
+      end
+      wait_idle(20000);
+    end
+    out_ready_percent = 100;
+    gap_percent = 0;
   endtask
 
   task automatic run_misses();
@@ -1882,8 +2322,10 @@ module psp_slice_tb;
     logic [31:0] b;
     quad_t quads[$];
     longint at;
-    int offsets [22];
+    int offsets [58];
     bit stall;
+    logic [31:0] spi;
+    int bank1_index;
     gap_percent = 0;
     setup(1'b1);
 
@@ -1908,7 +2350,11 @@ module psp_slice_tb;
     wait_idle(2000);
 
     // Broadcast into a just-probed index, without and with a stall of the output
-    offsets = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 13, 16, 2, 4, 6, 8, 12, 16, 24, 40};
+    // A negative offset sends the broadcast first, so the packet's pin is set between its arrival and write.
+    // From entry 40 on the packet is of C, which hits bank 1.
+    offsets = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 13, 16, 2, 4, 6, 8, 12, 16, 24, 40,
+                -1, -2, -3, -4, -5, -6, -7, -8, -9, -10, -11, -12, -13, -14, -15, -3, -6, -9,
+                -4, -3, -2, -1, 0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, -2, 4};
     foreach (offsets[i]) begin
       quads.push_back(make_quad(i % 2));
       other_request(quads[i].a);
@@ -1917,12 +2363,12 @@ module psp_slice_tb;
     end
     wait_idle($size(offsets) * 3 * KEY_CYCLES + 1000);
     foreach (offsets[i]) begin
-      stall = i >= 14;
+      stall = (i >= 14 && i < 22) || (i >= 37 && i < 40) || i >= 56;
       wait_edges(KEY_CYCLES + 4);
-      at = edge_count + 4;
+      at = edge_count + 4 - ((offsets[i] < 0) ? offsets[i] : 0);
       if (stall)
         out_hold_low = 1'b1;
-      void'(queue_packet(minimum_packet(quads[i].a, i % 2), at, 0));
+      void'(queue_packet(minimum_packet((i >= 40) ? quads[i].c : quads[i].a, i % 2), at, 0));
       broadcast_at(quads[i].b, at + offsets[i]);
       if (stall) begin
         wait_edges(offsets[i] + 24);
@@ -1938,6 +2384,122 @@ module psp_slice_tb;
       void'(queue_packet(minimum_packet(quads[i].d, 1'b0), 0, 0));
     end
     wait_idle(20000);
+
+    // Both places pinned by hits in different banks, so the write is skipped
+    quads.delete();
+    for (int i = 0; i < 6; i++) begin
+      quads.push_back(make_quad(i % 2));
+      other_request(quads[i].a);
+      other_request(quads[i].d);
+      other_request(quads[i].c);
+    end
+    wait_idle(20 * KEY_CYCLES);
+    foreach (quads[i]) begin
+      wait_edges(KEY_CYCLES + 4);
+      out_hold_low = 1'b1;
+      void'(queue_packet(minimum_packet(quads[i].a, i % 2), edge_count + 2, 0));
+      if (i < 4)
+        void'(queue_packet(minimum_packet(quads[i].c, 1'b0), edge_count + 4, 0));
+      wait_edges(24 + 8 * i);
+      broadcast_at(quads[i].b, edge_count + 2);
+      wait_edges(30);
+      out_hold_low = 1'b0;
+      wait_idle(2000);
+      wait_edges(20);
+      void'(queue_packet(minimum_packet(quads[i].a, 1'b0), 0, 0));
+      void'(queue_packet(minimum_packet(quads[i].c, 1'b0), 0, 0));
+      void'(queue_packet(minimum_packet(quads[i].b, 1'b1), 0, 0));
+      wait_idle(2000);
+    end
+
+    // A hit in bank 1 at the bank-0 index of a broadcast pins nothing of it. E holds that bank-0 place and
+    // the bank-1 place of X is free, so X goes to bank 1 and E stays.
+    for (int i = 0; i < 4; i++) begin
+      quads.delete();
+      for (int tries = 0; tries < 20; tries++) begin
+        quads.push_back(make_quad(i % 2));
+        if (!used_place[0][hash_index(1, quads[$].a)])
+          break;
+      end
+      bank1_index = hash_index(1, quads[$].a);
+      used_place[0][bank1_index] = 1'b1;
+      a = spi_at(0, bank1_index, i % 2);
+      b = spi_at(0, bank1_index, (i + 1) % 2);
+      other_request(quads[$].a);
+      other_request(quads[$].d);
+      other_request(quads[$].c);
+      other_request(b);
+      wait_idle(10 * KEY_CYCLES);
+      wait_edges(KEY_CYCLES + 4);
+      out_hold_low = 1'b1;
+      void'(queue_packet(minimum_packet(quads[$].c, 1'b0), edge_count + 2, 0));
+      wait_edges(20 + 2 * i);
+      broadcast_at(a, edge_count + 2);
+      wait_edges(30);
+      out_hold_low = 1'b0;
+      wait_idle(2000);
+      void'(queue_packet(minimum_packet(b, 1'b0), 0, 0));
+      void'(queue_packet(minimum_packet(a, 1'b1), 0, 0));
+      void'(queue_packet(minimum_packet(quads[$].c, 1'b0), 0, 0));
+      wait_idle(2000);
+    end
+
+    // A queue of waiting hits, every third one of C in bank 1, the rest at other bank-0 places. X shares the
+    // bank-1 place of C and has a free bank-0 place, so it must go to bank 0 whatever queue slots the hits take.
+    quads.delete();
+    quads.push_back(make_quad(1));
+    pool.delete();
+    for (int i = 0; i < 8; i++)
+      pool.push_back(fresh_spi(i % 2));
+    other_request(quads[0].a);
+    other_request(quads[0].d);
+    other_request(quads[0].c);
+    foreach (pool[i])
+      other_request(pool[i]);
+    wait_idle(20 * KEY_CYCLES);
+    for (int round = 0; round < 6; round++) begin
+      for (int tries = 0; tries < 1000; tries++) begin
+        spi = quads[0].c ^ one_bank_difference(1);
+        if (!used_place[0][hash_index(0, spi)])
+          break;
+      end
+      used_place[0][hash_index(0, spi)] = 1'b1;
+      wait_edges(KEY_CYCLES + 4);
+      out_hold_low = 1'b1;
+      for (int j = 0; j < 56; j++)
+        void'(queue_packet(minimum_packet(((j + round) % 3 == 0) ? quads[0].c : pick(pool), j % 2), 0, 0));
+      wait_sent(2000);
+      wait_edges(12);
+      broadcast_at(spi, edge_count + 2);
+      wait_edges(30);
+      out_hold_low = 1'b0;
+      wait_idle(4000);
+      void'(queue_packet(minimum_packet(spi, 1'b0), 0, 0));
+      void'(queue_packet(minimum_packet(quads[0].c, 1'b1), 0, 0));
+      wait_idle(2000);
+    end
+
+    // Hits waiting at other indices of both banks pin nothing that a fresh SPI needs
+    quads.delete();
+    quads.push_back(make_quad(0));
+    other_request(quads[0].a);
+    other_request(quads[0].d);
+    other_request(quads[0].c);
+    wait_idle(10 * KEY_CYCLES);
+    for (int i = 0; i < 4; i++) begin
+      spi = fresh_spi(i % 2);
+      wait_edges(KEY_CYCLES + 4);
+      out_hold_low = 1'b1;
+      void'(queue_packet(minimum_packet(quads[0].a, 1'b0), edge_count + 2, 0));
+      void'(queue_packet(minimum_packet(quads[0].c, 1'b1), edge_count + 4, 0));
+      wait_edges(20);
+      broadcast_at(spi, edge_count + 2);
+      wait_edges(24 + 4 * i);
+      void'(queue_packet(minimum_packet(spi, 1'b0), edge_count + 2, 0));
+      wait_edges(20);
+      out_hold_low = 1'b0;
+      wait_idle(2000);
+    end
 
     // A full tracker stalls a hit whose index the stall-ending fill shares
     quads.delete();
@@ -2075,6 +2637,8 @@ module psp_slice_tb;
 
   task automatic run_keyerr();
     logic [31:0] pool[$];
+    logic [31:0] spi;
+    longint requests_before;
     psp_packet packet;
     gap_percent = 0;
     setup(1'b0);
@@ -2090,6 +2654,20 @@ module psp_slice_tb;
     wait_idle(20000);
     if (count_key_errors != 150)
       fail($sformatf("%0d of 150 packets left with error KEY before any key was loaded", count_key_errors));
+
+    // One SPI at a time, so every miss finds its entry freed and sends a request
+    for (int i = 0; i < 4; i++) begin
+      spi = pool[i];
+      requests_before = count_requests;
+      for (int j = 0; j < 3; j++) begin
+        void'(queue_packet(minimum_packet(spi, j % 2), 0, 0));
+        wait_idle(2000);
+        wait_edges(FREE_CYCLES + 8 * j);
+      end
+      if (count_requests - requests_before != 3)
+        fail($sformatf("%0d key requests for three packets of SPI %08h sent one at a time", count_requests - requests_before,
+                       spi));
+    end
 
     // Slot 0 loaded in mid traffic, then slot 1
     start_schedule(edge_count + 4);
@@ -2203,8 +2781,11 @@ module psp_slice_tb;
       random_traffic(pool, 150, 1'b0);
       for (int i = 0; i < 4; i++)
         other_request(($urandom_range(1)) ? pick(pool) : $urandom);
-      while (send_queue.size() > 20)
+      while (send_queue.size() > 20) begin
         @(negedge core_clk);
+        if (round % 2 == 1 && $urandom_range(150) == 0)
+          random_config();
+      end
       if (round == 2) begin
         out_hold_low = 1'b1;
         wait_edges(400);
@@ -2215,6 +2796,9 @@ module psp_slice_tb;
     out_ready_percent = 100;
     gap_percent = 0;
     req_ready_percent = 100;
+    cfg_version_mask = 16'h000A;
+    cfg_cookie_allowed = 1'b1;
+    cfg_cookie_required = 1'b0;
   endtask
 
   // Main

@@ -8,33 +8,50 @@ a 16-byte boundary with a 512-bit crypto descriptor beside its first beat. The t
 keys that slices miss, by AES-CMAC from one of two master keys, and holds the registers behind APB. The
 block is built on ASAP7 for 1.06 GHz (943 ps) at SS, 0.63 V, 100 C, under the NIC's manufacturability rules.
 
-![Placed slice](runs/psp_slice_place_r1.png)
+![Placed slice](runs/psp_slice_place_r3.png)
 
-*The placed slice (run r1): west logic, the two tag SRAMs, the hold buffer's four columns with channels A
+*The placed slice (run r3): west logic, the two tag SRAMs, the hold buffer's four columns with channels A
 and B, the key SRAMs around channel K, and the east logic.*
 
 ## Status
 
-The design is not signed off. Figures below come from commit `COMMIT` and the runs named in `runs/`.
+The design is not signed off, and no level is routed yet. The figures below come from the commit that
+carries this README and from the runs named in `runs/`; bench figures are from `signoff run --only
+bench` on that RTL.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| line rate per stream, minimum-size packets | at least 400 Gb/s | 421.8 Gb/s | slice bench `test=workload` |
-| hit latency, first beat in to first beat out | at most 13 cycles | 12 | slice bench `test=workload` |
-| key derivation rate | at most 56 cycles a key | 56 | top bench `test=keys` |
-| slice setup slack at placement, slow corner | within 47 ps of 943 ps | -227 ps | r1 |
+| line rate per stream, minimum-size packets | at least 400 Gb/s | 421.8 Gb/s (slice), 415.7 Gb/s (top, lowest stream) | slice and top bench `test=workload` |
+| hit latency, first beat in to first beat out | at most 13 cycles | 12 (slice), 11 (top) | slice and top bench `test=workload` |
+| key derivation rate | at most 56 cycles a key | 56.0 | top bench `test=keys` |
+| line rate at 129 to 164 bytes | at least 400 Gb/s | 479.3 Gb/s | slice bench `test=sizes` |
+| slice setup slack after placement, slow corner | no worse than -47 ps at this stage | -74 ps (TNS -1.8 ns) | r3 |
+| slice utilization, cells and SRAMs over the core | 48% to start | 48.8% | r3 |
+| global-route overflow over the slice's SRAM columns | none | 0 (M6 at 31%) | r1 |
+| SLVT share | at most 28% per level | 12.8% of the placed slice's 65,379 instances (taps included) | r3 |
+| insertion delay, skew, IR drop, DRC, LVS | as the specification | not measured yet | |
 
 ## Closed and open
 
 Closed:
-- Specification, plan and review table (`doc/`).
-- Protocol models of the key messages and the lookup pipeline (`make model`).
+- Specification, plan and review table (`doc/`), with the three cases of the second review settled in
+  the design and covered by tests.
+- Protocol models of the key messages and the lookup pipeline (`make model`), with ten known-bad
+  variants each rejected.
 - Reference model with FIPS 197 and SP 800-38B answers (`python3 tests/test_model.py`).
-- Full-size RTL of both levels; the slice testbench passes on it, with coverage and mutants.
+- Full-size RTL of both levels. Both testbenches pass on it; coverage passes at both levels, and the top's
+  mutants are being judged.
+- The slice through placement on its designed floorplan, with the manufacturability rules, scan and the
+  early sign-off checks passing on the placed database.
 
-Open:
-- Placed timing of the slice, and placement of the top.
-- Everything from the clock tree on (routing, GDS, sign-off).
+Open (each is a row of `signoff/pending`):
+- Slice timing at placement is 27 ps short of the stage's aim; the worst paths are the hold buffer's
+  lane select and the reset tree, which timing repair after the clock tree is meant to take.
+- Slice mutants: 24 of 30 caught (80%, at least 85% needed); better tests for the survivors are in work.
+- The top's global placement diverges (GPL-0305) with the port buffers along the die edges.
+- Everything from the clock tree on at both levels: routing, GDS, the project's own scripts for scan
+  shift, four-state reset, flat timing, insertion delay and the routed-rule report, and `signoff run`.
+- The locked planned sizes and the requirements' cell estimates disagree (see `signoff/pending`).
 
 ## Building
 
