@@ -48,3 +48,13 @@ slice also holds 17,604 um2 of SRAM. A run that decided something has a record b
      - not routed
      - 8,789
      - `r3 <r3_slice_placement.rst>`_
+   * - t1
+     - ``psp_top``
+     - floorplan; global placement diverged
+     - 
+     - 
+     - 
+     - 
+     - not routed
+     - 2,739 (synthesis)
+     - `t1 <t1_top_trial.rst>`_

@@ -28,6 +28,7 @@ bench` on that RTL.
 | slice setup slack after placement, slow corner | no worse than -47 ps at this stage | -74 ps (TNS -1.8 ns) | r3 |
 | slice utilization, cells and SRAMs over the core | 48% to start | 48.8% | r3 |
 | global-route overflow over the slice's SRAM columns | none | 0 (M6 at 31%) | r1 |
+| top band utilization, cells and SRAMs over the band | 50% to start | 35.9% (2,739 um2 of cells before padding, 722 um2 of SRAM, 9,644 um2 band) | t1 |
 | SLVT share | at most 28% per level | 12.8% of the placed slice's 65,379 instances (taps included) | r3 |
 | insertion delay, skew, IR drop, DRC, LVS | as the specification | not measured yet | |
 
@@ -39,16 +40,15 @@ Closed:
 - Protocol models of the key messages and the lookup pipeline (`make model`), with ten known-bad
   variants each rejected.
 - Reference model with FIPS 197 and SP 800-38B answers (`python3 tests/test_model.py`).
-- Full-size RTL of both levels. Both testbenches pass on it; coverage passes at both levels, and the top's
-  mutants are being judged.
+- Full-size RTL of both levels. Both testbenches pass on it, with coverage, and with mutants: 28 of 30
+  caught and 19 of 20 in control logic at the slice, 28 of 30 and 16 of 20 at the top.
 - The slice through placement on its designed floorplan, with the manufacturability rules, scan and the
   early sign-off checks passing on the placed database.
 
 Open (each is a row of `signoff/pending`):
 - Slice timing at placement is 27 ps short of the stage's aim; the worst paths are the hold buffer's
   lane select and the reset tree, which timing repair after the clock tree is meant to take.
-- Slice mutants: 24 of 30 caught (80%, at least 85% needed); better tests for the survivors are in work.
-- The top's global placement diverges (GPL-0305) with the port buffers along the die edges.
+- The top's global placement diverges (GPL-0305): the top's own cells drift over the slices (run t1); a placement region for the band is the next step.
 - Everything from the clock tree on at both levels: routing, GDS, the project's own scripts for scan
   shift, four-state reset, flat timing, insertion delay and the routed-rule report, and `signoff run`.
 - The locked planned sizes and the requirements' cell estimates disagree (see `signoff/pending`).
@@ -66,4 +66,5 @@ a level off.
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each |
 | `make model` | the protocol models (needs Debian's `rumur`) |
 
-CI runs `.ci/run`, which calls `make ci`.
+CI runs `.ci/run`, which calls `make ci`. It takes longer than the 20 minutes aimed at: the top's
+mutants alone take about 20 minutes on four threads, beside the slice's flow through placement.
