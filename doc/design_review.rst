@@ -63,13 +63,14 @@ column names the test or run that shows the fix holds. Bench runs are named by t
      - serious
      - the buffer is split by bit range into channels A and B, and the tracker's key store sits in
        channel K, so about 570 bits cross a hold-buffer column and 830 a key column
-     - the slice's global-route congestion map in runs/
+     - the slice's M6 congestion map of run r1 (zero overflow, M6 at 31%, densest over key bank 1)
    * - R8
      - The top's own cells in a 24 um band came to 70% utilization, and measured over the core less the
        slices to 27%
      - serious
      - utilization at the top is measured over the logic band, sized at about 34 um
-     - the floorplan check on the top and the placed band's density in runs/
+     - the band utilization printed by the top's floorplan (run t1: 35.9% against 50%, since the top's
+       cells came to 2,739 um2 against the plan's 4,000); the placed band waits for the top's placement
    * - R9
      - Rotation needs the only round unit for one block (K1)
      - minor

@@ -35,3 +35,16 @@ These figures are from placement, before any timing repair; the flow repairs tim
 clock tree. The lane select wants a copy of its register per 128-bit column, placed in channels A and B,
 and the reset wants a tree built by the flow rather than by the placer's buffering. Both are the next
 changes; the placed slack is still outside the 47 ps aimed at for this stage.
+
+The clock-tree stage was tried on this database twice. Both times the tree was built (167 delay
+buffers, 27,180 um2 of cells after it) and the stage then stopped with a crash in OpenSTA while the
+post-tree hook read the constraints again::
+
+   source /work/main/flow/scripts/post_cts.tcl
+   Signal 11 received
+    3# sta::Sta::delaysInvalidFromFanin(sta::Vertex*) in /usr/local/bin/openroad.bin
+    4# sta::Sta::delaysInvalidFromFanin(sta::Port const*) in /usr/local/bin/openroad.bin
+
+Unsetting the port delays first stopped the same crash in a session on the placed database, but not
+after the tree. The hook's way of reading the constraints again after the tree is still open, and no
+post-tree slack exists yet.
