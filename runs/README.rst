@@ -58,3 +58,13 @@ slice also holds 17,604 um2 of SRAM. A run that decided something has a record b
      - not routed
      - 2,739 (synthesis)
      - `t1 <t1_top_trial.rst>`_
+   * - t2
+     - ``psp_top``
+     - detailed placement
+     - -2,052 (slice view without a clock tree)
+     - -5,501
+     - 
+     - not run
+     - not routed
+     - 3,852 with taps
+     - `t2 <t2_top_placement.rst>`_

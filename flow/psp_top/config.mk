@@ -87,8 +87,13 @@ export SCAN_CHAINS        = core_clk:3 apb_pclk:1
 export SCAN_FIRST_CHAIN   = 32
 
 # Placement
-export PRE_GLOBAL_PLACE_TCL   = $(FLOW_SCRIPTS)/mfg_rules.tcl
-export PRE_DETAIL_PLACE_TCL   = $(FLOW_SCRIPTS)/mfg_rules.tcl
+# The top's own cells are fenced into the band for global placement, and the
+# fence is lifted again before legalization.
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_SCRIPTS)/place_top.tcl
+export PRE_DETAIL_PLACE_TCL   = $(FLOW_SCRIPTS)/place_top.tcl
+# Repeaters that timing-driven placement puts over a slice move up to about
+# 100 um to the nearest rows in a channel, the band or a die-edge strip.
+export DETAIL_PLACEMENT_ARGS  = -max_displacement {150 150}
 export PLACE_DENSITY          = 0.55
 # Over the slices only M7 is free, so the routability model sees most of the die as overflowed
 # and its cell inflation diverged (GPL-0305). The band is routed and checked at global route.

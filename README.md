@@ -25,6 +25,7 @@ bench` on that RTL.
 | hit latency, first beat in to first beat out | at most 13 cycles | 12 (slice), 11 (top) | slice and top bench `test=workload` |
 | key derivation rate | at most 56 cycles a key | 56.0 | top bench `test=keys` |
 | line rate at 129 to 164 bytes | at least 400 Gb/s | 479.3 Gb/s | slice bench `test=sizes` |
+| top placed, four slices and the band | plan's floorplan | placed, 40,280 instances; slack not meaningful yet | t2 |
 | slice setup slack after placement, slow corner | no worse than -47 ps at this stage | -74 ps (TNS -1.8 ns) | r3 |
 | slice utilization, cells and SRAMs over the core | 48% to start | 48.8% | r3 |
 | global-route overflow over the slice's SRAM columns | none | 0 (M6 at 31%) | r1 |
@@ -43,12 +44,15 @@ Closed:
 - Full-size RTL of both levels. Both testbenches pass on it, with coverage, and with mutants: 28 of 30
   caught and 19 of 20 in control logic at the slice, 28 of 30 and 16 of 20 at the top.
 - The slice through placement on its designed floorplan, with the manufacturability rules, scan and the
-  early sign-off checks passing on the placed database.
+  early sign-off checks passing on the placed database; the top through placement on the placed
+  slice's abstract (run t2), with the early checks passing on its netlist.
 
 Open (each is a row of `signoff/pending`):
 - Slice timing at placement is 27 ps short of the stage's aim; the worst paths are the hold buffer's
   lane select and the reset tree, which timing repair after the clock tree is meant to take.
-- The top's global placement diverges (GPL-0305): the top's own cells drift over the slices (run t1); a placement region for the band is the next step.
+- The top is placed (run t2, its logic fenced into the band during global placement), but its slack
+  means nothing yet: the slice's timing view was written before the slice had a clock tree.
+- The clock-tree stage crashes in OpenSTA when its hook reads the constraints again after the tree (r3).
 - Everything from the clock tree on at both levels: routing, GDS, the project's own scripts for scan
   shift, four-state reset, flat timing, insertion delay and the routed-rule report, and `signoff run`.
 - The locked planned sizes and the requirements' cell estimates disagree (see `signoff/pending`).
