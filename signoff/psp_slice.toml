@@ -17,11 +17,11 @@ sdc = ["constraints/psp_slice.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["tb/sram/fakeram_256x128.v"]
+model = ["tb/sram/psp_sram_model.v", "tb/sram/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeram7_256x34"
-model = ["tb/sram/fakeram7_256x34.v"]
+model = ["tb/sram/psp_sram_model.v", "tb/sram/fakeram7_256x34.v"]
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -23,15 +23,15 @@ lib = { slow = "build/psp_slice/views/psp_slice_slow.lib", fast = "build/psp_sli
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["tb/sram/fakeram_256x128.v"]
+model = ["tb/sram/psp_sram_model.v", "tb/sram/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeram7_256x34"
-model = ["tb/sram/fakeram7_256x34.v"]
+model = ["tb/sram/psp_sram_model.v", "tb/sram/fakeram7_256x34.v"]
 
 [[macro]]
 name = "fakeram7_128x64"
-model = ["tb/sram/fakeram7_128x64.v"]
+model = ["tb/sram/psp_sram_model.v", "tb/sram/fakeram7_128x64.v"]
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

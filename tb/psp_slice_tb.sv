@@ -1459,7 +1459,7 @@ module psp_slice_tb;
     $finish;
   endfunction
 
-  // Sequencer helpers
+  // Sequencer tasks
   task automatic wait_edges(int cycles);
     repeat (cycles) @(negedge core_clk);
   endtask

@@ -977,7 +977,7 @@ module psp_top_tb;
     wait_recovered();
   endtask
 
-  // Traffic helpers
+  // Traffic tasks
 
   bit spi_used [logic [31:0]];
 

@@ -1,24 +1,20 @@
-// Simulation model of fakeram7_256x34: writes replace the word, reads return the old word
+// Simulation model of fakeram7_256x34
 module fakeram7_256x34 (
-   output reg [33:0] rd_out,
-   input      [7:0] addr_in,
-   input             we_in,
-   input      [33:0] wd_in,
-   input             clk,
-   input             ce_in
+   output [33:0] rd_out,
+   input  [7:0] addr_in,
+   input         we_in,
+   input  [33:0] wd_in,
+   input         clk,
+   input         ce_in
 );
 
-   reg [33:0] mem [0:255];
-
-   always @(posedge clk) begin
-      if (ce_in) begin
-         if (we_in)
-            mem[addr_in] <= wd_in;
-         rd_out <= mem[addr_in];
-      end
-      else begin
-         rd_out <= {34{1'bx}};
-      end
-   end
+   psp_sram_model #(.BITS(34), .DEPTH(256), .ADDR_WIDTH(8)) u_model (
+      .rd_out  (rd_out),
+      .addr_in (addr_in),
+      .we_in   (we_in),
+      .wd_in   (wd_in),
+      .clk     (clk),
+      .ce_in   (ce_in)
+   );
 
 endmodule
