@@ -15,9 +15,9 @@ and B, the key SRAMs around channel K, and the east logic.*
 
 ## Status
 
-The design is not signed off, and no level is routed yet. The figures below come from the commit that
-carries this README and from the runs named in `runs/`; bench figures are from `signoff run --only
-bench` on that RTL.
+The design is not signed off, and no level is routed yet. The figures below come from commit 0afe984
+(later commits change only documents) and from the runs named in `runs/`; bench figures are from
+`signoff run --only bench` on that RTL.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -55,6 +55,8 @@ Open (each is a row of `signoff/pending`):
 - The clock-tree stage crashes in OpenSTA when its hook reads the constraints again after the tree (r3).
 - Everything from the clock tree on at both levels: routing, GDS, the project's own scripts for scan
   shift, four-state reset, flat timing, insertion delay and the routed-rule report, and `signoff run`.
+- The hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) and their make target wait for routed
+  databases.
 - The locked planned sizes and the requirements' cell estimates disagree (see `signoff/pending`).
 
 ## Building
