@@ -5,10 +5,10 @@ THREADS ?= 8
 export THREADS
 export TMPDIR := /tmp
 
-SIGNOFF_CI := lock,design,bench,mutants
+SIGNOFF_CI := lock,design,bench,coverage,mutants
 
 .PHONY: all ci ci-bench ci-flow test-model bench-slice bench-top early-slice early-top check-floorplan \
-        model slice top signoff handoff clean
+        model slice top signoff own-checks check-cases flat-timing handoff clean
 
 all: signoff
 
@@ -24,7 +24,13 @@ ci:
 	tail -n 40 build/ci-flow.log; \
 	test $$bench -eq 0 -a $$flow_status -eq 0
 
-ci-bench: test-model bench-slice bench-top
+# The two levels' benches run side by side, four threads each.
+ci-bench: test-model
+	$(MAKE) bench-slice > build/ci-bench-slice.log 2>&1 & slice=$$!; \
+	$(MAKE) bench-top; top=$$?; \
+	wait $$slice; slice_status=$$?; \
+	tail -n 20 build/ci-bench-slice.log; \
+	test $$top -eq 0 -a $$slice_status -eq 0
 
 ci-flow: slice-place early-slice check-floorplan slice-abstract-placed top-synth early-top
 
@@ -84,9 +90,55 @@ slice-abstract: slice-finish
 
 top: slice slice-abstract $(addprefix top-,$(STAGES))
 
-signoff: slice top
-	signoff run signoff/psp_slice.toml -j $(THREADS)
-	signoff run signoff/psp_top.toml -j $(THREADS)
+SLICE_RESULTS := build/psp_slice/results/asap7/psp_slice/base
+TOP_RESULTS   := build/psp_top/results/asap7/psp_top/base
+
+# Sign-off: the command's whole run on each level, then the project's own checks. A failing
+# run does not stop the ones after it; the target fails at the end if any own check failed,
+# and the command prints its own verdict for each level.
+OWN_CHECKS := layout-slice layout-top scan-slice scan-top reset-x-slice reset-x-top \
+              reset-x-slice-gates reset-x-top-gates flat-timing check-cases
+
+signoff: slice slice-abstract top
+	-signoff run signoff/psp_slice.toml -j $(THREADS)
+	-signoff run signoff/psp_top.toml -j $(THREADS)
+	$(MAKE) own-checks
+
+own-checks:
+	scripts/run_check.sh layout-slice scripts/layout_rules.sh $(SLICE_RESULTS)/6_final.odb psp_slice
+	scripts/run_check.sh layout-top scripts/layout_rules.sh $(TOP_RESULTS)/6_final.odb psp_top
+	scripts/run_check.sh scan-slice tests/scan/run.sh psp_slice $(SLICE_RESULTS)/6_final.odb \
+	  $(SLICE_RESULTS)/psp_slice_scan_chains.tsv
+	scripts/run_check.sh scan-top tests/scan/run.sh psp_top $(TOP_RESULTS)/6_final.odb \
+	  $(TOP_RESULTS)/psp_top_scan_chains.tsv $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/psp_slice_scan_chains.tsv
+	scripts/run_check.sh reset-x-slice tests/reset_x/run.sh psp_slice
+	scripts/run_check.sh reset-x-top tests/reset_x/run.sh psp_top
+	scripts/run_check.sh reset-x-slice-gates tests/reset_x/run.sh psp_slice $(SLICE_RESULTS)/6_final.odb
+	scripts/run_check.sh reset-x-top-gates tests/reset_x/run.sh psp_top $(TOP_RESULTS)/6_final.odb \
+	  $(SLICE_RESULTS)/6_final.odb
+	scripts/run_check.sh flat-timing $(MAKE) flat-timing
+	scripts/run_check.sh check-cases $(MAKE) check-cases
+	scripts/check_summary.sh $(OWN_CHECKS)
+
+# Each own check is seen to fail on a bad input: these runs must fail, with status 1.
+check-cases:
+	for fault in scan_broken_link scan_skipped_flop; do \
+	  SCAN_CASE=tests/cases/$$fault.tcl SCAN_WORK=build/cases/$$fault \
+	    tests/scan/run.sh psp_slice $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/psp_slice_scan_chains.tsv; \
+	  test $$? -eq 1 || exit 1; \
+	done
+	RESET_X_CASE=tests/cases/reset_x_short_reset.args RESET_X_WORK=build/cases/short_reset \
+	  tests/reset_x/run.sh psp_slice; test $$? -eq 1
+	RESET_X_CASE=tests/cases/reset_x_reset_sync_undriven.sv RESET_X_WORK=build/cases/sync_undriven \
+	  tests/reset_x/run.sh psp_top; test $$? -eq 1
+	mkdir -p build/cases
+	for rule in reserved trunk padding slvt utilization; do \
+	  CASE_INPUT=$(TOP_RESULTS)/6_final.odb CASE_OUTPUT=build/cases/layout_$$rule.odb \
+	    openroad -exit -no_init -threads 1 tests/cases/layout_rules_$$rule.tcl > build/cases/layout_$$rule.log 2>&1 || exit 1; \
+	  scripts/layout_rules.sh build/cases/layout_$$rule.odb psp_top > build/cases/layout_$$rule.check 2>&1; \
+	  test $$? -eq 1 || exit 1; \
+	done
+	scripts/check_summary.sh no_such_check; test $$? -eq 1
 
 clean:
 	rm -rf build/psp_slice build/psp_top build/signoff

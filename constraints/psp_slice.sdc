@@ -37,8 +37,10 @@ if {$mode eq "func"} {
 }
 
 # Drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 3 [get_ports *]
+# The clock port has no driving cell: the top's tree drives it, and the timing view would
+# otherwise count the cell's delay into every arc. The supply ports are left out of the load.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 3 [concat [all_inputs] [all_outputs]]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

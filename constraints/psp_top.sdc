@@ -39,7 +39,8 @@ if {$mode eq "func"} {
 
 # Drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 3 [get_ports *]
+# The supply ports are left out of the load.
+set_load 3 [concat [all_inputs] [all_outputs]]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -238,8 +238,16 @@ Clocking
 pin is at most 600 ps, because the parser and the GCM engines are balanced to it, and its skew is at
 most 100 ps, both measured flat. The budget is 200 ps for the top's trunk to the slices' clock pins,
 350 ps from a slice's pin to its sinks, and 50 ps of margin. Trunk nets, those that drive clock buffers
-or clock gates, run on M5 and M6 in a slice and on M6 and M7 at the top. The SRAM clock pins hang on the
-register tree, not on a separate macro tree, so that they are balanced with the flops that read them.
+or clock gates, run on M5 and M6 in a slice and on M6 and M7 at the top. The SRAM clock pins are balanced
+with the flops that read them. The tree builder puts them, with the clock gates, on a tree of their own
+whose root it delays to the registers' latency; joining each SRAM to the nearest register leaf after the
+tree instead left them up to 590 ps later than the registers' median (run r4), so the builder's macro tree
+stands.
+
+Clock gates serve the packet path (``psp_hdr_extract``, ``psp_realign``, ``psp_desc_build``). A gate's
+clock arrives ahead of its registers by the depth of the tree below it, and the enables of the lookup
+side (``psp_key_cache``, ``psp_miss_tracker``, ``psp_pkt_queue``) come from SRAM reads and tag compares
+late in the cycle; they missed the gates' setup by up to 335 ps (run r4) and keep plain enables.
 
 ``apb_pclk`` (10 ns) is asynchronous to ``core_clk``. All crossings go through ``psp_cdc``: single-bit
 toggles and reset indications through two-stage synchronizers, and held data qualified by a toggle.

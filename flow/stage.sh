@@ -26,7 +26,8 @@ case $stage in
              [[ $level == psp_top ]] && inputs="$inputs rtl/top/*.sv" ;;
   floorplan) targets="do-floorplan"
              result=2_floorplan.odb
-             inputs="constraints/$level.sdc flow/scripts/*.tcl" ;;
+             inputs="constraints/$level.sdc flow/scripts/*.tcl"
+             [[ $level == psp_top ]] && inputs="$inputs build/psp_slice/views/*" ;;
   place)     targets="do-place"
              result=3_place.odb
              inputs="" ;;
@@ -102,7 +103,7 @@ export TMPDIR=/tmp
 # Timing views are written one corner a session: with both corners loaded, the fast view gets the
 # slow corner's clock-to-output and hides hold misses at the top.
 if [[ $stage == abstract ]]; then
-  for corner in slow fast; do
+  for corner in slow fast typical; do
     make -f "$FLOW_HOME/Makefile" \
       DESIGN_CONFIG="$root/flow/$level/config.mk" \
       WORK_HOME="$root/$work" \
@@ -110,6 +111,13 @@ if [[ $stage == abstract ]]; then
       ABSTRACT_SOURCE="${ABSTRACT_SOURCE:-6_final}" \
       CORNERS="$corner" \
       "$@" $targets
+  done
+
+  # The views that the level above reads, copied so that a later run of this level
+  # does not change them under it.
+  mkdir -p "$work/views"
+  for view in $level.lef ${level}_slow.lib ${level}_fast.lib ${level}_typical.lib; do
+    cp "$results/$view" "$work/views/$view"
   done
   echo "$key" > "$keys/$stage"
   exit 0

@@ -26,6 +26,8 @@ export CORNER       = WC
 export CORNERS      = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# The typical corner serves only the timing view that the top's power analysis reads.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Synthesis
 export SYNTH_SCRIPT            = $(FLOW_SCRIPTS)/synth_psp.tcl
@@ -33,6 +35,9 @@ export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 2000
 export SYNTH_ARGS              = -noabc
 export ADDER_MAP_FILE          =
+# The lookup side's enables come from SRAM reads and tag compares late in the cycle, and
+# missed the clock gates' setup by up to 335 ps after the tree (run r4).
+export SYNTH_UNGATED_MODULES   = psp_key_cache psp_miss_tracker psp_pkt_queue
 
 # Floorplan
 # The core holds the cells (with their placement padding) and the SRAMs at 48%,
@@ -77,7 +82,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN      = 1
 
 # Clock tree and routing
-export PRE_CTS_TCL          = $(FLOW_SCRIPTS)/mfg_rules.tcl
+export PRE_CTS_TCL          = $(FLOW_SCRIPTS)/cts_pre.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/mfg_rules.tcl
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M6

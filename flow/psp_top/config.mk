@@ -17,10 +17,10 @@ export SDC_FILE     ?= $(PSP_ROOT)/constraints/psp_top.sdc
 export PSP_SDC_FILE  = $(SDC_FILE)
 
 # Slice abstract, one Liberty view a corner
-SLICE_RESULTS        ?= $(PSP_ROOT)/build/psp_slice/results/asap7/psp_slice/base
-export SLICE_LEF      ?= $(SLICE_RESULTS)/psp_slice.lef
-export SLICE_SLOW_LIB ?= $(SLICE_RESULTS)/psp_slice_slow.lib
-export SLICE_FAST_LIB ?= $(SLICE_RESULTS)/psp_slice_fast.lib
+SLICE_VIEWS          ?= $(PSP_ROOT)/build/psp_slice/views
+export SLICE_LEF      ?= $(SLICE_VIEWS)/psp_slice.lef
+export SLICE_SLOW_LIB ?= $(SLICE_VIEWS)/psp_slice_slow.lib
+export SLICE_FAST_LIB ?= $(SLICE_VIEWS)/psp_slice_fast.lib
 
 # Macros
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
@@ -85,6 +85,7 @@ export MFG_PADDING_PINS   = 5
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export SCAN_CHAINS        = core_clk:3 apb_pclk:1
 export SCAN_FIRST_CHAIN   = 32
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
 # Placement
 # The top's own cells are fenced into the band for global placement, and the
@@ -101,7 +102,7 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN      = 1
 
 # Clock tree and routing
-export PRE_CTS_TCL           = $(FLOW_SCRIPTS)/mfg_rules.tcl
+export PRE_CTS_TCL           = $(FLOW_SCRIPTS)/cts_pre.tcl
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/mfg_rules.tcl
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7

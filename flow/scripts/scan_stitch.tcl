@@ -4,7 +4,6 @@
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set chain_count $::env(SCAN_CHAINS)
 
 proc port_net { name } {
   set block [ord::get_db_block]
@@ -117,27 +116,51 @@ if { $flop_count == 0 } {
   utl::error FLW 953 "No scan flops to stitch."
 }
 
-# Chains per domain, in proportion to its flops
+# Chains per domain
+# SCAN_CHAINS is either a count, shared among the domains in proportion to their flops, or a list of
+# domain:count pairs. Chain indexes start at SCAN_FIRST_CHAIN, since a top's lower scan ports pass
+# through to its blocks.
 set domains [lsort [array names domain_flops]]
-if { [llength $domains] > $chain_count } {
-  utl::error FLW 954 "[llength $domains] clock domains need more than $chain_count chains."
-}
 array set domain_chains {}
-set spare $chain_count
-foreach domain $domains {
-  set domain_chains($domain) 1
-  incr spare -1
-}
-while { $spare > 0 } {
-  set longest [lindex $domains 0]
+if { [string first : $::env(SCAN_CHAINS)] >= 0 } {
+  set listed {}
+  foreach pair $::env(SCAN_CHAINS) {
+    lassign [split $pair :] domain count
+    set domain_chains($domain) $count
+    lappend listed $domain
+  }
   foreach domain $domains {
-    if { [llength $domain_flops($domain)] / double($domain_chains($domain)) >
-         [llength $domain_flops($longest)] / double($domain_chains($longest)) } {
-      set longest $domain
+    if { ![info exists domain_chains($domain)] } {
+      utl::error FLW 958 "SCAN_CHAINS gives no chain to clock domain $domain."
     }
   }
-  incr domain_chains($longest)
-  incr spare -1
+  set domains $listed
+  foreach domain $domains {
+    if { ![info exists domain_flops($domain)] } {
+      utl::error FLW 959 "SCAN_CHAINS names clock domain $domain, which has no scan flop."
+    }
+  }
+} else {
+  set chain_count $::env(SCAN_CHAINS)
+  if { [llength $domains] > $chain_count } {
+    utl::error FLW 954 "[llength $domains] clock domains need more than $chain_count chains."
+  }
+  set spare $chain_count
+  foreach domain $domains {
+    set domain_chains($domain) 1
+    incr spare -1
+  }
+  while { $spare > 0 } {
+    set longest [lindex $domains 0]
+    foreach domain $domains {
+      if { [llength $domain_flops($domain)] / double($domain_chains($domain)) >
+           [llength $domain_flops($longest)] / double($domain_chains($longest)) } {
+        set longest $domain
+      }
+    }
+    incr domain_chains($longest)
+    incr spare -1
+  }
 }
 
 # Order by location
@@ -196,7 +219,7 @@ set scan_enable [port_net scan_en]
 set order_file [open $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_scan_chains.tsv w]
 puts $order_file "# scan chain order written by flow/scripts/scan_stitch.tcl; QN drives the next SI"
 puts $order_file "chain\tposition\tclock\tflop"
-set index 0
+set index [expr { [info exists ::env(SCAN_FIRST_CHAIN)] ? $::env(SCAN_FIRST_CHAIN) : 0 }]
 foreach entry $chains {
   lassign $entry domain chain
   set previous [port_net "scan_in\[$index\]"]

@@ -32,6 +32,11 @@ foreach module [tee -q -s result.string select -list-mod =psp_sync*] {
 }
 close $sync_file
 
+# Copies of a register that the RTL names *_dup stay apart, so that each can be placed by its own
+# loads; without the keep attribute the merge of equal registers folds them into one.
+yosys proc
+setattr -set keep 1 w:*_dup %ci1 t:*dff* %i
+
 # Coarse synthesis, keeping units above the size threshold
 # Adders and comparators take the platform's Kogge-Stone carry tree.
 set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
@@ -60,7 +65,14 @@ yosys rename -wire -suffix _reg t:*DFF*
 
 # Latches and clock gates
 techmap -map $::env(LATCH_MAP_FILE)
-clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE
+# A gate's clock arrives ahead of its registers' by the depth of the tree below it, so an
+# enable that comes late in the cycle, from an SRAM read and a tag compare, misses the
+# gate's setup. The units named in SYNTH_UNGATED_MODULES keep plain enables.
+set gated [list *]
+foreach module [env_var_or_empty SYNTH_UNGATED_MODULES] {
+  lappend gated $module* %d
+}
+clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE {*}$gated
 
 # Flops
 # DFFHQx4 (output Q) has no scan twin, so DONT_USE_CELLS must name it and

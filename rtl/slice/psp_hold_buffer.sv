@@ -28,7 +28,6 @@ module psp_hold_buffer (
   logic         readable;
   logic         readable_after_read;
   logic         readable_without_read;
-  logic         last_read_lane;
 
   logic [1:0]   lane_enable;
   logic [1:0]   lane_write;
@@ -79,15 +78,32 @@ module psp_hold_buffer (
       read_pointer <= 10'd0;
       readable <= 1'b0;
       read_data_valid <= 1'b0;
-      last_read_lane <= 1'b0;
     end else begin
       if (read_request) begin
         read_pointer <= read_pointer_plus;
       end
       readable <= read_request ? readable_after_read : readable_without_read;
       read_data_valid <= read_request;
-      last_read_lane <= read_pointer[0];
     end
+  end
+
+  // The lane that was read, one copy of its register for each 128-bit column, so that each copy
+  // sits beside its column's multiplexers (a single register drove 512 of them and set the worst
+  // placed path). Synthesis keeps registers named *_dup apart.
+  for (genvar column = 0; column < 4; column++) begin : g_read_lane
+    logic read_lane_dup;
+
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        read_lane_dup <= 1'b0;
+      end else begin
+        read_lane_dup <= read_pointer[0];
+      end
+    end
+
+    assign read_data[column * 128 +: 128] = read_lane_dup
+                                          ? lane_read_data[1][column * 128 +: 128]
+                                          : lane_read_data[0][column * 128 +: 128];
   end
 
   // phase is the write lane of this cycle, so the other lane may read
@@ -173,8 +189,5 @@ module psp_hold_buffer (
     .write_data (stage_data[1][511:384]),
     .read_data  (lane_read_data[1][511:384])
   );
-
-  // read data of the lane that was read
-  assign read_data = last_read_lane ? lane_read_data[1] : lane_read_data[0];
 
 endmodule

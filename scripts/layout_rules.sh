@@ -1,0 +1,36 @@
+#!/bin/bash
+# usage: scripts/layout_rules.sh ODB LEVEL [NAME=VALUE ...]
+# Passes only when all five checks print PASS; a crash, a time-out or a missing line fails.
+set -uo pipefail
+
+if [[ $# -lt 2 ]]; then
+  echo "usage: $0 ODB LEVEL [NAME=VALUE ...]" >&2
+  exit 2
+fi
+root=$(cd "$(dirname "$0")/.." && pwd)
+export LAYOUT_RULES_ODB=$1
+export LAYOUT_RULES_LEVEL=$2
+shift 2
+export LAYOUT_RULES_SETTINGS="$*"
+
+output=$(timeout 900 openroad -exit -no_init -no_splash -threads 1 "$root/scripts/layout_rules.tcl" 2>&1)
+status=$?
+echo "$output"
+
+expected="reserved_track_shapes trunk_shapes_below padding_violations slvt_pct utilization_pct"
+found=$(echo "$output" | awk '/^CHECK [a-z_]+ (PASS|FAIL) [^ ]+ [^ ]+$/ {print $2}' | xargs)
+passed=$(echo "$output" | awk '/^CHECK [a-z_]+ PASS [^ ]+ [^ ]+$/ {print $2}' | xargs)
+
+if [[ $status -ne 0 ]]; then
+  echo "layout_rules: FAIL (openroad exit status $status)"
+  exit 1
+fi
+if [[ $found != "$expected" ]]; then
+  echo "layout_rules: FAIL (checks printed: ${found:-none})"
+  exit 1
+fi
+if [[ $passed != "$expected" ]]; then
+  echo "layout_rules: FAIL"
+  exit 1
+fi
+echo "layout_rules: PASS"

@@ -1,0 +1,639 @@
+# Manufacturability rules, SLVT share and utilization of one level's database
+# Run through scripts/layout_rules.sh, which passes the database, the level and
+# any setting that overrides the level's config.mk.
+
+set root [file normalize [file join [file dirname [info script]] ..]]
+set odb_file [file normalize $::env(LAYOUT_RULES_ODB)]
+set level $::env(LAYOUT_RULES_LEVEL)
+set failures 0
+
+proc check { name passed figure limit details } {
+  if { !$passed } {
+    incr ::failures
+  }
+  puts "CHECK $name [expr { $passed ? "PASS" : "FAIL" }] $figure $limit"
+  foreach line $details {
+    puts "      $line"
+  }
+}
+
+proc um { value } {
+  return [expr { $value / double($::dbu) }]
+}
+
+proc setting { name } {
+  if { ![dict exists $::settings $name] } {
+    error "no setting $name for $::level"
+  }
+  return [dict get $::settings $name]
+}
+
+# Settings
+# The plan's limits first, then the level's config.mk, then the command line.
+set settings [dict create SLVT_LIMIT_PCT 28 PIN_ACCESS_UM 1.0]
+switch $level {
+  psp_slice { dict set settings UTILIZATION_LIMIT_PCT 48 }
+  psp_top { dict set settings UTILIZATION_LIMIT_PCT 50 }
+}
+set config_file $root/flow/$level/config.mk
+if { [file exists $config_file] } {
+  set handle [open $config_file]
+  foreach line [split [read $handle] "\n"] {
+    if { [regexp {^export\s+(MFG_\w+)\s*\??:?=\s*(.*?)\s*$} $line match name value] } {
+      dict set settings $name $value
+    }
+  }
+  close $handle
+}
+foreach assignment [expr { [info exists ::env(LAYOUT_RULES_SETTINGS)] ? $::env(LAYOUT_RULES_SETTINGS) : "" }] {
+  if { ![regexp {^(\w+)=(.*)$} $assignment match name value] } {
+    puts "layout_rules: setting '$assignment' is not NAME=VALUE"
+    exit 2
+  }
+  dict set settings $name $value
+}
+puts "layout_rules: $level, $odb_file"
+puts "layout_rules: [join [lmap {name value} $settings { string cat $name=$value }] { }]"
+
+set limits [dict create reserved_track_shapes 0 trunk_shapes_below 0 padding_violations 0 slvt_pct - utilization_pct -]
+foreach {name setting_name} {slvt_pct SLVT_LIMIT_PCT utilization_pct UTILIZATION_LIMIT_PCT} {
+  if { [dict exists $settings $setting_name] } {
+    dict set limits $name [dict get $settings $setting_name]
+  }
+}
+if { ![file exists $odb_file] || [catch { read_db $odb_file } message] } {
+  foreach name [dict keys $limits] {
+    check $name 0 unmeasured [dict get $limits $name] [list "no database: $odb_file"]
+  }
+  exit 1
+}
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+
+# Cell classes
+# Fill and decap cells are CORE SPACER and taps CORE WELLTAP in the kit's LEF.
+# Signal pins are every pin but supply pins, clock pins included.
+set standard_cells {}
+set qualifying_masters {}
+set padding_pins [expr { [dict exists $settings MFG_PADDING_PINS] ? [dict get $settings MFG_PADDING_PINS] : 0 }]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] || ![$master isCore] || [$master getType] in {CORE_SPACER CORE_WELLTAP} } {
+    continue
+  }
+  lappend standard_cells $inst
+  set master_name [$master getName]
+  if { ![dict exists $qualifying_masters $master_name] } {
+    set signal_pins 0
+    foreach mterm [$master getMTerms] {
+      if { [$mterm getSigType] ni {POWER GROUND} } {
+        incr signal_pins
+      }
+    }
+    dict set qualifying_masters $master_name [expr { $padding_pins > 0 && $signal_pins >= $padding_pins }]
+  }
+}
+
+# Routed shapes of a net
+# Each shape is its layer, box and kind (wire, via or special), on the layers
+# in keep or on every layer. A via gives one box on each of its metal layers.
+set via_cache {}
+
+proc via_boxes { via x y keep kind } {
+  if { ![dict exists $::via_cache $via] } {
+    set boxes {}
+    foreach box [$via getBoxes] {
+      set layer [$box getTechLayer]
+      if { $layer ne "NULL" && [$layer getType] eq "ROUTING" } {
+        lappend boxes [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    dict set ::via_cache $via $boxes
+  }
+  set shapes {}
+  foreach box [dict get $::via_cache $via] {
+    lassign $box layer x_low y_low x_high y_high
+    if { $keep eq {} || $layer in $keep } {
+      lappend shapes [list $layer [expr { $x + $x_low }] [expr { $y + $y_low }] [expr { $x + $x_high }] [expr { $y + $y_high }] $kind]
+    }
+  }
+  return $shapes
+}
+
+set path_iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+
+proc net_shapes { net {keep {}} } {
+  set shapes {}
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    $::path_iterator begin $wire
+    while { [$::path_iterator getNextPath $::path] } {
+      while { [$::path_iterator getNextShape $::path_shape] } {
+        set shape [$::path_shape cget -shape]
+        if { [$shape isVia] } {
+          set via [$shape getTechVia]
+          if { $via eq "NULL" } {
+            set via [$shape getVia]
+          }
+          lappend shapes {*}[via_boxes $via {*}[$shape getViaXY] $keep via]
+        } elseif { $keep eq {} || [$shape getTechLayer] in $keep } {
+          lappend shapes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] wire]
+        }
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if { [$box isVia] } {
+        set via [$box getTechVia]
+        if { $via eq "NULL" } {
+          set via [$box getBlockVia]
+        }
+        lappend shapes {*}[via_boxes $via {*}[$box getViaXY] $keep special]
+      } elseif { $keep eq {} || [$box getTechLayer] in $keep } {
+        lappend shapes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] special]
+      }
+    }
+  }
+  return $shapes
+}
+
+# Reserved tracks
+# Every fourth track of the reserved layer's grid, from its first track, must
+# stay free over the whole die: no signal wire or via, supply strap, pin or
+# fill. A shape counts when it overlaps a track's wire width, so a jog across
+# the track counts as well as a wire along it.
+proc reserved_hits { low high } {
+  set count 0
+  set index [lsearch -sorted -integer -bisect $::reserved_tracks [expr { int(ceil($high + $::half_width)) - 1 }]]
+  while { $index >= 0 && [lindex $::reserved_tracks $index] > $low - $::half_width } {
+    incr count
+    incr index -1
+  }
+  return $count
+}
+
+if { [catch {
+  set layer_name [setting MFG_RESERVED_LAYER]
+  set reserved_layer [$tech findLayer $layer_name]
+  if { $reserved_layer eq "NULL" || [$reserved_layer getType] ne "ROUTING" } {
+    error "no routing layer $layer_name"
+  }
+  set grid [$block findTrackGrid $reserved_layer]
+  if { $grid eq "NULL" } {
+    error "no track grid on $layer_name"
+  }
+  set horizontal [expr { [$reserved_layer getDirection] eq "HORIZONTAL" }]
+  set tracks [lsort -integer [expr { $horizontal ? [$grid getGridY] : [$grid getGridX] }]]
+  set reserved_tracks {}
+  for { set index 0 } { $index < [llength $tracks] } { incr index 4 } {
+    lappend reserved_tracks [lindex $tracks $index]
+  }
+  if { [llength $reserved_tracks] == 0 } {
+    error "no tracks on $layer_name"
+  }
+  set half_width [expr { [$reserved_layer getWidth] / 2.0 }]
+
+  set counts [dict create wire 0 via 0 special 0 supply 0 pin 0 fill 0]
+  set examples {}
+  set signal_nets 0
+  set routed_nets 0
+  foreach net [$block getNets] {
+    set supply [expr { [$net getSigType] in {POWER GROUND} }]
+    if { !$supply } {
+      incr signal_nets
+      if { [$net getWire] ne "NULL" } {
+        incr routed_nets
+      }
+    }
+    foreach shape [net_shapes $net [list $reserved_layer]] {
+      lassign $shape layer x_low y_low x_high y_high kind
+      set hits [expr { $horizontal ? [reserved_hits $y_low $y_high] : [reserved_hits $x_low $x_high] }]
+      if { $hits > 0 } {
+        set kind [expr { $supply ? "supply" : $kind }]
+        dict incr counts $kind $hits
+        if { [llength $examples] < 5 } {
+          lappend examples [format "%s %s at (%.3f %.3f) (%.3f %.3f)" [$net getName] $kind \
+            [um $x_low] [um $y_low] [um $x_high] [um $y_high]]
+        }
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        if { [$box getTechLayer] eq $reserved_layer } {
+          set hits [expr { $horizontal ? [reserved_hits [$box yMin] [$box yMax]] : [reserved_hits [$box xMin] [$box xMax]] }]
+          dict incr counts pin $hits
+          if { $hits > 0 && [llength $examples] < 5 } {
+            lappend examples "pin [$bterm getName]"
+          }
+        }
+      }
+    }
+  }
+  foreach fill [$block getFills] {
+    set box [$fill getRect]
+    if { [$fill getTechLayer] eq $reserved_layer } {
+      dict incr counts fill [expr { $horizontal ? [reserved_hits [$box yMin] [$box yMax]] : [reserved_hits [$box xMin] [$box xMax]] }]
+    }
+  }
+
+  set obstructed 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if { [$box getTechLayer] eq $reserved_layer } {
+      set middle [expr { $horizontal ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2 }]
+      if { [lsearch -sorted -integer $reserved_tracks $middle] >= 0 } {
+        incr obstructed
+      }
+    }
+  }
+
+  set total [tcl::mathop::+ {*}[dict values $counts]]
+  set details [list \
+    [format "%d reserved %s tracks of %d (%s, first at %.3f um, then every %.3f um), %d of them obstructed" \
+      [llength $reserved_tracks] $layer_name [llength $tracks] [string tolower [$reserved_layer getDirection]] \
+      [um [lindex $reserved_tracks 0]] [um [expr { [lindex $reserved_tracks 1] - [lindex $reserved_tracks 0] }]] $obstructed] \
+    "$routed_nets of $signal_nets signal nets routed" \
+    "on reserved tracks: [join [lmap {kind count} $counts { string cat $kind " " $count }] {, }]"]
+  foreach example $examples {
+    lappend details "  $example"
+  }
+  check reserved_track_shapes [expr { $total == 0 }] $total 0 $details
+} message] } {
+  check reserved_track_shapes 0 unmeasured 0 [list "not measured: $message"]
+}
+
+# Trunk layers
+# The clock roots are found by walking back from every register and clock
+# gate clock pin through buffers, inverters and clock gates (ICG). The tree is
+# then followed forward from each root. A clock net that drives a buffer,
+# inverter or clock gate whose output is again a clock net is a trunk net.
+# The others are leaf nets, to register, SRAM and block clock pins only.
+# A trunk net reaches its cells' M1 pins through short jogs on the lower
+# layers, so a lower shape that lies within PIN_ACCESS_UM of one of the
+# net's pins is pin access and is not counted.
+proc passing_output { iterm } {
+  set master [[$iterm getInst] getMaster]
+  set master_name [$master getName]
+  if { ![dict exists $::passing $master_name] } {
+    set inputs {}
+    set outputs {}
+    foreach mterm [$master getMTerms] {
+      if { [$mterm getSigType] in {POWER GROUND} } {
+        continue
+      }
+      switch [$mterm getIoType] {
+        INPUT { lappend inputs [$mterm getName] }
+        OUTPUT { lappend outputs [$mterm getName] }
+      }
+    }
+    set kind none
+    if { ![$master isBlock] && [llength $outputs] == 1 } {
+      if { [string match ICG* $master_name] } {
+        set kind gate
+      } elseif { [llength $inputs] == 1 } {
+        set kind buffer
+      }
+    }
+    dict set ::passing $master_name [list $kind [lindex $outputs 0]]
+  }
+  lassign [dict get $::passing $master_name] kind output
+  if { $kind eq "none" || ($kind eq "gate" && [[$iterm getMTerm] getSigType] ne "CLOCK") } {
+    return ""
+  }
+  return [[$iterm getInst] findITerm $output]
+}
+
+proc driver_input { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set inst [$iterm getInst]
+      foreach input [$inst getITerms] {
+        if { [$input isInputSignal] && [passing_output $input] ne "" } {
+          return $input
+        }
+      }
+      return ""
+    }
+  }
+  return ""
+}
+
+proc clock_reach { net } {
+  if { [dict exists $::reach $net] } {
+    return [dict get $::reach $net]
+  }
+  dict set ::reach $net 0
+  set reaches 0
+  set drives_tree 0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      set reaches 1
+      continue
+    }
+    set output [passing_output $iterm]
+    if { $output ne "" } {
+      set next [$output getNet]
+      if { $next ne "NULL" && [clock_reach $next] } {
+        set reaches 1
+        set drives_tree 1
+      }
+    } elseif { [[$iterm getMTerm] getSigType] eq "CLOCK" } {
+      set reaches 1
+    }
+  }
+  dict set ::reach $net $reaches
+  if { $reaches } {
+    lappend ::clock_nets $net
+    if { $drives_tree } {
+      lappend ::trunk_nets $net
+    }
+  }
+  return $reaches
+}
+
+if { [catch {
+  set clock_layers [setting MFG_CLOCK_LAYERS]
+  if { ![regexp {^(\w+)-(\w+)$} $clock_layers match bottom_name top_name] } {
+    error "MFG_CLOCK_LAYERS '$clock_layers' is not BOTTOM-TOP"
+  }
+  set bottom_layer [$tech findLayer $bottom_name]
+  if { $bottom_layer eq "NULL" || [$bottom_layer getType] ne "ROUTING" } {
+    error "no routing layer $bottom_name"
+  }
+  set bottom_level [$bottom_layer getRoutingLevel]
+  set access [expr { round([setting PIN_ACCESS_UM] * $dbu) }]
+
+  set passing {}
+  set roots {}
+  set visited {}
+  foreach inst $standard_cells {
+    foreach iterm [$inst getITerms] {
+      if { [[$iterm getMTerm] getSigType] ne "CLOCK" || ![$iterm isInputSignal] } {
+        continue
+      }
+      set net [$iterm getNet]
+      while { $net ne "NULL" && ![dict exists $visited $net] } {
+        dict set visited $net 1
+        set input [driver_input $net]
+        if { $input eq "" } {
+          dict set roots $net 1
+          break
+        }
+        set net [$input getNet]
+      }
+    }
+  }
+  set root_names {}
+  foreach net [dict keys $roots] {
+    set bterms [$net getBTerms]
+    lappend root_names [expr { [llength $bterms] > 0 ? "port [[lindex $bterms 0] getName]" : "net [$net getName]" }]
+  }
+
+  set reach {}
+  set clock_nets {}
+  set trunk_nets {}
+  foreach net [dict keys $roots] {
+    clock_reach $net
+  }
+  if { [llength $trunk_nets] == 0 } {
+    error "no trunk net found from [llength $root_names] clock roots ([join $root_names {, }])"
+  }
+
+  set below 0
+  set access_shapes 0
+  set examples {}
+  set layers_used {}
+  foreach net $trunk_nets {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend pins [list [expr { [$box xMin] - $access }] [expr { [$box yMin] - $access }] \
+        [expr { [$box xMax] + $access }] [expr { [$box yMax] + $access }]]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend pins [list [expr { [$box xMin] - $access }] [expr { [$box yMin] - $access }] \
+        [expr { [$box xMax] + $access }] [expr { [$box yMax] + $access }]]
+    }
+    foreach shape [net_shapes $net] {
+      lassign $shape layer x_low y_low x_high y_high kind
+      dict incr layers_used [$layer getName]
+      if { [$layer getRoutingLevel] >= $bottom_level } {
+        continue
+      }
+      set near_pin 0
+      foreach window $pins {
+        lassign $window pin_x_low pin_y_low pin_x_high pin_y_high
+        if { $x_low >= $pin_x_low && $y_low >= $pin_y_low && $x_high <= $pin_x_high && $y_high <= $pin_y_high } {
+          set near_pin 1
+          break
+        }
+      }
+      if { $near_pin } {
+        incr access_shapes
+      } else {
+        incr below
+        if { [llength $examples] < 5 } {
+          lappend examples [format "%s %s on %s at (%.3f %.3f) (%.3f %.3f)" [$net getName] $kind [$layer getName] \
+            [um $x_low] [um $y_low] [um $x_high] [um $y_high]]
+        }
+      }
+    }
+  }
+
+  set details [list \
+    "clock roots: [join $root_names {, }]" \
+    "[llength $clock_nets] clock nets, [llength $trunk_nets] of them trunk nets for $clock_layers" \
+    "trunk shapes by layer: [expr { [dict size $layers_used] > 0 ? [join [lmap {name count} [lsort -stride 2 $layers_used] { string cat $name " " $count }] {, }] : "none (not routed)" }]" \
+    [format "%d shapes below %s within %.2f um of a pin, not counted" $access_shapes $bottom_name [um $access]]]
+  foreach example $examples {
+    lappend details "  $example"
+  }
+  check trunk_shapes_below [expr { $below == 0 }] $below 0 $details
+} message] } {
+  check trunk_shapes_below 0 unmeasured 0 [list "not measured: $message"]
+}
+
+# Padding
+# Every cell with MFG_PADDING_PINS or more signal pins needs at least one free
+# site to its nearest neighbour on the left and on the right in its row. Fill
+# and tap cells are no neighbours. Two padded cells one site apart pass, so
+# the count of such pairs, which the placer's own padding would keep two sites
+# apart, is given for information.
+if { [catch {
+  if { $padding_pins < 1 } {
+    error "no MFG_PADDING_PINS"
+  }
+  set rows [$block getRows]
+  if { [llength $rows] == 0 } {
+    error "no rows"
+  }
+  set site [[[lindex $rows 0] getSite] getWidth]
+  set row_height [[[lindex $rows 0] getSite] getHeight]
+  set row_origin [tcl::mathfunc::min {*}[lmap row $rows { [$row getBBox] yMin }]]
+
+  set row_cells {}
+  set qualifying 0
+  set unplaced 0
+  foreach inst $standard_cells {
+    set padded [dict get $qualifying_masters [[$inst getMaster] getName]]
+    incr qualifying $padded
+    if { ![$inst isPlaced] } {
+      incr unplaced $padded
+      continue
+    }
+    set box [$inst getBBox]
+    for { set y [$box yMin] } { $y < [$box yMax] } { incr y $row_height } {
+      set row [expr { ($y - $row_origin) / $row_height }]
+      dict lappend row_cells $row [list [$box xMin] [$box xMax] $padded [$inst getName]]
+    }
+  }
+  if { $qualifying == 0 } {
+    error "no cell with $padding_pins or more signal pins"
+  }
+
+  set violations 0
+  set tight_pairs 0
+  set examples {}
+  dict for {row cells} $row_cells {
+    set cells [lsort -integer -index 0 $cells]
+    for { set i 1 } { $i < [llength $cells] } { incr i } {
+      lassign [lindex $cells [expr { $i - 1 }]] left_x_low left_x_high left_padded left_name
+      lassign [lindex $cells $i] right_x_low right_x_high right_padded right_name
+      set gap [expr { $right_x_low - $left_x_high }]
+      if { ($left_padded || $right_padded) && $gap < $site } {
+        incr violations
+        if { [llength $examples] < 5 } {
+          lappend examples [format "%s and %s %.3f um apart at (%.3f %.3f)" $left_name $right_name [um $gap] \
+            [um $left_x_high] [um [expr { $row_origin + $row * $row_height }]]]
+        }
+      } elseif { $left_padded && $right_padded && $gap < 2 * $site } {
+        incr tight_pairs
+      }
+    }
+  }
+  incr violations $unplaced
+
+  set masters [llength [lsearch -all [dict values $qualifying_masters] 1]]
+  set details [list \
+    [format "%d cells of %d masters with %d or more signal pins, site %.3f um" $qualifying $masters $padding_pins [um $site]] \
+    "$unplaced of them unplaced" \
+    "$tight_pairs pairs of such cells one site apart"]
+  foreach example $examples {
+    lappend details "  $example"
+  }
+  check padding_violations [expr { $violations == 0 }] $violations 0 $details
+} message] } {
+  check padding_violations 0 unmeasured 0 [list "not measured: $message"]
+}
+
+# SLVT share
+# Counted over the level's own standard cells: every instance but fill, decap,
+# tap and macro instances.
+if { [catch {
+  set limit [setting SLVT_LIMIT_PCT]
+  set slvt 0
+  foreach inst $standard_cells {
+    if { [string match *_ASAP7_75t_SL [[$inst getMaster] getName]] } {
+      incr slvt
+    }
+  }
+  if { [llength $standard_cells] == 0 } {
+    error "no standard cells"
+  }
+  set share [expr { 100.0 * $slvt / [llength $standard_cells] }]
+  check slvt_pct [expr { $share <= $limit }] [format %.2f $share] $limit \
+    [list "$slvt SLVT of [llength $standard_cells] standard cells (fill, decap, tap and macro instances left out)"]
+} message] } {
+  check slvt_pct 0 unmeasured [dict get $limits slvt_pct] [list "not measured: $message"]
+}
+
+# Utilization
+# The plan's figure: standard cells with their padding, taps included, and the
+# level's own SRAMs, over the area they are placed in. That is the core of a
+# slice, and at the top the logic band between the second and third slices
+# from the south, over the full core width. Fill and decap cells are left out.
+# The plan gives a starting utilization (48% slice, 50% top), which sizes the core and is
+# no ceiling: the figure is printed beside it, and the check fails only when it cannot be
+# measured.
+if { [catch {
+  set limit [setting UTILIZATION_LIMIT_PCT]
+  set core [$block getCoreArea]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  if { $level eq "psp_top" } {
+    set slices {}
+    foreach inst [$block getInsts] {
+      if { [[$inst getMaster] getName] eq "psp_slice" } {
+        lappend slices [list [[$inst getBBox] yMin] $inst]
+      }
+    }
+    if { [llength $slices] != 4 } {
+      error "[llength $slices] psp_slice instances, not 4"
+    }
+    set slices [lsort -integer -index 0 $slices]
+    set area_box [list [$core xMin] [[[lindex $slices 1 1] getBBox] yMax] [$core xMax] [[[lindex $slices 2 1] getBBox] yMin]]
+    set area_name band
+  } else {
+    set area_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+    set area_name core
+  }
+  lassign $area_box x_low y_low x_high y_high
+  if { $x_high <= $x_low || $y_high <= $y_low } {
+    error "empty $area_name"
+  }
+
+  set cell_area 0.0
+  set padding_area 0.0
+  set sram_area 0.0
+  set cells 0
+  set srams 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set box [$inst getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    if { $x < $x_low || $x >= $x_high || $y < $y_low || $y >= $y_high } {
+      continue
+    }
+    set area [expr { double([$master getWidth]) * [$master getHeight] }]
+    if { [$master isBlock] } {
+      if { [$master getName] ne "psp_slice" } {
+        set sram_area [expr { $sram_area + $area }]
+        incr srams
+      }
+    } elseif { [$master isCore] && [$master getType] ne "CORE_SPACER" } {
+      set cell_area [expr { $cell_area + $area }]
+      incr cells
+      if { [dict exists $qualifying_masters [$master getName]] && [dict get $qualifying_masters [$master getName]] } {
+        set padding_area [expr { $padding_area + 2.0 * $site_width * [$master getHeight] }]
+      }
+    }
+  }
+  if { $cells == 0 } {
+    error "no standard cells in the $area_name"
+  }
+  set region_area [expr { double($x_high - $x_low) * ($y_high - $y_low) }]
+  set utilization [expr { 100.0 * ($cell_area + $padding_area + $sram_area) / $region_area }]
+  set bare [expr { 100.0 * ($cell_area + $sram_area) / $region_area }]
+  set scale [expr { double($dbu) * $dbu }]
+  check utilization_pct 1 [format %.2f $utilization] start:$limit [list \
+    [format "%d cells and taps %.0f um2, padding %.0f um2, %d SRAMs %.0f um2, %s %.2f x %.2f um (%.0f um2)" \
+      $cells [expr { $cell_area / $scale }] [expr { $padding_area / $scale }] $srams [expr { $sram_area / $scale }] \
+      $area_name [um [expr { $x_high - $x_low }]] [um [expr { $y_high - $y_low }]] [expr { $region_area / $scale }]] \
+    [format "%.2f%% without the padding, %.2f%% as cells with padding over the %s less its SRAMs" $bare \
+      [expr { 100.0 * ($cell_area + $padding_area) / ($region_area - $sram_area) }] $area_name]]
+} message] } {
+  check utilization_pct 0 unmeasured [dict get $limits utilization_pct] [list "not measured: $message"]
+}
+
+puts "layout_rules: $failures of 5 checks failed"
+exit [expr { $failures > 0 }]
