@@ -70,18 +70,23 @@ slice-%:
 top-%:
 	flow/stage.sh psp_top $*
 
+# The kit has no layout for the fakeram macros, so the GDS merge leaves them empty.
+slice-finish: slice-route
+	flow/stage.sh psp_slice finish GDS_ALLOW_EMPTY='fakeram.*'
+
+top-finish: top-route
+	flow/stage.sh psp_top finish GDS_ALLOW_EMPTY='fakeram.*'
+
 slice-floorplan: slice-synth
 slice-place: slice-floorplan
 slice-cts: slice-place
 slice-grt: slice-cts
 slice-route: slice-grt
-slice-finish: slice-route
 top-floorplan: top-synth
 top-place: top-floorplan
 top-cts: top-place
 top-grt: top-cts
 top-route: top-grt
-top-finish: top-route
 
 slice: $(addprefix slice-,$(STAGES))
 
@@ -120,6 +125,9 @@ own-checks:
 	scripts/run_check.sh check-cases $(MAKE) check-cases
 	scripts/check_summary.sh $(OWN_CHECKS)
 
+flat-timing:
+	FLAT_JOBS=4 scripts/flat_timing.sh $(SLICE_RESULTS) $(TOP_RESULTS) build/flat_timing
+
 # Each own check is seen to fail on a bad input: these runs must fail, with status 1.
 check-cases:
 	for fault in scan_broken_link scan_skipped_flop; do \
@@ -136,6 +144,12 @@ check-cases:
 	  CASE_INPUT=$(TOP_RESULTS)/6_final.odb CASE_OUTPUT=build/cases/layout_$$rule.odb \
 	    openroad -exit -no_init -threads 1 tests/cases/layout_rules_$$rule.tcl > build/cases/layout_$$rule.log 2>&1 || exit 1; \
 	  scripts/layout_rules.sh build/cases/layout_$$rule.odb psp_top > build/cases/layout_$$rule.check 2>&1; \
+	  test $$? -eq 1 || exit 1; \
+	done
+	for fault in missing_spef dropped_net; do \
+	  tests/cases/flat_timing_$$fault.sh $(SLICE_RESULTS) build/cases/flat_timing_$$fault || exit 1; \
+	  FLAT_CORNERS=slow FLAT_MODES=func scripts/flat_timing.sh build/cases/flat_timing_$$fault $(TOP_RESULTS) \
+	    build/cases/flat_timing_$$fault/out > build/cases/flat_timing_$$fault.check 2>&1; \
 	  test $$? -eq 1 || exit 1; \
 	done
 	scripts/check_summary.sh no_such_check; test $$? -eq 1

@@ -1,11 +1,14 @@
 # psp_top constraints, in ps and fF
 
+# Sign-off names the mode. The flow names none and times the functional mode with scan_en free.
+set flow 0
 if {[info exists ::SIGNOFF_MODE]} {
   set mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 } else {
   set mode func
+  set flow 1
 }
 if {$mode ni {func shift}} {
   error "psp_top.sdc: unknown mode $mode"
@@ -29,7 +32,15 @@ if {$mode eq "func"} {
   # scan_mode is low in functional mode, so the resets act.
   set_case_analysis 0 [get_ports scan_mode]
   # scan_en is low, so each flop takes its functional input and the clock gates follow their enables.
-  set_case_analysis 0 [get_ports scan_en]
+  # The flow leaves it free, so that repair gives its net a buffer tree.
+  if {!$flow} {
+    set_case_analysis 0 [get_ports scan_en]
+  } else {
+    # In the flow only: scan_en changes only in shift, whose 10 ns period sign-off times it
+    # against, and at 943 ps repair would build a fast tree to every scan flop for nothing.
+    # Sign-off's functional mode holds it at 0 by the case analysis above.
+    set_false_path -setup -from [get_ports scan_en]
+  }
 } else {
   # scan_mode is high in shift and holds the reset synchronizers' outputs inactive.
   set_case_analysis 1 [get_ports scan_mode]

@@ -4,7 +4,8 @@ Dawlish-PSP timing constraints
 Each hardened level has one SDC, ``constraints/psp_top.sdc`` and ``constraints/psp_slice.sdc``, in ps
 and fF as the ASAP7 libraries are. The flow and sign-off read the same file. The Tcl or environment
 variable ``SIGNOFF_MODE`` selects the mode, ``func`` or ``shift``, and the flow runs in ``func`` when it
-is not set. Both files name only ports, clocks and library cells, so they read alike on the flow's
+is not set. The flow leaves ``scan_en`` free, so that repair builds a buffer tree for it and repairs hold
+on the shift paths; sign-off's modes hold it by case analysis. Both files name only ports, clocks and library cells, so they read alike on the flow's
 hierarchical netlist and on the flat layout. Once the clock tree is built, the flow sets
 ``::clock_tree_built`` to 1 and reads the file again. The clocks are then propagated and every port
 budget counts from the mean clock arrival at the level's own registers.
@@ -31,7 +32,9 @@ Clocks and modes
 The two clocks are asynchronous in both modes. Uncertainty is 28 ps for setup and 8 ps for hold on every
 clock. Cell and net delays are derated by 5% early and late. The fakeram macros have only a typical
 view, so their cell delays are derated by 10% instead. Every input is driven by a BUFx4_ASAP7_75t_R and
-every port carries 3 fF.
+every input and output carries 3 fF. The slice's clock port has no driving cell, because the top's
+tree drives it and the slice's timing view would count the cell's delay into every arc. The supply
+ports take no load: setting one on them after the power grid crashes OpenSTA (run r4).
 
 OpenSTA times the SI pins of the scan flops whatever ``scan_en`` holds. In ``func`` the scan ports
 therefore take the packet budgets, which keeps the chain ends constrained without an exception.

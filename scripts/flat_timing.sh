@@ -1,6 +1,6 @@
 #!/bin/bash
 # Flat timing of psp_top with its slices at every corner and mode
-# usage: scripts/flat_timing.sh SLICE_RESULTS TOP_RESULTS OUT  (env: FLAT_CORNERS, FLAT_MODES, THREADS)
+# usage: scripts/flat_timing.sh SLICE_RESULTS TOP_RESULTS OUT  (env: FLAT_CORNERS, FLAT_MODES, FLAT_JOBS, THREADS)
 set -uo pipefail
 
 if [[ $# -ne 3 ]]; then
@@ -25,7 +25,7 @@ for pair in "psp_slice $slice_results" "psp_top $top_results"; do
       status=1
     fi
   done
-  if [[ -s $folder/6_final.spef ]] && ! head -n 20 "$folder/6_final.spef" | grep -qx "\*DESIGN \"$design\""; then
+  if [[ -s $folder/6_final.spef && $(grep -m 1 '^\*DESIGN ' "$folder/6_final.spef") != "*DESIGN \"$design\"" ]]; then
     echo "CHECK ${design}_spef_design FAIL $folder/6_final.spef is not the SPEF of $design"
     status=1
   fi
@@ -39,17 +39,37 @@ fi
 expected="slice_instances black_boxes unannotated_drivers partially_annotated_drivers unparsed_annotation_lines
 constraint_problems setup_wns hold_wns sram_clock_pins untimed_clock_sinks inverted_clock_sinks insertion_max skew"
 
+# Runs
+# FLAT_JOBS runs go side by side and share the THREADS.
+parallel=${FLAT_JOBS:-1}
+run_threads=$(( threads / parallel > 0 ? threads / parallel : 1 ))
 for corner in $corners; do
   for mode in $modes; do
     run=$out/${corner}_$mode
+    rm -rf "$run"
     mkdir -p "$run"
+    while [[ $(jobs -rp | wc -l) -ge $parallel ]]; do
+      wait -n
+    done
+    (
+      FLAT_TOP_RESULTS=$top_results FLAT_SLICE_RESULTS=$slice_results FLAT_CORNER=$corner SIGNOFF_MODE=$mode \
+        FLAT_OUT=$run TMPDIR=/tmp \
+        timeout 1800 sta -no_init -no_splash -threads "$run_threads" -exit "$root/scripts/flat_timing.tcl" \
+        > "$run/flat_timing.log" 2>&1
+      echo $? > "$run/exit_code"
+    ) &
+  done
+done
+wait
+
+# Results
+for corner in $corners; do
+  for mode in $modes; do
+    run=$out/${corner}_$mode
     log=$run/flat_timing.log
-    FLAT_TOP_RESULTS=$top_results FLAT_SLICE_RESULTS=$slice_results FLAT_CORNER=$corner SIGNOFF_MODE=$mode \
-      FLAT_OUT=$run TMPDIR=/tmp \
-      timeout 1800 sta -no_init -no_splash -threads "$threads" -exit "$root/scripts/flat_timing.tcl" > "$log" 2>&1
-    code=$?
     failed=0
-    if [[ $code -ne 0 ]]; then
+    code=$(cat "$run/exit_code" 2>/dev/null || echo none)
+    if [[ $code != 0 ]]; then
       echo "$corner $mode: sta exited with $code"
       failed=1
     fi
@@ -62,7 +82,7 @@ for corner in $corners; do
     # every read; any other warning or error fails the run.
     unknown=$(grep -v -E '^(FIGURE \S+ \S+|CHECK \S+ (PASS|FAIL) \S+ \S+|FLAT TIMING DONE)$' "$log" |
               grep -v -E '^Warning 1212: \S+/platforms/asap7/lib/NLDM/\S+ line [0-9]+, timing group from output port\.$' |
-              grep -v -E '^(latest sink \S+, earliest sink \S+|(unannotated|partially annotated) driver \S+|untimed sink \S+|unparsed annotation line: .*|Warning: There (are|is) [0-9]+ .*)$')
+              grep -v -E '^(latest sink \S+, earliest sink \S+|(unannotated|partially annotated) driver \S+|untimed sink \S+|unparsed annotation line: .*|constraint problem: .*)$')
     if [[ -n $unknown ]]; then
       echo "$corner $mode: unexpected output:"
       head -n 20 <<< "$unknown" | sed 's/^/  /'

@@ -283,16 +283,16 @@ proc figure {name value} {
 }
 
 proc check {name value limit bound} {
-  if {$bound eq "max"} {
-    set verdict [expr {$value <= $limit ? "PASS" : "FAIL"}]
-  } else {
-    set verdict [expr {$value >= $limit ? "PASS" : "FAIL"}]
+  switch -- $bound {
+    max { set pass [expr {$value <= $limit}] }
+    min { set pass [expr {$value >= $limit}] }
+    exact { set pass [expr {$value == $limit}] }
   }
-  puts "CHECK $name $verdict $value $limit"
+  puts "CHECK $name [expr {$pass ? "PASS" : "FAIL"}] $value $limit"
 }
 
 # Liberty of the corner
-# The fakeram views are typical only and serve both corners; the SDC derates them by 10%.
+# The fakeram views are typical only, so they serve both corners (the SDC derates them by 10%).
 set process [dict get {slow SS fast FF} $::env(FLAT_CORNER)]
 foreach vt {L R SL} {
   read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}VT_${process}_nldm_211120.lib.gz
@@ -314,7 +314,7 @@ link_design psp_top
 
 set slices [lmap cell [get_cells -filter "ref_name == psp_slice" *] { get_full_name $cell }]
 figure slice_instances [llength $slices]
-check slice_instances [llength $slices] 4 min
+check slice_instances [llength $slices] 4 exact
 
 # OpenSTA links a missing module as an empty black box, with a warning only.
 set cells 0
@@ -371,6 +371,7 @@ foreach line [split $annotation \n] {
       puts "partially annotated driver $driver"
     }
   } elseif {$section eq "partial" && [regexp {^  \S+$} $line]} {
+    continue
   } else {
     incr unparsed
     puts "unparsed annotation line: $line"
@@ -381,20 +382,55 @@ check unannotated_drivers $unannotated 0 max
 check partially_annotated_drivers $partial 0 max
 check unparsed_annotation_lines $unparsed 0 max
 
+# Clock gates
+# OpenSTA passes no rising edge through an ICG whose ENA or SE is held at 1 (in shift, every gate):
+# the condition of its falling arc holds, so the unconditional arc is dropped and every register
+# behind the gate goes untimed. We keep constants off those two pins, so each gate passes both
+# edges and its enable check is timed in every mode.
+set gates [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
+set gate_pins {}
+foreach gate $gates {
+  lappend gate_pins [get_full_name $gate]/ENA [get_full_name $gate]/SE
+}
+suppress_msg 1521
+set_logic_dc [get_pins $gate_pins]
+figure clock_gates [llength $gates]
+
 # Constraints
 set ::SIGNOFF_MODE $::env(SIGNOFF_MODE)
 set ::clock_tree_built 1
 read_sdc $root/constraints/psp_top.sdc
-figure mode $::SIGNOFF_MODE
-figure corner $::env(FLAT_CORNER)
 
+# The gates' ENA and SE pins are free of constants now, so where a constant drove them they show
+# as unconstrained endpoints. Those are left out.
 with_output_to_variable unchecked { check_setup -verbose -no_clock -unconstrained_endpoints -multiple_clock -loops -generated_clocks }
+set freed {}
+foreach pin $gate_pins {
+  dict set freed $pin 1
+}
 set problems 0
+set listed 0
+set stated 0
+set kind ""
 foreach line [split $unchecked \n] {
-  if {[regexp {^Warning: There (?:are|is) (\d+) } $line -> count]} {
-    puts $line
-    incr problems $count
+  if {$line eq ""} continue
+  if {[regexp {^Warning: There (?:are|is) (\d+) (.*)\.$} $line -> count kind]} {
+    incr stated $count
+  } elseif {[regexp {^  (\S+)$} $line -> item]} {
+    incr listed
+    if {$kind eq "unconstrained endpoints" && [dict exists $freed $item]} continue
+    incr problems
+    if {$problems <= 10} {
+      puts "constraint problem: $kind: $item"
+    }
+  } else {
+    incr problems
+    puts "constraint problem: $line"
   }
+}
+if {$listed != $stated} {
+  puts "constraint problem: check_setup stated $stated items and listed $listed"
+  incr problems
 }
 check constraint_problems $problems 0 max
 
@@ -415,9 +451,9 @@ foreach {kind side} {setup max hold min} {
 # Insertion delay and skew
 # Every flop clocked by core_clk and every SRAM clock pin is a sink. The tree has no inverting
 # stage, so each sink takes the rising edge; a sink whose rise arrives after its fall is counted
-# as inverted and fails. A sink that no rising edge reaches is untimed and fails too (OpenSTA passes
-# no rising edge through a clock gate whose enable is held at 1). Skew is global: latest minus
-# earliest late arrival over the timed sinks.
+# as inverted and fails, as does a sink that no rising edge reaches. Skew is global: latest minus
+# earliest late arrival over the timed sinks. The limits are the specification's, 600 ps of
+# insertion delay and 100 ps of skew.
 set sinks [all_registers -clock core_clk -clock_pins]
 set srams [get_cells -hierarchical -filter "ref_name =~ fakeram*" *]
 set sram_clocks 0
@@ -430,7 +466,7 @@ foreach sram $srams {
   }
 }
 figure srams [llength $srams]
-check sram_clock_pins $sram_clocks [llength $srams] min
+check sram_clock_pins $sram_clocks [llength $srams] exact
 
 set source [get_property [sta::get_port_pin_error port [get_ports core_clk]] arrival_max_rise]
 set latest -1e30
@@ -471,6 +507,7 @@ puts "latest sink $latest_sink, earliest sink $earliest_sink"
 figure insertion_max_ps [format %.1f [expr {$latest - $source}]]
 figure insertion_min_ps [format %.1f [expr {$earliest - $source}]]
 check insertion_max [format %.1f [expr {$latest - $source}]] 600 max
+figure skew_ps [format %.1f [expr {$latest - $earliest_late}]]
 check skew [format %.1f [expr {$latest - $earliest_late}]] 100 max
 
 figure runtime_s [expr {([clock milliseconds] - $started) / 1000}]

@@ -35,9 +35,11 @@ export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 2000
 export SYNTH_ARGS              = -noabc
 export ADDER_MAP_FILE          =
-# The lookup side's enables come from SRAM reads and tag compares late in the cycle, and
-# missed the clock gates' setup by up to 335 ps after the tree (run r4).
-export SYNTH_UNGATED_MODULES   = psp_key_cache psp_miss_tracker psp_pkt_queue
+# Clock gates only where their registers lie close together. On the lookup side the enables
+# come from SRAM reads and tag compares and missed the gates' setup by up to 335 ps (run r4);
+# the gated registers of the hold buffer, realigner and descriptor builder spread over
+# 110 to 175 um, and their branches came up to 180 ps late at the fast corner (run r5).
+export SYNTH_GATED_MODULES     = psp_hdr_extract
 
 # Floorplan
 # The core holds the cells (with their placement padding) and the SRAMs at 48%,

@@ -21,6 +21,7 @@ SLICE_VIEWS          ?= $(PSP_ROOT)/build/psp_slice/views
 export SLICE_LEF      ?= $(SLICE_VIEWS)/psp_slice.lef
 export SLICE_SLOW_LIB ?= $(SLICE_VIEWS)/psp_slice_slow.lib
 export SLICE_FAST_LIB ?= $(SLICE_VIEWS)/psp_slice_fast.lib
+export ADDITIONAL_GDS  = $(PSP_ROOT)/build/psp_slice/results/asap7/psp_slice/base/6_final.gds
 
 # Macros
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
@@ -99,7 +100,10 @@ export PLACE_DENSITY          = 0.55
 # Over the slices only M7 is free, so the routability model sees most of the die as overflowed
 # and its cell inflation diverged (GPL-0305). The band is routed and checked at global route.
 export GPL_ROUTABILITY_DRIVEN = 0
-export GPL_TIMING_DRIVEN      = 1
+# Timing-driven placement stopped in its virtual buffering of an input buffer's net
+# (RSZ-2008, wire step options empty) once scan_en was left free in the flow; repair after
+# placement and after the tree does the timing work.
+export GPL_TIMING_DRIVEN      = 0
 
 # Clock tree and routing
 export PRE_CTS_TCL           = $(FLOW_SCRIPTS)/cts_pre.tcl

@@ -65,12 +65,15 @@ yosys rename -wire -suffix _reg t:*DFF*
 
 # Latches and clock gates
 techmap -map $::env(LATCH_MAP_FILE)
-# A gate's clock arrives ahead of its registers' by the depth of the tree below it, so an
-# enable that comes late in the cycle, from an SRAM read and a tag compare, misses the
-# gate's setup. The units named in SYNTH_UNGATED_MODULES keep plain enables.
+# A gate's clock arrives ahead of its registers' by the tree below it, and the tree builder
+# balances gated branches coarsely, so only the units named in SYNTH_GATED_MODULES get clock
+# gates (all units where it is unset).
 set gated [list *]
-foreach module [env_var_or_empty SYNTH_UNGATED_MODULES] {
-  lappend gated $module* %d
+if { [env_var_exists_and_non_empty SYNTH_GATED_MODULES] } {
+  set gated {}
+  foreach module $::env(SYNTH_GATED_MODULES) {
+    lappend gated $module*
+  }
 }
 clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE {*}$gated
 
