@@ -44,6 +44,9 @@ export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 2000
 export SYNTH_ARGS              = -noabc
 export ADDER_MAP_FILE          =
+# Clock gates on the event counters only, whose 32-bit groups lie within 30 um. With every
+# unit gated, hold repair after the tree stopped at its buffer limit (8,314 buffers, run t3).
+export SYNTH_GATED_MODULES     = psp_counters
 
 # Floorplan
 # South to north: u_slice0, a channel, u_slice1, the logic band, u_slice2,

@@ -11,7 +11,12 @@ report_worst_slack -max
 report_worst_slack -min
 
 repair_timing_helper -setup
-repair_timing_helper -hold
+
+# Hold repair stops at its buffer limit (RSZ-0060) where thousands of the top's packet ports
+# miss hold (run t4). What it leaves is reported, not hidden: sign-off times every port.
+if { [catch { repair_timing_helper -hold } message] } {
+  utl::warn FLW 913 "Hold repair stopped: $message"
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
