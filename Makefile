@@ -154,5 +154,16 @@ check-cases:
 	done
 	scripts/check_summary.sh no_such_check; test $$? -eq 1
 
+# Hand-off views for chip integration: each level's layout, abstract, timing views, netlist,
+# parasitics and constraints, gathered under build/handoff.
+handoff: slice slice-abstract top
+	rm -rf build/handoff
+	mkdir -p build/handoff/psp_slice build/handoff/psp_top
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.spef \
+	  build/psp_slice/views/* constraints/psp_slice.sdc build/handoff/psp_slice/
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
+	  constraints/psp_top.sdc build/handoff/psp_top/
+	cd build/handoff && sha256sum */* > SHA256SUMS
+
 clean:
-	rm -rf build/psp_slice build/psp_top build/signoff
+	rm -rf build/psp_slice build/psp_top build/signoff build/handoff

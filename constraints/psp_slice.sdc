@@ -48,9 +48,8 @@ if {$mode eq "func"} {
 }
 
 # Drive and load
-# The clock port has no driving cell: the top's tree drives it, and the timing view would
-# otherwise count the cell's delay into every arc. The supply ports are left out of the load.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# The supply ports are left out of the load.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 3 [concat [all_inputs] [all_outputs]]
 
 # On-chip variation

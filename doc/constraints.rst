@@ -32,9 +32,10 @@ Clocks and modes
 The two clocks are asynchronous in both modes. Uncertainty is 28 ps for setup and 8 ps for hold on every
 clock. Cell and net delays are derated by 5% early and late. The fakeram macros have only a typical
 view, so their cell delays are derated by 10% instead. Every input is driven by a BUFx4_ASAP7_75t_R and
-every input and output carries 3 fF. The slice's clock port has no driving cell, because the top's
-tree drives it and the slice's timing view would count the cell's delay into every arc. The supply
-ports take no load: setting one on them after the power grid crashes OpenSTA (run r4).
+every input and output carries 3 fF. The supply ports take no load: setting one on them after the
+power grid crashes OpenSTA (run r4). The slice's timing view counts the clock port's driving cell
+into every arc, about 25 ps, which the top's timing then takes as the slice's own; writing the views
+from constraints without it is open.
 
 OpenSTA times the SI pins of the scan flops whatever ``scan_en`` holds. In ``func`` the scan ports
 therefore take the packet budgets, which keeps the chain ends constrained without an exception.

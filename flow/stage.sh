@@ -22,7 +22,8 @@ stages=(synth floorplan place cts grt route finish)
 case $stage in
   synth)     targets="do-yosys-canonicalize do-yosys do-1_synth"
              result=1_synth.odb
-             inputs="rtl/common/*.sv rtl/slice/*.sv flow/scripts/synth_psp.tcl flow/$level/config.mk"
+             # Synthesis copies the constraints that every later stage reads.
+             inputs="rtl/common/*.sv rtl/slice/*.sv flow/scripts/synth_psp.tcl flow/$level/config.mk constraints/$level.sdc"
              [[ $level == psp_top ]] && inputs="$inputs rtl/top/*.sv" ;;
   floorplan) targets="do-floorplan"
              result=2_floorplan.odb

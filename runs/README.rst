@@ -68,3 +68,63 @@ slice also holds 17,604 um2 of SRAM. A run that decided something has a record b
      - not routed
      - 3,852 with taps
      - `t2 <t2_top_placement.rst>`_
+   * - r4
+     - ``psp_slice``
+     - detailed placement; clock-tree trials
+     - -10
+     - -0.02
+     - -97 (best tree trial)
+     - not run
+     - not routed
+     - 26,356 with SRAMs
+     - `r4 <r4_slice_clock_tree.rst>`_
+   * - r5
+     - ``psp_slice``
+     - clock tree with repair; global route stopped
+     - +0.3 (tree)
+     - 0
+     - -46
+     - stopped
+     - not routed
+     - 27,808 with SRAMs
+     - `r5 <r5_slice_clock_tree.rst>`_
+   * - r6
+     - ``psp_slice``
+     - clock tree, stopped in repair
+     - -1,743 (placement, ``scan_en`` timed)
+     - -8,806
+     - -61
+     - not run
+     - not routed
+     - 
+     - `r6 <r6_slice_scan_enable.rst>`_
+   * - r7
+     - ``psp_slice``
+     - detailed route, GDS, sign-off run
+     - -61 (tree), -694 (routed)
+     - -1,107 (routed)
+     - +9.7 (tree), -295 (routed, fast)
+     - 0
+     - 0 (router); sign-off drc passes
+     - 11,590 (sign-off figure)
+     - `r7 <r7_slice_routing.rst>`_
+   * - t3
+     - ``psp_top``
+     - clock tree; hold repair at its buffer limit
+     - +2.2 (placement), -305 (tree)
+     - 0 (placement)
+     - -116
+     - not run
+     - not routed
+     - 
+     - `t3 <t3_top_clock_tree.rst>`_
+   * - t4
+     - ``psp_top``
+     - clock tree; global route did not converge
+     - -271 (tree)
+     - 
+     - -101 (tree, before repair)
+     - 300,704
+     - not routed
+     - 3,500 in the band
+     - `t4 <t4_top_global_route.rst>`_

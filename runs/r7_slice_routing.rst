@@ -44,3 +44,27 @@ at synthesis when the clock gates came off, and the tree and its hold buffers ad
 core that was sized for the first count. The repair at global route was stopped, and the run goes on
 to detailed routing without it, to reach a first routed database and GDS; the slack of this run is
 not expected to close.
+
+Detailed routing and sign-off
+-----------------------------
+
+Detailed routing ended with no violations after its fifth pass (27,279 after the first), in about 55
+minutes on eight threads and 35 GB. Fill, extraction and the GDS followed. The stage's own report of
+the extracted slice read -694 ps setup (TNS -1,104 ns).
+
+The first whole ``signoff run`` on this database failed only where the pending list still named checks
+that now pass (antenna, crossings, equivalence, placement, LVS as far as the kit allows, and others),
+and was open on these::
+
+   fail setup/func/SS: -0.69426 ns (at least 0), u_key_cache/u_tag1/u_macro/rd_out[20] to u_miss_tracker/entry_key[1][17]_reg/D; 4936 of 26332 endpoints miss
+   fail hold/func/FF: -0.29431 ns (at least 0), u_key_cache/scrub_index[6]_reg/QN to u_key_cache/u_tag0/u_macro/addr_in[6]; 1421 of 26332 endpoints miss
+   fail port_skew/func/SS/core_clk: 0.09101 ns (at most 0.04715), u_realign/buffer_count[1]_reg/CLK at 0.4307, mean 0.3397
+   fail slew/func/TT: 346.86 ps (at most 60), u_hdr_extract/stage_bytes[95]_reg/CLK; 29 of 12293 pins over
+   fail drop/VDD: 1.6239 % (at most 1), 11.4 mV at clkbuf_6_48__f_core_clk_regs (230.418, 108.81)
+   fail driver/func: core_clk: no set_driving_cell for both edges, min and max
+   fail constant_output: 53 constant outputs not listed under [[allow]]
+
+The last two are settled in the configuration: the slice's constraints drive the clock port again, and
+the 53 outputs are the descriptor's reserved bits, zero by the interface specification, now listed
+under ``[[allow]]``. Scan shift passed on all eight chains of the routed netlist and the four-state reset
+on its gates; the layout rules found 484 shapes of trunk nets below M5, utilization 55.5% and SLVT 14.3%.

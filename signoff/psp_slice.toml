@@ -23,6 +23,21 @@ model = ["tb/sram/psp_sram_model.v", "tb/sram/fakeram_256x128.v"]
 name = "fakeram7_256x34"
 model = ["tb/sram/psp_sram_model.v", "tb/sram/fakeram7_256x34.v"]
 
+[[allow]]
+what = "constant_output"
+reason = "reserved descriptor bits, zero by the interface specification (Descriptor)"
+names = [
+  "out_desc[431]", "out_desc[436]", "out_desc[437]", "out_desc[438]", "out_desc[439]", "out_desc[457]",
+  "out_desc[458]", "out_desc[459]", "out_desc[460]", "out_desc[461]", "out_desc[462]", "out_desc[463]",
+  "out_desc[464]", "out_desc[465]", "out_desc[466]", "out_desc[467]", "out_desc[468]", "out_desc[469]",
+  "out_desc[470]", "out_desc[471]", "out_desc[472]", "out_desc[473]", "out_desc[474]", "out_desc[475]",
+  "out_desc[476]", "out_desc[477]", "out_desc[478]", "out_desc[479]", "out_desc[487]", "out_desc[488]",
+  "out_desc[489]", "out_desc[490]", "out_desc[491]", "out_desc[492]", "out_desc[493]", "out_desc[494]",
+  "out_desc[495]", "out_desc[496]", "out_desc[497]", "out_desc[498]", "out_desc[499]", "out_desc[500]",
+  "out_desc[501]", "out_desc[502]", "out_desc[503]", "out_desc[504]", "out_desc[505]", "out_desc[506]",
+  "out_desc[507]", "out_desc[508]", "out_desc[509]", "out_desc[510]", "out_desc[511]",
+]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -33,6 +33,48 @@ model = ["tb/sram/psp_sram_model.v", "tb/sram/fakeram7_256x34.v"]
 name = "fakeram7_128x64"
 model = ["tb/sram/psp_sram_model.v", "tb/sram/fakeram7_128x64.v"]
 
+[[allow]]
+what = "constant_output"
+reason = "reserved descriptor bits, zero by the interface specification (Descriptor)"
+names = [
+  "out0_desc[431]", "out0_desc[436]", "out0_desc[437]", "out0_desc[438]", "out0_desc[439]", "out0_desc[457]",
+  "out0_desc[458]", "out0_desc[459]", "out0_desc[460]", "out0_desc[461]", "out0_desc[462]", "out0_desc[463]",
+  "out0_desc[464]", "out0_desc[465]", "out0_desc[466]", "out0_desc[467]", "out0_desc[468]", "out0_desc[469]",
+  "out0_desc[470]", "out0_desc[471]", "out0_desc[472]", "out0_desc[473]", "out0_desc[474]", "out0_desc[475]",
+  "out0_desc[476]", "out0_desc[477]", "out0_desc[478]", "out0_desc[479]", "out0_desc[487]", "out0_desc[488]",
+  "out0_desc[489]", "out0_desc[490]", "out0_desc[491]", "out0_desc[492]", "out0_desc[493]", "out0_desc[494]",
+  "out0_desc[495]", "out0_desc[496]", "out0_desc[497]", "out0_desc[498]", "out0_desc[499]", "out0_desc[500]",
+  "out0_desc[501]", "out0_desc[502]", "out0_desc[503]", "out0_desc[504]", "out0_desc[505]", "out0_desc[506]",
+  "out0_desc[507]", "out0_desc[508]", "out0_desc[509]", "out0_desc[510]", "out0_desc[511]", "out1_desc[431]",
+  "out1_desc[436]", "out1_desc[437]", "out1_desc[438]", "out1_desc[439]", "out1_desc[457]", "out1_desc[458]",
+  "out1_desc[459]", "out1_desc[460]", "out1_desc[461]", "out1_desc[462]", "out1_desc[463]", "out1_desc[464]",
+  "out1_desc[465]", "out1_desc[466]", "out1_desc[467]", "out1_desc[468]", "out1_desc[469]", "out1_desc[470]",
+  "out1_desc[471]", "out1_desc[472]", "out1_desc[473]", "out1_desc[474]", "out1_desc[475]", "out1_desc[476]",
+  "out1_desc[477]", "out1_desc[478]", "out1_desc[479]", "out1_desc[487]", "out1_desc[488]", "out1_desc[489]",
+  "out1_desc[490]", "out1_desc[491]", "out1_desc[492]", "out1_desc[493]", "out1_desc[494]", "out1_desc[495]",
+  "out1_desc[496]", "out1_desc[497]", "out1_desc[498]", "out1_desc[499]", "out1_desc[500]", "out1_desc[501]",
+  "out1_desc[502]", "out1_desc[503]", "out1_desc[504]", "out1_desc[505]", "out1_desc[506]", "out1_desc[507]",
+  "out1_desc[508]", "out1_desc[509]", "out1_desc[510]", "out1_desc[511]", "out2_desc[431]", "out2_desc[436]",
+  "out2_desc[437]", "out2_desc[438]", "out2_desc[439]", "out2_desc[457]", "out2_desc[458]", "out2_desc[459]",
+  "out2_desc[460]", "out2_desc[461]", "out2_desc[462]", "out2_desc[463]", "out2_desc[464]", "out2_desc[465]",
+  "out2_desc[466]", "out2_desc[467]", "out2_desc[468]", "out2_desc[469]", "out2_desc[470]", "out2_desc[471]",
+  "out2_desc[472]", "out2_desc[473]", "out2_desc[474]", "out2_desc[475]", "out2_desc[476]", "out2_desc[477]",
+  "out2_desc[478]", "out2_desc[479]", "out2_desc[487]", "out2_desc[488]", "out2_desc[489]", "out2_desc[490]",
+  "out2_desc[491]", "out2_desc[492]", "out2_desc[493]", "out2_desc[494]", "out2_desc[495]", "out2_desc[496]",
+  "out2_desc[497]", "out2_desc[498]", "out2_desc[499]", "out2_desc[500]", "out2_desc[501]", "out2_desc[502]",
+  "out2_desc[503]", "out2_desc[504]", "out2_desc[505]", "out2_desc[506]", "out2_desc[507]", "out2_desc[508]",
+  "out2_desc[509]", "out2_desc[510]", "out2_desc[511]", "out3_desc[431]", "out3_desc[436]", "out3_desc[437]",
+  "out3_desc[438]", "out3_desc[439]", "out3_desc[457]", "out3_desc[458]", "out3_desc[459]", "out3_desc[460]",
+  "out3_desc[461]", "out3_desc[462]", "out3_desc[463]", "out3_desc[464]", "out3_desc[465]", "out3_desc[466]",
+  "out3_desc[467]", "out3_desc[468]", "out3_desc[469]", "out3_desc[470]", "out3_desc[471]", "out3_desc[472]",
+  "out3_desc[473]", "out3_desc[474]", "out3_desc[475]", "out3_desc[476]", "out3_desc[477]", "out3_desc[478]",
+  "out3_desc[479]", "out3_desc[487]", "out3_desc[488]", "out3_desc[489]", "out3_desc[490]", "out3_desc[491]",
+  "out3_desc[492]", "out3_desc[493]", "out3_desc[494]", "out3_desc[495]", "out3_desc[496]", "out3_desc[497]",
+  "out3_desc[498]", "out3_desc[499]", "out3_desc[500]", "out3_desc[501]", "out3_desc[502]", "out3_desc[503]",
+  "out3_desc[504]", "out3_desc[505]", "out3_desc[506]", "out3_desc[507]", "out3_desc[508]", "out3_desc[509]",
+  "out3_desc[510]", "out3_desc[511]",
+]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

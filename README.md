@@ -8,16 +8,22 @@ a 16-byte boundary with a 512-bit crypto descriptor beside its first beat. The t
 keys that slices miss, by AES-CMAC from one of two master keys, and holds the registers behind APB. The
 block is built on ASAP7 for 1.06 GHz (943 ps) at SS, 0.63 V, 100 C, under the NIC's manufacturability rules.
 
-![Placed slice](runs/psp_slice_place_r3.png)
+![Routed slice](runs/psp_slice_route_r7.png)
 
-*The placed slice (run r3): west logic, the two tag SRAMs, the hold buffer's four columns with channels A
-and B, the key SRAMs around channel K, and the east logic.*
+*The routed slice (run r7), with fill: the west logic, the two tag SRAMs, the hold buffer's four columns,
+the key SRAMs, and the east logic.*
 
 ## Status
 
-The design is not signed off, and no level is routed yet. The figures below come from commit 0afe984
-(later commits change only documents) and from the runs named in `runs/`; bench figures are from
-`signoff run --only bench` on that RTL.
+The design is not signed off. The slice is routed, has a GDS and has had a whole `signoff run`
+(verdict below); the top is placed on the slice's timing view and has its clock tree, but its global
+route did not converge, so it has no routed database, GDS or sign-off run. Figures come from the
+runs named in `runs/`: the slice's r7 was built by the flow of commit 56460e4 (the top's t4 by that
+of b636286), and the sign-off figures from `signoff run signoff/psp_slice.toml` on r7's database.
+Bench figures are from `signoff run` on the RTL frozen below.
+
+RTL freeze: the RTL of commit ccb6844 is frozen. Any later RTL change needs a reason from a report, a
+review finding or a failing test, recorded in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -25,13 +31,18 @@ The design is not signed off, and no level is routed yet. The figures below come
 | hit latency, first beat in to first beat out | at most 13 cycles | 12 (slice), 11 (top) | slice and top bench `test=workload` |
 | key derivation rate | at most 56 cycles a key | 56.0 | top bench `test=keys` |
 | line rate at 129 to 164 bytes | at least 400 Gb/s | 479.3 Gb/s | slice bench `test=sizes` |
-| top placed, four slices and the band | plan's floorplan | placed, 40,280 instances; slack not meaningful yet | t2 |
-| slice setup slack after placement, slow corner | no worse than -47 ps at this stage | -74 ps (TNS -1.8 ns) | r3 |
-| slice utilization, cells and SRAMs over the core | 48% to start | 48.8% | r3 |
-| global-route overflow over the slice's SRAM columns | none | 0 (M6 at 31%) | r1 |
-| top band utilization, cells and SRAMs over the band | 50% to start | 35.9% (2,739 um2 of cells before padding, 722 um2 of SRAM, 9,644 um2 band) | t1 |
-| SLVT share | at most 28% per level | 12.8% of the placed slice's 65,379 instances (taps included) | r3 |
-| insertion delay, skew, IR drop, DRC, LVS | as the specification | not measured yet | |
+| slice setup slack after placement, slow corner | no worse than -47 ps at this stage | -10 ps (r4); -44 ps (r7's placement, lookup side ungated) | r4, r7 |
+| slice setup slack, routed, slow corner | 0 | -694 ps, 4,936 of 26,332 endpoints (no repair at global route) | r7, sign-off |
+| slice hold slack, routed | 0 | -295 ps at the fast corner, 1,421 endpoints | r7, sign-off |
+| slice global-route overflow | none | 0, after twelve extra iterations (M3 at 45%) | r7 |
+| slice detailed-route violations | none | 0 | r7 |
+| slice utilization, cells and SRAMs over the core | 48% to start | 55.5% routed | r7, `scripts/layout_rules.sh` |
+| SLVT share | at most 28% per level | 14.3% (slice, routed), 15.5% (top, after the tree) | r7, t4 |
+| slice IR drop | at most 1.0% | 1.62% (VDD), 1.60% (VSS) | r7, sign-off |
+| slice insertion delay, inside the slice | 350 ps | 289 to 703 ps at the slow corner (routed view) | r7 |
+| top band utilization | 50% to start | 45.5% after the tree (25,543 cells, 8,602 of them hold buffers) | t4 |
+| top global route | no overflow | did not converge (300,704 overflow, M3 most) | t4 |
+| flat insertion delay and skew | at most 600 ps and 100 ps | not measured: the top is not routed | |
 
 ## Closed and open
 
@@ -41,22 +52,31 @@ Closed:
 - Protocol models of the key messages and the lookup pipeline (`make model`), with ten known-bad
   variants each rejected.
 - Reference model with FIPS 197 and SP 800-38B answers (`python3 tests/test_model.py`).
-- Full-size RTL of both levels. Both testbenches pass on it, with coverage, and with mutants: 28 of 30
-  caught and 19 of 20 in control logic at the slice, 28 of 30 and 16 of 20 at the top.
-- The slice through placement on its designed floorplan, with the manufacturability rules, scan and the
-  early sign-off checks passing on the placed database; the top through placement on the placed
-  slice's abstract (run t2), with the early checks passing on its netlist.
+- Full-size RTL of both levels, frozen at ccb6844. Both testbenches pass on it, with coverage (in CI)
+  and with mutants: 28 of 30 caught and 19 of 20 in control logic at the slice, 28 of 30 and 16 of 20
+  at the top.
+- Slice placement within the stage's aim (r4), the clock tree with its constraints read again after
+  it (the OpenSTA crash of r3 came from a load on the supply ports), scan stitched per clock domain,
+  detailed routing to zero violations, fill and GDS (r7).
+- The project's own checks, each seen to fail on bad inputs (`make check-cases`): layout rules
+  (reserved tracks, trunk layers, padding, SLVT share, utilization), scan shift through every chain,
+  four-state reset at RTL and gate level, and flat timing with insertion delay and skew. On the routed
+  slice: scan shift passes on all eight chains (1,536 and 1,537 flops), the four-state reset passes at
+  RTL and gates, and the layout rules pass but for trunk layers (below).
 
 Open (each is a row of `signoff/pending`):
-- Slice timing at placement is 27 ps short of the stage's aim; the worst paths are the hold buffer's
-  lane select and the reset tree, which timing repair after the clock tree is meant to take.
-- The top is placed (run t2, its logic fenced into the band during global placement), but its slack
-  means nothing yet: the slice's timing view was written before the slice had a clock tree.
-- The clock-tree stage crashes in OpenSTA when its hook reads the constraints again after the tree (r3).
-- Everything from the clock tree on at both levels: routing, GDS, the project's own scripts for scan
-  shift, four-state reset, flat timing, insertion delay and the routed-rule report, and `signoff run`.
-- The hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) and their make target wait for routed
-  databases.
+- Slice timing: -694 ps setup and -295 ps hold routed. Global routing removed its overflow by detours
+  (nets routed about three times their half perimeter), and repair at global route was skipped to
+  reach a first routed database. The core was sized for 55,900 cells; the slice now has 66,400 at
+  synthesis and 9,000 hold buffers after the tree.
+- `scan_en` reaches the scan flops through a chain of buffers built by slew repair; a buffer tree built
+  by location in the stitcher is the next change.
+- Slice trunk layers: 484 shapes of clock nets that drive buffers lie below M5 (`scripts/layout_rules.sh`).
+- Slice electrical (slew on 583 to 1,367 pins) and IR drop (1.6% against 1.0%).
+- The top: hold repair after the tree reaches its buffer limit on the packet ports and chain links,
+  and global routing does not converge in the 32 um band (t4). No routed database, GDS, flat timing
+  or sign-off run of the top exists.
+- The hand-off views (`make handoff`) wait for the top's routed database.
 - The locked planned sizes and the requirements' cell estimates disagree (see `signoff/pending`).
 
 ## Building
@@ -69,8 +89,10 @@ a level off.
 |---|---|
 | `make ci` | the checks CI runs: model tests, testbenches with mutants on both levels, the slice through placement, early sign-off checks and the floorplan check |
 | `make slice`, `make top` | the flow of a level, stage by stage; a stage is redone only when the content of its inputs changes |
-| `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the project's own checks (`make own-checks`) |
+| `make handoff` | the hand-off views of both levels under `build/handoff` |
 | `make model` | the protocol models (needs Debian's `rumur`) |
 
-CI runs `.ci/run`, which calls `make ci`. It takes longer than the 20 minutes aimed at: the top's
-mutants alone take about 20 minutes on four threads, beside the slice's flow through placement.
+CI runs `.ci/run`, which calls `make ci`. The two levels' benches run side by side with coverage and
+mutants; the top's mutants alone took about 20 minutes on four threads, so CI runs past the 20
+minutes aimed at.
