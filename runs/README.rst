@@ -101,9 +101,9 @@ slice also holds 17,604 um2 of SRAM. A run that decided something has a record b
    * - r7
      - ``psp_slice``
      - detailed route, GDS, sign-off run
-     - -61 (tree), -694 (routed)
-     - -1,107 (routed)
-     - +9.7 (tree), -295 (routed, fast)
+     - -61 (tree), -700 (routed, sign-off)
+     - -1,122 (routed, sign-off)
+     - +9.7 (tree), -296 (routed, fast)
      - 0
      - 0 (router); sign-off drc passes
      - 11,590 (sign-off figure)

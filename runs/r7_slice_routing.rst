@@ -68,3 +68,12 @@ The last two are settled in the configuration: the slice's constraints drive the
 the 53 outputs are the descriptor's reserved bits, zero by the interface specification, now listed
 under ``[[allow]]``. Scan shift passed on all eight chains of the routed netlist and the four-state reset
 on its gates; the layout rules found 484 shapes of trunk nets below M5, utilization 55.5% and SLVT 14.3%.
+
+The second whole run, with those settled and the pending list brought up to date, ended::
+
+   SIGNOFF OPEN psp_slice (not signed off): 24 passed; open: ir, slack, clocks, electrical
+
+with setup -700 ps at the slow corner (5,021 of 26,332 endpoints) and hold -296 ps at the fast one
+(1,422 endpoints); ``r7_signoff_worst_paths.txt`` has the worst path of each mode and corner. The
+worst setup path starts at a tag SRAM whose clock arrives at 695 ps, 279 ps of it on one wire of the
+macro tree's delay chain, against about 380 ps at the registers.

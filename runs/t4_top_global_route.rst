@@ -1,7 +1,9 @@
 t4: top tree with the counters gated, and a global route that did not converge
 =============================================================================
 
-t4 is t3 with clock gates on the event counters only. The tree took 156 delay buffers to bring the
+t4 is t3 with clock gates on the event counters only. Its placement read -114 ps (TNS -0.5 ns)
+against +2.2 ps in t3, with the worst paths from a slice's output register to its packet output port.
+The tree took 156 delay buffers to bring the
 top's registers to the slices' insertion delay, and hold repair again stopped at its buffer limit,
 this time on the packet output ports and chain links::
 
@@ -31,3 +33,9 @@ Over the slices only M7 is free, so the band's 32 um height carries all the top'
 M3 and M5 between its 25,000 cells, which the hold buffers roughly tripled. The top is not routed in
 this pass. What it needs is first fewer hold buffers (the port references and the balance between the
 top's registers and the slices' at the fast corner) and then a taller band.
+
+.. image:: psp_top_cts_t4.png
+   :width: 300
+
+*The top after its tree (t4): the four slices, the band with the two SRAMs between them, and the
+band's cells bunched in clusters of hold buffers.*

@@ -15,8 +15,10 @@ the key SRAMs, and the east logic.*
 
 ## Status
 
-The design is not signed off. The slice is routed, has a GDS and has had a whole `signoff run`
-(verdict below); the top is placed on the slice's timing view and has its clock tree, but its global
+The design is not signed off. The slice is routed, has a GDS and has had a whole `signoff run`:
+SIGNOFF OPEN, 24 checks passed, open on slack, clocks, electrical and IR drop (all in
+`signoff/pending`), with its figures in `runs/signoff.csv` and its worst paths in
+`runs/r7_signoff_worst_paths.txt`; the top is placed on the slice's timing view and has its clock tree, but its global
 route did not converge, so it has no routed database, GDS or sign-off run. Figures come from the
 runs named in `runs/`: the slice's r7 was built by the flow of commit 56460e4 (the top's t4 by that
 of b636286), and the sign-off figures from `signoff run signoff/psp_slice.toml` on r7's database.
@@ -32,14 +34,15 @@ review finding or a failing test, recorded in `runs/`.
 | key derivation rate | at most 56 cycles a key | 56.0 | top bench `test=keys` |
 | line rate at 129 to 164 bytes | at least 400 Gb/s | 479.3 Gb/s | slice bench `test=sizes` |
 | slice setup slack after placement, slow corner | no worse than -47 ps at this stage | -10 ps (r4); -44 ps (r7's placement, lookup side ungated) | r4, r7 |
-| slice setup slack, routed, slow corner | 0 | -694 ps, 4,936 of 26,332 endpoints (no repair at global route) | r7, sign-off |
-| slice hold slack, routed | 0 | -295 ps at the fast corner, 1,421 endpoints | r7, sign-off |
+| slice setup slack, routed, slow corner | 0 | -700 ps, 5,021 of 26,332 endpoints (no repair at global route) | r7, sign-off |
+| slice hold slack, routed | 0 | -296 ps at the fast corner, 1,422 endpoints | r7, sign-off |
 | slice global-route overflow | none | 0, after twelve extra iterations (M3 at 45%) | r7 |
 | slice detailed-route violations | none | 0 | r7 |
 | slice utilization, cells and SRAMs over the core | 48% to start | 55.5% routed | r7, `scripts/layout_rules.sh` |
 | SLVT share | at most 28% per level | 14.3% (slice, routed), 15.5% (top, after the tree) | r7, t4 |
 | slice IR drop | at most 1.0% | 1.62% (VDD), 1.60% (VSS) | r7, sign-off |
 | slice insertion delay, inside the slice | 350 ps | 289 to 703 ps at the slow corner (routed view) | r7 |
+| top setup slack after placement, slow corner | no worse than -47 ps at this stage | +2.2 ps (t3, every unit gated); -114 ps (t4, counters gated), worst from a slice to its packet output port | t3, t4 |
 | top band utilization | 50% to start | 45.5% after the tree (25,543 cells, 8,602 of them hold buffers) | t4 |
 | top global route | no overflow | did not converge (300,704 overflow, M3 most) | t4 |
 | flat insertion delay and skew | at most 600 ps and 100 ps | not measured: the top is not routed | |
@@ -65,7 +68,7 @@ Closed:
   RTL and gates, and the layout rules pass but for trunk layers (below).
 
 Open (each is a row of `signoff/pending`):
-- Slice timing: -694 ps setup and -295 ps hold routed. Global routing removed its overflow by detours
+- Slice timing: -700 ps setup and -296 ps hold routed. Global routing removed its overflow by detours
   (nets routed about three times their half perimeter), and repair at global route was skipped to
   reach a first routed database. The core was sized for 55,900 cells; the slice now has 66,400 at
   synthesis and 9,000 hold buffers after the tree.
