@@ -21,7 +21,8 @@ SIGNOFF OPEN, 24 checks passed, open on slack, clocks, electrical and IR drop (a
 `runs/r7_signoff_worst_paths.txt`; the top is placed on the slice's timing view and has its clock tree, but its global
 route did not converge, so it has no routed database, GDS or sign-off run. Figures come from the
 runs named in `runs/`: the slice's r7 was built by the flow of commit 56460e4 (the top's t4 by that
-of b636286), and the sign-off figures from `signoff run signoff/psp_slice.toml` on r7's database.
+of b636286), and the sign-off figures from `signoff run signoff/psp_slice.toml` on r7's database
+with the constraints and configuration of commit 3d95261.
 Bench figures are from `signoff run` on the RTL frozen below.
 
 RTL freeze: the RTL of commit ccb6844 is frozen. Any later RTL change needs a reason from a report, a
