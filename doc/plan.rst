@@ -173,8 +173,10 @@ Slice
 
 The first estimate is about 6,000 um2 of cells with padding, plus 17,604 um2 of SRAM (twelve 256x128 of
 16.72 x 84 um and two 256x34 of 8.93 x 42 um). At 48% that is a core of about 49,000 um2, or 272 x 182
-um at 1.5:1. The SRAM pins are all on one edge (M4), so SRAMs face logic channels in pairs. West to
-east:
+um at 1.5:1. The flow sizes the core from the measured cell area instead: 8,300 um2 from the first
+full synthesis (a 284.7 x 190.1 um core, runs r2 to r7), and 11,100 um2 since run r7 placed its cells,
+without clock gates on the lookup side, at 53% (a 299.4 x 198.7 um core). The SRAM pins are all on one
+edge (M4), so SRAMs face logic channels in pairs. West to east, at the first estimate:
 
 .. list-table::
    :header-rows: 1

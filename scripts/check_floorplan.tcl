@@ -53,8 +53,16 @@ foreach {name expected} {
     fail "$name is '[setting $name]', not $expected"
   }
 }
+# A hook applies the rules when it is mfg_rules.tcl or sources it.
 foreach hook {PRE_GLOBAL_PLACE_TCL PRE_DETAIL_PLACE_TCL PRE_CTS_TCL PRE_GLOBAL_ROUTE_TCL} {
-  if { [string match *mfg_rules.tcl [setting $hook]] } {
+  set script [string map [list {$(FLOW_SCRIPTS)} $root/flow/scripts] [setting $hook]]
+  set sources_rules 0
+  if { [file exists $script] } {
+    set handle [open $script]
+    set sources_rules [regexp {(?n)^\s*source\s+\S*mfg_rules\.tcl} [read $handle]]
+    close $handle
+  }
+  if { [string match *mfg_rules.tcl $script] || $sources_rules } {
     pass "$hook applies the rules"
   } else {
     fail "$hook does not source mfg_rules.tcl"

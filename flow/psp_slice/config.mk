@@ -44,11 +44,12 @@ export SYNTH_GATED_MODULES     = psp_hdr_extract
 # Floorplan
 # The core holds the cells (with their placement padding) and the SRAMs at 48%,
 # at 1.5:1, in whole multiples of 2.16 um high (rows and M4 tracks) and
-# 0.432 um wide (sites and M5 tracks). SLICE_CELL_AREA is the cell area of the
-# first synthesis of the full RTL, 8,231 um2 after the scan swap and with the
-# padding (the plan's first estimate was 6,000). The SRAM area is that of the
-# twelve 256x128 and two 256x34 LEF outlines.
-export SLICE_CELL_AREA   ?= 8300
+# 0.432 um wide (sites and M5 tracks). SLICE_CELL_AREA is the placed cell area
+# with padding of run r7, 11,076 um2, once the lookup side lost its clock gates;
+# the 8,300 um2 of the first full synthesis left r7 at 53% and its global route
+# detoured. The SRAM area is that of the twelve 256x128 and two 256x34 LEF
+# outlines.
+export SLICE_CELL_AREA   ?= 11100
 export SLICE_SRAM_AREA   := $(shell python3 -c 'print(12 * 16.72 * 84.0 + 2 * 8.93 * 42.0)')
 export SLICE_UTILIZATION  = 0.48
 export SLICE_ASPECT       = 1.5
