@@ -72,7 +72,8 @@ Open (each is a row of `signoff/pending`):
 - Slice timing: -700 ps setup and -296 ps hold routed. Global routing removed its overflow by detours
   (nets routed about three times their half perimeter), and repair at global route was skipped to
   reach a first routed database. The core was sized for 55,900 cells; the slice now has 66,400 at
-  synthesis and 9,000 hold buffers after the tree.
+  synthesis and 9,000 hold buffers after the tree, and r7 placed at 53%. The flow now sizes the core
+  from r7's placed cell area (299.4 x 198.7 um); no run of that core has reached routing yet.
 - `scan_en` reaches the scan flops through a chain of buffers built by slew repair; a buffer tree built
   by location in the stitcher is the next change.
 - Slice trunk layers: 484 shapes of clock nets that drive buffers lie below M5 (`scripts/layout_rules.sh`).
