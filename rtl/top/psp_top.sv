@@ -173,6 +173,18 @@ module psp_top (
   logic          fill_err;
   logic [255:0]  fill_key;
 
+  // Descriptors
+  // The reserved descriptor bits are zero by the interface specification (Descriptor). They are
+  // tied here, at the block's ports, so that each is a constant of the top itself and not an
+  // output of a slice that the top's timing sees as a pin without an arc.
+  localparam logic [511:0] DESC_DEFINED = {25'd0, 7'h7F, 23'd0, 17'h1FFFF, 4'd0, 4'hF, 1'b0, {431{1'b1}}};
+  logic [511:0]  slice_desc [4];
+
+  assign out0_desc = slice_desc[0] & DESC_DEFINED;
+  assign out1_desc = slice_desc[1] & DESC_DEFINED;
+  assign out2_desc = slice_desc[2] & DESC_DEFINED;
+  assign out3_desc = slice_desc[3] & DESC_DEFINED;
+
   // resets
   psp_reset_sync u_core_reset_sync (
     .clk         (core_clk),
@@ -410,7 +422,7 @@ module psp_top (
     .out_sop             (out0_sop),
     .out_eop             (out0_eop),
     .out_empty           (out0_empty),
-    .out_desc            (out0_desc),
+    .out_desc            (slice_desc[0]),
     .key_req_valid       (key_req_valid[0]),
     .key_req_ready       (key_req_ready[0]),
     .key_req_spi         (key_req_spi[31:0]),
@@ -452,7 +464,7 @@ module psp_top (
     .out_sop             (out1_sop),
     .out_eop             (out1_eop),
     .out_empty           (out1_empty),
-    .out_desc            (out1_desc),
+    .out_desc            (slice_desc[1]),
     .key_req_valid       (key_req_valid[1]),
     .key_req_ready       (key_req_ready[1]),
     .key_req_spi         (key_req_spi[63:32]),
@@ -494,7 +506,7 @@ module psp_top (
     .out_sop             (out2_sop),
     .out_eop             (out2_eop),
     .out_empty           (out2_empty),
-    .out_desc            (out2_desc),
+    .out_desc            (slice_desc[2]),
     .key_req_valid       (key_req_valid[2]),
     .key_req_ready       (key_req_ready[2]),
     .key_req_spi         (key_req_spi[95:64]),
@@ -536,7 +548,7 @@ module psp_top (
     .out_sop             (out3_sop),
     .out_eop             (out3_eop),
     .out_empty           (out3_empty),
-    .out_desc            (out3_desc),
+    .out_desc            (slice_desc[3]),
     .key_req_valid       (key_req_valid[3]),
     .key_req_ready       (key_req_ready[3]),
     .key_req_spi         (key_req_spi[127:96]),
