@@ -6,8 +6,10 @@ export THREADS
 export TMPDIR := /tmp
 
 SIGNOFF_CI := lock,design,bench,coverage,mutants
+SLICE_RESULTS := build/psp_slice/results/asap7/psp_slice/base
+TOP_RESULTS   := build/psp_top/results/asap7/psp_top/base
 
-.PHONY: all ci ci-bench ci-flow test-model bench-slice bench-top early-slice early-top check-floorplan \
+.PHONY: all ci ci-bench ci-flow ci-slice-flow early-top-ci slice-gplace test-model bench-slice bench-top early-slice early-top check-floorplan \
         model slice top signoff own-checks check-cases flat-timing handoff clean
 
 all: signoff
@@ -16,35 +18,57 @@ all: signoff
 .NOTPARALLEL:
 
 # Checks that CI runs
-# The flow (eight threads) and the testbenches (four) run side by side; either failing fails CI.
+# The flow (six threads) and the testbenches (three for the slice's, six for the top's, whose
+# mutant runs take longest) run side by side; either failing fails CI.
+CI_THREADS ?= 6
 ci:
-	$(MAKE) ci-flow > build/ci-flow.log 2>&1 & flow=$$!; \
+	$(MAKE) ci-flow THREADS=$(CI_THREADS) > build/ci-flow.log 2>&1 & flow=$$!; \
 	$(MAKE) ci-bench; bench=$$?; \
 	wait $$flow; flow_status=$$?; \
 	tail -n 40 build/ci-flow.log; \
 	test $$bench -eq 0 -a $$flow_status -eq 0
 
-# The two levels' benches run side by side, four threads each.
 ci-bench: test-model
-	$(MAKE) bench-slice > build/ci-bench-slice.log 2>&1 & slice=$$!; \
-	$(MAKE) bench-top; top=$$?; \
+	$(MAKE) bench-slice BENCH_JOBS=3 > build/ci-bench-slice.log 2>&1 & slice=$$!; \
+	$(MAKE) bench-top BENCH_JOBS=6; top=$$?; \
 	wait $$slice; slice_status=$$?; \
 	tail -n 20 build/ci-bench-slice.log; \
 	test $$top -eq 0 -a $$slice_status -eq 0
 
-ci-flow: slice-place early-slice check-floorplan slice-abstract-placed top-synth early-top
+# The slice through global placement, its early sign-off run, the floorplan check and its
+# timing views from global placement, while the top synthesizes beside it; then the top's
+# early run on those views.
+ci-flow:
+	$(MAKE) top-synth > build/ci-top-synth.log 2>&1 & top=$$!; \
+	$(MAKE) ci-slice-flow; slice=$$?; \
+	wait $$top; top_status=$$?; \
+	tail -n 5 build/ci-top-synth.log; \
+	test $$slice -eq 0 -a $$top_status -eq 0
+	$(MAKE) early-top-ci
 
-slice-abstract-placed: slice-place
-	ABSTRACT_SOURCE=3_place flow/stage.sh psp_slice abstract
+ci-slice-flow: slice-gplace
+	signoff run signoff/psp_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb \
+	  --out build/signoff/early_psp_slice -j $(THREADS)
+	CHECK_FLOORPLAN_ODB=$(SLICE_RESULTS)/3_3_place_gp.odb \
+	  openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
+	ABSTRACT_SOURCE=3_3_place_gp flow/stage.sh psp_slice abstract
+
+early-top-ci:
+	signoff run signoff/psp_top.toml --early $(TOP_RESULTS)/1_2_yosys.v \
+	  --out build/signoff/early_psp_top -j $(THREADS)
+
+slice-gplace: slice-floorplan
+	flow/stage.sh psp_slice gplace
 
 test-model:
 	python3 tests/test_model.py
 
+BENCH_JOBS ?= 4
 bench-slice:
-	signoff run signoff/psp_slice.toml --only $(SIGNOFF_CI) --out build/signoff/ci_psp_slice -j 4
+	signoff run signoff/psp_slice.toml --only $(SIGNOFF_CI) --out build/signoff/ci_psp_slice -j $(BENCH_JOBS)
 
 bench-top:
-	signoff run signoff/psp_top.toml --only $(SIGNOFF_CI) --out build/signoff/ci_psp_top -j 4
+	signoff run signoff/psp_top.toml --only $(SIGNOFF_CI) --out build/signoff/ci_psp_top -j $(BENCH_JOBS)
 
 early-slice: slice-place
 	signoff run signoff/psp_slice.toml --early build/psp_slice/results/asap7/psp_slice/base/3_place.odb \
@@ -95,8 +119,6 @@ slice-abstract: slice-finish
 
 top: slice slice-abstract $(addprefix top-,$(STAGES))
 
-SLICE_RESULTS := build/psp_slice/results/asap7/psp_slice/base
-TOP_RESULTS   := build/psp_top/results/asap7/psp_top/base
 
 # Sign-off: the command's whole run on each level, then the project's own checks. A failing
 # run does not stop the ones after it; the target fails at the end if any own check failed,

@@ -29,6 +29,10 @@ case $stage in
              result=2_floorplan.odb
              inputs="constraints/$level.sdc flow/scripts/*.tcl"
              [[ $level == psp_top ]] && inputs="$inputs build/psp_slice/views/*" ;;
+  gplace)    # Global placement alone, as CI runs it; the place stage does it again with the rest.
+             targets="do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp"
+             result=3_3_place_gp.odb
+             inputs="" ;;
   place)     targets="do-place"
              result=3_place.odb
              inputs="" ;;
@@ -44,9 +48,9 @@ case $stage in
   finish)    targets="do-finish do-gds"
              result=6_final.gds
              inputs="" ;;
-  abstract)  targets="do-generate_abstract"
+  abstract)  targets="run"
              result=$level.lef
-             inputs="" ;;
+             inputs="flow/scripts/abstract.tcl constraints/$level.sdc" ;;
   *)         echo "stage.sh: unknown stage $stage" >&2
              exit 2 ;;
 esac
@@ -54,6 +58,7 @@ esac
 # The abstract is written from the stage that ABSTRACT_SOURCE names (the routed block by default).
 source_stage=finish
 case ${ABSTRACT_SOURCE:-6_final} in
+  3_3_place_gp) source_stage=gplace ;;
   3_place) source_stage=place ;;
   4_cts)   source_stage=cts ;;
 esac
@@ -65,6 +70,13 @@ if [[ $stage == abstract ]]; then
     exit 1
   fi
   previous="$(cat "$keys/$source_stage") ${ABSTRACT_SOURCE:-6_final}"
+fi
+if [[ $stage == gplace ]]; then
+  if [[ ! -f $keys/floorplan ]]; then
+    echo "stage.sh: $level floorplan has not been built" >&2
+    exit 1
+  fi
+  previous=$(cat "$keys/floorplan")
 fi
 for index in "${!stages[@]}"; do
   if [[ ${stages[$index]} == "$stage" && $index -gt 0 ]]; then
@@ -105,13 +117,21 @@ export TMPDIR=/tmp
 # slow corner's clock-to-output and hides hold misses at the top.
 if [[ $stage == abstract ]]; then
   for corner in slow fast typical; do
+    rm -f "$results/${level}_$corner.lib"
     make -f "$FLOW_HOME/Makefile" \
       DESIGN_CONFIG="$root/flow/$level/config.mk" \
       WORK_HOME="$root/$work" \
       NUM_CORES="$threads" \
       ABSTRACT_SOURCE="${ABSTRACT_SOURCE:-6_final}" \
       CORNERS="$corner" \
+      RUN_SCRIPT="$root/flow/scripts/abstract.tcl" \
+      RUN_LOG_NAME_STEM="abstract_$corner" \
       "$@" $targets
+    # The flow's run target pipes the log through tee, so the view itself is the proof of the run.
+    if [[ ! -s $results/${level}_$corner.lib ]] || ! grep -q "^library" "$results/${level}_$corner.lib"; then
+      echo "stage.sh: no $corner timing view of $level" >&2
+      exit 1
+    fi
   done
 
   # The views that the level above reads, copied so that a later run of this level
