@@ -48,8 +48,12 @@ if {$mode eq "func"} {
 }
 
 # Drive and load
-# The supply ports are left out of the load.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The supply ports are left out of the load. The slice's timing views are written without the
+# driving cell (flow/scripts/abstract.tcl sets ::timing_view): the views would otherwise count
+# its delay (about 25 ps) into every arc, on top of the real drivers at the top.
+if {!([info exists ::timing_view] && $::timing_view)} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 3 [concat [all_inputs] [all_outputs]]
 
 # On-chip variation

@@ -76,6 +76,8 @@ export MFG_PADDING_PINS   = 5
 export POST_FLOORPLAN_TCL            = $(FLOW_SCRIPTS)/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS                   = 8
+export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_L
+export SCAN_ENABLE_FANOUT = 24
 
 # Placement
 export PRE_GLOBAL_PLACE_TCL   = $(FLOW_SCRIPTS)/mfg_rules.tcl
@@ -86,6 +88,11 @@ export GPL_TIMING_DRIVEN      = 1
 
 # Clock tree and routing
 export PRE_CTS_TCL          = $(FLOW_SCRIPTS)/cts_pre.tcl
+# The builder's macro tree put up to four SRAMs within 168 um on one buffer, and one of its wires
+# took 279 ps, so that a tag SRAM was clocked at 695 ps against the registers' 175 to 450 (run r7):
+# each SRAM gets a buffer of its own.
+export CTS_ARGS             = -sink_clustering_enable -repair_clock_nets \
+                              -macro_clustering_size 1 -macro_clustering_max_diameter 20
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/mfg_rules.tcl
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M6

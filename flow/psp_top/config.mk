@@ -89,6 +89,8 @@ export MFG_PADDING_PINS   = 5
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export SCAN_CHAINS        = core_clk:3 apb_pclk:1
 export SCAN_FIRST_CHAIN   = 32
+export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_L
+export SCAN_ENABLE_FANOUT = 24
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
 # Placement

@@ -258,3 +258,8 @@ foreach entry $chains {
   incr index
 }
 close $order_file
+
+# scan_en reaches every scan flop through a tree that is built here, before repair
+# would string slew buffers along the net.
+source $::env(FLOW_SCRIPTS)/scan_enable_tree.tcl
+scan_enable_tree [$scan_enable getName] $::env(SCAN_ENABLE_BUFFER) $::env(SCAN_ENABLE_FANOUT)
