@@ -149,7 +149,6 @@ module psp_kdf (
   // schedule
   assign a_cycle    = run && !phase_b;
   assign b_cycle    = run && phase_b;
-  assign last_round = round == 4'd14;
   assign block_end  = b_cycle && last_round;
   assign first_end  = block_end && !current_second && !current_zero;
   assign key_end    = block_end && current_second;
@@ -197,6 +196,7 @@ module psp_kdf (
       run            <= 1'b0;
       phase_b        <= 1'b0;
       round          <= 4'd0;
+      last_round     <= 1'b0;
       current_second <= 1'b0;
       current_zero   <= 1'b0;
       current_spi    <= 32'd0;
@@ -206,6 +206,7 @@ module psp_kdf (
       run            <= 1'b1;
       phase_b        <= 1'b0;
       round          <= 4'd1;
+      last_round     <= 1'b0;
       current_second <= 1'b0;
       current_zero   <= next_zero;
       current_spi    <= next_spi;
@@ -214,6 +215,7 @@ module psp_kdf (
     end else if (first_end) begin
       phase_b        <= 1'b0;
       round          <= 4'd1;
+      last_round     <= 1'b0;
       current_second <= 1'b1;
     end else if (block_end) begin
       run            <= 1'b0;
@@ -223,6 +225,7 @@ module psp_kdf (
     end else if (b_cycle) begin
       phase_b <= 1'b0;
       round   <= round + 4'd1;
+      last_round <= round == 4'd13;
     end else if (a_cycle) begin
       phase_b <= 1'b1;
     end
