@@ -24,7 +24,8 @@ case $stage in
              result=1_synth.odb
              # Synthesis copies the constraints that every later stage reads.
              inputs="rtl/common/*.sv rtl/slice/*.sv flow/scripts/synth_psp.tcl flow/$level/config.mk constraints/$level.sdc"
-             [[ $level == psp_top ]] && inputs="$inputs rtl/top/*.sv" ;;
+             # The top's database takes the slice's abstract in, so a new abstract means a new synthesis.
+             [[ $level == psp_top ]] && inputs="$inputs rtl/top/*.sv build/psp_slice/views/*" ;;
   floorplan) targets="do-floorplan"
              result=2_floorplan.odb
              inputs="constraints/$level.sdc flow/scripts/*.tcl"

@@ -90,9 +90,10 @@ export GPL_TIMING_DRIVEN      = 1
 export PRE_CTS_TCL          = $(FLOW_SCRIPTS)/cts_pre.tcl
 # The builder's macro tree put up to four SRAMs within 168 um on one buffer, and one of its wires
 # took 279 ps, so that a tag SRAM was clocked at 695 ps against the registers' 175 to 450 (run r7):
-# each SRAM gets a buffer of its own.
+# each SRAM gets a buffer of its own or shares one with its neighbour. A cluster size of one
+# leaves the builder no macro sink at all (CTS-0019: 0 sinks) and it crashes.
 export CTS_ARGS             = -sink_clustering_enable -repair_clock_nets \
-                              -macro_clustering_size 1 -macro_clustering_max_diameter 20
+                              -macro_clustering_size 2 -macro_clustering_max_diameter 30
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/mfg_rules.tcl
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M6

@@ -52,13 +52,16 @@ export SYNTH_GATED_MODULES     = psp_counters
 # South to north: u_slice0, a channel, u_slice1, the logic band, u_slice2,
 # a channel, u_slice3, and a strip for the APB port buffers under the north
 # edge. The band holds the top's cells and SRAMs at TOP_UTILIZATION over its
-# full width, in whole rows of 2.16 um. TOP_CELL_AREA is the estimate of the
-# plan, padding included; the SRAM area is that of two 128x64 LEF outlines.
+# full width, in whole rows of 2.16 um. TOP_CELL_AREA is the top's cell area
+# with padding once scan is in (3,187 um2 at global placement in run t5)
+# and the clock tree and repair on top of that; the plan's 4,000 left the
+# band placer at 118% of the free rows (GPL-0301) once the slice grew wider.
+# The SRAM area is that of two 128x64 LEF outlines.
 # Heights are multiples of 2.16 um and widths of 0.432 um.
 SLICE_SIZE := $(shell awk '$$1 == "MACRO" && $$2 == "psp_slice" {found = 1} found && $$1 == "SIZE" {print $$2, $$4; exit}' $(SLICE_LEF) 2>/dev/null)
 export SLICE_WIDTH  = $(word 1,$(SLICE_SIZE))
 export SLICE_HEIGHT = $(word 2,$(SLICE_SIZE))
-export TOP_CELL_AREA   ?= 4000
+export TOP_CELL_AREA   ?= 5000
 export TOP_SRAM_AREA    = $(shell python3 -c 'print(2 * 16.72 * 21.6)')
 export TOP_UTILIZATION  = 0.50
 export TOP_CHANNEL      = 10.8
@@ -112,6 +115,7 @@ export GPL_TIMING_DRIVEN      = 0
 
 # Clock tree and routing
 export PRE_CTS_TCL           = $(FLOW_SCRIPTS)/cts_pre.tcl
+export SRAM_REGISTER_TREE    = fakeram7_128x64
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/mfg_rules.tcl
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7

@@ -162,6 +162,30 @@ foreach stream {0 1 2 3} {
   }
 }
 
+# The reserved descriptor bits are tied at the top and reach no slice pin:
+# each takes the place of the slice's own pin of that bit.
+foreach stream {0 1 2 3} {
+  set box [$slice($stream) getBBox]
+  foreach iterm [$slice($stream) getITerms] {
+    if { ![regexp {^out_desc\[(\d+)\]$} [[$iterm getMTerm] getName] match bit] } {
+      continue
+    }
+    set bterm [$block findBTerm "out${stream}_desc\[$bit\]"]
+    if { $bterm eq "NULL" || [$bterm getFirstPinPlacementStatus] ne "NONE" } {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set edge [expr { [$pin_box xMin] == [$box xMin] ? "west" : "east" }]
+    set layer_name ""
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        set layer_name [[$geometry getTechLayer] getName]
+      }
+    }
+    place_one_pin [$bterm getName] $edge $layer_name [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu }]
+  }
+}
+
 # APB on the north edge, centred
 set apb_names [port_names {apb_pclk apb_presetn apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_prdata* apb_pready apb_pslverr}]
 set middle [expr { ([$die xMin] + [$die xMax]) / 2.0 / $dbu }]
