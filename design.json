@@ -73,7 +73,8 @@
       "+test=resets +seed=2",
       "+test=mixed +seed=1",
       "+test=mixed +seed=2",
-      "+test=sizes"
+      "+test=sizes",
+      "+test=keyerrors"
     ]
   },
   "spec": "doc/interface.rst",

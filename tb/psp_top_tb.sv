@@ -12,6 +12,9 @@ module psp_top_tb;
   localparam int RESET_HOLD_PS = 40000;
   localparam int CLEAR_LIMIT_CYCLES = 300;
   localparam int CONFIG_DELAY_CYCLES = 16;
+  localparam int ADDED_BEAT_SLACK = 16;
+  localparam int KEY_ERROR_TARGET = 16400;
+  localparam int TRACKER_DEPTH_MAX = 16;
 
   // Inputs change this long after the clock edge, clear of the edge in a netlist without delays
   localparam int DRIVE_DELAY_PS = 50;
@@ -1860,7 +1863,11 @@ module psp_top_tb;
     check_counter(REG_ROTATIONS, rotations_since_reset, "ROTATIONS");
   endtask
 
-  // Line rate with packets of 129 to 164 bytes, which take three beats
+  // Per-stream bound of the added-beat phase, outside the task for the reason given at allowed_codes
+  int added_bound [STREAMS];
+
+  // Line rate with packets of 129 to 164 bytes, which take three beats, then packets that the realigner
+  // lengthens by a beat
   task automatic run_sizes();
     logic [31:0] spis [STREAMS][4];
     real lowest;
@@ -1891,7 +1898,116 @@ module psp_top_tb;
     $display("FIGURE sizes_gbps %.1f", lowest);
     if (lowest < 400.0)
       fail($sformatf("%.1f Gb/s with 129 to 164 byte packets, below 400", lowest));
+
+    // With the cookie the shift is 14, and every other packet leaves with one more beat than it came in
+    // with. The output must still move one beat a cycle.
+    clear_measurement();
+    for (int s = 0; s < STREAMS; s++) begin
+      added_bound[s] = 0;
+      for (int i = 0; i < 150; i++) begin
+        psp_packet packet;
+        int length;
+        int beats_in;
+        int beats_out;
+        if (i % 2 == 0)
+          length = 64 * $urandom_range(1, 3) + $urandom_range(51, 64);
+        else
+          length = $urandom_range(82, 600);
+        packet = build_packet(length, 42, plain_header(spis[s][i % 4], 1'b1, {$urandom, $urandom},
+                                                      {$urandom, $urandom}));
+        beats_in = (length + 63) / 64;
+        beats_out = (length + shift_of(packet) + 63) / 64;
+        if (i < 149)
+          added_bound[s] += (beats_out > beats_in) ? beats_out : beats_in;
+        send(s, packet, 0, 1, 1'b1);
+      end
+    end
+    wait_quiet(20000, "added beats");
+    for (int s = 0; s < STREAMS; s++) begin
+      longint elapsed;
+      int count;
+      count = measured_departures[s].size();
+      elapsed = (count > 1) ? measured_departures[s][count - 1] - measured_departures[s][0] : 0;
+      $display("stream %0d: packets with an added beat took %0d cycles from first to last departure, bound %0d",
+               s, elapsed, added_bound[s]);
+      if (count != 150 || elapsed > added_bound[s] + ADDED_BEAT_SLACK)
+        fail($sformatf("stream %0d: %0d packets with an added beat left in %0d cycles, bound %0d + %0d", s, count,
+                       elapsed, added_bound[s], ADDED_BEAT_SLACK));
+    end
     check_counters("sizes");
+  endtask
+
+  // Before any key load every miss is answered with key_fill_err at once, one broadcast for each
+  // distinct SPI, and KEY_ERRORS counts them. With the outputs held no tracker entry is freed.
+  task automatic run_keyerrors();
+    logic [31:0] requests;
+    int depth;
+    int total;
+    int per_stream;
+    int waited;
+    psp_header_t header;
+
+    // tracker depth from the requests of full trackers
+    for (int s = 0; s < STREAMS; s++) begin
+      hold_output[s] = 1'b1;
+      for (int i = 0; i < TRACKER_DEPTH_MAX + 1; i++)
+        send(s, minimum_packet(new_spi(i % 2)), 0, -1, 1'b0);
+    end
+    repeat (400) @(posedge core_clk);
+    apb_read(REG_KEY_ERRORS, requests);
+    depth = int'(requests) / STREAMS;
+    $display("%0d key requests with every output held, so %0d tracker entries a slice", requests, depth);
+    if (int'(requests) != STREAMS * depth || !(depth inside {4, 8, 16}))
+      fail($sformatf("%0d key requests from four slices with full trackers, expected 4, 8 or 16 each", requests));
+    for (int s = 0; s < STREAMS; s++)
+      hold_output[s] = 1'b0;
+    wait_quiet(20000, "full trackers");
+    total = (TRACKER_DEPTH_MAX + 1) * STREAMS;
+
+    // Packets with header errors are not looked up, so a full tracker must not hold them back
+    clear_measurement();
+    count_stalls = 1'b1;
+    header = plain_header(32'h0, 1'b0, 64'h0, 64'h0);
+    header.version = 4'd2;
+    for (int s = 0; s < STREAMS; s++) begin
+      hold_output[s] = 1'b1;
+      for (int i = 0; i < depth; i++)
+        send(s, minimum_packet(new_spi(i % 2)), 0, -1, 1'b0);
+      for (int i = 0; i < 24; i++) begin
+        header.spi = new_spi(i % 2);
+        header.iv = {$urandom, $urandom};
+        send(s, build_packet(MINIMUM_BYTES, 42, header), 0, -1, 1'b0);
+      end
+    end
+    waited = 0;
+    while ((unsent[0] != 0 || unsent[1] != 0 || unsent[2] != 0 || unsent[3] != 0) && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    count_stalls = 1'b0;
+    for (int s = 0; s < STREAMS; s++)
+      if (stall_cycles[s] != 0 || unsent[s] != 0)
+        fail($sformatf("stream %0d: in_ready low for %0d cycles with header errors behind a full tracker, %0d unsent",
+                       s, stall_cycles[s], unsent[s]));
+    for (int s = 0; s < STREAMS; s++)
+      hold_output[s] = 1'b0;
+    wait_quiet(20000, "header errors behind full trackers");
+    total += depth * STREAMS;
+
+    // enough key errors to carry KEY_ERRORS past bit 14
+    per_stream = (KEY_ERROR_TARGET - total + STREAMS - 1) / STREAMS;
+    for (int s = 0; s < STREAMS; s++)
+      for (int i = 0; i < per_stream; i++)
+        send(s, minimum_packet(new_spi(i % 2)), 0, -1, 1'b0);
+    wait_quiet(200000, "key errors");
+    total += per_stream * STREAMS;
+    for (int s = 0; s < STREAMS; s++)
+      if (key_errored[s] != departed[s] - 24)
+        fail($sformatf("stream %0d: %0d of %0d packets with error KEY, expected all but the 24 header errors", s,
+                       key_errored[s], departed[s]));
+    check_counter(REG_KEY_ERRORS, total, "KEY_ERRORS");
+    check_counter(REG_DERIVED, 0, "DERIVED");
+    check_counters("key errors");
   endtask
 
   initial begin
@@ -1916,15 +2032,16 @@ module psp_top_tb;
       fail("AES-256 and CMAC known answers");
     start_up();
     case (test_name)
-      "workload": run_workload();
-      "keys":     run_keys();
-      "apb":      run_apb();
-      "rotation": run_rotation();
-      "nokey":    run_nokey();
-      "resets":   run_resets();
-      "mixed":    run_mixed();
-      "sizes":    run_sizes();
-      default:    fail($sformatf("unknown test %s", test_name));
+      "workload":  run_workload();
+      "keys":      run_keys();
+      "apb":       run_apb();
+      "rotation":  run_rotation();
+      "nokey":     run_nokey();
+      "resets":    run_resets();
+      "mixed":     run_mixed();
+      "sizes":     run_sizes();
+      "keyerrors": run_keyerrors();
+      default:     fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (10) @(posedge core_clk);
     $display("run %s ended at cycle %0d with %0d packets checked", test_name, cycle, packets_checked);
