@@ -9,7 +9,7 @@ SIGNOFF_CI := lock,design,bench,coverage,mutants
 SLICE_RESULTS := build/psp_slice/results/asap7/psp_slice/base
 TOP_RESULTS   := build/psp_top/results/asap7/psp_top/base
 
-.PHONY: all ci ci-bench ci-flow ci-slice-flow early-top-ci slice-gplace test-model bench-slice bench-top early-slice early-top check-floorplan \
+.PHONY: all ci ci-bench ci-flow test-model bench-slice bench-top early-slice early-top check-floorplan \
         model slice top signoff own-checks check-cases flat-timing handoff clean
 
 all: signoff
@@ -35,30 +35,17 @@ ci-bench: test-model
 	tail -n 20 build/ci-bench-slice.log; \
 	test $$top -eq 0 -a $$slice_status -eq 0
 
-# The slice through global placement, its early sign-off run, the floorplan check and its
-# timing views from global placement, while the top synthesizes beside it; then the top's
-# early run on those views.
-ci-flow:
-	$(MAKE) top-synth > build/ci-top-synth.log 2>&1 & top=$$!; \
-	$(MAKE) ci-slice-flow; slice=$$?; \
+# The slice's floorplan and its timing views from it, which the top's synthesis needs; then,
+# side by side, the slice through placement with its early sign-off run and the floorplan check,
+# and the top's synthesis with its early run. The floorplan check judges legal placement (padding,
+# blockages), so it reads the detailed placement.
+ci-flow: slice-floorplan
+	ABSTRACT_SOURCE=2_floorplan flow/stage.sh psp_slice abstract
+	$(MAKE) early-top > build/ci-top-flow.log 2>&1 & top=$$!; \
+	$(MAKE) early-slice check-floorplan; slice=$$?; \
 	wait $$top; top_status=$$?; \
-	tail -n 5 build/ci-top-synth.log; \
+	tail -n 20 build/ci-top-flow.log; \
 	test $$slice -eq 0 -a $$top_status -eq 0
-	$(MAKE) early-top-ci
-
-ci-slice-flow: slice-gplace
-	signoff run signoff/psp_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb \
-	  --out build/signoff/early_psp_slice -j $(THREADS)
-	CHECK_FLOORPLAN_ODB=$(SLICE_RESULTS)/3_3_place_gp.odb \
-	  openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
-	ABSTRACT_SOURCE=3_3_place_gp flow/stage.sh psp_slice abstract
-
-early-top-ci:
-	signoff run signoff/psp_top.toml --early $(TOP_RESULTS)/1_2_yosys.v \
-	  --out build/signoff/early_psp_top -j $(THREADS)
-
-slice-gplace: slice-floorplan
-	flow/stage.sh psp_slice gplace
 
 test-model:
 	python3 tests/test_model.py

@@ -30,10 +30,6 @@ case $stage in
              result=2_floorplan.odb
              inputs="constraints/$level.sdc flow/scripts/*.tcl"
              [[ $level == psp_top ]] && inputs="$inputs build/psp_slice/views/*" ;;
-  gplace)    # Global placement alone, as CI runs it; the place stage does it again with the rest.
-             targets="do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp"
-             result=3_3_place_gp.odb
-             inputs="" ;;
   place)     targets="do-place"
              result=3_place.odb
              inputs="" ;;
@@ -59,7 +55,7 @@ esac
 # The abstract is written from the stage that ABSTRACT_SOURCE names (the routed block by default).
 source_stage=finish
 case ${ABSTRACT_SOURCE:-6_final} in
-  3_3_place_gp) source_stage=gplace ;;
+  2_floorplan) source_stage=floorplan ;;
   3_place) source_stage=place ;;
   4_cts)   source_stage=cts ;;
 esac
@@ -71,13 +67,6 @@ if [[ $stage == abstract ]]; then
     exit 1
   fi
   previous="$(cat "$keys/$source_stage") ${ABSTRACT_SOURCE:-6_final}"
-fi
-if [[ $stage == gplace ]]; then
-  if [[ ! -f $keys/floorplan ]]; then
-    echo "stage.sh: $level floorplan has not been built" >&2
-    exit 1
-  fi
-  previous=$(cat "$keys/floorplan")
 fi
 for index in "${!stages[@]}"; do
   if [[ ${stages[$index]} == "$stage" && $index -gt 0 ]]; then
