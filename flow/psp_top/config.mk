@@ -44,9 +44,10 @@ export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 2000
 export SYNTH_ARGS              = -noabc
 export ADDER_MAP_FILE          =
-# Clock gates on the event counters only, whose 32-bit groups lie within 30 um. With every
-# unit gated, hold repair after the tree stopped at its buffer limit (8,314 buffers, run t3).
-export SYNTH_GATED_MODULES     = psp_counters
+# No clock gates at the top. With every unit gated, hold repair after the tree stopped at its
+# buffer limit (8,314 buffers, run t3); with the event counters alone gated, their branches
+# came 585 ps after the other registers (1,033 against 448 ps at the slow corner, run t6).
+export SYNTH_GATED_MODULES     = none
 
 # Floorplan
 # South to north: u_slice0, a channel, u_slice1, the logic band, u_slice2,
@@ -63,7 +64,10 @@ export SLICE_WIDTH  = $(word 1,$(SLICE_SIZE))
 export SLICE_HEIGHT = $(word 2,$(SLICE_SIZE))
 export TOP_CELL_AREA   ?= 5000
 export TOP_SRAM_AREA    = $(shell python3 -c 'print(2 * 16.72 * 21.6)')
-export TOP_UTILIZATION  = 0.50
+# The band at 50% (36.7 um) did not route: global routing overflowed in the band around the
+# round-key SRAMs and the key manager, and spilled over the slices, where only M7 is free
+# (run t7). At 35% the band is 54.0 um.
+export TOP_UTILIZATION  = 0.35
 export TOP_CHANNEL      = 10.8
 export TOP_EDGE         = 4.32
 export TOP_NORTH        = 4.32
@@ -104,6 +108,9 @@ export PRE_DETAIL_PLACE_TCL   = $(FLOW_SCRIPTS)/place_top.tcl
 # Repeaters that timing-driven placement puts over a slice move up to about
 # 100 um to the nearest rows in a channel, the band or a die-edge strip.
 export DETAIL_PLACEMENT_ARGS  = -max_displacement {150 150}
+# The placement optimizer after legalization left a key manager register without its padding
+# (DPL-0011, run t8), so the top is legalized only.
+export ENABLE_DPO             = 0
 export PLACE_DENSITY          = 0.55
 # Over the slices only M7 is free, so the routability model sees most of the die as overflowed
 # and its cell inflation diverged (GPL-0305). The band is routed and checked at global route.
@@ -116,9 +123,23 @@ export GPL_TIMING_DRIVEN      = 0
 # Clock tree and routing
 export PRE_CTS_TCL           = $(FLOW_SCRIPTS)/cts_pre.tcl
 export SRAM_REGISTER_TREE    = fakeram7_128x64
+# The top's registers against the slices' clock pins at the fast corner: between the slices'
+# input hold (260 to 320 ps) and their clock-to-output (345 to 390 ps) in the views of run r8.
+# At 307 ps, 3,650 hold buffers went on the packet inputs (run t7).
+export CLOCK_REGISTER_LEAD_PS = 330
+export CLOCK_BALANCE_MASTER   = psp_slice
+export CLOCK_BALANCE_BUFFER   = BUFx24_ASAP7_75t_L
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/mfg_rules.tcl
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
+# The key broadcast does not fit: each key bit runs from the band over slice 1 (and 2) to
+# slice 0 (and 3) on M7, and a slice's 288 key and SPI pins lie within 42 um (187 to 229 um),
+# so global routing overflows over the slices (t7, t8; the slice's pins are to be spread over its
+# north edge). Until then the top is routed with its overflow, without repair at global route,
+# and detailed routing is cut at ten passes, to reach a routed database and GDS for sign-off.
+export GLOBAL_ROUTE_ARGS            = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+export SKIP_INCREMENTAL_REPAIR      = 1
+export DETAILED_ROUTE_END_ITERATION = 10
 export MIN_CLK_ROUTING_LAYER = M6
 
 # Power

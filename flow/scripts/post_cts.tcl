@@ -2,11 +2,42 @@
 
 # SRAMs on the register tree
 # Each SRAM that cts_pre.tcl took off the clock net joins the leaf net of the nearest register
-# that no clock gate drives.
+# of its own clock that no clock gate drives.
+proc clock_source { net } {
+  for { set step 0 } { $step < 64 && $net ne "NULL" } { incr step } {
+    set ports [$net getBTerms]
+    if { [llength $ports] > 0 } {
+      return [[lindex $ports 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      return ""
+    }
+    # A buffer's or inverter's one input, or a clock gate's clock pin
+    set inputs {}
+    foreach input [[$driver getInst] getITerms] {
+      if { [$input isInputSignal] && [$input getNet] ne "NULL" } {
+        if { [[$input getMTerm] getSigType] eq "CLOCK" } {
+          set inputs [list $input]
+          break
+        }
+        lappend inputs $input
+      }
+    }
+    if { [llength $inputs] != 1 } {
+      return ""
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+
 if { [info exists ::detached_clock_pins] } {
   set block [ord::get_db_block]
+  set sources {}
   foreach entry $::detached_clock_pins {
     lassign $entry sram_pin root_name
+    set source [clock_source [$block findNet $root_name]]
     lassign [$sram_pin getAvgXY] found sram_x sram_y
     set best ""
     set best_distance 0
@@ -20,7 +51,13 @@ if { [info exists ::detached_clock_pins] } {
         continue
       }
       set driver [$net getFirstOutput]
-      if { $driver eq "NULL" || [string match ICG* [[$driver getInst] getMaster] getName]] } {
+      if { $driver eq "NULL" || [string match ICG* [[[$driver getInst] getMaster] getName]] } {
+        continue
+      }
+      if { ![dict exists $sources $net] } {
+        dict set sources $net [clock_source $net]
+      }
+      if { [dict get $sources $net] ne $source } {
         continue
       }
       lassign [$clock_pin getAvgXY] found x y
@@ -45,6 +82,99 @@ if { [info exists ::detached_clock_pins] } {
 set ::clock_tree_built 1
 source $::env(PSP_SDC_FILE)
 estimate_parasitics -placement
+
+# Slices' clock pins
+# Each slice's packet ports are timed against the mean arrival of the top's registers, so the
+# four slices' clock pins must meet each other: the tree left them 213 to 325 ps at the fast
+# corner (run t6), wider than the window between their input hold and clock-to-output. Buffers
+# go in front of the earlier pins until each is within 10 ps of the latest.
+if { [info exists ::env(CLOCK_BALANCE_MASTER)] } {
+  set block [ord::get_db_block]
+  set balance_pins [get_pins -of_objects [get_cells -filter "ref_name == $::env(CLOCK_BALANCE_MASTER)"] -filter "name == core_clk"]
+  set buffer_master [[ord::get_db] findMaster $::env(CLOCK_BALANCE_BUFFER)]
+  set inserted 0
+  for { set round 0 } { $round < 40 } { incr round } {
+    set arrivals {}
+    foreach pin $balance_pins {
+      dict set arrivals [get_full_name $pin] [get_property $pin arrival_min_rise]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set added 0
+    dict for {name arrival} $arrivals {
+      if { $latest - $arrival <= 10 } {
+        continue
+      }
+      set instance [file dirname $name]
+      set iterm [[$block findInst $instance] findITerm [file tail $name]]
+      set net [$iterm getNet]
+      set driver [[$net getFirstOutput] getInst]
+      set buffer [odb::dbInst_create $block $buffer_master "clock_balance_${round}_$instance"]
+      set buffered [odb::dbNet_create $block "clock_balance_${round}_${instance}_net"]
+      $buffered setSigType CLOCK
+      $iterm disconnect
+      $iterm connect $buffered
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $buffered
+      lassign [$driver getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr added
+    }
+    if { $added == 0 } {
+      break
+    }
+    incr inserted $added
+    global_connect
+    estimate_parasitics -placement
+  }
+  utl::info FLW 985 [format "%d buffers in front of the slices' clock pins; latest %.0f ps, the rest within 10 ps (fast)." \
+    $inserted $latest]
+}
+
+# Register tree against the slices
+# The tree builder delays the top's registers by a chain of buffers at the root of their tree
+# so that they meet the slices' registers. It aimed late: at the fast corner the top's registers
+# came 397 ps after the slices' clock pins (run t6), where the slices' packet outputs change
+# 345 to 390 ps after their pin and their packet inputs need 260 to 320 ps of hold, so every
+# packet port missed hold. Buffers leave the chain, from its end, until the registers' mean
+# arrival is at most CLOCK_REGISTER_LEAD_PS after the slices' clock pins at the fast corner.
+if { [info exists ::env(CLOCK_REGISTER_LEAD_PS)] } {
+  set block [ord::get_db_block]
+  set slice_pins [get_pins -of_objects [get_cells -filter "ref_name == psp_slice"] -filter "name == core_clk"]
+  set root [lindex [get_cells clkbuf_regs_0_*] 0]
+  if { [llength $slice_pins] == 0 || $root eq "" } {
+    utl::error FLW 983 "No slice clock pins or no register tree root to balance."
+  }
+  set root_input [[[ord::get_db_block] findInst [get_full_name $root]] findITerm A]
+  for { set removed 0 } { $removed < 100 } { incr removed } {
+    set pin_sum 0.0
+    foreach pin $slice_pins {
+      set pin_sum [expr { $pin_sum + [get_property $pin arrival_min_rise] }]
+    }
+    set lead [expr { [mean_clock_arrival core_clk fast] - $pin_sum / [llength $slice_pins] }]
+    set driver [[$root_input getNet] getFirstOutput]
+    set chain_buffer [expr { $driver eq "NULL" ? "NULL" : [$driver getInst] }]
+    if { $lead <= $::env(CLOCK_REGISTER_LEAD_PS) || $chain_buffer eq "NULL" \
+         || ![string match delaybuf_* [$chain_buffer getName]] } {
+      break
+    }
+    set output [$root_input getNet]
+    set input [[$chain_buffer findITerm A] getNet]
+    foreach load [$output getITerms] {
+      if { [$load isInputSignal] } {
+        $load disconnect
+        $load connect $input
+      }
+    }
+    odb::dbInst_destroy $chain_buffer
+    odb::dbNet_destroy $output
+    estimate_parasitics -placement
+  }
+  utl::info FLW 984 [format "%d delay buffers taken off the register tree; registers %.0f ps after the slices' pins (fast)." \
+    $removed $lead]
+  source $::env(PSP_SDC_FILE)
+  estimate_parasitics -placement
+}
 report_clock_latency -include_internal_latency
 report_worst_slack -max
 report_worst_slack -min

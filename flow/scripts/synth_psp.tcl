@@ -67,7 +67,7 @@ yosys rename -wire -suffix _reg t:*DFF*
 techmap -map $::env(LATCH_MAP_FILE)
 # A gate's clock arrives ahead of its registers' by the tree below it, and the tree builder
 # balances gated branches coarsely, so only the units named in SYNTH_GATED_MODULES get clock
-# gates (all units where it is unset).
+# gates (all units where it is unset, none where it is 'none').
 set gated [list *]
 if { [env_var_exists_and_non_empty SYNTH_GATED_MODULES] } {
   set gated {}
@@ -75,7 +75,9 @@ if { [env_var_exists_and_non_empty SYNTH_GATED_MODULES] } {
     lappend gated $module*
   }
 }
-clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE {*}$gated
+if { $gated ne [list none*] } {
+  clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE {*}$gated
+}
 
 # Flops
 # DFFHQx4 (output Q) has no scan twin, so DONT_USE_CELLS must name it and
