@@ -123,10 +123,10 @@ export GPL_TIMING_DRIVEN      = 0
 # Clock tree and routing
 export PRE_CTS_TCL           = $(FLOW_SCRIPTS)/cts_pre.tcl
 export SRAM_REGISTER_TREE    = fakeram7_128x64
-# The top's registers against the slices' clock pins at the fast corner: between the slices'
-# input hold (260 to 320 ps) and their clock-to-output (345 to 390 ps) in the views of run r8.
-# At 307 ps, 3,650 hold buffers went on the packet inputs (run t7).
-export CLOCK_REGISTER_LEAD_PS = 330
+# The top's registers against the slices' clock pins at the fast corner, midway between the
+# slices' latest input hold and earliest clock-to-output in their fast view. A fixed 330 ps,
+# set from the views of r8's tree, was 100 ps late for the routed slice's views (t9).
+export CLOCK_REGISTER_LEAD_VIEW = $(SLICE_FAST_LIB)
 export CLOCK_BALANCE_MASTER   = psp_slice
 export CLOCK_BALANCE_BUFFER   = BUFx24_ASAP7_75t_L
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/mfg_rules.tcl

@@ -138,6 +138,37 @@ if { [info exists ::env(CLOCK_BALANCE_MASTER)] } {
 # 345 to 390 ps after their pin and their packet inputs need 260 to 320 ps of hold, so every
 # packet port missed hold. Buffers leave the chain, from its end, until the registers' mean
 # arrival is at most CLOCK_REGISTER_LEAD_PS after the slices' clock pins at the fast corner.
+if { [info exists ::env(CLOCK_REGISTER_LEAD_VIEW)] } {
+  # The window from the slice's fast timing view: the latest hold time of an input and the
+  # earliest clock-to-output of an output, each at the table's first entry; the lead aims at
+  # its middle.
+  set view [open $::env(CLOCK_REGISTER_LEAD_VIEW)]
+  set pin ""
+  set arc ""
+  set latest_hold ""
+  set earliest_output ""
+  while { [gets $view line] >= 0 } {
+    if { [regexp {^\s*pin\("([^"]+)"\)} $line match name] } {
+      set pin $name
+    } elseif { [regexp {timing_type : (\w+);} $line match type] } {
+      set arc $type
+    } elseif { [regexp {values\("([-0-9.]+)} $line match value] && $pin ne "core_clk" } {
+      if { $arc eq "hold_rising" && ($latest_hold eq "" || $value > $latest_hold) } {
+        set latest_hold $value
+      } elseif { $arc eq "rising_edge" && ($earliest_output eq "" || $value < $earliest_output) } {
+        set earliest_output $value
+      }
+      set arc ""
+    }
+  }
+  close $view
+  if { $latest_hold eq "" || $earliest_output eq "" } {
+    utl::error FLW 986 "No input hold or clock-to-output arc in $::env(CLOCK_REGISTER_LEAD_VIEW)."
+  }
+  set ::env(CLOCK_REGISTER_LEAD_PS) [expr { ($latest_hold + $earliest_output) / 2 }]
+  utl::info FLW 987 [format "Slices' latest input hold %.0f ps, earliest clock-to-output %.0f ps (fast view): lead %.0f ps." \
+    $latest_hold $earliest_output $::env(CLOCK_REGISTER_LEAD_PS)]
+}
 if { [info exists ::env(CLOCK_REGISTER_LEAD_PS)] } {
   set block [ord::get_db_block]
   set slice_pins [get_pins -of_objects [get_cells -filter "ref_name == psp_slice"] -filter "name == core_clk"]
