@@ -132,14 +132,6 @@ export CLOCK_BALANCE_BUFFER   = BUFx24_ASAP7_75t_L
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/mfg_rules.tcl
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
-# The key broadcast does not fit: each key bit runs from the band over slice 1 (and 2) to
-# slice 0 (and 3) on M7, and a slice's 288 key and SPI pins lie within 42 um (187 to 229 um),
-# so global routing overflows over the slices (t7, t8; the slice's pins are to be spread over its
-# north edge). Until then the top is routed with its overflow, without repair at global route,
-# and detailed routing is cut at ten passes, to reach a routed database and GDS for sign-off.
-export GLOBAL_ROUTE_ARGS            = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-export SKIP_INCREMENTAL_REPAIR      = 1
-export DETAILED_ROUTE_END_ITERATION = 10
 export MIN_CLK_ROUTING_LAYER = M6
 
 # Power
