@@ -128,3 +128,73 @@ slice also holds 17,604 um2 of SRAM. A run that decided something has a record b
      - not routed
      - 3,500 in the band
      - `t4 <t4_top_global_route.rst>`_
+   * - r8
+     - ``psp_slice``
+     - detailed route, GDS, sign-off run
+     - -26.8 (placement), -0.1 (tree), -201.6 (global route), -212 (routed, sign-off)
+     - -1.9 (placement), -62.6 (routed, sign-off)
+     - +9.4 (tree), -79 (routed, fast)
+     - 0
+     - 0 (router); sign-off drc passes
+     - 12,087 (sign-off figure)
+     - `r8 <r8_slice_resized_core.rst>`_
+   * - t5
+     - ``psp_top``
+     - detailed placement
+     - -119 (placement)
+     - -13.2
+     - 
+     - not run
+     - not routed
+     - 2,903 (synthesis)
+     - `t5 to t10 <t5_t10_top_clock_and_band.rst>`_
+   * - t6
+     - ``psp_top``
+     - clock tree; hold repair at its buffer limit
+     - -117 (placement), -241 (tree, repaired)
+     - -6.1 (placement)
+     - -65 (tree, repaired)
+     - not run
+     - not routed
+     - 
+     - `t5 to t10 <t5_t10_top_clock_and_band.rst>`_
+   * - t7
+     - ``psp_top``
+     - clock tree; global route did not converge
+     - -113 (placement), -49 (tree, repaired)
+     - -5.3 (placement)
+     - -54 (tree, repaired)
+     - stopped after 29 extra iterations
+     - not routed
+     - 
+     - `t5 to t10 <t5_t10_top_clock_and_band.rst>`_
+   * - t8
+     - ``psp_top``
+     - clock tree (band at 35%)
+     - -185 (placement), -95 (tree, repaired)
+     - -4.3 (placement)
+     - -41 (tree, repaired)
+     - not run
+     - not routed
+     - 2,921 (synthesis)
+     - `t5 to t10 <t5_t10_top_clock_and_band.rst>`_
+   * - t9
+     - ``psp_top``
+     - clock tree on the routed slice's views; global route did not converge
+     - -185 (placement)
+     - -4.5 (placement)
+     - 
+     - 279,838
+     - not routed
+     - 
+     - `t5 to t10 <t5_t10_top_clock_and_band.rst>`_
+   * - t10
+     - ``psp_top``
+     - clock tree (lead from the view); global route did not converge
+     - -123 (placement, density 0.35), -53 (tree, repaired)
+     - -17.4 (placement)
+     - -12 (tree, repaired, 713 hold buffers)
+     - 278,145
+     - not routed
+     - 
+     - `t5 to t10 <t5_t10_top_clock_and_band.rst>`_

@@ -8,9 +8,9 @@ a 16-byte boundary with a 512-bit crypto descriptor beside its first beat. The t
 keys that slices miss, by AES-CMAC from one of two master keys, and holds the registers behind APB. The
 block is built on ASAP7 for 1.06 GHz (943 ps) at SS, 0.63 V, 100 C, under the NIC's manufacturability rules.
 
-![Routed slice](runs/psp_slice_route_r7.png)
+![Routed slice](runs/psp_slice_route_r8.png)
 
-*The routed slice (run r7), with fill: the west logic, the two tag SRAMs, the hold buffer's four columns,
+*The routed slice (run r8), with fill: the west logic, the two tag SRAMs, the hold buffer's four columns,
 the key SRAMs, and the east logic.*
 
 ## Status
@@ -18,34 +18,37 @@ the key SRAMs, and the east logic.*
 The design is not signed off. The slice is routed, has a GDS and has had a whole `signoff run`:
 SIGNOFF OPEN, 24 checks passed, open on slack, clocks, electrical and IR drop (all in
 `signoff/pending`), with its figures in `runs/signoff.csv` and its worst paths in
-`runs/r7_signoff_worst_paths.txt`; the top is placed on the slice's timing view and has its clock tree, but its global
-route did not converge, so it has no routed database, GDS or sign-off run. Figures come from the
-runs named in `runs/`: the slice's r7 was built by the flow of commit 56460e4 (the top's t4 by that
-of b636286), and the sign-off figures from `signoff run signoff/psp_slice.toml` on r7's database
-with the constraints and configuration of commit 3d95261.
-Bench figures are from `signoff run` on the RTL frozen below.
+`runs/r8_signoff_worst_paths.txt`. The top is placed on the routed slice's timing views and has its
+clock tree, but its global route does not converge, so it has no routed database, GDS or sign-off run.
+
+Figures come from the runs named in `runs/`. The slice's r8 was built by the flow of commit f360999
+(later commits leave the slice's flow unchanged), and its sign-off figures come from
+`signoff run signoff/psp_slice.toml --record` on r8's database with the configuration of the commit
+that added `runs/r8_slice_resized_core.rst`. The top's runs t5 to t10 are described in
+`runs/t5_t10_top_clock_and_band.rst`. Bench figures are from `signoff run` on the RTL of this commit.
 
 RTL freeze: the RTL of commit ccb6844 is frozen. Any later RTL change needs a reason from a report, a
-review finding or a failing test, recorded in `runs/`.
+review finding or a failing test; the two made since are listed in `runs/rtl_changes.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | line rate per stream, minimum-size packets | at least 400 Gb/s | 421.8 Gb/s (slice), 415.7 Gb/s (top, lowest stream) | slice and top bench `test=workload` |
 | hit latency, first beat in to first beat out | at most 13 cycles | 12 (slice), 11 (top) | slice and top bench `test=workload` |
 | key derivation rate | at most 56 cycles a key | 56.0 | top bench `test=keys` |
-| line rate at 129 to 164 bytes | at least 400 Gb/s | 479.3 Gb/s | slice bench `test=sizes` |
-| slice setup slack after placement, slow corner | no worse than -47 ps at this stage | -10 ps (r4); -44 ps (r7's placement, lookup side ungated) | r4, r7 |
-| slice setup slack, routed, slow corner | 0 | -700 ps, 5,021 of 26,332 endpoints (no repair at global route) | r7, sign-off |
-| slice hold slack, routed | 0 | -296 ps at the fast corner, 1,422 endpoints | r7, sign-off |
-| slice global-route overflow | none | 0, after twelve extra iterations (M3 at 45%) | r7 |
-| slice detailed-route violations | none | 0 | r7 |
-| slice utilization, cells and SRAMs over the core | 48% to start | 55.5% routed | r7, `scripts/layout_rules.sh` |
-| SLVT share | at most 28% per level | 14.3% (slice, routed), 15.5% (top, after the tree) | r7, t4 |
-| slice IR drop | at most 1.0% | 1.62% (VDD), 1.60% (VSS) | r7, sign-off |
-| slice insertion delay, inside the slice | 350 ps | 289 to 703 ps at the slow corner (routed view) | r7 |
-| top setup slack after placement, slow corner | no worse than -47 ps at this stage | +2.2 ps (t3, every unit gated); -114 ps (t4, counters gated), worst from a slice to its packet output port | t3, t4 |
-| top band utilization | 50% to start | 45.5% after the tree (25,543 cells, 8,602 of them hold buffers) | t4 |
-| top global route | no overflow | did not converge (300,704 overflow, M3 most) | t4 |
+| line rate at 129 to 164 bytes | at least 400 Gb/s | 479.3 Gb/s (slice), 481.8 Gb/s (top) | slice and top bench `test=sizes` |
+| slice setup slack after placement, slow corner | no worse than -47 ps at this stage | -26.8 ps | r8 |
+| slice setup slack, routed, slow corner | 0 | -212 ps, 2,119 of 26,332 endpoints | r8, sign-off |
+| slice hold slack, routed | 0 | -79 ps at the fast corner, 21 endpoints (scan links) | r8, sign-off |
+| slice global-route overflow | none | 0, after twelve extra iterations (M3 at 38%) | r8 |
+| slice detailed-route violations | none | 0 | r8 |
+| slice utilization, cells and SRAMs over the core | 48% to start | 51.4% routed | r8, `scripts/layout_rules.sh` |
+| SLVT share | at most 28% per level | 13.4% (slice, routed) | r8 |
+| slice IR drop | at most 1.0% | 1.28% (VDD), 1.44% (VSS) | r8, sign-off |
+| slice insertion delay, inside the slice | 350 ps | 235 to 510 ps at the slow corner (routed view) | r8 |
+| slice clock port skew | at most 47 ps | 153 ps | r8, sign-off |
+| top setup slack after placement, slow corner | no worse than -47 ps at this stage | -185 ps (t9), -123 ps at a lower density (t10); after the tree and repair -53 ps (t10) | t9, t10 |
+| top band utilization | 50% to start | 21.6% at the floorplan in a 54 um band (35% set); the band at 50% did not route (t7) | t9 |
+| top global route | no overflow | did not converge (278,145 overflow, M3 and M5 over the slices, M7 1.5% used) | t9, t10 |
 | flat insertion delay and skew | at most 600 ps and 100 ps | not measured: the top is not routed | |
 
 ## Closed and open
@@ -56,32 +59,38 @@ Closed:
 - Protocol models of the key messages and the lookup pipeline (`make model`), with ten known-bad
   variants each rejected.
 - Reference model with FIPS 197 and SP 800-38B answers (`python3 tests/test_model.py`).
-- Full-size RTL of both levels, frozen at ccb6844. Both testbenches pass on it, with coverage (in CI)
-  and with mutants: 28 of 30 caught and 19 of 20 in control logic at the slice, 28 of 30 and 16 of 20
-  at the top.
-- Slice placement within the stage's aim (r4), the clock tree with its constraints read again after
-  it (the OpenSTA crash of r3 came from a load on the supply ports), scan stitched per clock domain,
-  detailed routing to zero violations, fill and GDS (r7).
-- The project's own checks, each seen to fail on bad inputs (`make check-cases`): layout rules
-  (reserved tracks, trunk layers, padding, SLVT share, utilization), scan shift through every chain,
-  four-state reset at RTL and gate level, and flat timing with insertion delay and skew. On the routed
-  slice: scan shift passes on all eight chains (1,536 and 1,537 flops), the four-state reset passes at
-  RTL and gates, and the layout rules pass but for trunk layers (below).
+- Full-size RTL of both levels. Both testbenches pass on it, with coverage (in CI) and with mutants:
+  28 of 30 caught and 19 of 20 in control logic at the slice (r8's sign-off run), 28 of 30 and 19 of
+  20 at the top, whose bench gained two tests for three earlier survivors. Four of the remaining
+  survivors change nothing that reaches a port, which was checked in bench runs of a private copy of
+  the RTL with an invariant or a lockstep copy of the mutated logic; one (a tag SRAM's clock
+  inverted, at the top) has no test yet. All are listed in `signoff/pending`.
+- The slice on its resized core (r8): placement within the stage's aim, the clock tree with its
+  constraints read again after it, scan stitched per clock domain with a `scan_en` buffer tree,
+  repair at global route, detailed routing to zero violations, fill, GDS, timing views one corner a
+  session without the inputs' driving cell, and a whole sign-off run.
+- The project's own checks, each seen to fail on bad inputs (`make check-cases`). On the routed
+  slice: scan shift passes on all eight chains, the four-state reset passes at RTL and gates, and the
+  layout rules pass but for trunk layers (below).
+- CI: the slice's floorplan gives the timing views that the top's synthesis and early sign-off run
+  need, beside the slice's placement, its early run and the floorplan check; the early runs of both
+  levels pass.
 
 Open (each is a row of `signoff/pending`):
-- Slice timing: -700 ps setup and -296 ps hold routed. Global routing removed its overflow by detours
-  (nets routed about three times their half perimeter), and repair at global route was skipped to
-  reach a first routed database. The core was sized for 55,900 cells; the slice now has 66,400 at
-  synthesis and 9,000 hold buffers after the tree, and r7 placed at 53%. The flow now sizes the core
-  from r7's placed cell area (299.4 x 198.7 um); no run of that core has reached routing yet.
-- `scan_en` reaches the scan flops through a chain of buffers built by slew repair; a buffer tree built
-  by location in the stitcher is the next change.
-- Slice trunk layers: 484 shapes of clock nets that drive buffers lie below M5 (`scripts/layout_rules.sh`).
-- Slice electrical (slew on 583 to 1,367 pins) and IR drop (1.6% against 1.0%).
-- The top: hold repair after the tree reaches its buffer limit on the packet ports and chain links,
-  and global routing does not converge in the 32 um band (t4). No routed database, GDS, flat timing
-  or sign-off run of the top exists.
-- The hand-off views (`make handoff`) wait for the top's routed database.
+- Slice timing: -212 ps setup and -79 ps hold routed. Repair at global route put six hold buffers in
+  series on a shared control net (`u_hold_buffer.write_lane_reg`), and the register tree's arrivals
+  spread over 266 to 646 ps (slow). There is no ECO stage on the routed database yet.
+- Slice clocks (port skew 153 ps against 47), electrical (slew on 60 to 186 pins, `scan_out[2]`
+  unbuffered) and IR drop (1.28% and 1.44% against 1.0%).
+- Slice trunk layers: 126 shapes of clock nets that drive buffers lie below M5 (484 in r7).
+- The top: global routing does not converge. The key broadcast runs from the band over slices 1 and
+  2 to slices 0 and 3, and a slice's 288 key and SPI pins lie within 42 um of its north edge; the
+  router puts these runs on M3 and M5 over the slices, where they are blocked, and leaves M7 almost
+  unused. Spreading the slice's key pins over its edge is the next change. The top's hold repair at
+  its packet ports depends on the lead of its registers over the slices' clock pins, which the flow
+  now takes from the slice's fast view: hold buffers after the tree fell from 8,783 (t9) to 713
+  (t10). The top's placement misses the stage's aim (-123 to -185 ps). No routed database, GDS, flat
+  timing or sign-off run of the top exists, and the hand-off views (`make handoff`) wait for it.
 - The locked planned sizes and the requirements' cell estimates disagree (see `signoff/pending`).
 
 ## Building
@@ -99,5 +108,5 @@ a level off.
 | `make model` | the protocol models (needs Debian's `rumur`) |
 
 CI runs `.ci/run`, which calls `make ci`. The two levels' benches run side by side with coverage and
-mutants; the top's mutants alone took about 20 minutes on four threads, so CI runs past the 20
-minutes aimed at.
+mutants, beside the flow. The top's bench, coverage and mutants took 59 minutes on four threads on a
+loaded machine, and the flow part 38 minutes on three, so CI runs past the 20 minutes aimed at.
