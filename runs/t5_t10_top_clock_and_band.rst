@@ -93,8 +93,11 @@ a routed database either; those settings were taken out again. Most overflowing 
 broadcast's, each from the band to a slice pin at the band and on over that slice to the next slice's
 pin; a slice's 256 key pins lie between 192 and 229 um of its north edge, and its 32 SPI pins between
 187 and 192 um. The band's cells also crowd into its western two thirds, over those pins (picture
-below). Spreading the key pins over the slice's north edge is the next change; it needs a new slice
-run.
+below). Why the router leaves M7 unused over the slices is not found yet. In the short route of t8
+without the M7 obstructions, the key nets' guides hold no M7 at all (``key_fill_key[0]``, to the four
+slices: M5 9, M4 7, M2 7, M3 4, M6 1, M1 1), so the router does not see M7 as a way over the slices
+for them; a first candidate is the way up from the slices' M5 pins at their edges. Spreading the key pins along the slice's north
+edge is the other change; it needs a new slice run.
 
 The registers' lead is now taken from the slice's fast view, midway between its latest input hold
 and its earliest clock-to-output (230 ps for r8).

@@ -86,7 +86,8 @@ Open (each is a row of `signoff/pending`):
 - The top: global routing does not converge. The key broadcast runs from the band over slices 1 and
   2 to slices 0 and 3, and a slice's 288 key and SPI pins lie within 42 um of its north edge; the
   router puts these runs on M3 and M5 over the slices, where they are blocked, and leaves M7 almost
-  unused. Spreading the slice's key pins over its edge is the next change. The top's hold repair at
+  unused. The next steps are to find why the router leaves M7 unused there, and to spread the
+  slice's key pins along its edge, which takes a new slice run. The top's hold repair at
   its packet ports depends on the lead of its registers over the slices' clock pins, which the flow
   now takes from the slice's fast view: hold buffers after the tree fell from 8,783 (t9) to 713
   (t10). The top's placement misses the stage's aim (-123 to -185 ps). No routed database, GDS, flat
