@@ -96,7 +96,9 @@ pin; a slice's 256 key pins lie between 192 and 229 um of its north edge, and it
 below). Why the router leaves M7 unused over the slices is not found yet. In the short route of t8
 without the M7 obstructions, the key nets' guides hold no M7 at all (``key_fill_key[0]``, to the four
 slices: M5 9, M4 7, M2 7, M3 4, M6 1, M1 1), so the router does not see M7 as a way over the slices
-for them; a first candidate is the way up from the slices' M5 pins at their edges. Spreading the key pins along the slice's north
+for them; a first candidate is the way up from the slices' M5 pins at their edges. A short route of
+t10's database with M7 given its whole capacity (817,420, no adjustment, no reserved tracks) still
+used 1.7% of M7 and overflowed by 287,819 on M3 and M5. Spreading the key pins along the slice's north
 edge is the other change; it needs a new slice run.
 
 The registers' lead is now taken from the slice's fast view, midway between its latest input hold
