@@ -23,8 +23,8 @@ clock tree, but its global route does not converge, so it has no routed database
 
 Figures come from the runs named in `runs/`. The slice's r8 was built by the flow of commit f360999
 (later commits leave the slice's flow unchanged), and its sign-off figures come from
-`signoff run signoff/psp_slice.toml --record` on r8's database with the configuration of the commit
-that added `runs/r8_slice_resized_core.rst`. The top's runs t5 to t10 are described in
+`signoff run signoff/psp_slice.toml --record` on r8's database with the configuration of commit
+5f4fa31. The top's runs t5 to t10 are described in
 `runs/t5_t10_top_clock_and_band.rst`. Bench figures are from `signoff run` on the RTL of this commit.
 
 RTL freeze: the RTL of commit ccb6844 is frozen. Any later RTL change needs a reason from a report, a
