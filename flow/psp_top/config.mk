@@ -129,7 +129,10 @@ export SRAM_REGISTER_TREE    = fakeram7_128x64
 export CLOCK_REGISTER_LEAD_VIEW = $(SLICE_FAST_LIB)
 export CLOCK_BALANCE_MASTER   = psp_slice
 export CLOCK_BALANCE_BUFFER   = BUFx24_ASAP7_75t_L
-export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/mfg_rules.tcl
+# The rules, and the slices as CORE cells for global routing alone: the router takes a block's
+# outline as blocked up to the top layer, M7 included, which the slice's abstract leaves free.
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/grt_blocks.tcl
+export GRT_OPEN_MASTERS      = psp_slice
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M6
