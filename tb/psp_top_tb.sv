@@ -12,6 +12,7 @@ module psp_top_tb;
   localparam int RESET_HOLD_PS = 40000;
   localparam int CLEAR_LIMIT_CYCLES = 300;
   localparam int CONFIG_DELAY_CYCLES = 16;
+  localparam int FILL_VISIBLE_CYCLES = 16;
   localparam int ADDED_BEAT_SLACK = 16;
   localparam int KEY_ERROR_TARGET = 16400;
   localparam int TRACKER_DEPTH_MAX = 16;
@@ -1389,10 +1390,53 @@ module psp_top_tb;
              2, 1, 1'b0);
     wait_quiet(20000, "cookie not allowed");
     write_config(REG_CTRL, 32'h1);
+    repeat (CONFIG_DELAY_CYCLES) @(posedge core_clk);
+
+    // four more keys, one in bank 0 and three in bank 1
+    second_bank_hits(24);
 
     check_counters("apb");
-    check_counter(REG_DERIVED, 41, "DERIVED");
+    check_counter(REG_DERIVED, 45, "DERIVED");
     check_counter(REG_KEY_ERRORS, 0, "KEY_ERRORS");
+  endtask
+
+  // Four SPIs that share one bank-0 place, each with a free bank-1 place. The first fill takes the bank-0 place
+  // and the other three must go to bank 1, where lookups every second cycle then hit them.
+  task automatic second_bank_hits(input int packets);
+    bit taken [2][256];
+    logic [31:0] group [4];
+    logic [31:0] spi;
+    int index0;
+
+    // places of every SPI used so far
+    foreach (spi_used[used]) begin
+      taken[0][hash_index(0, used)] = 1'b1;
+      taken[1][hash_index(1, used)] = 1'b1;
+    end
+    do
+      index0 = $urandom_range(0, 255);
+    while (taken[0][index0]);
+    for (int k = 0; k < 4; k++) begin
+      do
+        spi = {1'b0, 31'($urandom)};
+      while (spi_used.exists(spi) || hash_index(0, spi) != index0 || taken[1][hash_index(1, spi)]);
+      spi_used[spi] = 1'b1;
+      taken[1][hash_index(1, spi)] = 1'b1;
+      group[k] = spi;
+    end
+
+    // fills one at a time
+    for (int k = 0; k < 4; k++) begin
+      send(k, minimum_packet(group[k]), 0, 0, 1'b0);
+      wait_quiet(5000, "second bank fills");
+      repeat (FILL_VISIBLE_CYCLES + 4) @(posedge core_clk);
+    end
+
+    // hits back to back
+    for (int s = 0; s < STREAMS; s++)
+      for (int i = 0; i < packets; i++)
+        send(s, minimum_packet(group[(i < 8) ? i % 4 : $urandom_range(0, 3)]), 0, 1, 1'b0);
+    wait_quiet(5000, "second bank hits");
   endtask
 
   // Rotation against outstanding misses, derivations, queued requests and held packets
