@@ -18,7 +18,7 @@ results=$work/results/asap7/$level/base
 keys=$work/keys
 mkdir -p "$keys"
 
-stages=(synth floorplan place cts grt route finish)
+stages=(synth floorplan place cts grt route finish eco)
 case $stage in
   synth)     targets="do-yosys-canonicalize do-yosys do-1_synth"
              result=1_synth.odb
@@ -45,6 +45,9 @@ case $stage in
   finish)    targets="do-finish do-gds"
              result=6_final.gds
              inputs="" ;;
+  eco)       targets="run"
+             result=../eco/6_final.gds
+             inputs="flow/scripts/eco.tcl flow/scripts/eco_route.tcl" ;;
   abstract)  targets="run"
              result=$level.lef
              inputs="flow/scripts/abstract.tcl constraints/$level.sdc" ;;
@@ -54,7 +57,10 @@ esac
 
 # The abstract is written from the stage that ABSTRACT_SOURCE names (the routed block by default).
 source_stage=finish
+variant=base
 case ${ABSTRACT_SOURCE:-6_final} in
+  eco)     source_stage=eco
+           variant=eco ;;
   2_floorplan) source_stage=floorplan ;;
   3_place) source_stage=place ;;
   4_cts)   source_stage=cts ;;
@@ -98,21 +104,30 @@ fi
 
 rm -f "$keys/$stage"
 
-# The platform's own list of unused cells is replaced here, because DFFHQx4 has no scan twin
-# and must not be mapped; scan flops stay free so that repair can size them.
 threads=${THREADS:-8}
 export TMPDIR=/tmp
+# The platform's own list of unused cells is replaced here, because DFFHQx4 has no scan twin
+# and must not be mapped; scan flops stay free so that repair can size them.
+flow_make() {
+  make -f "$FLOW_HOME/Makefile" \
+    DESIGN_CONFIG="$root/flow/$level/config.mk" \
+    WORK_HOME="$root/$work" \
+    NUM_CORES="$threads" \
+    DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*" \
+    "$@"
+}
 
 # Timing views are written one corner a session: with both corners loaded, the fast view gets the
 # slow corner's clock-to-output and hides hold misses at the top.
 if [[ $stage == abstract ]]; then
+  stem=${ABSTRACT_SOURCE:-6_final}
+  [[ $variant == eco ]] && stem=6_final
+  results=$work/results/asap7/$level/$variant
   for corner in slow fast typical; do
     rm -f "$results/${level}_$corner.lib"
-    make -f "$FLOW_HOME/Makefile" \
-      DESIGN_CONFIG="$root/flow/$level/config.mk" \
-      WORK_HOME="$root/$work" \
-      NUM_CORES="$threads" \
-      ABSTRACT_SOURCE="${ABSTRACT_SOURCE:-6_final}" \
+    flow_make \
+      FLOW_VARIANT="$variant" \
+      ABSTRACT_SOURCE="$stem" \
       CORNERS="$corner" \
       RUN_SCRIPT="$root/flow/scripts/abstract.tcl" \
       RUN_LOG_NAME_STEM="abstract_$corner" \
@@ -134,11 +149,32 @@ if [[ $stage == abstract ]]; then
   exit 0
 fi
 
-make -f "$FLOW_HOME/Makefile" \
-  DESIGN_CONFIG="$root/flow/$level/config.mk" \
-  WORK_HOME="$root/$work" \
-  NUM_CORES="$threads" \
-  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*" \
-  "$@" $targets
-
+# The ECO reads the routed database and writes the ECO variant's 6_0_eco_unrouted.odb, whose
+# changed nets are then routed into its 6_1_fill.odb; the flow's own final report and GDS steps
+# run in that variant. ECO_START=route starts again from the first database.
+if [[ $stage == eco ]]; then
+  eco_results=$work/results/asap7/$level/eco
+  steps="eco eco_route"
+  if [[ ${ECO_START:-} == route ]]; then
+    steps=eco_route
+  else
+    rm -rf "$eco_results" "$work/logs/asap7/$level/eco" "$work/reports/asap7/$level/eco"
+  fi
+  for step in $steps; do
+    flow_make RUN_SCRIPT="$root/flow/scripts/$step.tcl" RUN_LOG_NAME_STEM=$step "$@" run
+  done
+  if [[ ! -s $eco_results/6_1_fill.odb ]]; then
+    echo "stage.sh: the ECO of $level wrote no database" >&2
+    exit 1
+  fi
+  # The scan chains and pins stay those of the routed database.
+  cp "$results"/*.tsv "$eco_results/"
+  targets="do-6_report do-gds"
+  set -- FLOW_VARIANT=eco "$@"
+fi
+flow_make "$@" $targets
+if [[ ! -s $results/$result ]]; then
+  echo "stage.sh: $level $stage left no $result" >&2
+  exit 1
+fi
 echo "$key" > "$keys/$stage"

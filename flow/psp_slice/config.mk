@@ -103,3 +103,14 @@ export MIN_CLK_ROUTING_LAYER = M5
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
+
+# ECO on the routed database (flow/scripts/eco.tcl), written as the variant ECO_VARIANT
+# scan_out[2] met its chain's last flop with no buffer between (run r8): the stitching comes
+# after the flow buffers its ports.
+export ECO_VARIANT       = eco
+export ECO_BUFFER_PORTS  = scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] \
+                           scan_out[6] scan_out[7]
+export ECO_PORT_BUFFER   = BUFx4_ASAP7_75t_L
+export ECO_SLEW_MARGIN   = 10
+export ECO_CAP_MARGIN    = 10
+export ECO_SETUP_MARGIN  = 0
