@@ -76,6 +76,15 @@ foreach stream {0 1 2 3} orient {R0 R0 MX MX} {
   place_macro -macro_name [$slice($stream) getName] -location [list $x_slice $y_slice($stream)] -orientation $orient
 }
 
+# The lowest row's ground rail lies on the die's south edge, half outside the die, and took no
+# via, so the drop analysis found the rows of the die-edge strips beside slice 0 unconnected
+# (PSM-0069, run t11). Slice 0 covers the rest of that row.
+foreach row [$block getRows] {
+  if { [[$row getBBox] yMin] == [[$block getDieArea] yMin] } {
+    odb::dbRow_destroy $row
+  }
+}
+
 # Band SRAMs
 # The two round-key SRAMs face each other across a channel in the middle of
 # the band, which holds the round unit's key registers. The channel leaves
