@@ -21,7 +21,7 @@ SLICE_VIEWS          ?= $(PSP_ROOT)/build/psp_slice/views
 export SLICE_LEF      ?= $(SLICE_VIEWS)/psp_slice.lef
 export SLICE_SLOW_LIB ?= $(SLICE_VIEWS)/psp_slice_slow.lib
 export SLICE_FAST_LIB ?= $(SLICE_VIEWS)/psp_slice_fast.lib
-export ADDITIONAL_GDS  = $(PSP_ROOT)/build/psp_slice/results/asap7/psp_slice/base/6_final.gds
+export ADDITIONAL_GDS  = $(PSP_ROOT)/build/psp_slice/results/asap7/psp_slice/eco/6_final.gds
 
 # Macros
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
@@ -111,7 +111,8 @@ export DETAIL_PLACEMENT_ARGS  = -max_displacement {150 150}
 # The placement optimizer after legalization left a key manager register without its padding
 # (DPL-0011, run t8), so the top is legalized only.
 export ENABLE_DPO             = 0
-export PLACE_DENSITY          = 0.55
+# The band's placement read -185 ps at a density of 0.55 (t9) and -123 ps at 0.35 (t10).
+export PLACE_DENSITY          = 0.35
 # Over the slices only M7 is free, so the routability model sees most of the die as overflowed
 # and its cell inflation diverged (GPL-0305). The band is routed and checked at global route.
 export GPL_ROUTABILITY_DRIVEN = 0
