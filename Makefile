@@ -6,7 +6,7 @@ export THREADS
 export TMPDIR := /tmp
 
 SIGNOFF_CI := lock,design,bench,coverage,mutants
-SLICE_RESULTS := build/psp_slice/results/asap7/psp_slice/base
+SLICE_RESULTS := build/psp_slice/results/asap7/psp_slice/eco
 TOP_RESULTS   := build/psp_top/results/asap7/psp_top/base
 
 .PHONY: all ci ci-bench ci-flow test-model bench-slice bench-top early-slice early-top check-floorplan \
@@ -99,10 +99,14 @@ top-cts: top-place
 top-grt: top-cts
 top-route: top-grt
 
-slice: $(addprefix slice-,$(STAGES))
+# The slice's last repairs are an ECO on its routed database, and its views come from the ECO.
+slice-eco: slice-finish
+	flow/stage.sh psp_slice eco GDS_ALLOW_EMPTY='fakeram.*'
 
-slice-abstract: slice-finish
-	flow/stage.sh psp_slice abstract
+slice: $(addprefix slice-,$(STAGES)) slice-eco
+
+slice-abstract: slice-eco
+	ABSTRACT_SOURCE=eco flow/stage.sh psp_slice abstract
 
 top: slice slice-abstract $(addprefix top-,$(STAGES))
 

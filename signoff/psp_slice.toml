@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/psp_slice/results/asap7/psp_slice/base/1_2_yosys.v"
-odb = "build/psp_slice/results/asap7/psp_slice/base/6_final.odb"
-gds = "build/psp_slice/results/asap7/psp_slice/base/6_final.gds"
+odb = "build/psp_slice/results/asap7/psp_slice/eco/6_final.odb"
+gds = "build/psp_slice/results/asap7/psp_slice/eco/6_final.gds"
 
 [[mode]]
 name = "func"

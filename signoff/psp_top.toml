@@ -17,8 +17,8 @@ sdc = ["constraints/psp_top.sdc"]
 
 [[macro]]
 name = "psp_slice"
-lef = "build/psp_slice/results/asap7/psp_slice/base/psp_slice.lef"
-gds = "build/psp_slice/results/asap7/psp_slice/base/6_final.gds"
+lef = "build/psp_slice/results/asap7/psp_slice/eco/psp_slice.lef"
+gds = "build/psp_slice/results/asap7/psp_slice/eco/6_final.gds"
 lib = { slow = "build/psp_slice/views/psp_slice_slow.lib", fast = "build/psp_slice/views/psp_slice_fast.lib", typical = "build/psp_slice/views/psp_slice_typical.lib" }
 
 [[macro]]
