@@ -56,10 +56,12 @@ foreach port $::env(ECO_BUFFER_PORTS) {
   if { $driver eq "NULL" || ![[[$driver getInst] getMaster] isSequential] } {
     continue
   }
-  set box [$bterm getBBox]
+  # Beside the flop, so that the buffer drives the wire to the port: placed at the port, it left
+  # the flop driving that wire, at 484 ps of slew (run r8e).
+  lassign [[$driver getInst] getLocation] x y
   set net [get_nets [[$bterm getNet] getName]]
   insert_buffer -net $net -buffer_cell $::env(ECO_PORT_BUFFER) \
-    -location [list [expr { [$box xCenter] / 1000.0 }] [expr { [$box yCenter] / 1000.0 }]] \
+    -location [list [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]] \
     -buffer_name eco_port_buffer_[regsub -all {[\[\]]} $port _]
 }
 
