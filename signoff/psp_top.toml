@@ -75,6 +75,11 @@ names = [
   "out3_desc[510]", "out3_desc[511]",
 ]
 
+[[allow]]
+what = "unread_input"
+reason = "APB addresses are byte addresses whose bits 1:0 are ignored (interface specification, Ports)"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -238,20 +238,25 @@ foreach entry $chains {
   if { $scan_out eq "NULL" } {
     utl::error FLW 956 "Scan port scan_out\[$index\] is missing."
   }
+  # The RTL ties the port low, through the flow's port buffer where it has one. A tie or buffer
+  # left driving the old net kept the port's name in the written netlist, so the port had two
+  # drivers there (run t12, scan_out[32] to [35]).
   set tied [$scan_out getNet]
   if { $tied ne "NULL" } {
     $scan_out disconnect
-    if { [llength [$tied getBTerms]] == 0 } {
-      foreach iterm [$tied getITerms] {
-        set cell [$iterm getInst]
-        if { [string match TIE* [[$cell getMaster] getName]] && [llength [$tied getITerms]] == 1 } {
-          odb::dbInst_destroy $cell
-        }
-      }
-      if { [llength [$tied getITerms]] == 0 } {
-        odb::dbNet_destroy $tied
-      }
+  }
+  while { $tied ne "NULL" && [llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] == 1 } {
+    set cell [[lindex [$tied getITerms] 0] getInst]
+    set master [[$cell getMaster] getName]
+    set next "NULL"
+    if { [string match BUF* $master] } {
+      set next [[$cell findITerm A] getNet]
+    } elseif { ![string match TIE* $master] } {
+      break
     }
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $tied
+    set tied $next
   }
   $scan_out connect $previous
   utl::info FLW 957 "Chain $index in $domain: [llength $chain] flops."
