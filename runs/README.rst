@@ -138,6 +138,16 @@ slice also holds 17,604 um2 of SRAM. A run that decided something has a record b
      - 0 (router); sign-off drc passes
      - 12,087 (sign-off figure)
      - `r8 <r8_slice_resized_core.rst>`_
+   * - r8e
+     - ``psp_slice``
+     - ECO on r8's routed database, routed again, GDS, sign-off run
+     - -27.5 (repairs, before routing), -170 (routed, sign-off)
+     - -42.2 (routed, sign-off)
+     - +10.0 (repairs), +4.7 (routed, fast)
+     - 
+     - 0 (router); sign-off drc passes
+     - 12,134 (sign-off figure)
+     - `r8e <r8e_slice_eco.rst>`_
    * - t5
      - ``psp_top``
      - detailed placement
@@ -198,3 +208,23 @@ slice also holds 17,604 um2 of SRAM. A run that decided something has a record b
      - not routed
      - 
      - `t5 to t10 <t5_t10_top_clock_and_band.rst>`_
+   * - t11
+     - ``psp_top``
+     - t10 routed with the slices as core cells for global routing, GDS
+     - -78 (global route), -91.6 (routed, flow's report)
+     - -0.45 (global route), -0.56 (routed)
+     - +1.8 (global route), +3.8 (routed)
+     - 0
+     - 0 (router)
+     - 
+     - `t11 and t12 <t11_t12_top_routing.rst>`_
+   * - t12
+     - ``psp_top``
+     - from the floorplan (no row on the south edge), routed, GDS, sign-off runs
+     - -78 (global route), -27 (routed, sign-off)
+     - -0.11 (routed, sign-off)
+     - met (routed, sign-off)
+     - 0
+     - 0 (router)
+     - 4,270 (flow's report)
+     - `t11 and t12 <t11_t12_top_routing.rst>`_

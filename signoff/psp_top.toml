@@ -80,6 +80,41 @@ what = "unread_input"
 reason = "APB addresses are byte addresses whose bits 1:0 are ignored (interface specification, Ports)"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 
+# Clock-domain crossings between apb_pclk and core_clk, all through psp_cdc (plan, Clocking)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.ack_toggle_reg", "u_cdc.request_toggle_reg"]
+reason = "request and answer toggles of the APB command handshake, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1_reg", "u_core_reset_sync.stage2_reg"]
+reason = "core_rst_n is asserted asynchronously and released through its synchronizer (interface specification, Resets)"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn"]
+to = ["u_apb_reset_sync.stage1_reg", "u_apb_reset_sync.stage2_reg"]
+reason = "apb_presetn is asserted asynchronously and released through its synchronizer (interface specification, Resets)"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_apb_reset_sync.stage2_reg", "u_core_reset_sync.stage2_reg"]
+reason = "each domain's synchronized reset reaches the other domain only through a two-stage synchronizer, so that a command is taken only while both domains are out of reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.request_write_reg", "u_cdc.request_wdata[*]_reg", "u_cdc.request_addr[*]_reg", "u_apb_regs.mkey[*][*]_reg"]
+to = ["cmd_write_reg", "cmd_wdata[*]_reg", "cmd_addr[*]_reg", "cmd_key[*]_reg"]
+reason = "a command's address and data, and the master keys, change in the APB domain no later than the edge at which the request toggle flips and hold until the answer; the core loads them when the synchronized toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["core_err_reg", "core_rdata[*]_reg"]
+to = ["apb_prdata[*]_reg", "apb_pslverr_reg"]
+reason = "read data and error are held in the core domain from before the answer toggle flips; the APB side loads them when the synchronized toggle changes"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

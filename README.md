@@ -13,19 +13,29 @@ block is built on ASAP7 for 1.06 GHz (943 ps) at SS, 0.63 V, 100 C, under the NI
 *The routed slice (run r8), with fill: the west logic, the two tag SRAMs, the hold buffer's four columns,
 the key SRAMs, and the east logic.*
 
+![Routed top](runs/psp_top_route_t12.png)
+
+*The routed top (run t12) with its wiring: the four slices, the band with its two SRAMs, the key
+broadcast on M7 over slices 1 and 2, and the APB bus on M7 from the north edge.*
+
 ## Status
 
-The design is not signed off. The slice is routed, has a GDS and has had a whole `signoff run`:
-SIGNOFF OPEN, 24 checks passed, open on slack, clocks, electrical and IR drop (all in
-`signoff/pending`), with its figures in `runs/signoff.csv` and its worst paths in
-`runs/r8_signoff_worst_paths.txt`. The top is placed on the routed slice's timing views and has its
-clock tree, but its global route does not converge, so it has no routed database, GDS or sign-off run.
+The design is not signed off. Both levels are routed, have a GDS and have had sign-off runs.
 
-Figures come from the runs named in `runs/`. The slice's r8 was built by the flow of commit f360999
-(later commits leave the slice's flow unchanged), and its sign-off figures come from
-`signoff run signoff/psp_slice.toml --record` on r8's database with the configuration of commit
-5f4fa31. The top's runs t5 to t10 are described in
-`runs/t5_t10_top_clock_and_band.rst`. Bench figures are from `signoff run` on the RTL of this commit.
+- The slice (ECO run r8e on r8's routed database): a whole `signoff run`, SIGNOFF OPEN with 24
+  checks passed, open on slack, clocks, electrical and IR drop (all in `signoff/pending`). Figures in
+  `runs/signoff.csv`, worst paths in `runs/r8e_signoff_worst_paths.txt`.
+- The top (run t12, on the ECO's views): `signoff run` of every check but `drc` and `mutants`
+  (PARTIAL), beside a run of `drc` alone; the top's own bench mutants come from a run of the mutants
+  check on this RTL and bench. Its final netlist differs from synthesis at the ends of its four scan
+  chains (a stitching fault, fixed in the flow since; see below), so t12 is not the top to hand off.
+  Run t13, the same flow with that fix, was not finished when these figures were written.
+
+Figures come from the runs named in `runs/`. r8 was built by the flow of commit f360999, its ECO r8e
+by that of commit c34e3da, whose sign-off configuration made the slice's figures
+(`signoff run signoff/psp_slice.toml --record`). The top's t11 and t12 are described in
+`runs/t11_t12_top_routing.rst`; t12 was built by the flow of commit 334f321 with the top's ECO
+views. Bench figures are from `signoff run` on the RTL and benches of this commit.
 
 RTL freeze: the RTL of commit ccb6844 is frozen. Any later RTL change needs a reason from a report, a
 review finding or a failing test; the two made since are listed in `runs/rtl_changes.rst`.
@@ -36,20 +46,20 @@ review finding or a failing test; the two made since are listed in `runs/rtl_cha
 | hit latency, first beat in to first beat out | at most 13 cycles | 12 (slice), 11 (top) | slice and top bench `test=workload` |
 | key derivation rate | at most 56 cycles a key | 56.0 | top bench `test=keys` |
 | line rate at 129 to 164 bytes | at least 400 Gb/s | 479.3 Gb/s (slice), 481.8 Gb/s (top) | slice and top bench `test=sizes` |
-| slice setup slack after placement, slow corner | no worse than -47 ps at this stage | -26.8 ps | r8 |
-| slice setup slack, routed, slow corner | 0 | -212 ps, 2,119 of 26,332 endpoints | r8, sign-off |
-| slice hold slack, routed | 0 | -79 ps at the fast corner, 21 endpoints (scan links) | r8, sign-off |
-| slice global-route overflow | none | 0, after twelve extra iterations (M3 at 38%) | r8 |
-| slice detailed-route violations | none | 0 | r8 |
-| slice utilization, cells and SRAMs over the core | 48% to start | 51.4% routed | r8, `scripts/layout_rules.sh` |
-| SLVT share | at most 28% per level | 13.4% (slice, routed) | r8 |
-| slice IR drop | at most 1.0% | 1.28% (VDD), 1.44% (VSS) | r8, sign-off |
-| slice insertion delay, inside the slice | 350 ps | 235 to 510 ps at the slow corner (routed view) | r8 |
-| slice clock port skew | at most 47 ps | 153 ps | r8, sign-off |
-| top setup slack after placement, slow corner | no worse than -47 ps at this stage | -185 ps (t9), -123 ps at a lower density (t10); after the tree and repair -53 ps (t10) | t9, t10 |
-| top band utilization | 50% to start | 21.6% at the floorplan in a 54 um band (35% set); the band at 50% did not route (t7) | t9 |
-| top global route | no overflow | did not converge (278,145 overflow, M3 and M5 over the slices, M7 1.5% used) | t9, t10 |
-| flat insertion delay and skew | at most 600 ps and 100 ps | not measured: the top is not routed | |
+| slice setup slack, routed, slow corner | 0 | -170 ps, 1,292 of 26,332 endpoints (-212 ps before the ECO) | r8e, sign-off |
+| slice hold slack, routed | 0 | +4.7 ps at the fast corner (-79 ps before the ECO) | r8e, sign-off |
+| slice detailed-route violations | none | 0 | r8, r8e |
+| slice utilization, cells and SRAMs over the core | 48% to start | 51.4% routed | r8e, `scripts/layout_rules.sh` |
+| SLVT share | at most 28% per level | 13.5% (slice), 20.0% (top) | r8e, t12 |
+| slice IR drop | at most 1.0% | 1.28% (VDD), 1.57% (VSS) | r8e, sign-off |
+| slice clock port skew | at most 47 ps | 152 ps | r8e, sign-off |
+| top global route | no overflow | 0 | t11, t12 |
+| top detailed-route violations | none | 0 | t11, t12 |
+| top setup slack, slow corner | 0 | -27 ps, 8 endpoints (slice packet inputs); -111 ps at `scan_out[18]` from the slice's `scan_out[2]` | t12, sign-off |
+| top hold slack | 0 | met at every corner | t12, sign-off |
+| top band utilization | 50% to start | 25.0% routed in a 54 um band (35% set); the band at 50% did not route (t7) | t12 |
+| flat timing, slow corner | 0 | setup -170 ps (inside the slice), hold +7.0 ps | t12 with r8e, `make flat-timing` |
+| flat insertion delay and skew | at most 600 ps and 100 ps | 494 to 872 ps, 299 ps skew (slow); 338 to 633 ps (fast) | t12 with r8e, `make flat-timing` |
 
 ## Closed and open
 
@@ -60,38 +70,44 @@ Closed:
   variants each rejected.
 - Reference model with FIPS 197 and SP 800-38B answers (`python3 tests/test_model.py`).
 - Full-size RTL of both levels. Both testbenches pass on it, with coverage (in CI) and with mutants:
-  28 of 30 caught and 19 of 20 in control logic at the slice (r8's sign-off run), 28 of 30 and 19 of
-  20 at the top, whose bench gained two tests for three earlier survivors. Four of the remaining
-  survivors change nothing that reaches a port, which was checked in bench runs of a private copy of
-  the RTL with an invariant or a lockstep copy of the mutated logic; one (a tag SRAM's clock
-  inverted, at the top) has no test yet. All are listed in `signoff/pending`.
-- The slice on its resized core (r8): placement within the stage's aim, the clock tree with its
-  constraints read again after it, scan stitched per clock domain with a `scan_en` buffer tree,
-  repair at global route, detailed routing to zero violations, fill, GDS, timing views one corner a
-  session without the inputs' driving cell, and a whole sign-off run.
-- The project's own checks, each seen to fail on bad inputs (`make check-cases`). On the routed
-  slice: scan shift passes on all eight chains, the four-state reset passes at RTL and gates, and the
-  layout rules pass but for trunk layers (below).
+  28 of 30 caught and 19 of 20 in control logic at the slice, 29 of 30 and 19 of 20 at the top, whose
+  bench now checks hits on bank-1 entries (a tag SRAM clocked on its falling edge is caught). The
+  survivors are listed in `signoff/pending`: four at the slice and one at the top change nothing
+  that reaches a port (checked with invariants or lockstep copies in private bench runs, and for the
+  top's key-derivation survivor by an invariant of its round registers); one more (a tag SRAM's
+  enable held on) affects power only.
+- The slice: placement, clock tree, scan, repair at global route, detailed routing, fill and GDS
+  (r8), and the ECO stage on its routed database (r8e: `make slice-eco`), with timing views one
+  corner a session from the ECO.
+- The top: global routing over the slices (the slices are core cells for the global router, whose
+  blocks are blocked up to M7 otherwise), detailed routing to zero violations, fill and GDS (t11,
+  t12); no row on the die's south edge, so the grid is in one piece.
+- The project's own checks, each seen to fail on bad inputs (`make check-cases`). Scan shift passes
+  on the slice's eight chains and on the top's chains with its slices; the four-state reset passes at
+  RTL and on both levels' gates.
 - CI: the slice's floorplan gives the timing views that the top's synthesis and early sign-off run
   need, beside the slice's placement, its early run and the floorplan check; the early runs of both
   levels pass.
 
 Open (each is a row of `signoff/pending`):
-- Slice timing: -212 ps setup and -79 ps hold routed. Repair at global route put six hold buffers in
-  series on a shared control net (`u_hold_buffer.write_lane_reg`), and the register tree's arrivals
-  spread over 266 to 646 ps (slow). There is no ECO stage on the routed database yet.
-- Slice clocks (port skew 153 ps against 47), electrical (slew on 60 to 186 pins, `scan_out[2]`
-  unbuffered) and IR drop (1.28% and 1.44% against 1.0%).
-- Slice trunk layers: 126 shapes of clock nets that drive buffers lie below M5 (484 in r7).
-- The top: global routing does not converge. The key broadcast runs from the band over slices 1 and
-  2 to slices 0 and 3, and a slice's 288 key and SPI pins lie within 42 um of its north edge; the
-  router puts these runs on M3 and M5 over the slices, where they are blocked, and leaves M7 almost
-  unused. The next steps are to find why the router leaves M7 unused there, and to spread the
-  slice's key pins along its edge, which takes a new slice run. The top's hold repair at
-  its packet ports depends on the lead of its registers over the slices' clock pins, which the flow
-  now takes from the slice's fast view: hold buffers after the tree fell from 8,783 (t9) to 713
-  (t10). The top's placement misses the stage's aim (-123 to -185 ps). No routed database, GDS, flat
-  timing or sign-off run of the top exists, and the hand-off views (`make handoff`) wait for it.
+- Slice timing: setup -170 ps after the ECO. The ECO's repairs saw their new nets through the
+  wire-load model, so hold buffers that it placed on long wires cost setup once routed. The new
+  `scan_out[2]` buffer stands at the port, so that output misses by 120 ps (since moved beside the
+  flop in `eco.tcl`, not yet run).
+- Slice clocks (port skew 152 ps against 47, clock-pin slew 68 ps on 4 pins), electrical (slew on 75
+  to 83 pins, most at the register tree's leaf-buffer inputs) and IR drop (1.28% and 1.57% against
+  1.0%).
+- The top's packet inputs: the top's registers stand 463 ps after a slice's clock pin at the slow
+  corner and 189 ps at the fast one, where the slice's own registers average 384 and 251 ps, so the
+  slices' packet-input windows are met only narrowly (-27 ps on 8 endpoints in t12). The cure is in
+  the slice's packet-input budgets and its `in_valid` path (`runs/t11_t12_top_routing.rst`).
+- The top's t12 netlist: the ends of its four scan chains differ from synthesis (equivalence fails on
+  59 registers and the slices' `key_fill_key[105]`), and the written netlist gives `scan_out[32]` to
+  `[35]` two drivers. The stitching left the ports' old tie and buffer on a net that kept the port's
+  name; the flow now removes them (run t13).
+- The top's slew (13 to 55 pins, worst 1.1 ns), reserved tracks (195 shapes of the east die-edge
+  supply strap on reserved M7 tracks), trunk layers (98 shapes below M6; the slice 157 below M5),
+  flat insertion delay (872 ps against 600) and skew (299 ps against 100), IR at the top.
 - The locked planned sizes and the requirements' cell estimates disagree (see `signoff/pending`).
 
 ## Building
