@@ -217,7 +217,7 @@ slice also holds 17,604 um2 of SRAM. A run that decided something has a record b
      - 0
      - 0 (router)
      - 
-     - `t11 and t12 <t11_t12_top_routing.rst>`_
+     - `t11 to t13 <t11_t12_top_routing.rst>`_
    * - t12
      - ``psp_top``
      - from the floorplan (no row on the south edge), routed, GDS, sign-off runs
@@ -227,4 +227,14 @@ slice also holds 17,604 um2 of SRAM. A run that decided something has a record b
      - 0
      - 0 (router)
      - 4,270 (flow's report)
-     - `t11 and t12 <t11_t12_top_routing.rst>`_
+     - `t11 to t13 <t11_t12_top_routing.rst>`_
+   * - t13
+     - ``psp_top``
+     - t12 with the stitching fixed, routed, GDS, sign-off run
+     - -103 (global route), -26 (routed, sign-off)
+     - -0.14 (routed, sign-off)
+     - met (routed, sign-off)
+     - 0
+     - 0 (router)
+     - 
+     - `t11 to t13 <t11_t12_top_routing.rst>`_

@@ -1,8 +1,8 @@
-t11 and t12: the top routed
-===========================
+t11 to t13: the top routed
+==========================
 
 t11 is t10's database from its clock tree on, on the views of slice run r8; t12 is the top from its
-floorplan on with the two changes that t11 called for.
+floorplan on with the two changes that t11 called for, and t13 is t12 with its scan stitching fixed.
 
 t11: the slices as core cells for global routing
 ------------------------------------------------
@@ -140,3 +140,43 @@ timing (``make flat-timing``) read setup -170.5 ps at the slow corner (the slice
 +7.0 ps (slow) and +2.7 ps (fast); insertion delay 494 to 872 ps and skew 299 ps at the slow corner,
 338 to 633 ps and 243 ps at the fast one, against 600 and 100; four drivers only partly annotated
 (the scan outputs' second drivers).
+
+t13: the stitching fixed
+------------------------
+
+t13 is t12 with the scan stitching that removes the scan outputs' old ties and buffers, from the
+floorplan on, on the ECO's views (the flow's timing read them; the top's synthesis, on r8's, was not
+redone). The registers' lead came from the ECO's fast view (latest input hold 179 ps, earliest
+clock-to-output 274 ps: 227 ps), and hold repair after the tree took 696 buffers. Global routing:
+no overflow in 5.3 minutes; repair left setup -103 ps at ``scan_out[18]`` (from the slice's
+``scan_out[2]``) and hold -4.9 ps after 223 more hold buffers. Detailed routing: no violations after
+seven passes (9,156 after the first), 45 minutes on eight threads, 11.0 GB at most. The flow's final
+report read setup -87.2 ps and hold -3.4 ps, with both supply nets in one piece.
+
+``signoff run signoff/psp_top.toml --only`` every check but ``drc`` and ``mutants``, ``--record``.
+It printed SIGNOFF FAIL, because the pending file still held rows for checks that now pass; with
+those rows removed: equivalence with synthesis, the RTL comparison, gate simulation, structure,
+crossings, power, placement, macros, grid, routing, LVS, corners and parasitics pass. Open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - t13
+   * - slack
+     - setup -26 ps at SS (``out3_ready`` to ``u_slice3/out_ready``, 10 of 9,086 endpoints, 0.14 ns in
+       all); ``scan_out[18]`` -78 ps at SS from the slice's ``scan_out[2]``; hold met
+   * - electrical
+     - slew over the limit on 11 (FF) to 55 (SS) pins, worst 1.13 ns at ``_5804_/A2``
+   * - ir
+     - 34.1% on VDD and 11.9% on VSS against 2.0%, worst at ``u_slice2``'s supply pins (238 mV)
+   * - levels
+     - the slice's whole run is OPEN
+
+The drop is the slices' current, about 120 mW each, reaching their M6 supply pins from the M9 feed
+points through the top's M7 straps, 0.16 um wide with one of each supply every 10.75 um, and
+their vias; VDD's path is the weaker. The top's grid over the slices is the next change. The own
+checks on t13 with the slice r8e: scan shift passes; flat timing reads setup -170.5 ps at the slow
+corner (inside the slice), hold +3.0 ps (slow) and +3.3 ps (fast), every driver annotated, insertion
+delay 494 to 870 ps and skew 298 ps (slow); the layout rules fail on reserved tracks (195 shapes)
+and trunk layers (192 shapes below M6).
