@@ -26,7 +26,7 @@ The design is not signed off. Both levels are routed, have a GDS and have had si
   checks passed, open on slack, clocks, electrical and IR drop (all in `signoff/pending`). Figures in
   `runs/signoff.csv`, worst paths in `runs/r8e_signoff_worst_paths.txt`.
 - The top (run t13, on the ECO's views): `signoff run --only` every check but `drc` and `mutants`,
-  with its figures recorded. It printed SIGNOFF FAIL, since `signoff/pending` still listed fifteen
+  with its figures recorded. It printed SIGNOFF FAIL, since `signoff/pending` still listed eighteen
   checks that now pass; those rows are gone in this commit, and what stays open is IR drop, slack,
   clocks, electrical and levels (the slice's run is open). The mutants check ran on its own on this RTL and
   bench (29 of 30 caught, 19 of 20 in control logic). The deck's `drc` run over the top's GDS was
