@@ -115,7 +115,7 @@ top: slice slice-abstract $(addprefix top-,$(STAGES))
 # run does not stop the ones after it; the target fails at the end if any own check failed,
 # and the command prints its own verdict for each level.
 OWN_CHECKS := layout-slice layout-top scan-slice scan-top reset-x-slice reset-x-top \
-              reset-x-slice-gates reset-x-top-gates flat-timing check-cases
+              reset-x-slice-gates reset-x-top-gates flat-timing ir-top check-cases
 
 signoff: slice slice-abstract top
 	-signoff run signoff/psp_slice.toml -j $(THREADS)
@@ -135,6 +135,8 @@ own-checks:
 	scripts/run_check.sh reset-x-top-gates tests/reset_x/run.sh psp_top $(TOP_RESULTS)/6_final.odb \
 	  $(SLICE_RESULTS)/6_final.odb
 	scripts/run_check.sh flat-timing $(MAKE) flat-timing
+	scripts/run_check.sh ir-top scripts/ir_top.sh $(TOP_RESULTS) build/signoff/psp_top build/signoff/psp_slice \
+	  build/ir_top
 	scripts/run_check.sh check-cases $(MAKE) check-cases
 	scripts/check_summary.sh $(OWN_CHECKS)
 
@@ -165,6 +167,8 @@ check-cases:
 	    build/cases/flat_timing_$$fault/out > build/cases/flat_timing_$$fault.check 2>&1; \
 	  test $$? -eq 1 || exit 1; \
 	done
+	IR_SPREAD=0 scripts/ir_top.sh $(TOP_RESULTS) build/signoff/psp_top build/signoff/psp_slice build/cases/ir_top_lumped \
+	  > build/cases/ir_top_lumped.check 2>&1; test $$? -eq 1
 	scripts/check_summary.sh no_such_check; test $$? -eq 1
 
 # Hand-off views for chip integration: each level's layout, abstract, timing views, netlist,

@@ -29,17 +29,18 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # Test mode
 if {$mode eq "func"} {
-  # scan_mode is low in functional mode, so the resets act.
-  set_case_analysis 0 [get_ports scan_mode]
-  # scan_en is low, so each flop takes its functional input and the clock gates follow their enables.
-  # The flow leaves it free, so that repair gives its net a buffer tree.
+  # scan_mode is low in functional mode, so the resets act. scan_en is low, so each flop takes its
+  # functional input and the clock gates follow their enables. The flow leaves both free, so that
+  # repair buffers their nets: held at 0, scan_mode's port drove its loads across the die at up
+  # to 1.13 ns of slew (t13).
   if {!$flow} {
+    set_case_analysis 0 [get_ports scan_mode]
     set_case_analysis 0 [get_ports scan_en]
   } else {
     # In the flow only: scan_en changes only in shift, whose 10 ns period sign-off times it
-    # against, and at 943 ps repair would build a fast tree to every scan flop for nothing.
-    # Sign-off's functional mode holds it at 0 by the case analysis above.
-    set_false_path -setup -from [get_ports scan_en]
+    # against, and scan_mode only between tests; at 943 ps repair would build fast trees from
+    # them for nothing. Sign-off's functional mode holds both at 0 by the case analysis above.
+    set_false_path -setup -from [get_ports {scan_en scan_mode}]
   }
 } else {
   # scan_mode is high in shift and holds the reset synchronizers' outputs inactive.

@@ -238,3 +238,23 @@ slice also holds 17,604 um2 of SRAM. A run that decided something has a record b
      - 0 (router)
      - 
      - `t11 to t13 <t11_t12_top_routing.rst>`_
+   * - r8f
+     - ``psp_slice``
+     - a second ECO round on r8's routed database, routed globally again; not kept
+     - -19.7 (repaired, before routing), -250.9 (routed, flow's report)
+     - -1.98 (before routing), -159.4 (routed)
+     - +10.0 (before routing)
+     - 0
+     - 0 (router)
+     - 
+     - `r8f <r8f_slice_eco.rst>`_
+   * - t14
+     - ``psp_top``
+     - from synthesis on r8e's views: the grid beside the SRAMs and edges, scan_mode buffered; routed, GDS, whole sign-off run
+     - -95.9 (global route), -81 (routed, sign-off)
+     - -0.37 (global route), -0.50 (routed, sign-off)
+     - +4.9 (routed, sign-off)
+     - 0
+     - 0 (router)
+     - 
+     - `t14 <t14_top_grid.rst>`_

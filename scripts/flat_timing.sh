@@ -11,6 +11,7 @@ slice_results=$(realpath -m "$1")
 top_results=$(realpath -m "$2")
 out=$(realpath -m "$3")
 root=$(cd "$(dirname "$0")/.." && pwd)
+source "$root/scripts/log_problems.sh"
 corners=${FLAT_CORNERS:-slow fast}
 modes=${FLAT_MODES:-func shift}
 threads=${THREADS:-4}
@@ -73,19 +74,13 @@ for corner in $corners; do
       echo "$corner $mode: sta exited with $code"
       failed=1
     fi
-    if ! grep -qx "FLAT TIMING DONE" "$log"; then
-      echo "$corner $mode: the script did not finish"
-      failed=1
-    fi
-
     # Every line is a figure, a check or a known note. The kit's Liberty gives warning 1212 on
     # every read; any other warning or error fails the run.
-    unknown=$(grep -v -E '^(FIGURE \S+ \S+|CHECK \S+ (PASS|FAIL) \S+ \S+|FLAT TIMING DONE)$' "$log" |
-              grep -v -E '^Warning 1212: \S+/platforms/asap7/lib/NLDM/\S+ line [0-9]+, timing group from output port\.$' |
-              grep -v -E '^(latest sink \S+, earliest sink \S+|(unannotated|partially annotated) driver \S+|untimed sink \S+|unparsed annotation line: .*|constraint problem: .*)$')
-    if [[ -n $unknown ]]; then
-      echo "$corner $mode: unexpected output:"
-      head -n 20 <<< "$unknown" | sed 's/^/  /'
+    if ! problems=$(log_problems "$log" "FLAT TIMING DONE" \
+                      '^(FIGURE \S+ \S+|CHECK \S+ (PASS|FAIL) \S+ \S+)$' \
+                      '^Warning 1212: \S+/platforms/asap7/lib/NLDM/\S+ line [0-9]+, timing group from output port\.$' \
+                      '^(latest sink \S+, earliest sink \S+|(unannotated|partially annotated) driver \S+|untimed sink \S+|unparsed annotation line: .*|constraint problem: .*)$'); then
+      echo "$problems" | sed "s/^/$corner $mode: /"
       failed=1
     fi
     for name in $expected; do

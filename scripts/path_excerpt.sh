@@ -10,9 +10,10 @@ for report in "$out"/timing/*/*/setup.rpt "$out"/timing/*/*/hold.rpt; do
   corner=$(basename "$(dirname "$report")")
   mode=$(basename "$(dirname "$(dirname "$report")")")
   check=$(basename "$report" .rpt)
-  start=$(awk '/^Startpoint:/ {print $2; exit}' "$report")
-  end=$(awk '/^Endpoint:/ {print $2; exit}' "$report")
-  slack=$(awk '/slack \(/ {print $1, $3; exit}' "$report")
-  [[ -n $start && -n $end && -n $slack ]] || { echo "path_excerpt: $report has no path" >&2; exit 1; }
-  printf '%-6s %-3s %-6s %-22s %s -> %s\n' "$mode" "$corner" "$check" "$slack" "$start" "$end"
+  # The report holds a path for each group; the least slack of them is the worst.
+  read -r slack state start end < <(awk '/^Startpoint:/ {start = $2} /^Endpoint:/ {end = $2}
+    /slack \(/ {if (!found || $1 + 0 < worst + 0) {worst = $1; line = $1 " " $3 " " start " " end; found = 1}}
+    END {if (found) print line}' "$report")
+  [[ -n ${end:-} ]] || { echo "path_excerpt: $report has no path" >&2; exit 1; }
+  printf '%-6s %-3s %-6s %-22s %s -> %s\n' "$mode" "$corner" "$check" "$slack $state" "$start" "$end"
 done

@@ -146,3 +146,8 @@ export GND_NETS_VOLTAGES = VSS 0.0
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
+
+# Slew and capacitance repair overfixes by 20%: with none, 11 to 55 pins missed the slew limit
+# once routed (t13).
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20

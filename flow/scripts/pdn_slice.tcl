@@ -15,8 +15,10 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
+# The halo is smaller than the rows' halo: the core grid has no via within it, and with equal
+# halos the first row beside a tag SRAM met no strap for its width (r8e: 11 mV on VSS there).
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_256x34} \
-  -orient {R0 MY} -halo {1.08 1.08 1.08 1.08}
+  -orient {R0 MY} -halo {0.54 0.54 0.54 0.54}
 add_pdn_connect -grid sram -layers {M4 M5}
 
 # The M6 straps are added below, after the grid is built, so pdngen runs

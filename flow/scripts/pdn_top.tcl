@@ -28,7 +28,9 @@ set m7_spacing [expr { $m7_period - $m7_width }]
 set m7_reserved_period [expr { 4 * $m7_pitch / double($dbu) }]
 set die_width [expr { [[$block getDieArea] dx] / double($dbu) }]
 set m7_west [expr { $m7_offset + 2 * $m7_reserved_period }]
-set m7_east [expr { $m7_offset + (floor(($die_width - 0.5 - $m7_offset) / $m7_reserved_period) - 1) * $m7_reserved_period }]
+# The east pair stands one period further in: one period from the edge, its VSS strap came too
+# close to the grid's last VDD strap, and pdngen put a repair strap over a reserved track (t13).
+set m7_east [expr { $m7_offset + (floor(($die_width - 0.5 - $m7_offset) / $m7_reserved_period) - 2) * $m7_reserved_period }]
 
 # M5 straps
 # The rows in the die-edge margins beside the slices are reached by M5
@@ -57,6 +59,14 @@ foreach margin_offset [list $m7_west $m7_east] {
 }
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25 -offset 5
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 10.9 -pitch 25 -offset 5
+
+# The pattern's last VDD straps stand 20 um from the die's east edge and 25 um from its north
+# edge, so the slices' current near those edges ran along M8 and M7 from one side only (t13: the
+# worst drop at slice 3's east edge). One more VDD strap on each layer stands beside those edges.
+set die_height [expr { [[$block getDieArea] dy] / double($dbu) }]
+add_pdn_stripe -grid core -layer M8 -nets VDD -width 1.6 -pitch 25 -offset [expr { $die_height - 3.0 }] -number_of_straps 1
+add_pdn_stripe -grid core -layer M9 -nets VDD -width 1.6 -pitch 25 -offset [expr { $die_width - 3.0 }] -number_of_straps 1
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -74,7 +84,9 @@ add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
 
 # SRAMs
 # The fakeram supply pins are horizontal M4 bars across the macro. The band's
-# M5 straps cross the macros and drop onto them.
+# M5 straps cross the macros and drop onto them. The halo is smaller than the
+# rows' halo: the core grid has no via within it, and with equal halos the
+# first row beside an SRAM met no strap for 20 um (18 mV on VSS, t13).
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram7_128x64 \
-  -orient {R0 MY} -halo {1.08 1.08 1.08 1.08}
+  -orient {R0 MY} -halo {0.54 0.54 0.54 0.54}
 add_pdn_connect -grid sram -layers {M4 M5}
