@@ -57,3 +57,43 @@ Own checks on t14
   SRAMs (162.8, 440.6), against the top's 2.0% (t13: 1.840% and 2.858%).
 - Scan shift through the top's 36 chains with the slices' chains: pass. Four-state reset on the top's
   gates with the slices': pass.
+
+Sign-off
+--------
+
+``signoff run signoff/psp_top.toml --record``, whole, on t14 with the slice's r8e views and GDS:
+SIGNOFF OPEN, 25 checks passed, open on IR drop, slack, electrical and levels. The first whole run
+printed SIGNOFF FAIL because ``signoff/pending`` still listed ``drc``, which passed; the row was
+removed and the run repeated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - t14
+   * - slack
+     - setup -37 ps on 33 endpoints at SS: the key derivation's S-box inputs from
+       ``u_kdf/phase_b_reg`` (-37 ps), the slices' ``out_ready`` and ``in_valid`` (-23 ps on slices
+       0 and 3, -2 ps on 1 and 2); output setup -81 ps at ``scan_out[18]`` and -65 ps at
+       ``scan_out[10]`` from the slices' ``scan_out[2]``; hold +4.9 ps
+   * - electrical
+     - slew over 0.32 ns on 28 pins at SS (worst 0.41 ns at ``_8007_/Y``) and on one at TT and FF
+       (``_5787_/A``, 0.35 ns), in both modes
+   * - clocks
+     - pass (t13: 6 clock pins at 61 ps of slew)
+   * - ir
+     - 34.07% on VDD and 11.95% on VSS, at the slices' nodes (the ``tool:`` row; the own check above)
+   * - drc
+     - pass: 576 of the die's 2,880 windows, 176,901 markers in 18 rules that stock blocks break
+       too, none beyond them
+   * - mutants
+     - 29 of 30 caught, 19 of 20 in control logic; survivors ``psp_kdf.sv`` line 194 and
+       ``psp_key_cache.sv`` line 436, both listed
+   * - power
+     - 497.8 mW
+
+Flat timing of t14 with r8e (``make flat-timing``): setup -170.5 ps at the slow corner, inside the
+slice; hold -24.0 ps at the slow corner from ``scan_in[34]`` to ``cmd_key[33]_reg/SI``, whose input
+delay counts from the mean clock arrival over every register, the slices' included (602 ps, where
+the top's registers stand at 733 ps), and +3.1 ps at the fast corner; insertion delay 497 to 872 ps
+with 296 ps of skew (slow), 339 to 633 ps with 241 ps (fast).
