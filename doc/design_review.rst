@@ -134,3 +134,68 @@ column names the test or run that shows the fix holds. Bench runs are named by t
      - serious
      - a miss releases both places when its outcome is registered; a hit keeps only the hit bank's
      - lookup pipeline model; slice bench ``test=fills``
+
+Clock tree, clock gating and supply straps
+------------------------------------------
+
+The slice's own clock tree, the clock gates restored in every unit but the miss tracker, and the
+wider M6 supply straps changed the plan after the first full pass, so they were reviewed the same way
+before the slice was rebuilt. Figures are from placement estimates at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The first tree missed its budget: 290 to 381 ps and 91 ps of skew on r9's placement, the trunk's
+       third level arriving over a 66 ps spread before any balancing, which acted only on the first
+       level within 12 ps
+     - serious
+     - every level and then the leaf drivers are balanced from the top down against one target, the
+       75th percentile of the sinks' arrivals; the trunk above the first level is SLVT
+     - run r9, tree stage (``flow/scripts/clock_tree.tcl`` messages, ``scripts/clock_report.tcl``)
+   * - C2
+     - 162 gates became 1,157 copies, 410 of them driving one or two registers, so the tree needed
+       five branch levels and one more stage (about 56 ps)
+     - serious
+     - a gate's cluster takes up to 16 registers within 30 um; the tree has four branch levels and the
+       fanout follows from the leaf drivers' count
+     - run r9, tree stage
+   * - C3
+     - Gating the packet queue again repeats r4's miss: an enable from ``u_realign`` reached its gate
+       122 ps late, the gate being clocked 106 ps ahead of the launching register by the tree's skew
+       (16 of 1,319 enables late after repair of the enable nets)
+     - serious
+     - the enable nets are repaired after cloning, and the balanced tree clocks a gate copy one leaf
+       stage ahead of its registers; an enable still late after timing repair makes its registers
+       ungated
+     - run r9, post-tree repair
+   * - C4
+     - Legalization after the tree moved its cells by up to 19 um, 64 of them from SRAMs and their
+       halos, and the skew rose from 91 to 97 ps
+     - minor
+     - drivers are placed beside the columns, and the tree is legalized before and after each balance
+       round
+     - run r9, tree stage
+   * - C5
+     - Nothing held the tree to its budget before routing
+     - minor
+     - the tree script reports the sinks' arrivals after balancing, and ``scripts/clock_report.tcl``
+       measures every register and SRAM clock pin of a database against 350 and 50 ps
+     - run r9, tree stage and routed database
+   * - C6
+     - The first VDD strap fell below the ends of the M5 straps and was dropped, leaving the south rows
+       5.3 um from VDD on M6
+     - minor
+     - VSS straps take the first period and VDD the next half pitch
+     - run r9, floorplan
+   * - C7
+     - The plan put 62 ohm between two of the top's vias on a one-track strap; it is about 128
+     - minor
+     - restated; a three-track strap has about 26 ohm there
+     - plan, Power

@@ -161,6 +161,72 @@ because each message is one complete block, each costs one AES encryption. So th
 every 56 cycles, and the four slices share that rate. A rotation costs one more block, for
 ``K1 = dbl(AES(K, 0))``.
 
+Size
+----
+
+The requirements estimate 27,000 instances a slice and 18,000 of the top's own. The top synthesizes to
+about 18,600 cells, as estimated, but a slice to about 59,000 at ``TRACKER_DEPTH`` 4, the smallest
+allowed, because of its 512-bit datapath: the hold buffer's staging registers, the realigner, the
+descriptor build and the packet queue's records are all scan flops, with their multiplexers. The
+planned slice size is therefore about 64,000 cells by the sign-off command's count, which also counts
+what scan and the tree add, and the locked ``cells`` of the slice is twice that. The block then holds
+about 4 x 64,000 + 18,600 cells before tree and repair buffers, against the requirements' 126,000.
+Neither the function nor the datapath width is cut to meet the first estimate.
+
+Synthesis of run r9 (clock gates in every unit but the miss tracker), by unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+     - Clock gates
+     - Cell area (um2)
+   * - ``psp_desc_build``
+     - 15,408
+     - 2,401
+     - 3
+     - 1,894
+   * - ``psp_pkt_queue``
+     - 12,895
+     - 3,190
+     - 134
+     - 1,829
+   * - ``psp_realign``
+     - 11,008
+     - 2,380
+     - 5
+     - 1,473
+   * - ``psp_miss_tracker``
+     - 7,489
+     - 1,298
+     - 0
+     - 929
+   * - input stage, header check, hash and hold buffer
+     - 6,951
+     - 2,366
+     - 10
+     - 1,023
+   * - ``psp_hdr_extract``
+     - 3,041
+     - 283
+     - 2
+     - 329
+   * - ``psp_key_cache``
+     - 2,146
+     - 414
+     - 8
+     - 290
+   * - slice, with its 14 SRAMs
+     - 58,952
+     - 12,332
+     - 162
+     - 7,767
+
+The three units of the 512-bit datapath hold two thirds of the cells. Without clock gates (runs r5 to
+r8) the slice had 66,422 cells, about 10,500 of them enable multiplexers.
+
 Floorplan
 ---------
 
@@ -239,20 +305,34 @@ Clocking
 ``core_clk`` is the only fast clock. Its insertion delay from the top's pin to any flop or SRAM clock
 pin is at most 600 ps, because the parser and the GCM engines are balanced to it, and its skew is at
 most 100 ps, both measured flat. The budget is 200 ps for the top's trunk to the slices' clock pins,
-350 ps from a slice's pin to its sinks, and 50 ps of margin. Trunk nets, those that drive clock buffers
-or clock gates, run on M5 and M6 in a slice and on M6 and M7 at the top. The SRAM clock pins are balanced
-with the flops that read them. The tree builder puts them, with the clock gates, on a tree of their own
-whose root it delays to the registers' latency; joining each SRAM to the nearest register leaf after the
-tree instead left them up to 590 ps later than the registers' median (run r4), so the builder's macro tree
-stands.
+350 ps from a slice's pin to its sinks with about 50 ps of skew, and 50 ps of margin. Trunk nets, those
+that drive clock buffers or clock gates, run on M5 and M6 in a slice and on M6 and M7 at the top.
 
-Clock gates serve the packet path (``psp_hdr_extract``, ``psp_realign``, ``psp_desc_build``). A gate's
-clock arrives ahead of its registers by the depth of the tree below it, and the enables of the lookup
-side (``psp_key_cache``, ``psp_miss_tracker``, ``psp_pkt_queue``) come from SRAM reads and tag compares
-late in the cycle; they missed the gates' setup by up to 335 ps (run r4) and keep plain enables.
+The slice's tree is built by our own script from the sinks up, not by the tree builder, whose tree
+spread the registers from 266 to 646 ps at the slow corner (run r8) and cost 12,116 hold buffers:
+
+- Every register and SRAM clock pin is a sink. Sinks are cut into local clusters of at most 20, at
+  most 20 um across (width plus height), by recursive bisection that splits first at any gap wider
+  than 6 um, so no cluster spans an SRAM column. An SRAM's clock pin joins the cluster of the
+  registers beside it, at the same depth.
+- Each cluster has one leaf driver: a buffer (``BUFx8``) for ungated registers and SRAMs, or a copy of
+  the clock gate (``ICGx4``) for the registers of one enable. Synthesis gives one gate to each enable,
+  and a group can spread over the whole slice, so the gate is cloned by placement, one copy for each
+  cluster of its registers, and each copy sits at its cluster's centre like a leaf buffer.
+- The leaf drivers are grouped in the same way, six to a branch buffer, level by level, up to one root
+  at the middle of the slice. Every sink is behind the same number of stages: the pin's buffer, the
+  root, three branch levels and its leaf driver. Branch wires may cross SRAM columns on M5 and M6.
+- The first-level branches are then balanced at the slow corner by the mean arrival of their sinks:
+  an early branch gets a small buffer in front, a late one stronger drivers.
+
+The enables of the miss tracker come from the tag SRAMs' reads and compares, late in the cycle; they
+missed a gate's setup by 335 ps (run r4), so the miss tracker keeps plain enables. Every other unit is
+gated. A gate copy is clocked only one leaf stage ahead of its registers, so an enable has nearly the
+whole cycle.
 
 ``apb_pclk`` (10 ns) is asynchronous to ``core_clk``. All crossings go through ``psp_cdc``: single-bit
 toggles and reset indications through two-stage synchronizers, and held data qualified by a toggle.
+
 
 In scan shift both clocks run at 10 ns. ``scan_mode`` holds the reset synchronizers' outputs inactive
 and ``scan_en`` opens the clock gates. Chains are per clock domain, so no lockup latches are needed:
@@ -262,9 +342,12 @@ Power
 -----
 
 The grid has M1 and M2 rails, M5 and M6 straps in a slice with supply pins on M6, and M7 straps over the
-slices, then M8 and M9, at the top. The M6 straps of a slice and the M7 straps of the top are narrow
-enough to sit between the reserved tracks. The chip's supply points are modelled on M9 at a 50 um pitch
-per rail.
+slices, then M8 and M9, at the top. A slice's M6 strap fills the three tracks between two reserved
+tracks (0.16 um), because it carries the slice's current along its length between the top's M7 vias;
+a one-track strap put about 128 ohm between two such vias, and a three-track one has about 26. VDD and VSS straps alternate, one of each net
+every 5.12 um (20 reserved-track periods), and each crossing with an M5 strap has four cuts. The rows
+beside an SRAM get their vias from the core grid, whose halo around the SRAMs (0.54 um) is half the
+rows' halo. The chip's supply points are modelled on M9 at a 50 um pitch per rail.
 
 The static IR drop limit of 3% per rail is shared out between the levels, since their drops add: 1.0%
 in a slice and 2.0% at the top. For IR the SRAMs draw 2.0 mW (256x128), 0.8 mW (256x34) and 1.0 mW

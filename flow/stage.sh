@@ -6,6 +6,7 @@
 # extra make variables. A stage whose key matches the one stored beside its result is skipped, so a new
 # checkout with new file dates reuses the build folder, and an edited script redoes its stage and those after.
 set -euo pipefail
+shopt -s nullglob
 
 level=$1
 stage=$2
@@ -28,17 +29,19 @@ case $stage in
              [[ $level == psp_top ]] && inputs="$inputs rtl/top/*.sv build/psp_slice/views/*" ;;
   floorplan) targets="do-floorplan"
              result=2_floorplan.odb
-             inputs="constraints/$level.sdc flow/scripts/*.tcl"
+             inputs="constraints/$level.sdc flow/scripts/floorplan_*.tcl flow/scripts/pdn_*.tcl flow/scripts/pins.tcl
+                     flow/scripts/scan_swap.tcl flow/scripts/rc_top.tcl"
              [[ $level == psp_top ]] && inputs="$inputs build/psp_slice/views/*" ;;
   place)     targets="do-place"
              result=3_place.odb
-             inputs="" ;;
+             inputs="flow/scripts/mfg_rules.tcl flow/scripts/place_top.tcl flow/scripts/scan_stitch.tcl
+                     flow/scripts/scan_enable_tree.tcl" ;;
   cts)       targets="do-cts"
              result=4_cts.odb
-             inputs="" ;;
+             inputs="flow/scripts/cts_pre.tcl flow/scripts/post_cts.tcl flow/scripts/clock_*.tcl flow/scripts/clock_*.py" ;;
   grt)       targets="do-5_1_grt"
              result=5_1_grt.odb
-             inputs="" ;;
+             inputs="flow/scripts/grt_blocks.tcl" ;;
   route)     targets="do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
              result=5_route.odb
              inputs="" ;;

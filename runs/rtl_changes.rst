@@ -27,3 +27,17 @@ for it.
      - The compare leaves the path. The next placement (t6) read -117 ps on another path, from
        ``u_kdf/next_valid_reg`` to ``u_key_manager/copy_valid[3]_reg``, and TNS went from -13.2 to
        -6.1 ns. The top's bench and coverage pass with the change, with ``key_cycles`` still 56.
+   * - ``psp_kdf``: ``start``, ``first_end`` and ``block_end`` are registers, set in the cycle
+       before from the registers that decide them, and each 32-bit column of the state register has
+       its own copy of its two selects (``load_init_dup`` and ``load_round_dup``). A round still
+       takes two cycles, and the ports see the same values in the same cycles.
+     - The top's sign-off run on t14 read -37 ps at the slow corner in mode func, worst from
+       ``u_kdf/phase_b_reg`` to ``u_kdf/g_sbox[9].u_sbox.data_in[3]_reg`` (arrival 1.638 ns against
+       1.601 ns required). The path went through the B-cycle, block-end and start terms and a fanout
+       tree of buffers to the 128 state registers' selects, ten cells after the phase register.
+     - The phase register no longer reaches the state register. In a synthesis of ``psp_kdf`` alone
+       (Yosys and ABC on the RVT cells at the slow corner, no placement) the selects reach the state
+       register through four cells, 359 ps after the clock, where the phase register took eight
+       cells and 552 ps before. The decisions made a cycle early reach their eleven registers
+       within 504 ps. The top's bench passes on the RTL with ``key_cycles`` still 56.0. Coverage
+       and mutants were not run again, and the routed effect waits for the next top run.

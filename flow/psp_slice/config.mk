@@ -35,11 +35,12 @@ export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 2000
 export SYNTH_ARGS              = -noabc
 export ADDER_MAP_FILE          =
-# Clock gates only where their registers lie close together. On the lookup side the enables
-# come from SRAM reads and tag compares and missed the gates' setup by up to 335 ps (run r4);
-# the gated registers of the hold buffer, realigner and descriptor builder spread over
-# 110 to 175 um, and their branches came up to 180 ps late at the fast corner (run r5).
-export SYNTH_GATED_MODULES     = psp_hdr_extract
+# Clock gates in every unit but the miss tracker, whose enables come from the tag SRAMs' reads
+# and compares and missed a gate's setup by 335 ps (run r4). Each gate is cloned by placement
+# before the tree, so a copy drives one local cluster (flow/scripts/clock_tree.tcl). The units
+# below the size threshold (input stage, header check, hash, hold buffer) are part of psp_slice.
+export SYNTH_GATED_MODULES     = psp_slice psp_hdr_extract psp_key_cache psp_pkt_queue psp_realign \
+                                 psp_desc_build
 
 # Floorplan
 # The core holds the cells (with their placement padding) and the SRAMs at 48%,
@@ -88,12 +89,10 @@ export GPL_TIMING_DRIVEN      = 1
 
 # Clock tree and routing
 export PRE_CTS_TCL          = $(FLOW_SCRIPTS)/cts_pre.tcl
-# The builder's macro tree put up to four SRAMs within 168 um on one buffer, and one of its wires
-# took 279 ps, so that a tag SRAM was clocked at 695 ps against the registers' 175 to 450 (run r7):
-# each SRAM gets a buffer of its own or shares one with its neighbour. A cluster size of one
-# leaves the builder no macro sink at all (CTS-0019: 0 sinks) and it crashes.
-export CTS_ARGS             = -sink_clustering_enable -repair_clock_nets \
-                              -macro_clustering_size 2 -macro_clustering_max_diameter 30
+# The tree is built by flow/scripts/clock_tree.tcl from the sinks up: local clusters, clock gates
+# cloned per cluster, four branch levels, balanced at the slow corner. The stock builder's tree
+# spread the registers from 266 to 646 ps (run r8) against 350 ps.
+export CLOCK_TREE_PORT      = core_clk
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/mfg_rules.tcl
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M6

@@ -24,3 +24,15 @@ if { [info exists ::env(SRAM_REGISTER_TREE)] } {
   }
   utl::info FLW 980 "[llength $::detached_clock_pins] SRAM clock pins taken off the clock net for the tree."
 }
+
+# Own clock tree
+# Where CLOCK_TREE_PORT names the clock, clock_tree.tcl builds the whole tree here, and the flow's
+# call to the tree builder that follows only reports.
+if { [info exists ::env(CLOCK_TREE_PORT)] } {
+  source $::env(FLOW_SCRIPTS)/clock_tree.tcl
+  source $::env(FLOW_SCRIPTS)/clock_scan_order.tcl
+  rename clock_tree_synthesis ""
+  proc clock_tree_synthesis { args } {
+    utl::info FLW 968 "The clock tree is built by clock_tree.tcl; the tree builder does not run."
+  }
+}

@@ -27,14 +27,13 @@ pdngen
 pdngen -reset
 
 # Straps on M6 between the reserved tracks
-# Every fourth M6 track is kept free of any wire, and a wide strap would need
-# 72 nm of spacing to it, so each strap is one track wide. VDD and VSS take the
-# first and third track after a reserved one, which leaves the middle track for
-# signals. The pitch is 21 reserved-track periods (5.376 um), close to that of
-# the M5 straps. pdngen builds no via from an M5 strap to a one-track M6
-# strap, since it wants the cut's enclosure inside the crossing, so the straps
-# are drawn here with the kit's single-cut VIA56 at every crossing, the via
-# that the router uses on such wires. The straps are the supply pins.
+# Every fourth M6 track is kept free of any wire. A strap fills the three tracks between two
+# reserved ones (0.16 um), since it carries the slice's current along its length between the
+# top's M7 vias; a one-track strap (r8) put about 128 ohm between two of them. VSS and VDD straps
+# alternate every 10 reserved-track periods, so each net has one every 20 (5.12 um), close to the
+# pitch of the M5 straps. VSS comes first, since the VDD M5 straps start above the first period. pdngen builds no via from an M5 strap to an M6 strap off its own grid, so the
+# crossings get the kit's VIA56 cuts here, two on each outer track of the strap. The straps are
+# the supply pins.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set core [$block getCoreArea]
@@ -45,11 +44,12 @@ set m6_tracks [[$block findTrackGrid $m6] getGridY]
 set m6_pitch [expr { [lindex $m6_tracks 1] - [lindex $m6_tracks 0] }]
 set half_width [expr { [$m6 getWidth] / 2 }]
 set first_reserved [lindex $m6_tracks [expr { 4 * int(ceil(([$core yMin] - [lindex $m6_tracks 0]) / (4.0 * $m6_pitch))) }]]
-set strap_pitch [expr { 21 * 4 * $m6_pitch }]
+set strap_pitch [expr { 20 * 4 * $m6_pitch }]
+set cut_offset [expr { round(0.036 * [$block getDbUnitsPerMicron]) }]
 
 set straps 0
 set vias 0
-foreach net_name {VDD VSS} track_offset {1 3} type {POWER GROUND} {
+foreach net_name {VSS VDD} period_offset {0 10} type {GROUND POWER} {
   set net [$block findNet $net_name]
   set swire [lindex [$net getSWires] 0]
   set m5_straps {}
@@ -69,10 +69,13 @@ foreach net_name {VDD VSS} track_offset {1 3} type {POWER GROUND} {
   set pin [odb::dbBPin_create $bterm]
   $pin setPlacementStatus FIRM
 
-  for { set y [expr { $first_reserved + $track_offset * $m6_pitch }] } { $y + $half_width < [$core yMax] } { incr y $strap_pitch } {
+  set y [expr { $first_reserved + 4 * $period_offset * $m6_pitch }]
+  for { } { $y + 3 * $m6_pitch + $half_width < [$core yMax] } { incr y $strap_pitch } {
+    set low [expr { $y + $m6_pitch - $half_width }]
+    set high [expr { $y + 3 * $m6_pitch + $half_width }]
     set crossings {}
     foreach strap $m5_straps {
-      if { $y > [$strap yMin] && $y < [$strap yMax] } {
+      if { $low > [$strap yMin] && $high < [$strap yMax] } {
         lappend crossings [expr { ([$strap xMin] + [$strap xMax]) / 2 }]
       }
     }
@@ -81,13 +84,16 @@ foreach net_name {VDD VSS} track_offset {1 3} type {POWER GROUND} {
       continue
     }
 
-    odb::dbSBox_create $swire $m6 [$core xMin] [expr { $y - $half_width }] [$core xMax] [expr { $y + $half_width }] \
-      STRIPE $odb::dbSBox_HORIZONTAL
-    odb::dbBox_create $pin $m6 [$core xMin] [expr { $y - $half_width }] [$core xMax] [expr { $y + $half_width }]
+    odb::dbSBox_create $swire $m6 [$core xMin] $low [$core xMax] $high STRIPE $odb::dbSBox_HORIZONTAL
+    odb::dbBox_create $pin $m6 [$core xMin] $low [$core xMax] $high
     incr straps
     foreach x $crossings {
-      odb::dbSBox_create $swire $via $x $y STRIPE
-      incr vias
+      foreach track {1 3} {
+        foreach side {-1 1} {
+          odb::dbSBox_create $swire $via [expr { $x + $side * $cut_offset }] [expr { $y + $track * $m6_pitch }] STRIPE
+          incr vias
+        }
+      }
     }
   }
 }

@@ -78,6 +78,12 @@ module psp_kdf (
   logic         first_end;
   logic         key_end;
   logic         start;
+  logic         later_end;
+  logic         first_end_ahead;
+  logic         block_end_ahead;
+  logic         later_end_ahead;
+  logic         start_ahead;
+  logic         zero_fill;
   logic         head_ok;
   logic         error_pop;
   logic         take_zero;
@@ -149,11 +155,32 @@ module psp_kdf (
   // schedule
   assign a_cycle    = run && !phase_b;
   assign b_cycle    = run && phase_b;
-  assign block_end  = b_cycle && last_round;
-  assign first_end  = block_end && !current_second && !current_zero;
+  assign later_end  = block_end && !first_end;
   assign key_end    = block_end && current_second;
-  assign start      = next_valid && next_ready && (!run || (block_end && !first_end));
   assign init_free  = !run || current_second || current_zero;
+
+  // Block ends and starts are decided a cycle early from registers alone, so that they and the
+  // state register's selects come straight from flops. A B cycle always follows an A cycle with the
+  // same round and flags, and next_ready is only set while a request waits, so it stands for
+  // next_valid as well.
+  assign first_end_ahead = a_cycle && last_round && !current_second && !current_zero;
+  assign block_end_ahead = a_cycle && last_round;
+  assign later_end_ahead = a_cycle && last_round && (current_second || current_zero);
+  assign zero_fill       = next_valid && next_zero && !next_ready && init_free;
+  assign start_ahead     = !start && (next_ready || whiten_data || zero_fill)
+                           && (!run || later_end || later_end_ahead);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start     <= 1'b0;
+      first_end <= 1'b0;
+      block_end <= 1'b0;
+    end else begin
+      start     <= start_ahead;
+      first_end <= first_end_ahead;
+      block_end <= block_end_ahead;
+    end
+  end
 
   // queue head: derive, or answer at once when its key copy is not valid
   assign head_ok    = copy_valid[{head_spi[31], head_gen}];
@@ -231,11 +258,27 @@ module psp_kdf (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start || first_end) begin
-      state <= init;
-    end else if (b_cycle) begin
-      state <= mixed ^ round_key;
+  // State register, with its own copy of the two selects in each column
+  for (genvar c = 0; c < 4; c++) begin : g_state_column
+    logic load_init_dup;
+    logic load_round_dup;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        load_init_dup  <= 1'b0;
+        load_round_dup <= 1'b0;
+      end else begin
+        load_init_dup  <= start_ahead || first_end_ahead;
+        load_round_dup <= a_cycle;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (load_init_dup) begin
+        state[127-32*c -: 32] <= init[127-32*c -: 32];
+      end else if (load_round_dup) begin
+        state[127-32*c -: 32] <= mixed[127-32*c -: 32] ^ round_key[127-32*c -: 32];
+      end
     end
   end
 
@@ -274,7 +317,7 @@ module psp_kdf (
         next_base  <= {head_spi[31], head_gen};
       end else if (whiten_data) begin
         next_ready <= 1'b1;
-      end else if (next_valid && next_zero && !next_ready && init_free) begin
+      end else if (zero_fill) begin
         next_ready <= 1'b1;
       end
     end
@@ -285,7 +328,7 @@ module psp_kdf (
       init <= init ^ SECOND_BLOCK_DELTA;
     end else if (whiten_data) begin
       init <= first_block ^ round_key;
-    end else if (next_valid && next_zero && !next_ready && init_free) begin
+    end else if (zero_fill) begin
       init <= zero_block;
     end
   end
