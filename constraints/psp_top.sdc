@@ -50,7 +50,11 @@ if {$mode eq "func"} {
 }
 
 # Drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# A timing view of the top starts its arcs at the top's own pins, so it is written without the
+# inputs' driving cell (::timing_view).
+if {!([info exists ::timing_view] && $::timing_view)} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 # The supply ports are left out of the load.
 set_load 3 [concat [all_inputs] [all_outputs]]
 

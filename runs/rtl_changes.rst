@@ -41,3 +41,13 @@ for it.
        cells and 552 ps before. The decisions made a cycle early reach their eleven registers
        within 504 ps. The top's bench passes on the RTL with ``key_cycles`` still 56.0. Coverage
        and mutants were not run again, and the routed effect waits for the next top run.
+   * - ``psp_pkt_queue``: the head waits the cycle after its length arrives only if its full beats
+       did not already reach past the first 16 bytes of its encrypted region (``head_fresh``).
+     - The slice bench's hit-latency test from the interface specification (a three-beat hit with a
+       pause of 0 to 7 cycles before its last beat, at both lane phases) failed: with a 4-cycle
+       pause the first beat left 14 cycles after the first came in, against at most 13. The head
+       was held a cycle for a length check whose answer was already known, and that cycle pushed
+       its start to the next read phase.
+     - The slice bench passes with the test (15 of 15 runs, hit latency 12 cycles, 421.9 Gb/s).
+       The slice's routed run r9 was built from the RTL before this change; mutants were not run
+       again on it.

@@ -474,6 +474,9 @@ module psp_slice_tb;
     return -1;
   endfunction
 
+  // The key cache's last-hit term in the place choice (last_hit_index) is an equivalent mutant site:
+  // a write comes two cycles after the fill's own tag read or one cycle after a lookup's, and lookups
+  // issue at most every second cycle, so the last-hit record is never set when a write picks its place.
   // A place is pinned for a write if it is pinned in any cycle from the arrival to the write, which
   // comes within VISIBLE_CYCLES. A packet of another SPI that hit the place around the broadcast proves
   // that the write did not go there: had it gone there first, the packet could not have hit.
@@ -745,6 +748,10 @@ module psp_slice_tb;
     update_codes(flight, now);
     flight.left_first = 1'b1;
     flight.first_out_edge = now;
+    // Loading the header extractor's stage registers in every cycle instead of on beats 0 and 1
+    // (psp_hdr_extract, stage_bytes) is an equivalent mutant: they are read only in the cycle after
+    // beat 0 or 1, and the copy of beat 0 is refreshed only while the beat register holds an even beat
+    // number, which it never does between beats 0 and 1, so no error code or SPI can differ.
     allowed = (seen_error == ERR_KEY) ? (flight.codes & (1 << ERR_OK)) != 0 : (flight.codes & (1 << seen_error)) != 0;
     if (allowed) begin
       flight.code = (seen_error == ERR_KEY) ? ERR_OK : seen_error;
@@ -783,6 +790,9 @@ module psp_slice_tb;
     if (flight.tag == TAG_PROBE && flight.lookup_done && flight.lookup_hit) begin
       if (now - flight.sop_edge > max_hit_latency)
         max_hit_latency = now - flight.sop_edge;
+      if (now - flight.sop_edge > HIT_LATENCY_LIMIT)
+        fail($sformatf("%s hit and left %0d cycles after its first beat came in, more than %0d", flight_name(flight),
+                       now - flight.sop_edge, HIT_LATENCY_LIMIT));
     end
     if (flight.tag == TAG_LINE && flight.lookup_done && flight.lookup_hit)
       if (now - flight.sop_edge > max_stream_latency)
@@ -1794,6 +1804,18 @@ module psp_slice_tb;
       wait_idle(200);
       wait_edges(20);
     end
+
+    // Isolated hits of three beats with a pause before the last one. Their error is known from
+    // beat 1, so the last beat must not hold up the first beat out, whichever the lane phase.
+    for (int pause = 0; pause < 8; pause++)
+      for (int lead = 0; lead < 2; lead++) begin
+        wait_edges(lead);
+        void'(queue_packet(sized_packet(pool[pause], 150, 42, 1'b0), edge_count + 2, TAG_PROBE));
+        send_queue[$].gap_beat = 1;
+        send_queue[$].gap_cycles = pause;
+        wait_idle(200);
+        wait_edges(20);
+      end
 
     // Line rate, then back to back
     expect_no_backpressure(1'b1);

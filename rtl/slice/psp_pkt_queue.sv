@@ -236,7 +236,7 @@ module psp_pkt_queue #(
       end else if (start) begin
         head_valid <= 1'b0;
       end
-      head_fresh <= head_event & ~head_load;
+      head_fresh <= head_event & ~head_load & ~head_length_ok;
     end
   end
 
@@ -288,7 +288,9 @@ module psp_pkt_queue #(
   end
 
   // Length checks are registered. A head whose last beat arrives after it was loaded waits
-  // one cycle for them. Both candidates are ready before the late load decision.
+  // one cycle for them, unless its full beats already reach past the encrypted region's first
+  // 16 bytes, when no length error can follow. Both candidates are ready before the late load
+  // decision.
   assign load_need_bytes = {1'b0, load_enc_start} + 10'd16;
   assign load_length = {load_beats, 6'd0} - {8'd0, load_empty};
   assign load_length_ok = load_eop_seen | ({1'b0, current_beats, 6'd0} >= load_need_bytes);
