@@ -7,10 +7,13 @@ export TMPDIR := /tmp
 
 SIGNOFF_CI := lock,design,bench,coverage,mutants
 SLICE_RESULTS := build/psp_slice/results/asap7/psp_slice/eco
+# The slice's share of the insertion delay and skew (the plan's clock budget)
+SLICE_CLOCK_PS := 350
+SLICE_SKEW_PS  := 50
 TOP_RESULTS   := build/psp_top/results/asap7/psp_top/base
 
 .PHONY: all ci ci-bench ci-flow test-model bench-slice bench-top early-slice early-top check-floorplan \
-        model slice top signoff own-checks check-cases flat-timing handoff clean
+        model slice top signoff own-checks check-cases flat-timing handoff pin-orders clean
 
 all: signoff
 
@@ -18,31 +21,41 @@ all: signoff
 .NOTPARALLEL:
 
 # Checks that CI runs
-# The flow (six threads) and the testbenches (three for the slice's, six for the top's, whose
-# mutant runs take longest) run side by side; either failing fails CI.
-CI_THREADS ?= 6
+# The slice's placement is the longest part of CI, so the flow starts first, on four threads, since
+# its global placement ran no faster on eight. The testbenches run beside it at a lower priority and
+# take the other cores, most of them for the top's mutant runs. Either failing fails CI.
+CI_THREADS ?= 4
 ci:
 	$(MAKE) ci-flow THREADS=$(CI_THREADS) > build/ci-flow.log 2>&1 & flow=$$!; \
-	$(MAKE) ci-bench; bench=$$?; \
+	nice -n 10 $(MAKE) ci-bench; bench=$$?; \
 	wait $$flow; flow_status=$$?; \
 	tail -n 40 build/ci-flow.log; \
 	test $$bench -eq 0 -a $$flow_status -eq 0
 
 ci-bench: test-model
-	$(MAKE) bench-slice BENCH_JOBS=3 > build/ci-bench-slice.log 2>&1 & slice=$$!; \
-	$(MAKE) bench-top BENCH_JOBS=6; top=$$?; \
+	$(MAKE) bench-slice BENCH_JOBS=4 > build/ci-bench-slice.log 2>&1 & slice=$$!; \
+	$(MAKE) bench-top BENCH_JOBS=11; top=$$?; \
 	wait $$slice; slice_status=$$?; \
 	tail -n 20 build/ci-bench-slice.log; \
 	test $$top -eq 0 -a $$slice_status -eq 0
 
-# The slice's floorplan and its timing views from it, which the top's synthesis needs; then,
-# side by side, the slice through placement with its early sign-off run and the floorplan check,
-# and the top's synthesis with its early run. The floorplan check judges legal placement (padding,
-# blockages), so it reads the detailed placement.
+# After the slice's floorplan, two branches run side by side. One places the slice and then runs its
+# early sign-off run beside the floorplan check, which judges legal placement (padding, blockages) and
+# so reads the detailed placement. The other writes the slice's timing views from its floorplan for
+# the top's synthesis and early run.
+# The flow's timing reports are skipped, because CI reads none of them. The databases are the same
+# with or without them, so the stage keys leave the setting out.
+ci-flow: export SKIP_REPORT_METRICS = 1
 ci-flow: slice-floorplan
-	ABSTRACT_SOURCE=2_floorplan flow/stage.sh psp_slice abstract
-	$(MAKE) early-top > build/ci-top-flow.log 2>&1 & top=$$!; \
-	$(MAKE) early-slice check-floorplan; slice=$$?; \
+	{ ABSTRACT_SOURCE=2_floorplan flow/stage.sh psp_slice abstract && $(MAKE) early-top; } \
+	  > build/ci-top-flow.log 2>&1 & top=$$!; \
+	$(MAKE) slice-place; slice=$$?; \
+	if [ $$slice -eq 0 ]; then \
+	  $(MAKE) early-slice > build/ci-early-slice.log 2>&1 & early=$$!; \
+	  $(MAKE) check-floorplan; slice=$$?; \
+	  wait $$early || slice=1; \
+	  tail -n 20 build/ci-early-slice.log; \
+	fi; \
 	wait $$top; top_status=$$?; \
 	tail -n 20 build/ci-top-flow.log; \
 	test $$slice -eq 0 -a $$top_status -eq 0
@@ -114,7 +127,7 @@ top: slice slice-abstract $(addprefix top-,$(STAGES))
 # Sign-off: the command's whole run on each level, then the project's own checks. A failing
 # run does not stop the ones after it; the target fails at the end if any own check failed,
 # and the command prints its own verdict for each level.
-OWN_CHECKS := layout-slice layout-top scan-slice scan-top reset-x-slice reset-x-top \
+OWN_CHECKS := layout-slice layout-top clock-slice scan-slice scan-top reset-x-slice reset-x-top \
               reset-x-slice-gates reset-x-top-gates flat-timing ir-top check-cases
 
 signoff: slice slice-abstract top
@@ -125,6 +138,8 @@ signoff: slice slice-abstract top
 own-checks:
 	scripts/run_check.sh layout-slice scripts/layout_rules.sh $(SLICE_RESULTS)/6_final.odb psp_slice
 	scripts/run_check.sh layout-top scripts/layout_rules.sh $(TOP_RESULTS)/6_final.odb psp_top
+	scripts/run_check.sh clock-slice scripts/clock_report.sh psp_slice $(SLICE_RESULTS)/6_final.odb \
+	  $(SLICE_RESULTS)/6_final.spef build/clock_slice $(SLICE_CLOCK_PS) $(SLICE_SKEW_PS)
 	scripts/run_check.sh scan-slice tests/scan/run.sh psp_slice $(SLICE_RESULTS)/6_final.odb \
 	  $(SLICE_RESULTS)/psp_slice_scan_chains.tsv
 	scripts/run_check.sh scan-top tests/scan/run.sh psp_top $(TOP_RESULTS)/6_final.odb \
@@ -135,8 +150,8 @@ own-checks:
 	scripts/run_check.sh reset-x-top-gates tests/reset_x/run.sh psp_top $(TOP_RESULTS)/6_final.odb \
 	  $(SLICE_RESULTS)/6_final.odb
 	scripts/run_check.sh flat-timing $(MAKE) flat-timing
-	scripts/run_check.sh ir-top scripts/ir_top.sh $(TOP_RESULTS) build/signoff/psp_top build/signoff/psp_slice \
-	  build/ir_top
+	scripts/run_check.sh ir-top scripts/ir_spread.sh psp_top $(TOP_RESULTS) build/signoff/psp_top build/ir_top \
+	  psp_slice build/signoff/psp_slice
 	scripts/run_check.sh check-cases $(MAKE) check-cases
 	scripts/check_summary.sh $(OWN_CHECKS)
 
@@ -155,32 +170,64 @@ check-cases:
 	RESET_X_CASE=tests/cases/reset_x_reset_sync_undriven.sv RESET_X_WORK=build/cases/sync_undriven \
 	  tests/reset_x/run.sh psp_top; test $$? -eq 1
 	mkdir -p build/cases
-	for rule in reserved trunk padding slvt utilization; do \
-	  CASE_INPUT=$(TOP_RESULTS)/6_final.odb CASE_OUTPUT=build/cases/layout_$$rule.odb \
-	    openroad -exit -no_init -threads 1 tests/cases/layout_rules_$$rule.tcl > build/cases/layout_$$rule.log 2>&1 || exit 1; \
-	  scripts/layout_rules.sh build/cases/layout_$$rule.odb psp_top > build/cases/layout_$$rule.check 2>&1; \
+	-scripts/layout_rules.sh $(TOP_RESULTS)/6_final.odb psp_top > build/cases/layout_good.check 2>&1
+	for case in reserved:reserved_tracks trunk:trunk_layers trunk_pin:trunk_layers padding:padding \
+	            slvt:slvt_pct utilization:utilization_pct; do \
+	  fault=$${case%%:*}; line=$${case#*:}; \
+	  CASE_INPUT=$(TOP_RESULTS)/6_final.odb CASE_OUTPUT=build/cases/layout_$$fault.odb \
+	    openroad -exit -no_init -threads 1 tests/cases/layout_rules_$$fault.tcl > build/cases/layout_$$fault.log 2>&1 || exit 1; \
+	  scripts/layout_rules.sh build/cases/layout_$$fault.odb psp_top > build/cases/layout_$$fault.check 2>&1; \
 	  test $$? -eq 1 || exit 1; \
+	  good=$$(awk -v name=$$line '$$1 ~ /^(RULE|TARGET)$$/ && $$2 == name {print $$3, $$4}' build/cases/layout_good.check); \
+	  bad=$$(awk -v name=$$line '$$1 ~ /^(RULE|TARGET)$$/ && $$2 == name {print $$3, $$4}' build/cases/layout_$$fault.check); \
+	  echo "layout case $$fault: $$line $$good on the routed top, $$bad on the case"; \
+	  test -n "$$good" -a "$${bad%% *}" = FAIL -a "$$bad" != "$$good" || exit 1; \
 	done
+	tests/cases/handoff_missing_pin.sh $(SLICE_RESULTS) build/cases/handoff_missing_pin/psp_slice
+	scripts/handoff_check.sh build/cases/handoff_missing_pin/psp_slice psp_slice > build/cases/handoff_missing_pin.check 2>&1; \
+	  test $$? -eq 1 && grep -q "^VIEW netlist FAIL against the LEF's pins: 1 extra: in_valid$$" build/cases/handoff_missing_pin.check
+	sed 's/^in_valid\twest/in_valid\teast/' $(SLICE_RESULTS)/psp_slice_pins.tsv > build/cases/pin_order_wrong_edge.tsv
+	PIN_ORDER_ODB=$(SLICE_RESULTS)/6_final.odb PIN_ORDER_LEVEL=psp_slice PIN_ORDER_OUT=build/cases/pin_order_wrong_edge.pins \
+	  PIN_ORDER_FLOORPLAN=build/cases/pin_order_wrong_edge.tsv openroad -exit -no_init -threads 1 scripts/pin_order.tcl \
+	  > build/cases/pin_order_wrong_edge.check 2>&1; \
+	  test $$? -eq 1 && grep -q "^pin_order:   in_valid: floorplan east" build/cases/pin_order_wrong_edge.check
 	for fault in missing_spef dropped_net; do \
 	  tests/cases/flat_timing_$$fault.sh $(SLICE_RESULTS) build/cases/flat_timing_$$fault || exit 1; \
 	  FLAT_CORNERS=slow FLAT_MODES=func scripts/flat_timing.sh build/cases/flat_timing_$$fault $(TOP_RESULTS) \
 	    build/cases/flat_timing_$$fault/out > build/cases/flat_timing_$$fault.check 2>&1; \
 	  test $$? -eq 1 || exit 1; \
 	done
-	IR_SPREAD=0 scripts/ir_top.sh $(TOP_RESULTS) build/signoff/psp_top build/signoff/psp_slice build/cases/ir_top_lumped \
+	CASE_INPUT=$(SLICE_RESULTS)/6_final.odb CASE_OUTPUT=build/cases/clock_late_sink.odb \
+	  openroad -exit -no_init -threads 1 tests/cases/clock_late_sink.tcl > build/cases/clock_late_sink.log 2>&1
+	-scripts/clock_report.sh psp_slice $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef \
+	  build/cases/clock_good $(SLICE_CLOCK_PS) $(SLICE_SKEW_PS) > build/cases/clock_good.check 2>&1
+	scripts/clock_report.sh psp_slice build/cases/clock_late_sink.odb $(SLICE_RESULTS)/6_final.spef \
+	  build/cases/clock_late_sink $(SLICE_CLOCK_PS) $(SLICE_SKEW_PS) > build/cases/clock_late_sink.check 2>&1; \
+	  test $$? -eq 1 || exit 1; \
+	  good=$$(awk '/^CHECK clock_insertion/ && /slow/ {print $$4}' build/cases/clock_good.check); \
+	  bad=$$(awk '/^CHECK clock_insertion FAIL/ && /slow/ {print $$4}' build/cases/clock_late_sink.check); \
+	  echo "clock case: insertion $$good ps on the routed slice, $$bad ps on the case"; \
+	  test -n "$$good" -a -n "$$bad" && test $$bad -gt $$good
+	IR_SPREAD=0 scripts/ir_spread.sh psp_top $(TOP_RESULTS) build/signoff/psp_top build/cases/ir_top_lumped \
+	  psp_slice build/signoff/psp_slice \
 	  > build/cases/ir_top_lumped.check 2>&1; test $$? -eq 1
 	scripts/check_summary.sh no_such_check; test $$? -eq 1
 
-# Hand-off views for chip integration: each level's layout, abstract, timing views, netlist,
-# parasitics and constraints, gathered under build/handoff.
+# Hand-off views for chip integration: each level's database, layout, abstract, timing models,
+# netlist, parasitics, constraints by mode and pin order, gathered under build/handoff and read
+# back once.
 handoff: slice slice-abstract top
 	rm -rf build/handoff
-	mkdir -p build/handoff/psp_slice build/handoff/psp_top
-	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.spef \
-	  build/psp_slice/views/* constraints/psp_slice.sdc build/handoff/psp_slice/
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
-	  constraints/psp_top.sdc build/handoff/psp_top/
-	cd build/handoff && sha256sum */* > SHA256SUMS
+	scripts/handoff.sh psp_slice $(SLICE_RESULTS) build/handoff/psp_slice
+	scripts/handoff.sh psp_top $(TOP_RESULTS) build/handoff/psp_top build/handoff/psp_slice
+	scripts/handoff_check.sh build/handoff/psp_slice psp_slice
+	scripts/handoff_check.sh build/handoff/psp_top psp_top build/handoff/psp_slice
+	cd build/handoff && sha256sum psp_slice/* psp_top/* > SHA256SUMS
+
+# The pin orders kept in doc/pins, from the hand-off of a release
+pin-orders: handoff
+	mkdir -p doc/pins
+	cp build/handoff/psp_slice/psp_slice.pins build/handoff/psp_top/psp_top.pins doc/pins/
 
 clean:
 	rm -rf build/psp_slice build/psp_top build/signoff build/handoff

@@ -19,7 +19,12 @@ cookie and keys are big-endian numbers: the first byte on the wire is the most s
 256-bit number whose first byte is bits ``[255:248]``.
 
 All core-domain ports are sampled and driven on the rising edge of ``core_clk``. Every output of a
-slice and of the top is driven from a register, with no combinational path from an input.
+slice and of the top is driven from a register, with no combinational path from an input. The
+exceptions are the reserved descriptor bits of the top's ``out<s>_desc``, which are tied to 0 at the
+top, and ``scan_out``, described below.
+
+A time given in cycles counts rising edges of ``core_clk``, unless ``apb_pclk`` is named. Lengths,
+offsets and shifts are in bytes.
 
 Clocks and resets
 -----------------
@@ -52,6 +57,12 @@ handshakes between the clocks count on the core seeing each APB-side change with
 In scan shift (mode ``shift``) both clocks run at 10 ns, ``scan_mode`` is high and holds every internal
 reset inactive, and ``scan_en`` opens every clock gate and selects the scan path of every scan flop.
 In functional mode ``scan_mode`` and ``scan_en`` are low.
+
+In functional mode ``scan_in`` is ignored, and ``scan_out`` carries no information (the RTL drives it
+low, the layout drives it from the last register of each chain). In ``shift`` a chain of ``n``
+registers gives back its input ``n`` cycles later, inverted when ``n`` is odd, because each scan
+register passes on its inverted output. The chain lengths come from the layout and are listed in the
+integration notes.
 
 Top ports
 ---------
@@ -174,7 +185,7 @@ Slice ports
    * - ``cfg_slot_gen``, ``cfg_slot_valid``
      - in
      - 2, 2
-     - current generation and key-valid bit of master-key slots 1 and 0
+     - current generation and key-valid bit of master-key slots 1 and 0 (bit ``k`` for slot ``k``)
    * - ``cfg_version_mask``
      - in
      - 16
@@ -210,10 +221,12 @@ A beat moves in a cycle where valid and ready are both high. The parser may chan
 cycle. ``in_ready`` never depends on ``in_valid`` in the same cycle. The parser delivers well-formed
 packets: the first beat has ``in_sop``, the last ``in_eop`` (one beat may have both), and no beat lies
 outside a packet. A packet is at most 9,728 bytes (152 beats). The slice's behaviour for other input is
-not specified.
+not specified. The slice reads ``in_data``, ``in_sop``, ``in_eop``, ``in_empty`` and ``in_psp_offset``
+only in a cycle in which a beat moves, so in any other cycle they may hold anything.
 
 On the output side, once ``out_valid`` is high it stays high, and every ``out_*`` field stays stable,
-until the beat moves. ``out_valid`` may be low between the beats of a packet. While ``out_valid`` is low,
+until the beat moves. ``out_ready`` may change in any cycle and may depend on ``out_valid``.
+``out_valid`` may be low between the beats of a packet. While ``out_valid`` is low,
 ``out_data``, ``out_sop``, ``out_eop``, ``out_empty`` and ``out_desc`` are zero. ``out_empty`` is zero on
 every beat but the last, and the unused bytes of the last beat are zero. Input bytes past ``in_empty``
 may hold anything. ``out_desc`` carries the packet's descriptor, unchanged, on every beat of the
@@ -306,7 +319,9 @@ A packet with error code 0 leaves shifted by ``SHIFT = (-e) mod 16`` bytes: ``SH
 first, followed by the packet's bytes, so that the encrypted region starts on a 16-byte boundary of the
 output packet. The output packet is ``L + SHIFT`` bytes long, which can take one more beat than the input
 (for example ``p = 42`` with the cookie gives ``e = 66`` and ``SHIFT = 14``, and a 115-byte packet leaves
-as three beats). A packet with any other error code leaves unshifted.
+as three beats). A packet with any other error code leaves unshifted. With ``M`` the output packet's
+length (``L + SHIFT`` for error code 0, ``L`` otherwise), the packet leaves as ``ceil(M / 64)`` beats
+and ``out_empty`` on its last beat is ``(-M) mod 64``.
 
 Descriptor
 ----------
@@ -369,7 +384,8 @@ Descriptor
      - reserved
      - 0
 
-When ``ERROR`` is not 0, every field but ``ERROR`` is 0.
+When ``ERROR`` is not 0, every field but ``ERROR`` is 0. The offsets count from the first byte of the
+output packet, so with ``ERROR`` 0 ``ENC_OFFSET`` is a multiple of 16.
 
 Key derivation
 --------------
@@ -416,7 +432,8 @@ and generation, then an entry that is invalid or whose generation is not the cur
 slot (bank 0 first), then the bank named by the slice's replacement bit, then the other bank. The
 replacement bit is 0 after reset and changes at every cache write. With both places
 pinned, the write is skipped. A lookup that starts 16 or more cycles after the broadcast sees the
-written entry.
+written entry. Here a lookup starts in the cycle in which its packet's first beat moves in, and the
+broadcast counts from the cycle in which ``key_fill_valid`` is high.
 
 An entry is pinned from the cycle its lookup address is registered until the packet that hit it has
 left (its last beat has moved out), stalls included. A broadcast's write avoids every place that is
@@ -441,9 +458,11 @@ Key requests and broadcasts
 A slice drives ``key_req_valid`` with ``key_req_spi`` and ``key_req_gen`` and holds them until
 ``key_req_ready`` is high; the request moves in that cycle. While ``key_req_valid`` is low the other
 request fields are zero. A slice sends requests in the order its tracker entries were taken, one per
-entry.
+entry. The top raises a slice's ``key_req_ready`` for one cycle in answer to its ``key_req_valid``,
+for at most one slice a cycle.
 
-The top takes requests from the four slices in round-robin order into a derivation queue. A request
+The top takes requests from the four slices in round-robin order into a derivation queue, starting
+after the slice served last, and with slice 0 first after a core reset. A request
 merges with an equal SPI and generation that is queued, in derivation, or waiting to be broadcast, but
 never with a derivation whose broadcast has already been driven. A request of a generation whose key copy
 is not valid is answered with ``key_fill_err`` high and a zero key, without a derivation. Otherwise the
@@ -472,6 +491,10 @@ change. Each copy has its own key-valid bit. It is cleared when a rotation start
 set when the generation toggles to it, and ``cfg_slot_valid[k]`` is the bit of the current
 generation's copy. While it waits
 or runs, ``STATUS.ROT_BUSY`` is high. A rotation costs the key stream one AES block (28 cycles).
+How long a rotation takes depends on traffic, because it waits for the slices' clears, so software
+reads ``STATUS`` until ``ROT_BUSY`` is low. ``ROT_BUSY`` rises before the ``ROTATE`` transfer ends
+and falls in the cycle in which the generation changes, so a ``STATUS`` read after a ``ROTATE``
+shows either ``ROT_BUSY`` high or the slot's new generation.
 
 After a reset both slots are at generation 0 with neither copy valid, so requests are answered with
 ``key_fill_err`` until the first rotation of their slot. The first rotation of a slot loads copy 1, so
@@ -485,6 +508,14 @@ read of a write-only register complete with ``PSLVERR`` and are ignored (a read 
 the APB domain complete without wait states. Core-domain registers are reached through a handshake
 between the clocks and complete with wait states. While the core domain is in reset, an access to a
 core-domain register completes at once with ``PSLVERR``, and so does one that a core reset cuts.
+
+The bus is AMBA 3 APB, without ``PPROT`` or ``PSTRB``, so every write writes the whole register. With
+the clocks at 943 ps and 10 ns an access to a core-domain register takes 4 or 5 wait states, and at
+most 6 with ``core_clk`` at three times the frequency of ``apb_pclk``. An access that ends with
+``PSLVERR`` at once has none. A core-domain access waits for the core without a time limit, so
+``core_clk`` must run while one is in progress. ``apb_pslverr`` is high only in the cycle in which
+``apb_pready`` is high, and ``apb_prdata`` is zero in every cycle but the one in which a read
+completes without error.
 
 .. list-table::
    :header-rows: 1
@@ -574,13 +605,25 @@ core-domain register completes at once with ``PSLVERR``, and so does one that a 
      - 0
      - broadcasts with ``key_fill_err``
 
-Unused register bits read as 0. Counters are 32 bits and wrap. The staged key is undefined after
-power-up until all eight ``MKEY`` words have been written. The core takes a copy of ``MKEY0`` to ``MKEY7`` in one cycle when it
-receives a ``ROTATE`` write, before it completes the transfer, so the staging registers may be written
+Unused register bits read as 0, and writes to them are ignored. Counters are 32 bits and wrap.
+The staged key is undefined after power-up until all eight ``MKEY`` words have been written. The core
+takes a copy of ``MKEY0`` to ``MKEY7`` in one cycle when it receives a ``ROTATE`` write, before it
+completes the transfer, so the staging registers may be written
 again once the ``ROTATE`` transfer has ended. A write to ``CTRL`` or ``VERSION_MASK`` applies to packets
 whose first beat arrives 16 or more cycles after the transfer ends. The slices' events are
 ``evt_packet`` (a first beat left), ``evt_error`` (with it, a nonzero error), and ``evt_hit`` and
 ``evt_miss`` (a lookup outcome).
+
+``evt_packet`` and ``evt_error`` pulse within 4 cycles after the first beat moves out. ``evt_hit`` or
+``evt_miss`` pulses once for each lookup, never both in one cycle, and at the latest 16 cycles after
+the packet's first beat moves out. A miss counts as a miss whether it takes a tracker entry or merges
+with one, and ``DERIVED`` does not count the block that a rotation encrypts. Each counter is read on
+its own, so counters read one after another while traffic runs need not agree (``HITS<s>`` plus
+``MISSES<s>`` against ``PACKETS<s>``, say).
+
+Setting ``COOKIE_REQUIRED`` with ``COOKIE_ALLOWED`` clear makes every packet fail the cookie check
+(code 6) unless an earlier code applies, and ``VERSION_MASK`` at 0 makes every packet fail the
+version check (code 3) in the same way. Neither value is refused.
 
 Resets
 ------
@@ -594,8 +637,9 @@ the first rising edge of ``core_clk`` at which the reset has reached the slices,
 Beats that move in the cycles before the reset reaches the slices are lost with the rest. The APB
 domain is not reset. A core-domain access in progress completes with ``PSLVERR``.
 
-An APB reset (``apb_presetn`` low) returns the APB interface to idle. ``MKEY0`` to ``MKEY7`` keep their
-values. The core domain keeps its registers, keys and traffic. A command that the core had not yet
+An APB reset (``apb_presetn`` low) returns the APB interface to idle. From the first ``apb_pclk`` edge
+of the reset until it ends, ``apb_pready`` and ``apb_pslverr`` are low and ``apb_prdata`` is zero.
+``MKEY0`` to ``MKEY7`` keep their values. The core domain keeps its registers, keys and traffic. A command that the core had not yet
 received when the APB reset arrived is either carried out once or not at all (the order is free); no
 command is ever carried out twice, and none is invented by the reset.
 
@@ -604,7 +648,8 @@ both clocks running. That covers the two-stage synchronizers on both sides and t
 pipeline. After ``core_rst_n`` rises, an access to a core-domain register that starts within 4
 ``apb_pclk`` cycles completes either normally or with ``PSLVERR``; one that starts later completes
 normally. After ``apb_presetn`` rises, the first access is served normally. A transfer whose access phase the
-master holds through an APB reset ends with ``PSLVERR`` and has no effect.
+master holds through an APB reset ends with ``PSLVERR`` and has no effect. Both resets must be
+applied after power-up, and the two may be asserted and released in any order.
 
 Outcomes where requests meet
 ----------------------------
@@ -632,6 +677,13 @@ Outcomes where requests meet
      - Completes at once with ``PSLVERR``
    * - Lookups at one index by two packets
      - Both may hit; the entry stays pinned until both have left
+   * - Key requests of several slices in one cycle
+     - One moves a cycle, in the round-robin order given under Key requests and broadcasts
+   * - A write to ``CTRL`` or ``VERSION_MASK`` while packets arrive
+     - Packets that arrive before the write applies are checked against the old or the new value
+   * - A core reset during a rotation
+     - The rotation is dropped with the rest of the core domain. The staged key is kept, so a new
+       ``ROTATE`` loads it again
 
 Performance
 -----------

@@ -318,17 +318,24 @@ spread the registers from 266 to 646 ps at the slow corner (run r8) and cost 12,
 - Each cluster has one leaf driver: a buffer (``BUFx8``) for ungated registers and SRAMs, or a copy of
   the clock gate (``ICGx4``) for the registers of one enable. Synthesis gives one gate to each enable,
   and a group can spread over the whole slice, so the gate is cloned by placement, one copy for each
-  cluster of its registers, and each copy sits at its cluster's centre like a leaf buffer.
-- The leaf drivers are grouped in the same way, six to a branch buffer, level by level, up to one root
-  at the middle of the slice. Every sink is behind the same number of stages: the pin's buffer, the
-  root, three branch levels and its leaf driver. Branch wires may cross SRAM columns on M5 and M6.
-- The first-level branches are then balanced at the slow corner by the mean arrival of their sinks:
-  an early branch gets a small buffer in front, a late one stronger drivers.
+  cluster of at most 16 of its registers within 30 um, and each copy sits at its cluster's centre
+  like a leaf buffer.
+- The leaf drivers are grouped in the same way over four branch levels, with the fanout that four
+  levels need (six for 1,261 leaf drivers), up to one root at the middle of the slice, and a buffer
+  beside the clock pin drives the root. Every sink is behind the same six stages. Branch wires may
+  cross SRAM columns on M5 and M6. The three levels above the first are SLVT, because their long
+  wires made each LVT stage 55 to 65 ps at the slow corner.
+- The levels are then balanced from the top down, and the leaf drivers last, against one target,
+  the 75th percentile of the sinks' arrivals at the slow corner: an early branch gets a small buffer
+  in front, a late leaf driver a stronger cell.
+- The scan chains, stitched by location before the tree, are then regrouped by leaf driver within
+  each chain, so that few shift paths cross between leaves.
 
 The enables of the miss tracker come from the tag SRAMs' reads and compares, late in the cycle; they
-missed a gate's setup by 335 ps (run r4), so the miss tracker keeps plain enables. Every other unit is
-gated. A gate copy is clocked only one leaf stage ahead of its registers, so an enable has nearly the
-whole cycle.
+missed a gate's setup by 335 ps (run r4), so the miss tracker keeps plain enables; nearly all of its
+registers are written under those enables. Every other unit is gated. A gate copy is clocked one
+leaf stage ahead of its registers, so an enable has the cycle less that stage, the gate's setup
+(53 to 105 ps at the slow corner) and the skew between the launching register and the gate.
 
 ``apb_pclk`` (10 ns) is asynchronous to ``core_clk``. All crossings go through ``psp_cdc``: single-bit
 toggles and reset indications through two-stage synchronizers, and held data qualified by a toggle.

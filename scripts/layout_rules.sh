@@ -1,6 +1,7 @@
 #!/bin/bash
 # usage: scripts/layout_rules.sh ODB LEVEL [NAME=VALUE ...]
-# Passes only when all five checks print PASS; a crash, a time-out or a missing line fails.
+# Passes only when the three rules and the two targets all print PASS; a crash, a time-out or a
+# missing line fails.
 set -uo pipefail
 
 if [[ $# -lt 2 ]]; then
@@ -17,20 +18,20 @@ output=$(timeout 900 openroad -exit -no_init -no_splash -threads 1 "$root/script
 status=$?
 echo "$output"
 
-expected="reserved_track_shapes trunk_shapes_below padding_violations slvt_pct utilization_pct"
-found=$(echo "$output" | awk '/^CHECK [a-z_]+ (PASS|FAIL) [^ ]+ [^ ]+$/ {print $2}' | xargs)
-passed=$(echo "$output" | awk '/^CHECK [a-z_]+ PASS [^ ]+ [^ ]+$/ {print $2}' | xargs)
+expected="RULE:reserved_tracks RULE:trunk_layers RULE:padding TARGET:slvt_pct TARGET:utilization_pct"
+found=$(echo "$output" | awk '/^(RULE|TARGET) [a-z_]+ (PASS|FAIL) [^ ]+ [^ ]+$/ {print $1 ":" $2}' | xargs)
+passed=$(echo "$output" | awk '/^(RULE|TARGET) [a-z_]+ PASS [^ ]+ [^ ]+$/ {print $1 ":" $2}' | xargs)
 
-if [[ $status -ne 0 ]]; then
-  echo "layout_rules: FAIL (openroad exit status $status)"
-  exit 1
-fi
 if [[ $found != "$expected" ]]; then
-  echo "layout_rules: FAIL (checks printed: ${found:-none})"
+  echo "layout_rules: FAIL (lines printed: ${found:-none}; openroad exit status $status)"
   exit 1
 fi
 if [[ $passed != "$expected" ]]; then
   echo "layout_rules: FAIL"
+  exit 1
+fi
+if [[ $status -ne 0 ]]; then
+  echo "layout_rules: FAIL (openroad exit status $status)"
   exit 1
 fi
 echo "layout_rules: PASS"

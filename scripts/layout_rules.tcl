@@ -1,17 +1,20 @@
-# Manufacturability rules, SLVT share and utilization of one level's database
+# Manufacturability rules of one level's database, then its SLVT share and utilization
 # Run through scripts/layout_rules.sh, which passes the database, the level and
 # any setting that overrides the level's config.mk.
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set odb_file [file normalize $::env(LAYOUT_RULES_ODB)]
 set level $::env(LAYOUT_RULES_LEVEL)
-set failures 0
+set failed {}
+set figures {}
 
-proc check { name passed figure limit details } {
+# The three rules print RULE lines with a count, the two targets TARGET lines.
+proc check { kind name passed figure limit details } {
   if { !$passed } {
-    incr ::failures
+    lappend ::failed $name
   }
-  puts "CHECK $name [expr { $passed ? "PASS" : "FAIL" }] $figure $limit"
+  dict set ::figures $name $figure
+  puts "$kind $name [expr { $passed ? "PASS" : "FAIL" }] $figure $limit"
   foreach line $details {
     puts "      $line"
   }
@@ -30,7 +33,7 @@ proc setting { name } {
 
 # Settings
 # The plan's limits first, then the level's config.mk, then the command line.
-set settings [dict create SLVT_LIMIT_PCT 28 PIN_ACCESS_UM 1.0]
+set settings [dict create SLVT_LIMIT_PCT 28 LANDING_UM 0.5]
 switch $level {
   psp_slice { dict set settings UTILIZATION_LIMIT_PCT 48 }
   psp_top { dict set settings UTILIZATION_LIMIT_PCT 50 }
@@ -55,7 +58,8 @@ foreach assignment [expr { [info exists ::env(LAYOUT_RULES_SETTINGS)] ? $::env(L
 puts "layout_rules: $level, $odb_file"
 puts "layout_rules: [join [lmap {name value} $settings { string cat $name=$value }] { }]"
 
-set limits [dict create reserved_track_shapes 0 trunk_shapes_below 0 padding_violations 0 slvt_pct - utilization_pct -]
+set limits [dict create reserved_tracks 0 trunk_layers 0 padding 0 slvt_pct - utilization_pct -]
+set kinds [dict create reserved_tracks RULE trunk_layers RULE padding RULE slvt_pct TARGET utilization_pct TARGET]
 foreach {name setting_name} {slvt_pct SLVT_LIMIT_PCT utilization_pct UTILIZATION_LIMIT_PCT} {
   if { [dict exists $settings $setting_name] } {
     dict set limits $name [dict get $settings $setting_name]
@@ -63,7 +67,7 @@ foreach {name setting_name} {slvt_pct SLVT_LIMIT_PCT utilization_pct UTILIZATION
 }
 if { ![file exists $odb_file] || [catch { read_db $odb_file } message] } {
   foreach name [dict keys $limits] {
-    check $name 0 unmeasured [dict get $limits $name] [list "no database: $odb_file"]
+    check [dict get $kinds $name] $name 0 unmeasured [dict get $limits $name] [list "no database: $odb_file"]
   }
   exit 1
 }
@@ -96,8 +100,9 @@ foreach inst [$block getInsts] {
 }
 
 # Routed shapes of a net
-# Each shape is its layer, box and kind (wire, via or special), on the layers
-# in keep or on every layer. A via gives one box on each of its metal layers.
+# Each shape is its layer, box and kind (wire, via, special or special_via), on
+# the layers in keep or on every layer. A via gives one box on each of its metal
+# layers.
 set via_cache {}
 
 proc via_boxes { via x y keep kind } {
@@ -152,7 +157,7 @@ proc net_shapes { net {keep {}} } {
         if { $via eq "NULL" } {
           set via [$box getBlockVia]
         }
-        lappend shapes {*}[via_boxes $via {*}[$box getViaXY] $keep special]
+        lappend shapes {*}[via_boxes $via {*}[$box getViaXY] $keep special_via]
       } elseif { $keep eq {} || [$box getTechLayer] in $keep } {
         lappend shapes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] special]
       }
@@ -213,7 +218,7 @@ if { [catch {
       lassign $shape layer x_low y_low x_high y_high kind
       set hits [expr { $horizontal ? [reserved_hits $y_low $y_high] : [reserved_hits $x_low $x_high] }]
       if { $hits > 0 } {
-        set kind [expr { $supply ? "supply" : $kind }]
+        set kind [expr { $supply ? "supply" : [string map {special_via special} $kind] }]
         dict incr counts $kind $hits
         if { [llength $examples] < 5 } {
           lappend examples [format "%s %s at (%.3f %.3f) (%.3f %.3f)" [$net getName] $kind \
@@ -238,7 +243,11 @@ if { [catch {
   foreach fill [$block getFills] {
     set box [$fill getRect]
     if { [$fill getTechLayer] eq $reserved_layer } {
-      dict incr counts fill [expr { $horizontal ? [reserved_hits [$box yMin] [$box yMax]] : [reserved_hits [$box xMin] [$box xMax]] }]
+      set hits [expr { $horizontal ? [reserved_hits [$box yMin] [$box yMax]] : [reserved_hits [$box xMin] [$box xMax]] }]
+      dict incr counts fill $hits
+      if { $hits > 0 && [llength $examples] < 5 } {
+        lappend examples [format "fill at (%.3f %.3f) (%.3f %.3f)" [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+      }
     }
   }
 
@@ -263,9 +272,9 @@ if { [catch {
   foreach example $examples {
     lappend details "  $example"
   }
-  check reserved_track_shapes [expr { $total == 0 }] $total 0 $details
+  check RULE reserved_tracks [expr { $total == 0 }] $total 0 $details
 } message] } {
-  check reserved_track_shapes 0 unmeasured 0 [list "not measured: $message"]
+  check RULE reserved_tracks 0 unmeasured 0 [list "not measured: $message"]
 }
 
 # Trunk layers
@@ -274,9 +283,16 @@ if { [catch {
 # then followed forward from each root. A clock net that drives a buffer,
 # inverter or clock gate whose output is again a clock net is a trunk net.
 # The others are leaf nets, to register, SRAM and block clock pins only.
-# A trunk net reaches its cells' M1 pins through short jogs on the lower
-# layers, so a lower shape that lies within PIN_ACCESS_UM of one of the
-# net's pins is pin access and is not counted.
+#
+# What is counted: each wire segment of a trunk net, routed or special, on a
+# routing layer below the trunk layers. A clock buffer's pins are on M1, so
+# every trunk net drops to its pins through a via stack; vias and their metal
+# enclosures are never counted. Nor is landing metal: a segment that lies
+# wholly within LANDING_UM of the box of a pin of one of the net's own drivers
+# or loads (or of its port). A jog down to a lower layer and back between trunk
+# wires counts, and so does a run that starts at a pin and leaves its landing
+# window. LANDING_UM is 0.5 um, about two cell rows, because the router's stacks
+# at the buffers' M1 pins rise up to that far on M3 to reach a free M4 track.
 proc passing_output { iterm } {
   set master [[$iterm getInst] getMaster]
   set master_name [$master getName]
@@ -370,7 +386,7 @@ if { [catch {
     error "no routing layer $bottom_name"
   }
   set bottom_level [$bottom_layer getRoutingLevel]
-  set access [expr { round([setting PIN_ACCESS_UM] * $dbu) }]
+  set landing [expr { round([setting LANDING_UM] * $dbu) }]
 
   set passing {}
   set roots {}
@@ -409,66 +425,84 @@ if { [catch {
   }
 
   set below 0
-  set access_shapes 0
-  set examples {}
-  set layers_used {}
+  set landing_segments 0
+  set vias_below 0
+  set wire_length 0
+  set layers_below {}
+  set net_totals {}
+  set segments {}
   foreach net $trunk_nets {
     set pins {}
     foreach iterm [$net getITerms] {
       set box [$iterm getBBox]
-      lappend pins [list [expr { [$box xMin] - $access }] [expr { [$box yMin] - $access }] \
-        [expr { [$box xMax] + $access }] [expr { [$box yMax] + $access }]]
+      lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     }
     foreach bterm [$net getBTerms] {
       set box [$bterm getBBox]
-      lappend pins [list [expr { [$box xMin] - $access }] [expr { [$box yMin] - $access }] \
-        [expr { [$box xMax] + $access }] [expr { [$box yMax] + $access }]]
+      lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] "port [$bterm getName]"]
     }
     foreach shape [net_shapes $net] {
       lassign $shape layer x_low y_low x_high y_high kind
-      dict incr layers_used [$layer getName]
       if { [$layer getRoutingLevel] >= $bottom_level } {
         continue
       }
-      set near_pin 0
-      foreach window $pins {
-        lassign $window pin_x_low pin_y_low pin_x_high pin_y_high
-        if { $x_low >= $pin_x_low && $y_low >= $pin_y_low && $x_high <= $pin_x_high && $y_high <= $pin_y_high } {
-          set near_pin 1
-          break
+      if { $kind in {via special_via} } {
+        incr vias_below
+        continue
+      }
+
+      # Distance by which the segment leaves the nearest pin's box
+      set reach ""
+      set nearest ""
+      foreach pin $pins {
+        lassign $pin pin_x_low pin_y_low pin_x_high pin_y_high pin_name
+        set outside [expr { max(0, $pin_x_low - $x_low, $x_high - $pin_x_high, $pin_y_low - $y_low, $y_high - $pin_y_high) }]
+        if { $reach eq "" || $outside < $reach } {
+          set reach $outside
+          set nearest $pin_name
         }
       }
-      if { $near_pin } {
-        incr access_shapes
-      } else {
-        incr below
-        if { [llength $examples] < 5 } {
-          lappend examples [format "%s %s on %s at (%.3f %.3f) (%.3f %.3f)" [$net getName] $kind [$layer getName] \
-            [um $x_low] [um $y_low] [um $x_high] [um $y_high]]
-        }
+      if { $reach ne "" && $reach <= $landing } {
+        incr landing_segments
+        continue
       }
+
+      set length [expr { max($x_high - $x_low, $y_high - $y_low) }]
+      incr below
+      incr wire_length $length
+      dict incr layers_below [$layer getName]
+      dict incr net_totals [$net getName] $length
+      lappend segments [list $length [format "%s %s on %s at (%.3f %.3f) (%.3f %.3f), %.3f um, %.3f um beyond %s" \
+        [$net getName] $kind [$layer getName] [um $x_low] [um $y_low] [um $x_high] [um $y_high] [um $length] \
+        [um $reach] $nearest]]
     }
   }
 
   set details [list \
     "clock roots: [join $root_names {, }]" \
     "[llength $clock_nets] clock nets, [llength $trunk_nets] of them trunk nets for $clock_layers" \
-    "trunk shapes by layer: [expr { [dict size $layers_used] > 0 ? [join [lmap {name count} [lsort -stride 2 $layers_used] { string cat $name " " $count }] {, }] : "none (not routed)" }]" \
-    [format "%d shapes below %s within %.2f um of a pin, not counted" $access_shapes $bottom_name [um $access]]]
-  foreach example $examples {
-    lappend details "  $example"
+    [format "%d wire segments below %s, %.3f um, on %d nets%s" $below $bottom_name [um $wire_length] [dict size $net_totals] \
+      [expr { $below > 0 ? " ([join [lmap {name count} [lsort -stride 2 $layers_below] { string cat $name " " $count }] {, }])" : "" }]] \
+    [format "not counted: %d landing segments within %.2f um of a pin, %d via shapes" $landing_segments [um $landing] $vias_below]]
+  set ranked [lsort -integer -decreasing -stride 2 -index 1 $net_totals]
+  foreach {name length} [lrange $ranked 0 15] {
+    lappend details [format "  %s %.3f um" $name [um $length]]
   }
-  check trunk_shapes_below [expr { $below == 0 }] $below 0 $details
+  foreach segment [lrange [lsort -integer -decreasing -index 0 $segments] 0 4] {
+    lappend details "  [lindex $segment 1]"
+  }
+  check RULE trunk_layers [expr { $below == 0 }] $below 0 $details
 } message] } {
-  check trunk_shapes_below 0 unmeasured 0 [list "not measured: $message"]
+  check RULE trunk_layers 0 unmeasured 0 [list "not measured: $message"]
 }
 
 # Padding
 # Every cell with MFG_PADDING_PINS or more signal pins needs at least one free
 # site to its nearest neighbour on the left and on the right in its row. Fill
-# and tap cells are no neighbours. Two padded cells one site apart pass, so
-# the count of such pairs, which the placer's own padding would keep two sites
-# apart, is given for information.
+# and tap cells are no neighbours, since neither has a signal pin; cells that
+# abut a tap are given for information. The count is of cells, each counted
+# once, and an unplaced cell counts too.
 if { [catch {
   if { $padding_pins < 1 } {
     error "no MFG_PADDING_PINS"
@@ -482,13 +516,24 @@ if { [catch {
   set row_origin [tcl::mathfunc::min {*}[lmap row $rows { [$row getBBox] yMin }]]
 
   set row_cells {}
+  set tap_edges {}
   set qualifying 0
-  set unplaced 0
+  set unpadded {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master getType] eq "CORE_WELLTAP" && [$inst isPlaced] } {
+      set box [$inst getBBox]
+      dict set tap_edges [$box yMin],[$box xMin] 1
+      dict set tap_edges [$box yMin],[$box xMax] 1
+    }
+  }
   foreach inst $standard_cells {
     set padded [dict get $qualifying_masters [[$inst getMaster] getName]]
     incr qualifying $padded
     if { ![$inst isPlaced] } {
-      incr unplaced $padded
+      if { $padded } {
+        dict set unpadded [$inst getName] "unplaced"
+      }
       continue
     }
     set box [$inst getBBox]
@@ -501,39 +546,48 @@ if { [catch {
     error "no cell with $padding_pins or more signal pins"
   }
 
-  set violations 0
-  set tight_pairs 0
-  set examples {}
+  set beside_tap 0
   dict for {row cells} $row_cells {
     set cells [lsort -integer -index 0 $cells]
-    for { set i 1 } { $i < [llength $cells] } { incr i } {
-      lassign [lindex $cells [expr { $i - 1 }]] left_x_low left_x_high left_padded left_name
-      lassign [lindex $cells $i] right_x_low right_x_high right_padded right_name
-      set gap [expr { $right_x_low - $left_x_high }]
-      if { ($left_padded || $right_padded) && $gap < $site } {
-        incr violations
-        if { [llength $examples] < 5 } {
-          lappend examples [format "%s and %s %.3f um apart at (%.3f %.3f)" $left_name $right_name [um $gap] \
-            [um $left_x_high] [um [expr { $row_origin + $row * $row_height }]]]
+    set y [expr { $row_origin + $row * $row_height }]
+    for { set i 0 } { $i < [llength $cells] } { incr i } {
+      lassign [lindex $cells $i] x_low x_high padded name
+      if { !$padded } {
+        continue
+      }
+      if { [dict exists $tap_edges $y,$x_low] || [dict exists $tap_edges $y,$x_high] } {
+        incr beside_tap
+      }
+      set gaps {}
+      if { $i > 0 } {
+        set gap [expr { $x_low - [lindex $cells [expr { $i - 1 }] 1] }]
+        if { $gap < $site } {
+          lappend gaps [format "%.3f um to %s on the left" [um $gap] [lindex $cells [expr { $i - 1 }] 3]]
         }
-      } elseif { $left_padded && $right_padded && $gap < 2 * $site } {
-        incr tight_pairs
+      }
+      if { $i < [llength $cells] - 1 } {
+        set gap [expr { [lindex $cells [expr { $i + 1 }] 0] - $x_high }]
+        if { $gap < $site } {
+          lappend gaps [format "%.3f um to %s on the right" [um $gap] [lindex $cells [expr { $i + 1 }] 3]]
+        }
+      }
+      if { [llength $gaps] > 0 && ![dict exists $unpadded $name] } {
+        dict set unpadded $name [format "at (%.3f %.3f), %s" [um $x_low] [um $y] [join $gaps {, }]]
       }
     }
   }
-  incr violations $unplaced
 
+  set count [dict size $unpadded]
   set masters [llength [lsearch -all [dict values $qualifying_masters] 1]]
   set details [list \
     [format "%d cells of %d masters with %d or more signal pins, site %.3f um" $qualifying $masters $padding_pins [um $site]] \
-    "$unplaced of them unplaced" \
-    "$tight_pairs pairs of such cells one site apart"]
-  foreach example $examples {
-    lappend details "  $example"
+    "$count of them without a free site on each side, $beside_tap beside a tap cell (allowed)"]
+  foreach {name where} [lrange $unpadded 0 9] {
+    lappend details "  $name $where"
   }
-  check padding_violations [expr { $violations == 0 }] $violations 0 $details
+  check RULE padding [expr { $count == 0 }] $count 0 $details
 } message] } {
-  check padding_violations 0 unmeasured 0 [list "not measured: $message"]
+  check RULE padding 0 unmeasured 0 [list "not measured: $message"]
 }
 
 # SLVT share
@@ -551,10 +605,10 @@ if { [catch {
     error "no standard cells"
   }
   set share [expr { 100.0 * $slvt / [llength $standard_cells] }]
-  check slvt_pct [expr { $share <= $limit }] [format %.2f $share] $limit \
+  check TARGET slvt_pct [expr { $share <= $limit }] [format %.2f $share] $limit \
     [list "$slvt SLVT of [llength $standard_cells] standard cells (fill, decap, tap and macro instances left out)"]
 } message] } {
-  check slvt_pct 0 unmeasured [dict get $limits slvt_pct] [list "not measured: $message"]
+  check TARGET slvt_pct 0 unmeasured [dict get $limits slvt_pct] [list "not measured: $message"]
 }
 
 # Utilization
@@ -625,15 +679,20 @@ if { [catch {
   set utilization [expr { 100.0 * ($cell_area + $padding_area + $sram_area) / $region_area }]
   set bare [expr { 100.0 * ($cell_area + $sram_area) / $region_area }]
   set scale [expr { double($dbu) * $dbu }]
-  check utilization_pct 1 [format %.2f $utilization] start:$limit [list \
+  check TARGET utilization_pct 1 [format %.2f $utilization] start:$limit [list \
     [format "%d cells and taps %.0f um2, padding %.0f um2, %d SRAMs %.0f um2, %s %.2f x %.2f um (%.0f um2)" \
       $cells [expr { $cell_area / $scale }] [expr { $padding_area / $scale }] $srams [expr { $sram_area / $scale }] \
       $area_name [um [expr { $x_high - $x_low }]] [um [expr { $y_high - $y_low }]] [expr { $region_area / $scale }]] \
     [format "%.2f%% without the padding, %.2f%% as cells with padding over the %s less its SRAMs" $bare \
       [expr { 100.0 * ($cell_area + $padding_area) / ($region_area - $sram_area) }] $area_name]]
 } message] } {
-  check utilization_pct 0 unmeasured [dict get $limits utilization_pct] [list "not measured: $message"]
+  check TARGET utilization_pct 0 unmeasured [dict get $limits utilization_pct] [list "not measured: $message"]
 }
 
-puts "layout_rules: $failures of 5 checks failed"
-exit [expr { $failures > 0 }]
+set counts {}
+foreach name {reserved_tracks trunk_layers padding} {
+  lappend counts "$name [dict get $::figures $name]"
+}
+puts "layout_rules: [join $counts {, }]"
+puts "layout_rules: [expr { [llength $failed] > 0 ? "failed: [join $failed {, }]" : "all rules and targets met" }]"
+exit [expr { [llength $failed] > 0 }]

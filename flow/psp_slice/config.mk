@@ -93,7 +93,7 @@ export PRE_CTS_TCL          = $(FLOW_SCRIPTS)/cts_pre.tcl
 # cloned per cluster, four branch levels, balanced at the slow corner. The stock builder's tree
 # spread the registers from 266 to 646 ps (run r8) against 350 ps.
 export CLOCK_TREE_PORT      = core_clk
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/mfg_rules.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_pre.tcl
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M6
 export MIN_CLK_ROUTING_LAYER = M5
