@@ -350,11 +350,12 @@ Power
 
 The grid has M1 and M2 rails, M5 and M6 straps in a slice with supply pins on M6, and M7 straps over the
 slices, then M8 and M9, at the top. A slice's M6 strap fills the three tracks between two reserved
-tracks (0.16 um), because it carries the slice's current along its length between the top's M7 vias;
-a one-track strap put about 128 ohm between two such vias, and a three-track one has about 26. VDD and VSS straps alternate, one of each net
-every 5.12 um (20 reserved-track periods), and each crossing with an M5 strap has four cuts. The rows
-beside an SRAM get their vias from the core grid, whose halo around the SRAMs (0.54 um) is half the
-rows' halo. The chip's supply points are modelled on M9 at a 50 um pitch per rail.
+tracks (0.16 um), because it carries the slice's current along its length between the top's M7 vias; a
+one-track strap put about 128 ohm between two such vias, and a three-track one has about 26. VDD and VSS
+straps alternate, one of each net every 5.12 um (20 reserved-track periods), and each crossing with an
+M5 strap has four cuts. The rows beside an SRAM get their vias from the core grid, whose halo around the
+SRAMs (0.54 um) is half the rows' halo. The chip's supply points are modelled on M9 at a 50 um pitch per
+rail.
 
 The static IR drop limit of 3% per rail is shared out between the levels, since their drops add: 1.0%
 in a slice and 2.0% at the top. For IR the SRAMs draw 2.0 mW (256x128), 0.8 mW (256x34) and 1.0 mW

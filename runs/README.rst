@@ -258,3 +258,13 @@ slice also holds 17,604 um2 of SRAM. A run that decided something has a record b
      - 0 (router)
      - 
      - `t14 <t14_top_grid.rst>`_
+   * - r9
+     - ``psp_slice``
+     - from synthesis: clock gates cloned per cluster, own clock tree, scan chains in leaf order, three-track M6 straps; routed, GDS, sign-off in part
+     - -39.9 (placement), +5.7 (tree), -72.0 (global route), -76.3 (routed, sign-off)
+     - -8.0 (placement), -18.8 (global route), -15.9 (routed, sign-off)
+     - -48.5 (routed, sign-off, fast)
+     - 0
+     - 0 (router)
+     - 9,990 (routed)
+     - `r9 <r9_slice_clock_tree.rst>`_

@@ -2,10 +2,14 @@ include = "signoff/psp_slice.limits.toml"
 design = "designs/psp_slice.json"
 patience = 4
 
+# The routed database is the ECO stage's; variant=base judges the flow's own before the ECO.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/psp_slice/results/asap7/psp_slice/base/1_2_yosys.v"
-odb = "build/psp_slice/results/asap7/psp_slice/eco/6_final.odb"
-gds = "build/psp_slice/results/asap7/psp_slice/eco/6_final.gds"
+odb = "build/psp_slice/results/asap7/psp_slice/$variant/6_final.odb"
+gds = "build/psp_slice/results/asap7/psp_slice/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

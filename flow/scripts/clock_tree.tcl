@@ -228,6 +228,44 @@ set pin_buffer [clock_driver $root_master clock_pin_buffer $pin_x $pin_y]
 clock_move [$root findITerm A] [[$pin_buffer findITerm Y] getNet]
 [$pin_buffer findITerm A] connect $clock_net
 
+# Repeaters on the trunk
+# Where CLOCK_TREE_REPEAT_UM is set, each wire from a branch above the first level to one of its
+# loads gets a buffer every so many um. Global routing of r9 read 116 ps on one of the root's wires
+# (slew 347 ps) where the placement estimate had 40 to 50, so the long wires' share of the skew was
+# not balanced.
+set repeaters 0
+if { [info exists ::env(CLOCK_TREE_REPEAT_UM)] } {
+  set step [expr { round($::env(CLOCK_TREE_REPEAT_UM) * $dbu) }]
+  set drivers [list $root]
+  for { set level $branch_levels } { $level > 1 } { incr level -1 } {
+    set next {}
+    foreach driver $drivers {
+      set net [[$driver findITerm Y] getNet]
+      lassign [clock_pin_xy [$driver findITerm Y]] driver_x driver_y
+      foreach load [$net getITerms] {
+        if { ![$load isInputSignal] } {
+          continue
+        }
+        lappend next [$load getInst]
+        lassign [clock_pin_xy $load] load_x load_y
+        set count [expr { (abs($load_x - $driver_x) + abs($load_y - $driver_y)) / $step }]
+        for { set index $count } { $index >= 1 } { incr index -1 } {
+          set fraction [expr { double($index) / ($count + 1) }]
+          set repeater [clock_driver $trunk_master "clock_repeater_$repeaters" \
+            [expr { round($driver_x + $fraction * ($load_x - $driver_x)) }] \
+            [expr { round($driver_y + $fraction * ($load_y - $driver_y)) }]]
+          clock_move $load [[$repeater findITerm Y] getNet]
+          [$repeater findITerm A] connect $net
+          set load [$repeater findITerm A]
+          incr repeaters
+        }
+      }
+    }
+    set drivers $next
+  }
+  utl::info FLW 989 "Clock tree: $repeaters repeaters on the trunk's wires."
+}
+
 # The tree's cells are legalized before they are balanced, since legalization moved some by up to
 # 19 um.
 detailed_placement
