@@ -268,3 +268,13 @@ slice also holds 17,604 um2 of SRAM. A run that decided something has a record b
      - 0 (router)
      - 9,990 (routed)
      - `r9 <r9_slice_clock_tree.rst>`_
+   * - t15
+     - ``psp_top``
+     - trials on r8e's views: the band at 50% (die 273,231 um2), round-key SRAMs at its east end, mirrored slices on the router's cells, M7 straps matched to the slice's new straps; global route
+     - -189 (placement), -105.7 (global route)
+     - -2.11 (placement), -0.34 (global route)
+     - +5.4 (global route)
+     - 0 (t15e, t15f; t15a did not converge)
+     - not routed
+     - 
+     - `t15 <t15_top_band_trial.rst>`_

@@ -93,6 +93,9 @@ export PRE_CTS_TCL          = $(FLOW_SCRIPTS)/cts_pre.tcl
 # cloned per cluster, four branch levels, balanced at the slow corner. The stock builder's tree
 # spread the registers from 266 to 646 ps (run r8) against 350 ps.
 export CLOCK_TREE_PORT      = core_clk
+# A repeater every 40 um on the trunk's wires above the first branch level (r9's trials at global
+# route: median arrival 510 to 364 ps, spread 209 to 112 ps).
+export CLOCK_TREE_REPEAT_UM = 40
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_pre.tcl
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M6

@@ -64,10 +64,9 @@ export SLICE_WIDTH  = $(word 1,$(SLICE_SIZE))
 export SLICE_HEIGHT = $(word 2,$(SLICE_SIZE))
 export TOP_CELL_AREA   ?= 5000
 export TOP_SRAM_AREA    = $(shell python3 -c 'print(2 * 16.72 * 21.6)')
-# The band at 50% (36.7 um) did not route: global routing overflowed in the band around the
-# round-key SRAMs and the key manager, and spilled over the slices, where only M7 is free
-# (run t7). At 35% the band is 54.0 um.
-export TOP_UTILIZATION  = 0.35
+# At 50% the band is 36.72 um and the die 273,231 um2. It routes globally with the round-key
+# SRAMs at its east end and the mirrored slices on the global router's cells (run t15).
+export TOP_UTILIZATION  = 0.50
 export TOP_CHANNEL      = 10.8
 export TOP_EDGE         = 4.32
 export TOP_NORTH        = 4.32

@@ -3,9 +3,12 @@
 source $::env(FLOW_SCRIPTS)/mfg_rules.tcl
 
 # Clock wire estimate
-# The tree's upper nets run on the trunk layers, whose resistance is well under the
-# platform's estimate for clock wire.
-set_wire_rc -clock -layer [lindex [split $::env(MFG_CLOCK_LAYERS) -] 0]
+# The top's tree runs on the trunk layers, whose resistance is well under the platform's estimate
+# for clock wire. The slice's own tree keeps the platform's estimate (51 ohm/um): global routing of
+# r9 read its trunk's long wires at about three times the M5 figure.
+if { ![info exists ::env(CLOCK_TREE_PORT)] } {
+  set_wire_rc -clock -layer [lindex [split $::env(MFG_CLOCK_LAYERS) -] 0]
+}
 
 # SRAMs on the register tree
 # The tree builder puts SRAMs on a macro tree with the slices and balances them to the

@@ -76,6 +76,33 @@ foreach stream {0 1 2 3} orient {R0 R0 MX MX} {
   place_macro -macro_name [$slice($stream) getName] -location [list $x_slice $y_slice($stream)] -orientation $orient
 }
 
+# Mirrored slices on the global router's cells
+# The router's cells are 0.57 um squares from the die's origin, and a cell wholly inside a slice
+# has no capacity. A mirrored slice has its pins on its south edge, 0.24 um tall, so it is raised
+# by whole M4 and M6 track periods (0.192 um) until the cell that holds its edge also holds some
+# of the rows below and the middle of its pins. With the band at 36.72 um the edge pins of
+# slices 2 and 3 fell in cells inside the slice, and the router overflowed at each of them (t15).
+set gcell 0.57
+set pin_middle 0.12
+foreach stream {2 3} {
+  set step 0
+  while { 1 } {
+    set edge [expr { [[$slice($stream) getBBox] yMin] / double($dbu) }]
+    set phase [expr { fmod($edge, $gcell) }]
+    if { $phase >= 0.05 && $phase <= $gcell - $pin_middle - 0.05 } {
+      break
+    }
+    if { [incr step] > 3 } {
+      utl::error FLW 975 [format "%s edge at %.3f um found no place on the router's cells." [$slice($stream) getName] $edge]
+    }
+    lassign [$slice($stream) getLocation] location_x location_y
+    $slice($stream) setPlacementStatus PLACED
+    $slice($stream) setLocation $location_x [expr { $location_y + round(0.192 * $dbu) }]
+    $slice($stream) setPlacementStatus LOCKED
+  }
+  utl::info FLW 974 [format "%s edge at %.3f um, %.3f um into its routing cell." [$slice($stream) getName] $edge $phase]
+}
+
 # The lowest row's ground rail lies on the die's south edge, half outside the die, and took no
 # via, so the drop analysis found the rows of the die-edge strips beside slice 0 unconnected
 # (PSM-0069, run t11). Slice 0 covers the rest of that row.
@@ -86,19 +113,22 @@ foreach row [$block getRows] {
 }
 
 # Band SRAMs
-# The two round-key SRAMs face each other across a channel in the middle of
-# the band, which holds the round unit's key registers. The channel leaves
-# rows of at least 14 um between the row halos, so that every row gets taps.
+# The two round-key SRAMs stand at the east end of the band, one behind the
+# other, with their pins (west edge in R0) toward the rest of the band. Beside
+# an SRAM the band has 15 um of rows for horizontal wiring and only M6 over
+# it, so no logic is placed beyond them: with the SRAMs in the middle of a
+# 36.72 um band, the nets across the eastern one overflowed (t15). The channel
+# between them holds the far SRAM's registers and leaves rows of at least 14 um
+# between the row halos, so that every row gets taps.
 set sram_master [[lindex $srams 0] getMaster]
 set sram_width [expr { [$sram_master getWidth] / double($dbu) }]
 set sram_height [expr { [$sram_master getHeight] / double($dbu) }]
 set sram_channel [snap_up [expr { 14.0 + 2 * $::env(MACRO_ROWS_HALO_X) }] 0.432]
-set x_sram0 [expr { $core_x + [snap_down [expr { ($core_width - $sram_channel) / 2 - $sram_width }] 0.432] }]
-set x_sram1 [expr { $x_sram0 + $sram_width + $sram_channel }]
+set x_sram1 [expr { $core_x + [snap_down [expr { $core_width - $::env(TOP_EDGE) - $sram_width }] 0.432] }]
+set x_sram0 [expr { $core_x + [snap_down [expr { $x_sram1 - $core_x - $sram_channel - $sram_width }] 0.432] }]
 set y_sram [expr { $y_band + [snap_down [expr { ($band_height - $sram_height) / 2 }] 2.16] }]
 
-# SRAM pins are on the west edge in R0, so the west SRAM is MY.
-place_macro -macro_name [[lindex $srams 0] getName] -location [list $x_sram0 $y_sram] -orientation MY
+place_macro -macro_name [[lindex $srams 0] getName] -location [list $x_sram0 $y_sram] -orientation R0
 place_macro -macro_name [[lindex $srams 1] getName] -location [list $x_sram1 $y_sram] -orientation R0
 
 utl::info FLW 966 [format "Top rows: slices %.2f x %.2f um, channels %.2f um, band %.2f um at y %.2f, SRAM channel %.2f um." \

@@ -8,8 +8,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M7 straps between the reserved tracks
 # Every fourth M7 track, counted from the first of its grid, is kept free of
 # any wire. A strap is 0.16 um wide and fills the three tracks between two
-# reserved ones. VDD and VSS straps alternate every 21 reserved-track periods
-# (5.376 um), the pitch of the slices' M6 supply pins, which they cross.
+# reserved ones. VDD and VSS straps alternate every 10 reserved-track periods,
+# so each net has one every 20 (5.12 um), as the slices' M6 supply straps do.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set m7 [[ord::get_db_tech] findLayer M7]
@@ -19,18 +19,51 @@ set core_x [[$block getCoreArea] xMin]
 set first_reserved [lindex $m7_tracks [expr { 4 * int(ceil(($core_x - [lindex $m7_tracks 0]) / (4.0 * $m7_pitch))) }]]
 set m7_width 0.16
 set m7_offset [expr { ($first_reserved + 2 * $m7_pitch - $core_x) / double($dbu) }]
-set m7_period [expr { 21 * 4 * $m7_pitch / double($dbu) }]
+set m7_reserved_period [expr { 4 * $m7_pitch / double($dbu) }]
+set m7_period [expr { 10 * $m7_reserved_period }]
 set m7_spacing [expr { $m7_period - $m7_width }]
 
-# The M6 straps in the die-edge margins beside the slices end at the slices,
-# so each margin gets a VDD and VSS pair of its own, four tracks apart.
-# Without them pdngen adds repair straps there on reserved tracks.
-set m7_reserved_period [expr { 4 * $m7_pitch / double($dbu) }]
+# The M6 straps in the die-edge margins beside the slices end at the slices, so
+# every margin needs an M7 strap of each net over its rows, or pdngen adds
+# repair straps there on reserved tracks. A net that the pattern misses in a
+# margin gets a strap of its own at the free slot nearest the margin's middle,
+# at least two periods from the pattern's straps.
 set die_width [expr { [[$block getDieArea] dx] / double($dbu) }]
-set m7_west [expr { $m7_offset + 2 * $m7_reserved_period }]
-# The east pair stands one period further in: one period from the edge, its VSS strap came too
-# close to the grid's last VDD strap, and pdngen put a repair strap over a reserved track (t13).
-set m7_east [expr { $m7_offset + (floor(($die_width - 0.5 - $m7_offset) / $m7_reserved_period) - 2) * $m7_reserved_period }]
+set margin_rows [expr { $::env(TOP_EDGE) - $::env(MACRO_ROWS_HALO_X) }]
+set margin_straps {}
+foreach {low high} [list 0.0 $margin_rows [expr { $die_width - $margin_rows }] $die_width] {
+  set first [expr { int(ceil(($low - $m7_offset) / $m7_period)) }]
+  set last [expr { int(floor(($high - $m7_offset) / $m7_period)) }]
+  foreach net_name {VDD VSS} parity {0 1} {
+    set found 0
+    for { set index $first } { $index <= $last } { incr index } {
+      set centre [expr { $m7_offset + $index * $m7_period }]
+      if { $index % 2 == $parity && $centre - $m7_width / 2 >= $low && $centre + $m7_width / 2 <= $high } {
+        set found 1
+      }
+    }
+    if { $found } {
+      continue
+    }
+    set best ""
+    set middle [expr { ($low + $high) / 2 }]
+    for { set slot [expr { int(ceil(($low - $m7_offset) / $m7_reserved_period)) }] } \
+        { $m7_offset + $slot * $m7_reserved_period + $m7_width / 2 <= $high } { incr slot } {
+      set centre [expr { $m7_offset + $slot * $m7_reserved_period }]
+      set nearest [expr { $slot % 10 < 5 ? $slot % 10 : 10 - $slot % 10 }]
+      if { $centre - $m7_width / 2 < $low || $nearest < 2 } {
+        continue
+      }
+      if { $best eq "" || abs($centre - $middle) < abs($best - $middle) } {
+        set best $centre
+      }
+    }
+    if { $best eq "" } {
+      utl::error FLW 942 [format "No free M7 slot for %s in the margin from %.3f to %.3f um." $net_name $low $high]
+    }
+    lappend margin_straps $net_name $best
+  }
+}
 
 # M5 straps
 # The rows in the die-edge margins beside the slices are reached by M5
@@ -43,8 +76,12 @@ set m5_pitch [expr { floor($m5_span / round($m5_span / 5.4) * 1000) / 1000 }]
 
 # Standard-cell grid, supply pins on M9
 # The M5 and M6 straps stop at the slices, which use those layers; M7, M8 and
-# M9 run over everything. The M8 and M9 straps stand 25 um apart for each
-# rail, so that the chip's supply points at a 50 um pitch land on them.
+# M9 run over everything. The M9 straps stand 25 um apart for each rail, so
+# that the chip's supply points at a 50 um pitch land on them. M8 carries no
+# signals, so its straps stand 12.5 um apart for each rail: the 0.16 um M7
+# straps then carry their current at most about 6 um to an M8 strap (with
+# 25 um, the band's channel between the round-key SRAMs dropped 1.99% on VSS
+# in t14).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -53,18 +90,16 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # The offset places the centre of the first VDD strap.
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch [expr { 2 * $m7_period }] \
   -offset $m7_offset -starts_with POWER
-foreach margin_offset [list $m7_west $m7_east] {
-  add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr { $m7_reserved_period - $m7_width }] \
-    -pitch [expr { 2 * $m7_period }] -offset $margin_offset -number_of_straps 1 -starts_with POWER
+foreach {net_name centre} $margin_straps {
+  add_pdn_stripe -grid core -layer M7 -nets $net_name -width $m7_width -pitch [expr { 2 * $m7_period }] \
+    -offset $centre -number_of_straps 1
 }
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25 -offset 5
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 5
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 10.9 -pitch 25 -offset 5
 
-# The pattern's last VDD straps stand 20 um from the die's east edge and 25 um from its north
-# edge, so the slices' current near those edges ran along M8 and M7 from one side only (t13: the
-# worst drop at slice 3's east edge). One more VDD strap on each layer stands beside those edges.
-set die_height [expr { [[$block getDieArea] dy] / double($dbu) }]
-add_pdn_stripe -grid core -layer M8 -nets VDD -width 1.6 -pitch 25 -offset [expr { $die_height - 3.0 }] -number_of_straps 1
+# The pattern's last VDD strap on M9 stands 20 um from the die's east edge, so the slices' current
+# near that edge ran along M8 and M7 from the west only (t13: the worst drop at slice 3's east
+# edge). One more VDD strap stands beside that edge.
 add_pdn_stripe -grid core -layer M9 -nets VDD -width 1.6 -pitch 25 -offset [expr { $die_width - 3.0 }] -number_of_straps 1
 
 add_pdn_connect -grid core -layers {M1 M2}
@@ -90,3 +125,10 @@ add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram7_128x64 \
   -orient {R0 MY} -halo {0.54 0.54 0.54 0.54}
 add_pdn_connect -grid sram -layers {M4 M5}
+
+# Global routing on M7
+# The router already counts the reserved tracks and the M7 straps as obstructions, so M7's
+# derating is lowered from the platform's 0.25 to 0.15. The setting is kept in the database.
+# At 0.25 a short global route of the band at 50% overflowed by 797 over slice 1, where the key
+# broadcast to slice 0 needs M7 (t15).
+set_global_routing_layer_adjustment M7 0.15
