@@ -293,7 +293,10 @@ Top
 From south to north: ``u_slice0`` (R0), a plain channel, ``u_slice1`` (R0), the logic band, ``u_slice2``
 (MX), a plain channel, ``u_slice3`` (MX). Mirroring slices 2 and 3 turns every slice's north edge, with
 the clock, key and control pins, toward the band or toward the channel next to it. The band holds about
-4,000 um2 of the top's cells and 722 um2 of SRAM; at 50% over a 280 um wide core it is about 34 um high.
+4,000 um2 of the top's cells and 722 um2 of SRAM; at 50% over a 280 um wide core it is about 34 um high
+(36.72 um as built, for 5,000 um2 of cells). The two round-key SRAMs stand at the band's east end with
+their pins toward the rest of it: beside an SRAM the band has only 15 um of rows, and with the SRAMs in
+the middle the nets crossing the eastern one overflowed in global routing (run t15).
 Four slices of 182 um, two channels of at most 12 um and the band give a die of about 280 x 790 um.
 Packet pins of stream ``s`` lie on the west and east die edges in line with slice ``s``'s pins. APB is on
 the north edge and runs on M7 over slices 3 and 2 to the band. ``core_clk`` and ``core_rst_n`` enter on

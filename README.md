@@ -72,8 +72,8 @@ review finding or a failing test; the four made since are listed in `runs/rtl_ch
 | top detailed-route violations | none | 0 | t11 to t14 |
 | top setup slack, slow corner | 0 | -37 ps on 33 endpoints (the key derivation's S-box inputs, since restructured; the slices' packet inputs -23 ps; scan outputs -81 ps) | t14, sign-off |
 | top hold slack | 0 | +4.9 ps | t14, sign-off |
-| top IR drop | at most 2.0% | sign-off 34.1% (VDD), 11.9% (VSS), see the `tool:` row; 1.81% and 1.99% with the slices' current at their vias | t14 |
-| top band utilization and outline | 50% to start, die at most 273,300 um2 | 25.1% routed in a 54 um band (35% set); die 312.3 x 892.1 um (278,632 um2) | t14 |
+| top IR drop | at most 2.0% | sign-off 34.1% (VDD), 11.9% (VSS), see the `tool:` row; 1.81% and 1.99% with the slices' current at their vias (t14); 0.81% and 0.91% on t14 with the new grid | t14, t15, `scripts/ir_spread.sh` |
+| top band utilization and outline | 50% to start, die at most 273,300 um2 | 25.1% routed in a 54 um band (35% set), die 278,632 um2 (t14); the band at 50%, 36.72 um, die 273,231 um2, routed globally with no overflow (t15, not detail-routed) | t14, t15 |
 | flat timing | 0 | setup -170 ps at the slow corner (inside the slice); hold -24 ps at the slow corner, +3.1 ps at the fast one | t14 with r8e, `make flat-timing` |
 | flat insertion delay and skew | at most 600 ps and 100 ps | 497 to 872 ps, 296 ps skew (slow); 339 to 633 ps, 241 ps (fast) | t14 with r8e, `make flat-timing` |
 
@@ -92,7 +92,8 @@ Closed:
 - The slice's flow with clock gates in every unit but the miss tracker, its own clock tree and scan
   chains in leaf order (r9): setup at the routed stage from -212 ps (r8) to -76 ps, clock spread from
   380 ps to 141 ps, hold buffers from 12,116 to 7,028, detailed routing in half the time and memory.
-- The top: global and detailed routing over the slices, fill, GDS and a whole sign-off run (t14).
+- The top: global and detailed routing over the slices, fill, GDS and a whole sign-off run (t14); the
+  band at 50% routed globally with no overflow, its round-key SRAMs at its east end (t15).
 - Hand-off (`make handoff`): each level's database, GDS, LEF, Liberty at three corners, netlist, SPEF a
   corner, SDC a mode and pin order, each read back; the pin orders of r8e and t14 in `doc/pins`;
   integration notes (`doc/integration.rst`).
@@ -107,9 +108,9 @@ Open (each is a row of `signoff/pending`):
   judged with global-route parasitics, the trunk held to M5 and M6 in detailed routing.
 - Slice setup (-76 ps on the tag compare into the miss tracker's key store) and hold (-49 ps on a scan
   link) in r9 before any ECO; r8e's sign-off figures for clocks, electrical and IR drop.
-- The top's setup, slew, trunk layers, flat hold, flat insertion delay and skew (t14 with r8e), the
-  band at 50% and the outline goal (278,632 um2 against 273,300), and the grid between the round-key
-  SRAMs (own IR check 1.99% against 2.0%). The top has to be rebuilt on the next slice.
+- The top's setup, slew, trunk layers, flat hold, flat insertion delay and skew (t14 with r8e), and
+  the outline goal (t14: 278,632 um2 against 273,300). The flow now builds the band at 50% with a
+  denser grid (t15, routed globally only), and the top has to be rebuilt on the next slice.
 - The top's IR drop, a `tool:` row (see above).
 - No release yet: the hand-off has not run on a signed-off build.
 
