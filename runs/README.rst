@@ -278,3 +278,13 @@ slice also holds 17,604 um2 of SRAM. A run that decided something has a record b
      - not routed
      - 
      - `t15 <t15_top_band_trial.rst>`_
+   * - r10
+     - ``psp_slice``
+     - from synthesis on the current RTL: repeaters every 40 um on the clock trunk, balanced on the platform's clock wire estimate; global route
+     - -27.9 (placement), -24.3 (tree), -35.6 (global route)
+     - -1.6 (placement), -4.2 (global route)
+     - +3.5 (global route)
+     - 0
+     - not routed
+     - 
+     - `r10 <r10_slice_trunk_repeaters.rst>`_

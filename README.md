@@ -30,6 +30,10 @@ on an earlier build, and the slice has been rebuilt since with its own clock tre
   (`runs/rtl_changes.rst`), and sign-off's workload on its netlist fails the new hit-latency check.
   The routed tree reaches the registers at 294 to 435 ps (r8: 266 to 646 ps). No ECO, DRC, LVS or
   whole run on r9; the next slice build has to be from synthesis.
+- The slice, run r10 (this flow and RTL), taken to global routing only: with repeaters on the clock
+  trunk and the tree balanced on the platform's clock wire estimate, global routing ends at setup
+  -35.6 ps and hold +3.5 ps (r9 at the same stage: -72.0 ps and -66.6 ps), setup skew 164 ps against
+  200 (`runs/r10_slice_trunk_repeaters.rst`). It has not been detail-routed.
 - The slice's last whole sign-off run is r8e (the ECO on r8, flow of commit c34e3da): SIGNOFF OPEN,
   24 checks passed, open on slack, clocks, electrical and IR drop. Figures in `runs/signoff.csv`.
 - The top, run t14 (flow of commit f95be8e, on r8e's views): a whole `signoff run`, SIGNOFF OPEN with
@@ -102,10 +106,11 @@ Closed:
   slices' current at their vias.
 
 Open (each is a row of `signoff/pending`):
-- The slice's clock tree misses its share (350 ps, about 50 ps) once routed: its trunk's long wires
-  were balanced with placement estimates, which put them at a third of what global routing reads,
-  and the detailed router took some trunk wires below M5. Next: repeaters on the trunk and a balance
-  judged with global-route parasitics, the trunk held to M5 and M6 in detailed routing.
+- The slice's clock tree misses its share (350 ps, about 50 ps) once routed (r9): its trunk's long
+  wires were balanced with placement estimates, which put them at a third of what global routing
+  reads, and the detailed router took some trunk wires below M5. r10 repeats the trunk's wires and
+  balances on the platform's estimate, and is better at global route; it has to be routed and
+  measured, and the trunk held to M5 and M6 in detailed routing.
 - Slice setup (-76 ps on the tag compare into the miss tracker's key store) and hold (-49 ps on a scan
   link) in r9 before any ECO; r8e's sign-off figures for clocks, electrical and IR drop.
 - The top's setup, slew, trunk layers, flat hold, flat insertion delay and skew (t14 with r8e), and
