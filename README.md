@@ -19,7 +19,7 @@ SRAMs, then `u_slice2` and `u_slice3`; the clock's wires to the slices' pins.*
 The design is not signed off. Both levels are routed and have a GDS; each has had a whole sign-off run
 on an earlier build, and the slice has been rebuilt since with its own clock tree.
 
-- The slice, run r9 (flow and RTL of commit 96a0e74): clock gates in every unit but the miss tracker,
+- The slice, run r9 (flow of commits 96a0e74 and dbf6a3a, RTL of 96a0e74): clock gates in every unit but the miss tracker,
   a clock tree built by our own script through copies of the gates, scan chains in leaf order and
   three-track M6 supply straps; routed with no violations, GDS. A sign-off run of 19 checks on its
   routed database (`signoff run signoff/psp_slice.toml -D variant=base --only ...`, listed in
