@@ -220,6 +220,7 @@ module psp_slice_tb;
   psp_flight     recent[$];
   psp_flight     lookup_queue[$];
   psp_flight     judge_queue[$];
+  longint        final_beat_edge [int];
   longint        departed_edges[$];
   bit            departed_errors[$];
   longint        lookup_floor;
@@ -691,6 +692,15 @@ module psp_slice_tb;
     return 1'b0;
   endfunction
 
+  // Beat that decides codes 2 and 8: the last one, or the one that holds byte e + 15
+  function automatic int final_beat(psp_packet packet);
+    int last_byte;
+    last_byte = encrypted_start(packet) + 15;
+    if (last_byte > int'(packet.length) - 1)
+      last_byte = int'(packet.length) - 1;
+    return last_byte / BEAT_BYTES;
+  endfunction
+
   // Descriptor and data of a first beat
   function automatic void judge_key(psp_flight flight);
     int slot;
@@ -780,6 +790,15 @@ module psp_slice_tb;
       else
         judge_queue.push_back(flight);
     end
+    if (allowed && (flight.code == ERR_OK || flight.code == ERR_SHORT || flight.code == ERR_LENGTH)) begin
+      if (!final_beat_edge.exists(flight.packet.id))
+        fail($sformatf("%s left at edge %0d before its beat %0d, which decides its length checks, moved in",
+                       flight_name(flight), now, final_beat(flight.packet)));
+      else if (now <= final_beat_edge[flight.packet.id])
+        fail($sformatf("%s left at edge %0d, not after its beat %0d moved in at edge %0d", flight_name(flight), now,
+                       final_beat(flight.packet), final_beat_edge[flight.packet.id]));
+    end
+    final_beat_edge.delete(flight.packet.id);
     if (seen_error != ERR_OK)
       count_errors++;
     out_length = flight.out_data.size();
@@ -1148,6 +1167,7 @@ module psp_slice_tb;
     recent.delete();
     lookup_queue.delete();
     judge_queue.delete();
+    final_beat_edge.delete();
     departed_edges.delete();
     departed_errors.delete();
     outstanding.delete();
@@ -1264,6 +1284,8 @@ module psp_slice_tb;
             measure_packets++;
           end
         end
+        if (sending_beat == final_beat(flight.packet))
+          final_beat_edge[flight.packet.id] = now;
         sending_beat++;
         if (sending_beat == flight.packet.beats()) begin
           flight.eop_edge = now;
@@ -1910,6 +1932,23 @@ module psp_slice_tb;
     send_queue[$].gap_cycles = gap_cycles;
   endfunction
 
+  // A packet with a pause before its last beat, then a hit that follows the last beat at once
+  task automatic follow_at_once(logic [31:0] pool[$], int length, psp_header_t header, int gap_cycles, bit after_hit);
+    psp_flight leader;
+    psp_flight follower;
+    if (after_hit)
+      void'(queue_packet(sized_packet(pick(pool), 123, 42, 1'b0), 0, 0));
+    send_header(pick(pool), length, 42, header, (length + BEAT_BYTES - 1) / BEAT_BYTES - 2, gap_cycles);
+    leader = send_queue[$].flight;
+    follower = queue_packet(minimum_packet(pick(pool), 1'b0), 0, 0);
+    wait_idle(500);
+    if (follower.sop_edge != leader.eop_edge + 1)
+      fail($sformatf("bench error: %s came in at edge %0d, not right after the last beat of %s", flight_name(follower),
+                     follower.sop_edge, flight_name(leader)));
+    if (!leader.left || !follower.left || follower.first_out_edge <= leader.last_out_edge)
+      fail($sformatf("%s and %s did not leave one after the other", flight_name(leader), flight_name(follower)));
+  endtask
+
   task automatic set_config(logic [15:0] mask, logic allowed, logic required);
     wait_idle(5000);
     cfg_version_mask = mask;
@@ -2103,6 +2142,28 @@ module psp_slice_tb;
       send_header(fresh_spi(gap % 2), 311 + gap % 3, 42, header, 3, gap);
       wait_idle(3000);
     end
+
+    // Length error, then the next packet at once, over both lane phases. A header error whose last beat
+    // comes after the header check is sent the same way, behind a hit.
+    expect_no_backpressure(1'b1);
+    header = error_header(0);
+    header.crypt_offset = 1;
+    for (int gap = 0; gap < 2; gap++)
+      follow_at_once(pool, 70, header, gap, 1'b0);
+    header.crypt_offset = 60;
+    for (int gap = 0; gap < 4; gap++)
+      follow_at_once(pool, 300, header, gap, gap % 2);
+    header = error_header(0);
+    header.v = 1;
+    header.ext_len = 2;
+    header.crypt_offset = 2;
+    follow_at_once(pool, 81, header, 0, 1'b0);
+    header = error_header(0);
+    header.version = 0;
+    header.crypt_offset = 63;
+    for (int gap = 0; gap < 6; gap++)
+      follow_at_once(pool, 240, header, gap, 1'b1);
+    expect_no_backpressure(1'b0);
 
     // Other configurations
     set_config(16'h0000, 1'b1, 1'b0);
