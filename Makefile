@@ -130,8 +130,16 @@ top: slice slice-abstract $(addprefix top-,$(STAGES))
 OWN_CHECKS := layout-slice layout-top clock-slice scan-slice scan-top reset-x-slice reset-x-top \
               reset-x-slice-gates reset-x-top-gates flat-timing ir-top check-cases
 
-signoff: slice slice-abstract top
-	-signoff run signoff/psp_slice.toml -j $(THREADS)
+# The slice's run needs only the slice, so it runs beside the top's flow on the cores that the flow
+# leaves; its output follows once both have ended.
+SIGNOFF_SLICE_JOBS ?= 6
+signoff: slice slice-abstract
+	mkdir -p build
+	signoff run signoff/psp_slice.toml -j $(SIGNOFF_SLICE_JOBS) > build/signoff-psp_slice.log 2>&1 & slice=$$!; \
+	$(MAKE) top; top=$$?; \
+	wait $$slice; \
+	cat build/signoff-psp_slice.log; \
+	test $$top -eq 0
 	-signoff run signoff/psp_top.toml -j $(THREADS)
 	$(MAKE) own-checks
 

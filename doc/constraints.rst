@@ -1,14 +1,10 @@
 Dawlish-PSP timing constraints
-=============================
+==============================
 
 Each hardened level has one SDC, ``constraints/psp_top.sdc`` and ``constraints/psp_slice.sdc``, in ps
-and fF as the ASAP7 libraries are. The flow and sign-off read the same file. The Tcl or environment
-variable ``SIGNOFF_MODE`` selects the mode, ``func`` or ``shift``, and the flow runs in ``func`` when it
-is not set. The flow leaves ``scan_en`` free, so that repair builds a buffer tree for it and repairs hold
-on the shift paths; sign-off's modes hold it by case analysis. Both files name only ports, clocks and library cells, so they read alike on the flow's
-hierarchical netlist and on the flat layout. Once the clock tree is built, the flow sets
-``::clock_tree_built`` to 1 and reads the file again. The clocks are then propagated and every port
-budget counts from the mean clock arrival at the level's own registers.
+and fF as the ASAP7 libraries are. The flow and sign-off read the same file. Both files name only
+ports, clocks and library cells, so they read alike on the flow's hierarchical netlist and on the flat
+layout.
 
 Clocks and modes
 ----------------
@@ -18,7 +14,7 @@ Clocks and modes
 
    * - Mode
      - ``core_clk``
-     - ``apb_pclk``
+     - ``apb_pclk`` (top only)
      - ``scan_mode``, ``scan_en``
    * - ``func``
      - 943 ps
@@ -29,13 +25,67 @@ Clocks and modes
      - 10 ns
      - 1, 1
 
-The two clocks are asynchronous in both modes. Uncertainty is 28 ps for setup and 8 ps for hold on every
-clock. Cell and net delays are derated by 5% early and late. The fakeram macros have only a typical
-view, so their cell delays are derated by 10% instead. Every input is driven by a BUFx4_ASAP7_75t_R and
-every input and output carries 3 fF. The supply ports take no load: setting one on them after the
-power grid crashes OpenSTA (run r4). The slice's timing view counts the clock port's driving cell
-into every arc, about 25 ps, which the top's timing then takes as the slice's own; writing the views
-from constraints without it is open.
+Sign-off names the mode in the Tcl or environment variable ``SIGNOFF_MODE``. The flow names none and
+times ``func`` with ``scan_en`` left free, and ``scan_mode`` too at the top, so that repair buffers
+their nets and repairs hold on the shift paths. The two clocks are asynchronous in every mode. In
+``shift`` the tester drives the scan inputs and strobes the scan outputs at the middle of the 10 ns
+period, so each side of the boundary gets half of it.
+
+Margins
+-------
+
+Uncertainty is the specification's, 28 ps for setup and 8 ps for hold on every clock, which is 3.0% and
+0.85% of the 943 ps period. Once the tree is built the clocks are propagated, so the tree's own skew is
+already in the arrival times and the uncertainty comes on top of it. Cell and net delays are derated by
+5% early and late. The fakeram macros have only a typical view, so their cell delays take 10%. The
+derates apply to the clock tree as well, and only the common part of two registers' clock paths is
+credited back, so every 100 ps of insertion below the point where two clocks part costs up to 10 ps of
+the path between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Margin
+     - Setup
+     - Hold
+   * - uncertainty, both levels
+     - 28 ps
+     - 8 ps
+   * - derate on cells and nets, late and early
+     - 5%
+     - 5%
+   * - derate on the fakeram macros
+     - 10%
+     - 10%
+   * - flow's repair after the tree and in the ECO, beyond the above
+     - 0 ps
+     - 10 ps
+   * - flow's repair at the slice's global route
+     - worst 5% of endpoints
+     - 5 ps
+
+At the slice's global route every repair reroutes incrementally, and in run r8 hold repair alone took
+76 minutes there. The stage therefore repairs only the worst 5% of the setup endpoints and hold to 5
+ps, and the ECO on the routed database takes what is left.
+
+Every input is driven by a ``BUFx4_ASAP7_75t_R``, except where a timing view is written (below), and
+every input and output carries 3 fF. The supply ports take no load.
+
+Port budgets and the clock tree
+-------------------------------
+
+Every port budget counts from the mean clock arrival at the level's own registers, not from the clock
+pin. Before the tree the delays are set against the ideal clock. After it the flow sets
+``::clock_tree_built`` to 1 and reads the file again, and each delay then counts from the register
+whose arrival is nearest the mean, at every corner. A budget therefore follows the tree as built, and
+the insertion delay does not come out of it.
+
+The time left inside a level for a port path is the period less the outside delay and the setup
+uncertainty. For a slice input with 430 ps outside, that is 943 - 430 - 28 = 485 ps from the pin to a
+register at the mean arrival, its setup time included. A register clocked later than the mean gains
+that difference and one clocked earlier loses it, so sign-off holds the registers on port paths within
+47.15 ps (5% of the period) of their mean. The routed slice r10 had port registers up to 60.6 ps from
+their mean, over that limit.
 
 OpenSTA times the SI pins of the scan flops whatever ``scan_en`` holds. In ``func`` the scan ports
 therefore take the packet budgets, which keeps the chain ends constrained without an exception.
@@ -43,9 +93,8 @@ therefore take the packet budgets, which keeps the chain ends constrained withou
 Top budgets
 -----------
 
-The specification fixes the packet and APB budgets. The time left inside the top is the period less the
-outside delay and the setup uncertainty. For a packet port, that time covers the top's port buffer, the
-wire to the slice, and the slice's own path to or from its register.
+The specification fixes the packet and APB budgets. For a packet port, the time inside covers the
+top's port buffer, the wire to the slice, and the slice's own path to or from its register.
 
 .. list-table::
    :header-rows: 1
@@ -54,7 +103,7 @@ wire to the slice, and the slice's own path to or from its register.
      - Clock
      - Outside, max
      - Outside, min
-     - Inside, ``func``
+     - Inside, max
    * - ``in<s>_*`` and ``out<s>_ready`` (inputs)
      - ``core_clk``
      - 380
@@ -70,47 +119,55 @@ wire to the slice, and the slice's own path to or from its register.
      - 5,000
      - 0
      - 4,972
-   * - ``scan_in``, ``scan_en``, ``scan_mode`` in ``shift``
-     - own chain's clock
-     - 5,000
+   * - ``scan_in[34:0]``, ``scan_en``, ``scan_mode`` in ``func``
+     - ``core_clk``
+     - 380
      - 0
-     - 4,972
-   * - ``scan_out`` in ``shift``
+     - 535
+   * - ``scan_out[34:0]`` in ``func``
+     - ``core_clk``
+     - 425
+     - 0
+     - 490
+   * - ``scan_in[35]`` and ``scan_out[35]`` in ``func``
+     - ``apb_pclk``
+     - 380, 425
+     - 0
+     - 9,592, 9,547
+   * - scan inputs and outputs in ``shift``
      - own chain's clock
      - 5,000
      - 0
      - 4,972
 
-In shift the tester drives the scan inputs and strobes the scan outputs at the middle of the 10 ns
-period, so each side of the boundary gets half of it. ``scan_in[35]`` and ``scan_out[35]`` belong to
-the ``apb_pclk`` chain and count from that clock. The other 35 chains, and ``scan_en`` and
-``scan_mode`` (which reach both domains and also count from ``apb_pclk``), count from ``core_clk``. A
-minimum of 0 means that the outside holds its data until the mean clock arrival at our registers.
+``scan_in[35]`` and ``scan_out[35]`` belong to the ``apb_pclk`` chain. ``scan_en`` and ``scan_mode``
+reach both domains, so they count from both clocks. A minimum of 0 means that the outside holds its
+data until the mean clock arrival at our registers.
 
 Slice budgets
 -------------
 
 The slice's budgets are the top's, less what the top spends between its pin and the slice's pin.
 
-The top has no register between a packet pin and a slice. The slice is 276 um wide in a die of about
-280 um, so its packet pins are about 2 um from the die edge. What the top adds is its port buffer, 30
-to 45 ps for a BUFx2 or BUFx4 at the slow corner in RVT, and that short wire. We allow 50 ps.
+The top has no register between a packet pin and a slice. The slice is 303.7 um wide in a die of 312.3
+um, so its packet pins are 4.3 um from the die edge. What the top adds is its port buffer, 30 to 45 ps
+for a BUFx2 or BUFx4 at the slow corner in RVT, and that short wire. We allow 50 ps.
 
 The scan ports of a slice reach its north edge from the die edge along the band or the channel next to
-it, up to half the die width. We allow 100 ps for that wire and its buffers.
+it, up to about half the die width. We allow 100 ps for that wire and its buffers.
 
-The key request and fill, configuration, event, status and reset ports meet a register at the top. The
-period is split between the two levels. The top takes 500 ps: its register's clock-to-output or setup,
-the buffers in the band, and for ``u_slice0`` and ``u_slice3`` about 220 um of unbuffered M7 over the
-neighbouring slice (about 45 ps of wire delay at the platform's M7 resistance and capacitance). The
-slice keeps 443 ps, 415 ps after the setup uncertainty, for a path between its pin and a register
-next to it.
+The key request and fill, configuration, event and status ports meet a register at the top. The
+period is split between the two levels. The top takes 500 ps for its register's clock-to-output or
+setup, the buffers in the band, and for ``u_slice0`` and ``u_slice3`` about 215 um of unbuffered M7
+over the channel and the neighbouring slice (about 42 ps of wire delay at the platform's M7
+resistance and capacitance). The slice keeps 443 ps, 415 ps after the setup uncertainty, for a path
+between its pin and a register next to it.
 
-The reset is the exception. It reaches every flop of the slice, about 12,000 of them, and its buffer
-tree alone takes most of the period, so at 500 ps the first placement missed by 54 ps on reset paths
-alone. The top drives each slice's ``rst_n`` from one register with nothing but repeaters behind it
-(clock-to-output about 50 ps, 220 um of M7 about 45 ps, two repeaters about 60 ps), so the top keeps
-300 ps and the slice gets 615 ps after the setup uncertainty.
+The reset is the exception. It reaches every flop of the slice, and its buffer tree alone takes most
+of the period, so at 500 ps the placement of run r2 missed by 54 ps on reset paths alone. The top drives
+each slice's ``rst_n`` from one register with nothing but repeaters behind it (clock-to-output about
+50 ps, 215 um of M7 about 42 ps, two repeaters about 60 ps), so the top keeps 300 ps and the slice
+gets 615 ps after the setup uncertainty.
 
 .. list-table::
    :header-rows: 1
@@ -119,7 +176,7 @@ alone. The top drives each slice's ``rst_n`` from one register with nothing but 
      - Rule
      - Outside, max
      - Outside, min
-     - Inside, ``func``
+     - Inside, max
    * - ``in_*`` and ``out_ready`` (inputs)
      - top's 380 plus 50
      - 430
@@ -135,16 +192,16 @@ alone. The top drives each slice's ``rst_n`` from one register with nothing but 
      - 500
      - 0
      - 415
-   * - ``rst_n``
-     - top's register and repeaters
-     - 300
-     - 0
-     - 615
    * - ``key_req_valid``, ``key_req_spi``, ``key_req_gen``, ``evt_*``, ``sts_gen_busy``
      - top's share of the period
      - 500
      - 0
      - 415
+   * - ``rst_n``
+     - top's register and repeaters
+     - 300
+     - 0
+     - 615
    * - scan inputs and outputs in ``func``
      - packet budget plus 100
      - 480, 525
@@ -157,7 +214,26 @@ alone. The top drives each slice's ``rst_n`` from one register with nothing but 
      - 4,872
 
 A minimum of 0 at the slice is safe because the top adds only positive delay. The boundary's hold is
-checked again at the top, where the slice is timed by its own Liberty view.
+checked again at the top, where the slice is timed by its own timing view.
+
+These budgets assume that the top's registers, from which the top's packet budgets count, are clocked
+at the slice's own mean arrival. The top places them instead by the hold window at the slices'
+packet ports (implementation plan, Top tree). In run t11 they stood 79 ps later than the slice's
+budgets assume at the slow corner and 62 ps earlier at the fast corner, which would make the packet
+inputs' budgets about 490 ps at most and -60 ps at least. The slice's budgets have not been changed
+for it, and it shows at the top on the slices' ``out_ready`` and ``in_valid`` (-23 ps of setup on
+slices 0 and 3 in run t14).
+
+Timing views
+------------
+
+A slice's timing view is written from its routed database, one corner a session, with the constraints
+read from this file and ``::timing_view`` set to 1. The file then sets no driving cell on the inputs,
+because the view would count the driving cell's delay into every arc, on top of the real drivers at the
+top. The clock's source latency is set to 0, since the view would count that too. The top's file
+follows the same rule, so that a view of the top starts its arcs at the top's own pins. The flow's
+views, which the top's flow reads, are written in the flow's functional mode, and the hand-off views in
+sign-off's ``func`` mode.
 
 Exceptions
 ----------
@@ -166,24 +242,45 @@ Exceptions
    :header-rows: 1
 
    * - Exception
-     - Level and mode
+     - Where
      - Reason
-   * - case analysis on ``scan_mode`` and ``scan_en``
-     - both, both
-     - selects the mode
+   * - case analysis 0 on ``scan_mode``
+     - slice in ``func`` (flow and sign-off), top in ``func`` (sign-off)
+     - ``scan_mode`` is low in functional use, so the resets act
+   * - case analysis 0 on ``scan_en``
+     - both in ``func`` (sign-off)
+     - ``scan_en`` is low in functional use, so every flop takes its functional input and every clock
+       gate follows its enable
+   * - case analysis 1 on ``scan_mode`` and ``scan_en``
+     - both in ``shift`` (sign-off)
+     - in shift ``scan_mode`` holds the slice's reset and the top's reset synchronizers inactive, and
+       ``scan_en`` opens every clock gate and selects every scan input
+   * - ``set_false_path -setup`` from ``scan_en``
+     - slice in ``func`` (flow only)
+     - ``scan_en`` changes only in shift, whose 10 ns period sign-off times it against, and at 943 ps
+       repair would build a fast tree to every scan flop for nothing. The net stays free, so repair
+       still buffers it, and its hold stays checked
+   * - ``set_false_path -setup`` from ``scan_en`` and ``scan_mode``
+     - top in ``func`` (flow only)
+     - as on the slice, and ``scan_mode`` changes only between tests. Held at 0 by case analysis in the
+       flow, ``scan_mode``'s port drove its loads at up to 1.13 ns of slew (run t13)
    * - ``set_max_delay 943 -ignore_clock_latency`` and ``set_false_path -hold`` from ``core_rst_n``
-     - top, both
-     - the reset asserts asynchronously and is released through its synchronizer, so only its delay
-       to the synchronizer is bounded, to one ``core_clk`` period
+     - top in both modes (flow and sign-off)
+     - the reset asserts asynchronously and is released through its two-stage synchronizer, so only
+       its delay to the synchronizer is bounded, to one ``core_clk`` period
    * - ``set_max_delay 10000 -ignore_clock_latency`` and ``set_false_path -hold`` from ``apb_presetn``
-     - top, both
+     - top in both modes (flow and sign-off)
      - as for ``core_rst_n``, with one ``apb_pclk`` period
-   * - ``set_max_delay 943 -ignore_clock_latency`` and ``set_false_path -hold`` between ``core_clk``
-       and ``apb_pclk``, each way
-     - top, both
+   * - ``set_max_delay 943 -ignore_clock_latency`` and ``set_false_path -hold`` from ``core_clk`` to
+       ``apb_pclk``, and the same from ``apb_pclk`` to ``core_clk``
+     - top in both modes (flow and sign-off)
      - every crossing ends in a two-stage synchronizer or in a register that a synchronized toggle
        enables, with its data held until the other side acknowledges. One ``core_clk`` period keeps
-       the data ahead of the toggle that qualifies it
+       the data ahead of the toggle that qualifies it, and the clocks are asynchronous, so a crossing
+       has no hold check
 
-There are no clock groups and no other false paths. The slice has one clock and no asynchronous input,
-so it has no exception beyond the case analysis.
+There are no multicycle paths, no clock groups and no generated clocks. The reset and crossing
+exceptions sit between asynchronous clocks or start at an asynchronous input. The flow's setup false
+paths from ``scan_en`` and ``scan_mode`` are the only ones inside one clock. They rest on the rule that
+both change only while the clocks are stopped (integration notes, Port budgets), and sign-off replaces
+them by case analysis. No proof or bench assertion checks that rule.

@@ -100,13 +100,13 @@ Hit latency
 
 The GCM side takes the first beat at edge 12, so the latency by handshake is 12 cycles against the
 limit of 13, and one stage is left for the floorplan. In the RTL the hit path takes 11 cycles, or 12
-when beat 0's lane is in its write phase at edge 7; the slice bench measures 12 at most.
+when beat 0's lane is in its write phase at edge 7, and the slice bench measures 12 at most.
 
 Slice boundary
 ~~~~~~~~~~~~~~
 
 Every input of a slice meets a register or a short select before anything else, because the top's
-wires to the slices take a large part of the period (the budgets are in the constraints document).
+wires to the slices take a large part of the period (timing constraints, Slice budgets).
 The key broadcast is registered at the pins, so the fill engine starts one cycle after the broadcast
 arrives. ``out_ready`` is the hardest input: it arrives 430 ps into the cycle and would stall over a
 thousand output and pipeline flops. A skid buffer behind the output register lets the pipeline advance
@@ -237,36 +237,62 @@ routing). It starts at 48% for the slice and 50% for the top.
 Slice
 ~~~~~
 
-The first estimate is about 6,000 um2 of cells with padding, plus 17,604 um2 of SRAM (twelve 256x128 of
-16.72 x 84 um and two 256x34 of 8.93 x 42 um). At 48% that is a core of about 49,000 um2, or 272 x 182
-um at 1.5:1. The flow sizes the core from the measured cell area instead: 8,300 um2 from the first
-full synthesis (a 284.7 x 190.1 um core, runs r2 to r7), and 11,100 um2 since run r7 placed its cells,
-without clock gates on the lookup side, at 53% (a 299.4 x 198.7 um core). The SRAM pins are all on one
-edge (M4), so SRAMs face logic channels in pairs. West to east, at the first estimate:
+The first estimate was about 6,000 um2 of cells with padding, plus 17,604 um2 of SRAM (twelve 256x128
+of 16.72 x 84 um and two 256x34 of 8.93 x 42 um), which at 48% and 1.5:1 is a core of about 272 x 182
+um. The flow sizes the core from the placed cell area instead. The first full synthesis gave 8,300 um2
+(a 284.7 x 190.1 um core, runs r2 to r7), and r7's global routing needed detours to remove its
+overflow. Since r8 the core is sized for 11,100 um2, the cell area with padding that r7 placed. Cells
+and SRAMs at 48% then give a core of 299.4 x 198.7 um, in whole rows (2.16 um) and M5 tracks (0.432
+um), and a die of 303.7 x 203.0 um with a margin of 2.16 um. Run r10 came to 47.98% and a die of
+61,662 um2.
+
+The SRAM pins are all on one edge (M4), so SRAMs face logic channels in pairs. The columns stand on the
+south edge of the core, two SRAMs high (168.2 um), and leave a strip of rows 30.5 um deep along the
+north edge, under the north pins. The tag SRAMs stand at mid-height. West to east, as the floorplan
+script places them on this core:
 
 .. list-table::
    :header-rows: 1
 
-   * - x (um)
+   * - x from the core's west edge (um)
      - Contents
-   * - 0 to 44
+   * - 0 to 66.1
      - input stage, header extraction and check, hash, tracker compare, packet queue
-   * - 44 to 55
-     - the two tag SRAMs, stacked, facing west
-   * - 55 to 175
-     - hold buffer: four columns of two 256x128 (lane 0 above lane 1). Columns 0 and 1 face channel A,
-       which holds the write and read registers of bits 0 to 255 of both lanes. Columns 2 and 3 face
-       channel B, bits 256 to 511. Channels about 14 um
-   * - 175 to 228
-     - key SRAMs, bank 0's column and bank 1's column facing channel K between them, which holds the key
-       read and fill registers and the tracker's key store, under the key fill pins
-   * - 228 to 272
+   * - 66.1 to 75.0
+     - the two tag SRAMs, bank 0 above bank 1, pins to the west
+   * - 75.6 to 92.3
+     - hold buffer column 0 (lane 0 above lane 1), pins to the east
+   * - 92.3 to 109.7
+     - channel A (17.4 um), the write and read registers of bits 0 to 255 of both lanes
+   * - 109.7 to 126.4
+     - hold buffer column 1, pins to the west
+   * - 127.0 to 143.7
+     - hold buffer column 2, pins to the east
+   * - 143.7 to 161.1
+     - channel B (17.4 um), bits 256 to 511
+   * - 161.1 to 177.9
+     - hold buffer column 3, pins to the west
+   * - 178.4 to 195.1
+     - key bank 0 (bits 255:128 above 127:0), pins to the east
+   * - 195.1 to 216.9
+     - channel K (21.7 um), the key read and fill registers and the tracker's key store, under the key
+       fill pins
+   * - 216.9 to 233.6
+     - key bank 1, pins to the west
+   * - 233.6 to 299.4
      - read capture, realignment, descriptor build, output register
 
-Data crosses the SRAM columns on M6 only, because M5 is vertical and the SRAMs block M1 to M4. A column of
-two SRAMs is 168 um high: 2,625 M6 tracks, 1,969 after the reserved tracks, about 1,800 after the
-straps, and about 1,350 as the global router sees them after the layer adjustment of 0.25. Splitting
-the hold buffer by bit range keeps the crossing small:
+Each channel leaves at least 14 um of rows between the row halos (1.08 um), so that every row there
+gets taps. Any narrower gap between two SRAMs, such as two columns back to back, is closed to
+placement. Packet inputs are on the west edge and outputs on the east edge, both on M4. On the north
+edge, on M5, the key request pins lie above the west logic, the key fill pins above channel K, and the
+clock pin in the middle with the control pins to its west and the event, reset and scan pins to its
+east.
+
+Data crosses the SRAM columns on M6 only, because M5 is vertical and the SRAMs block M1 to M4. A
+column is 168.2 um high, which is 2,628 M6 tracks, 1,971 after the reserved tracks, about 1,770 after
+the straps, and about 1,330 as the global router sees them after the platform's layer adjustment of
+0.25. Splitting the hold buffer by bit range keeps the crossing small:
 
 .. list-table::
    :header-rows: 1
@@ -290,59 +316,240 @@ the hold buffer by bit range keeps the crossing small:
 Top
 ~~~
 
-From south to north: ``u_slice0`` (R0), a plain channel, ``u_slice1`` (R0), the logic band, ``u_slice2``
-(MX), a plain channel, ``u_slice3`` (MX). Mirroring slices 2 and 3 turns every slice's north edge, with
-the clock, key and control pins, toward the band or toward the channel next to it. The band holds about
-4,000 um2 of the top's cells and 722 um2 of SRAM; at 50% over a 280 um wide core it is about 34 um high
-(36.72 um as built, for 5,000 um2 of cells). The two round-key SRAMs stand at the band's east end with
-their pins toward the rest of it: beside an SRAM the band has only 15 um of rows, and with the SRAMs in
-the middle the nets crossing the eastern one overflowed in global routing (run t15).
-Four slices of 182 um, two channels of at most 12 um and the band give a die of about 280 x 790 um.
-Packet pins of stream ``s`` lie on the west and east die edges in line with slice ``s``'s pins. APB is on
-the north edge and runs on M7 over slices 3 and 2 to the band. ``core_clk`` and ``core_rst_n`` enter on
-the west edge at the band.
+The top is a column of the four slices with the logic band in the middle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - From south to north
+     - Height (um)
+   * - ``u_slice0`` (R0)
+     - 203.04
+   * - plain channel
+     - 10.8
+   * - ``u_slice1`` (R0)
+     - 203.04
+   * - logic band
+     - 36.72
+   * - ``u_slice2`` (MX)
+     - 203.04
+   * - plain channel
+     - 10.8
+   * - ``u_slice3`` (MX)
+     - 203.04
+   * - strip for the APB port buffers
+     - 4.32
+
+Die-edge margins of 4.32 um beside the slices make the die 312.336 um wide, and it is 874.80 um high
+(273,231 um2). Mirroring slices 2 and 3 turns every slice's north edge, with the clock, key and
+control pins, toward the band or toward the channel next to it. The channels are under the 12 um limit
+for plain channels, and soft blockages keep the global placer out of them, so that only repeaters and
+repair buffers land there. The top's own cells are fenced into the band for global placement.
+
+The band holds the top's cells and its two round-key SRAMs at 50% over its full width. It is sized for
+5,000 um2 of the top's own cells, with padding, scan, the tree and repair, the figure that run t5 first
+used, plus 722 um2 of SRAM. Over the 312.3 um core that is 36.6 um, or 36.72 um in whole rows. The
+band's measured utilization at global route was 36.48% (run t15e, 35.10% without padding), so 50% is
+the sizing figure, not a measured one.
+
+The two round-key SRAMs stand at the band's east end, 4.32 um from the die edge, one behind the other
+with a 16.4 um channel between them for the far SRAM's registers. Their pins face west, toward the
+rest of the band. Beside an SRAM the band has only 15 um of rows, and over it only M6 runs east to
+west, so no logic is placed east of them. With the SRAMs in the middle of the band, about 480 of the
+band's nets crossed the eastern one and global routing did not converge (run t15).
+
+A mirrored slice has its pins on its south edge, 0.24 um deep. The global router's cells are 0.57 um
+squares counted from the die's origin, and a cell that lies wholly inside a slice has no capacity. Each
+mirrored slice is therefore raised in steps of 0.192 um (whole M4 and M6 track periods) until its edge
+lies 0.05 to 0.40 um into its routing cell. At the 36.72 um band the edges of slices 2 and 3 fell
+inside their cells and the router overflowed at their pins (run t15).
+
+Packet pins of stream ``s`` lie on the west and east die edges in line with slice ``s``'s pins. APB is
+on the north edge and runs on M7 over slices 3 and 2 to the band. ``core_clk``, ``core_rst_n``,
+``scan_en`` and ``scan_mode`` enter on the west edge at the middle of the band, beside the top's own
+scan chains. Each slice's chains enter and leave beside its north edge, in the band for slices 1 and 2
+and in the channel for slices 0 and 3.
 
 Clocking
 --------
 
 ``core_clk`` is the only fast clock. Its insertion delay from the top's pin to any flop or SRAM clock
 pin is at most 600 ps, because the parser and the GCM engines are balanced to it, and its skew is at
-most 100 ps, both measured flat. The budget is 200 ps for the top's trunk to the slices' clock pins,
-350 ps from a slice's pin to its sinks with about 50 ps of skew, and 50 ps of margin. Trunk nets, those
-that drive clock buffers or clock gates, run on M5 and M6 in a slice and on M6 and M7 at the top.
+most 100 ps, both measured flat. The budget splits this between the levels:
 
-The slice's tree is built by our own script from the sinks up, not by the tree builder, whose tree
-spread the registers from 266 to 646 ps at the slow corner (run r8) and cost 12,116 hold buffers:
+.. list-table::
+   :header-rows: 1
 
-- Every register and SRAM clock pin is a sink. Sinks are cut into local clusters of at most 20, at
-  most 20 um across (width plus height), by recursive bisection that splits first at any gap wider
-  than 6 um, so no cluster spans an SRAM column. An SRAM's clock pin joins the cluster of the
-  registers beside it, at the same depth.
-- Each cluster has one leaf driver: a buffer (``BUFx8``) for ungated registers and SRAMs, or a copy of
-  the clock gate (``ICGx4``) for the registers of one enable. Synthesis gives one gate to each enable,
-  and a group can spread over the whole slice, so the gate is cloned by placement, one copy for each
-  cluster of at most 16 of its registers within 30 um, and each copy sits at its cluster's centre
-  like a leaf buffer.
-- The leaf drivers are grouped in the same way over four branch levels, with the fanout that four
-  levels need (six for 1,261 leaf drivers), up to one root at the middle of the slice, and a buffer
-  beside the clock pin drives the root. Every sink is behind the same six stages. Branch wires may
-  cross SRAM columns on M5 and M6. The three levels above the first are SLVT, because their long
-  wires made each LVT stage 55 to 65 ps at the slow corner.
-- The levels are then balanced from the top down, and the leaf drivers last, against one target,
-  the 75th percentile of the sinks' arrivals at the slow corner: an early branch gets a small buffer
-  in front, a late leaf driver a stronger cell.
-- The scan chains, stitched by location before the tree, are then regrouped by leaf driver within
-  each chain, so that few shift paths cross between leaves.
+   * - Part
+     - Insertion (ps)
+     - Skew (ps)
+   * - top trunk, from ``core_clk`` to each slice's clock pin
+     - 200
+     - the four pins within 10 of each other
+   * - slice, from its clock pin to every register and SRAM clock pin
+     - 350
+     - about 50
+   * - margin
+     - 50
+     -
+   * - flat limit
+     - 600
+     - 100
 
-The enables of the miss tracker come from the tag SRAMs' reads and compares, late in the cycle; they
-missed a gate's setup by 335 ps (run r4), so the miss tracker keeps plain enables; nearly all of its
-registers are written under those enables. Every other unit is gated. A gate copy is clocked one
-leaf stage ahead of its registers, so an enable has the cycle less that stage, the gate's setup
-(53 to 105 ps at the slow corner) and the skew between the launching register and the gate.
+Trunk nets, those that drive clock buffers or clock gates, run on M5 and M6 in a slice and on M6 and
+M7 at the top. The SRAM clock pins are on the register tree at both levels, not on a separate macro
+tree.
+
+Slice tree
+~~~~~~~~~~
+
+The slice's tree is built by our own script before the flow's tree step, which then only reports. The
+tree builder's tree spread the registers from 266 to 646 ps at the slow corner (run r8) and cost
+12,116 hold buffers. Ours is built from the sinks up, so that every register and SRAM clock pin sits
+behind the same stages, and it is built in this order:
+
+#. Every register and SRAM clock pin on ``core_clk`` is a sink. The registers behind a clock gate are
+   cut into clusters of at most 16 within 30 um (width plus height), and each cluster gets its own
+   copy of the gate (``ICGx4``, LVT) at its centre, sharing the gate's enable and test enable. The
+   other sinks are cut into clusters of at most 20 within 20 um, each with a leaf buffer (``BUFx8``,
+   LVT) at its centre. The cuts are made by recursive bisection, which splits first at any gap wider
+   than 6 um, so no cluster spans an SRAM column and an SRAM's clock pin joins the registers beside
+   it. Gate clusters are allowed more span because small gates cut by the leaf rule left 410 copies
+   driving one or two registers (on r9's placement). Run r9 had 162 gates, 858 copies besides them
+   and 241 leaf buffers, 1,261 leaf drivers in all.
+#. The leaf drivers are grouped the same way, without the gap rule, over four branch levels with the
+   smallest fanout that reaches one root (six for r9's 1,261, which gave 211, 36, 6 and 1 buffers).
+   The first level is ``BUFx12f`` in LVT. The levels above it are SLVT (``BUFx16f``, and ``BUFx24``
+   at the root), because their long wires made LVT stages there slow at the slow corner. The root
+   stands at the middle of the slice, and a ``BUFx24`` beside the clock pin on the north edge drives
+   it, so that the wire from the pin has a single load. Before repeaters and balancing, every sink is
+   six stages from the pin. A driver that would land on an SRAM or its halo goes to the nearer side of
+   the column.
+#. Every wire from a branch above the first level to one of its loads gets a repeater (``BUFx16f``,
+   SLVT) for each 40 um of its length (``CLOCK_TREE_REPEAT_UM``). Global routing of r9, which had
+   none, read 116 ps on one of the root's wires, at 347 ps of slew, where the placement estimate had
+   40 to 50 ps. Run r10 has 43 repeaters.
+#. The tree's cells are legalized, because legalization moved some by up to 19 um (run r9), and the
+   tree is balanced from the top down at the slow corner against one target, the 75th percentile of the
+   sinks' arrivals. A branch or leaf driver whose sinks arrive on average more than 6 ps early gets a
+   small buffer (``BUFx4f``) in front, and a leaf driver more than 20 ps late is made stronger, up to
+   ``BUFx16f`` or ``ICGx8DC``. Each level gets two rounds, each followed by legalization. The arrivals
+   are estimated with the platform's clock wire estimate (51 ohm/um) rather than M5's own 19 ohm/um,
+   because global routing of r9 read the trunk's long wires at about three times the M5 figure. Run r10
+   took 160 delay buffers and made 217 leaf drivers stronger.
+#. The gate copies multiply the loads on each enable net, which placement's repair did not see, so
+   the design is repaired again after the tree.
+#. The scan chains were stitched by location before the tree existed, so neighbours on a chain often
+   sat on different leaf drivers and each such link needed hold buffers. After the tree the flops of
+   each chain are regrouped by leaf driver, the groups of one first-level branch together, each group
+   in the order the chain first met it and its flops in their old order. A chain keeps its flops, its
+   first flop and its last. In r9 this cut the links between leaf drivers from 8,922 to 1,477 and the
+   hold buffers after the tree from 10,293 to 7,028.
+
+The trunk is routed on M5 and M6. Global routing still left a few long runs of the upper branch nets
+on M3 and M4 (run r10), and the detailed router followed them, so the ECO on the routed database
+moves each such guide up to the clock layer of its direction, with a via stack at each end.
+
+The slice's tree as routed, measured on every register and SRAM clock pin with the extracted
+parasitics, before any ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Budget
+     - r9
+     - r10
+   * - arrivals at the slow corner (ps)
+     - at most 350
+     - 294 to 435
+     - 318 to 421
+   * - skew at the slow corner (ps)
+     - about 50
+     - 141
+     - 103
+   * - 5th to 95th percentile, slow corner (ps)
+     -
+     - 309 to 388
+     - 329 to 386
+   * - arrivals at the fast corner (ps)
+     -
+     - 204 to 337
+     - 211 to 296
+   * - skew at the fast corner (ps)
+     -
+     - 132
+     - 85
+   * - port registers, largest distance from their mean (ps)
+     - 47.15
+     - 60.9
+     - 60.6
+   * - trunk wire below M5
+     - none
+     - 322 segments, 465 um on 149 nets
+     - 310 segments, 312 um on 159 nets
+
+Against r9, the latest sink of r10 is 14 ps earlier and its skew 38 ps smaller, and nine in ten of
+its sinks lie within 57 ps. Still, r10's tree misses the slice's budget by 71 ps at its latest sink,
+and its skew is twice the slice's share. With the top's 200 ps, its latest sink would reach 621 ps
+flat. The last flat measurement is older (Top tree, below).
+
+Clock gating
+~~~~~~~~~~~~
+
+Synthesis gates the clock in every unit of the slice but the miss tracker: ``psp_hdr_extract``,
+``psp_key_cache``, ``psp_pkt_queue``, ``psp_realign``, ``psp_desc_build``, and the input stage,
+header check, hash and hold buffer, which synthesis keeps inside ``psp_slice`` because they are small.
+Every set of flops that share an enable gets one clock gate (``ICGx1``), and the tree turns it into
+copies as above. The size table gives the gates of each unit in run r9. A register that loads every
+cycle has no enable and stays on the free clock, as do the SRAM clock pins.
+
+The miss tracker keeps plain enables. Its enables come from the tag SRAMs' reads and the tag compare,
+late in the cycle, and nearly all of its registers are written under them. Gated, they missed a
+gate's setup by 335 ps (run r4). Every gate pays part of that cost, because a gate copy is clocked
+one leaf stage ahead of its registers. An enable gets the cycle less that stage, less the gate's setup
+time and the skew between its launching register and the gate.
+
+The test enable of every gate and copy is ``scan_en``, so in scan shift every gate is open.
+
+The top has no clock gates. With every unit of the top gated, hold repair after the tree stopped at
+its buffer limit (8,314 buffers, run t3), and with only the event counters gated, their branches still
+came 585 ps after the other registers at the slow corner (run t6), because the tree builder balances
+gated branches coarsely.
+
+Top tree
+~~~~~~~~
+
+The top's tree comes from the flow's tree builder, with its clock wire estimate taken from M6, the
+lower trunk layer. Three steps of ours set it against the slices:
+
+- The round-key SRAMs' clock pins leave the clock net before the tree and join the leaf net of the
+  nearest ungated register after it. On the tree builder's macro tree they were clocked at 1,085 ps,
+  against 510 ps for the slices (run t6).
+- Buffers (``BUFx24``) go in front of the earlier slices' clock pins until all four are within 10 ps
+  of the latest at the fast corner. Each slice's packet ports are timed against the same registers of
+  the top, and the tree left the pins 213 to 325 ps at the fast corner (run t6).
+- Delay buffers leave the chain at the root of the top's register tree until the registers' mean
+  arrival is at most a set lead after the slices' clock pins at the fast corner.
+
+The lead follows from the packet ports, which pass from the top's pins to the slices' pins with no
+register between. Their budgets count from the mean clock arrival at the top's registers with a minimum
+delay of 0. A slice's input therefore holds only if the top's registers are clocked at least the
+input's hold time after the slice's clock pin, and a slice's output holds only if they are clocked no
+later than the output's clock-to-output after that pin. The lead is set midway in that window, from the
+latest input hold time and the earliest clock-to-output in the slice's fast timing view. The views of
+r8 gave 187 and 273 ps, which set the lead at 230 ps (run t10).
+
+The top has not been built on the views of r9 or r10. In run t11, slice 3's clock pin was at 267 ps at
+the slow corner, over the trunk's 200 ps, and the top's registers at 730 ps. Flat timing of t14 with
+r8e read 497 to 872 ps with 296 ps of skew at the slow corner, and 339 to 633 ps with 241 ps at the
+fast corner, against 600 and 100 ps.
+
+Other clocks and scan shift
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``apb_pclk`` (10 ns) is asynchronous to ``core_clk``. All crossings go through ``psp_cdc``: single-bit
 toggles and reset indications through two-stage synchronizers, and held data qualified by a toggle.
-
 
 In scan shift both clocks run at 10 ns. ``scan_mode`` holds the reset synchronizers' outputs inactive
 and ``scan_en`` opens the clock gates. Chains are per clock domain, so no lockup latches are needed:
@@ -351,18 +558,162 @@ eight per slice and four of the top's own (three ``core_clk``, one ``apb_pclk``)
 Power
 -----
 
-The grid has M1 and M2 rails, M5 and M6 straps in a slice with supply pins on M6, and M7 straps over the
-slices, then M8 and M9, at the top. A slice's M6 strap fills the three tracks between two reserved
-tracks (0.16 um), because it carries the slice's current along its length between the top's M7 vias; a
-one-track strap put about 128 ohm between two such vias, and a three-track one has about 26. VDD and VSS
-straps alternate, one of each net every 5.12 um (20 reserved-track periods), and each crossing with an
-M5 strap has four cuts. The rows beside an SRAM get their vias from the core grid, whose halo around the
-SRAMs (0.54 um) is half the rows' halo. The chip's supply points are modelled on M9 at a 50 um pitch per
-rail.
+The block has one supply, ``VDD`` and ``VSS``. The static IR drop limit of 3% per rail is shared out
+between the levels, since their drops add: 1.0% in a slice and 2.0% at the top. Sign-off judges the
+drop at the typical corner (0.70 V) with the power of the bench's workload. The SRAMs draw 2.0 mW
+(256x128), 0.8 mW (256x34) and 1.0 mW (128x64) on top of what their own Liberty gives, so the figure
+is on the safe side by that amount.
 
-The static IR drop limit of 3% per rail is shared out between the levels, since their drops add: 1.0%
-in a slice and 2.0% at the top. For IR the SRAMs draw 2.0 mW (256x128), 0.8 mW (256x34) and 1.0 mW
-(128x64) on top of what their own Liberty gives, so the figure is on the safe side by that amount.
+Every fourth M6 track in a slice, and every fourth M7 track at the top, is reserved, counted from the
+first track of the layer's grid. A strap on those layers fills the three tracks between two reserved
+ones, 0.16 um. VSS and VDD straps alternate every 10 reserved-track periods, so each net has a strap
+every 20 periods (5.12 um). In each period of 80 tracks, 20 are reserved and 6 carry straps, which
+leaves 54 (67.5%) for signals.
+
+Slice grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - One strap of each net every (um)
+     - Use
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - rails along the rows
+   * - M5
+     - 0.12
+     - 5.4
+     - vertical straps over the rows and across the SRAMs, onto the SRAMs' M4 supply bars
+   * - M6
+     - 0.16
+     - 5.12
+     - horizontal straps between the reserved tracks, the slice's supply pins
+
+The M6 pitch of 20 reserved-track periods is close to the 5.4 um of the M5 straps. Each crossing of an
+M6 and an M5 strap of one net has four cuts, two on each outer track of the M6 strap. The first period
+takes VSS, because the VDD M5 straps start above it. The SRAM grid's halo (0.54 um) is half the rows'
+halo, so that the first row beside an SRAM gets its vias from the core grid. With equal halos that row
+had no strap over its width, and in run r8e the slice's worst VSS drop was in such a row.
+
+The M6 straps are as wide as the reserved tracks allow because of one stretch of the supply path that
+neither level's figure counts. The slice's check holds its supply pins at the supply over their whole
+length, and the top's check ends at its vias onto them, so the drop along an M6 strap between two of
+the top's M7 vias falls between the two. At r10's 99.0 mW (141 mA at 0.70 V), each of a net's 39
+straps carries about 3.6 mA, or 12 uA per um of its length. The drop at the middle between two vias
+is then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M6 strap
+     - Distance between the top's vias (um)
+     - Resistance between them (ohm)
+     - Drop at the middle
+   * - one track, 0.032 um (r8 under t14's grid)
+     - 10.75
+     - 128
+     - 2.1 mV, 0.30%
+   * - three tracks, 0.16 um, under the top's grid now
+     - 5.12
+     - 12
+     - 0.09 mV, 0.013%
+
+The rest of the slice's 1.0% is the drop from the M6 straps through M5 and the rails to the cells and
+the SRAMs' pins, which the slice's own figure measures. Run r10 read 0.72% on ``VDD`` and 0.76% on
+``VSS`` at sign-off.
+
+Top grid
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - One strap of each net every (um)
+     - Use
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - rails in the band, the channels and the die-edge margins
+   * - M5
+     - 0.12
+     - about 5.4
+     - vertical, beside the slices, with the first and last pair over the middle of the margins' rows
+   * - M6
+     - 0.288
+     - 5.4
+     - horizontal, beside the slices
+   * - M7
+     - 0.16
+     - 5.12
+     - vertical over the whole die, between the reserved tracks, onto the slices' M6 pins
+   * - M8
+     - 1.6
+     - 12.5
+     - horizontal over the whole die
+   * - M9
+     - 1.6
+     - 25
+     - vertical over the whole die, the top's supply pins
+
+The M5 and M6 straps stop at the slices, which use those layers. A die-edge margin that the M7
+pattern misses for a net gets a strap of that net at the free slot nearest its middle, so that no
+repair strap lands on a reserved track. The pattern's last VDD strap on M9 stands 20 um from the east
+edge, so one more stands beside that edge. The connections above M6 set their cut pitch (0.078 um
+for the vias from M6 to M7 and from M7 to M8, 0.114 um from M8 to M9), since pdngen's default arrays
+stand closer than the deck allows.
+
+The top's 2.0% covers the path from M9 down to the slices' pins and to the band's cells. The M7 straps
+take the slice's pattern, one of each net every 5.12 um, which also sets the distance between the top's
+vias on a slice's M6 strap (Slice grid). M8 carries no signals, so its straps stand 12.5 um apart for
+each net, and an M7 strap carries its current at most about 6 um to an M8 strap of its net. The drop
+along a strap between two feeds grows with the square of their distance, so each halving quarters that
+layer's share. The M9 straps stand 25 um apart for each net, so that the chip's supply points, at a 50
+um pitch per net, land on every other strap of their net. The project's own drop check, with each
+slice's current at the top's vias onto its pins, measured the effect of each pitch on t14's routed
+database with t14's power (run t15, estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - ``VDD`` (%)
+     - ``VSS`` (%)
+   * - t14 as built, M7 every 10.75 um, M8 every 25 um
+     - 1.81
+     - 1.99
+   * - M7 every 5.12 um
+     - 1.20
+     - 1.46
+   * - M7 every 10.24 um, M8 every 12.5 um
+     - 1.06
+     - 1.20
+   * - M7 every 5.12 um, M8 every 12.5 um (the grid now)
+     - 0.81
+     - 0.91
+   * - the grid now on the band at 50%, at global route (t15e)
+     - 0.88
+     - 1.01
+
+The worst drop in each is on ``VSS`` in the band, in the channel between the round-key SRAMs or at
+their vias. With r10's 0.76% on ``VSS`` in the slice, the two levels come to about 1.8% of the 3%,
+though no top has been built on r10's views yet.
+
+The denser M7 straps cost M7 over the slices, where the top's signals have no other layer and the key
+broadcast to slices 0 and 3 crosses the next slice. The global router already counts the reserved
+tracks and the straps as obstructions, so M7's layer adjustment is 0.15 in place of the platform's
+0.25. At 0.25 a short global route of the band at 50% overflowed by 797 over slice 1, and at 0.15 it
+had no overflow (run t15).
+
+Sign-off holds every M9 strap at the supply over its whole length, so the drop from the chip's supply
+points along M9 is not in the top's figure and comes out of the chip's share. Sign-off also joins each
+slice's whole current to the middle of each of the slice's supply pins, so at the top the project's
+own check stands beside its figure (integration notes, Power).
 
 Manufacturability rules
 -----------------------
@@ -383,5 +734,6 @@ and padding on every qualifying cell.
 Threshold voltage
 -----------------
 
-Flops and clock buffers are LVT. SLVT is allowed on at most 28% of the instances of each level, counted
-by the project's own script. RVT is used for leakage recovery.
+Flops and clock buffers are LVT, except the slice's trunk above its first branch level, which is
+SLVT. Synthesis and repair may use LVT, RVT and SLVT. SLVT is allowed on at most 28% of the instances
+of each level, counted by the project's own script, and run r10 has 14.6%.
