@@ -280,11 +280,11 @@ slice also holds 17,604 um2 of SRAM. A run that decided something has a record b
      - `t15 <t15_top_band_trial.rst>`_
    * - r10
      - ``psp_slice``
-     - from synthesis on the current RTL: repeaters every 40 um on the clock trunk, balanced on the platform's clock wire estimate; global route
-     - -27.9 (placement), -24.3 (tree), -35.6 (global route)
-     - -1.6 (placement), -4.2 (global route)
-     - +3.5 (global route)
+     - from synthesis on the current RTL: repeaters every 40 um on the clock trunk, balanced on the platform's clock wire estimate; routed, ECO, GDS
+     - -27.9 (placement), -24.3 (tree), -35.6 (global route), -36.5 (routed, sign-off), -23.6 (ECO, flow)
+     - -1.6 (placement), -4.2 (global route), -2.96 (routed, sign-off), -1.24 (ECO, flow)
+     - +3.5 (global route), -6.6 (routed, sign-off, fast), -3.7 (ECO, flow)
      - 0
-     - not routed
-     - 
+     - 0 (router, routed and ECO)
+     - 10,079 (routed)
      - `r10 <r10_slice_trunk_repeaters.rst>`_
