@@ -3,18 +3,18 @@ psp_slice,bench_hit_latency_cycles,12
 psp_slice,bench_line_gbps,421.8
 psp_slice,bench_random_sizes_gbps,531.6
 psp_slice,bench_sizes_gbps,479.3
-psp_slice,cell_area_um2,12133.9
+psp_slice,cell_area_um2,10138.2
 psp_slice,core_area_um2,59492
 psp_slice,die_area_um2,61662.4
 psp_slice,excepted_endpoints,0
 psp_slice,exceptions,4
-psp_slice,hold_slack_ns,0.004691
+psp_slice,hold_slack_ns,-0.004256
 psp_slice,period_ns,0.943
-psp_slice,power_mw,120.076
-psp_slice,setup_slack_ns,-0.170466
-psp_slice,synth_cells,76466
-psp_slice,timed_endpoints,54722
-psp_slice,wire_length_um,936408
+psp_slice,power_mw,98.9845
+psp_slice,setup_slack_ns,-0.023562
+psp_slice,synth_cells,58828
+psp_slice,timed_endpoints,56738
+psp_slice,wire_length_um,826378
 psp_top,bench_hit_latency_cycles,11
 psp_top,bench_key_cycles,56
 psp_top,bench_line_gbps,415.7
