@@ -1,17 +1,18 @@
 Dawlish-PSP integration notes
 =============================
 
-The chip takes Dawlish-PSP as one hard block, ``psp_top``, 312.336 um wide and 892.080 um high. From
-south to north it holds ``u_slice0`` and ``u_slice1`` (R0), a 54 um band with the key derivation unit,
-its two round-key SRAMs and the registers behind APB, then ``u_slice2`` and ``u_slice3`` (MX). Packets of
-stream ``s`` enter on the west edge in line with ``u_slice<s>`` and leave on the east edge beside it.
-APB comes in on the north edge. The core clock, the core reset, ``scan_en`` and ``scan_mode`` enter on
-the west edge at the band, and the scan ports of each slice lie beside that slice's north edge. The
-supply is taken on M9.
+The chip takes Dawlish-PSP as one hard block, ``psp_top``, 312.336 um wide and 874.800 um high. From
+south to north it holds ``u_slice0`` and ``u_slice1`` (R0), a 36.72 um band with the key derivation
+unit, its two round-key SRAMs and the registers behind APB, then ``u_slice2`` and ``u_slice3`` (MX).
+Packets of stream ``s`` enter on the west edge in line with ``u_slice<s>`` and leave on the east edge
+beside it. APB comes in on the north edge. The core clock, the core reset, ``scan_en`` and
+``scan_mode`` enter on the west edge at the band, and the scan ports of each slice lie beside that
+slice's north edge. The supply is taken on M9.
 
-The figures below come from the top's run t14, which was built and timed on the slice's ECO run r8e.
-Each table names the run that made it, and the tables will be replaced when later runs are recorded.
-Neither level is signed off yet, and the limits that the block still misses are listed at the end.
+The figures below come from the top's run t16, which was built and timed on the views of the slice's
+run r10 after its ECO. This pair is the release build. Each table names the run that made it, and a
+figure that has not been measured on t16 is marked as such. Neither level is signed off yet, and the
+limits that the block still misses are listed at the end.
 
 Outline and pins
 ----------------
@@ -19,7 +20,7 @@ Outline and pins
 Every signal pin sits on the die edge, 0.24 um deep and one minimum wire wide. The pin-order file of
 each level lists every pin with its edge, layer and position in um.
 
-.. list-table:: Pins of ``psp_top`` (t14)
+.. list-table:: Pins of ``psp_top`` (t16)
    :header-rows: 1
 
    * - Ports
@@ -29,11 +30,11 @@ each level lists every pin with its edge, layer and position in um.
    * - ``in<s>_*`` and ``in<s>_ready``
      - west
      - M4
-     - y 2.3 to 200.7 (stream 0), 216.2 to 414.5 (1), 473.2 to 671.6 (2), 687.1 to 885.5 (3)
+     - y 2.3 to 200.7 (stream 0), 216.2 to 414.5 (1), 456.2 to 654.5 (2), 670.0 to 868.4 (3)
    * - ``out<s>_*`` and ``out<s>_ready``
      - east
      - M4
-     - y 2.3 to 200.7 (stream 0), 216.1 to 414.6 (1), 473.2 to 671.7 (2), 687.0 to 885.5 (3)
+     - y 2.3 to 200.7 (stream 0), 216.1 to 414.6 (1), 456.1 to 654.6 (2), 669.9 to 868.4 (3)
    * - ``apb_*``, with ``apb_pclk`` and ``apb_presetn``
      - north
      - M5
@@ -41,15 +42,15 @@ each level lists every pin with its edge, layer and position in um.
    * - ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_mode``
      - west
      - M4
-     - y 442.188, 442.812, 443.436, 444.060
+     - y 433.548, 434.172, 434.796, 435.420
    * - ``scan_in[35:32]``, ``scan_out[35:32]``
      - west, east
      - M4
-     - y 444.5 to 445.7 (in), 443.1 to 444.6 (out)
+     - y 435.9 to 437.1 (in), 434.5 to 436.0 (out)
    * - ``scan_in[8s+7:8s]``, ``scan_out[8s+7:8s]``
      - west, east
      - M4
-     - y 204.6 to 212.3 (slice 0), 418.1 to 421.6 (1), 466.1 to 469.6 (2), 675.5 to 683.1 (3)
+     - y 204.6 to 212.3 (slice 0), 418.1 to 421.6 (1), 448.9 to 452.3 (2), 658.2 to 665.9 (3)
    * - ``VDD``, ``VSS``
      - over the block
      - M9
@@ -62,204 +63,90 @@ Clock and insertion delay
 -------------------------
 
 ``core_clk`` is the block's only fast clock. Its trunk nets run on M6 and M7 at the top and on M5 and
-M6 inside a slice, and it reaches 51,614 registers and 58 SRAM clock pins, those of the four slices
-included. ``apb_pclk`` reaches the top's 328 APB-domain registers. The block has no clock output and
-no generated clock.
+M6 inside a slice. In t16 with r10 it reaches 51,625 registers and 58 SRAM clock pins, those of the
+four slices included, and ``apb_pclk`` reaches the top's 328 APB-domain registers. The block has no
+clock output and no generated clock.
 
 The parser and the GCM engines are balanced to the block's insertion delay, so the chip needs the
-clock arrival at the registers behind each group of ports. The table gives it from the ``core_clk``
-or ``apb_pclk`` pin, in ps, at the slow (SS) and fast (FF) corners with the 5% derates of the
-constraints. Earliest is the early arrival and latest the late one, and the spread is the latest
-minus the earliest late arrival, the way the flat timing check measures skew. Streams 0 and 3 (the
-outer slices) agree to within 1 ps, as do streams 1 and 2, so each pair shares a row.
+clock arrival at the block's registers. The flat timing check (``make flat-timing``) times the routed
+netlists of both levels with their extracted parasitics as one design, and measures the arrival at
+every ``core_clk`` register and SRAM from the ``core_clk`` pin. The table gives it in ps at the slow
+(SS) and fast (FF) corners with the 5% derates of the constraints. Earliest is the early arrival and
+latest the late one, and the spread is the latest minus the earliest late arrival, the way the check
+measures skew. The figures are the same in ``func`` and ``shift``.
 
-.. list-table:: Clock arrival by port group, t14 with r8e, flat
+.. list-table:: Clock arrival, t16 with r10, flat
    :header-rows: 1
 
-   * - Ports
-     - Registers
+   * - Sinks
+     - Count
      - SS earliest
-     - SS mean
      - SS latest
      - SS spread
      - FF earliest
-     - FF mean
      - FF latest
      - FF spread
-   * - ``in<s>_*`` inputs, streams 0 and 3
-     - 528
-     - 561
-     - 620
-     - 738
-     - 93
-     - 385
-     - 431
-     - 528
-     - 86
-   * - ``in<s>_*`` inputs, streams 1 and 2
-     - 528
-     - 586
-     - 646
-     - 764
-     - 92
-     - 391
-     - 436
-     - 534
-     - 86
-   * - ``out<s>_ready``, streams 0 and 3
-     - 986
-     - 566
-     - 633
-     - 729
-     - 78
-     - 388
-     - 438
-     - 515
-     - 69
-   * - ``out<s>_ready``, streams 1 and 2
-     - 986
-     - 591
-     - 659
-     - 756
-     - 78
-     - 393
-     - 443
-     - 520
-     - 69
-   * - ``in<s>_ready``, streams 0 and 3
-     - 1
-     - 572
-     - 616
-     - 660
-     - 1
-     - 396
-     - 426
-     - 457
-     - 1
-   * - ``in<s>_ready``, streams 1 and 2
-     - 1
-     - 597
-     - 642
-     - 687
-     - 0
-     - 402
-     - 432
-     - 462
-     - 0
-   * - ``out<s>_*`` outputs, streams 0 and 3
-     - 979
-     - 566
-     - 633
-     - 699
-     - 49
-     - 388
-     - 438
-     - 488
-     - 42
-   * - ``out<s>_*`` outputs, streams 1 and 2
-     - 979
-     - 591
-     - 659
-     - 726
-     - 48
-     - 393
-     - 443
-     - 493
-     - 42
-   * - ``scan_in[31:0]``
-     - 32
-     - 568
-     - 647
-     - 749
-     - 96
-     - 390
-     - 442
-     - 513
-     - 65
-   * - ``scan_out[31:0]``
-     - 32
-     - 570
-     - 651
-     - 798
-     - 144
-     - 392
-     - 447
-     - 567
-     - 117
-   * - ``scan_in[34:32]``, ``scan_out[34:32]``
-     - 6
-     - 629
-     - 680
-     - 738
-     - 26
-     - 389
-     - 422
-     - 462
-     - 22
-   * - the top's own ``core_clk`` registers and its two SRAMs
-     - 2,444
-     - 627
-     - 683
-     - 750
-     - 40
-     - 387
-     - 424
-     - 469
-     - 32
    * - every ``core_clk`` register and SRAM
-     - 51,672
-     - 497
-     - 646
-     - 872
-     - 296
+     - 51,683
+     - 492
+     - 719
+     - 153
      - 339
-     - 439
-     - 633
-     - 241
-   * - every ``apb_pclk`` register, the APB ports and chain 35 included
-     - 328
-     - 253
-     - 275
-     - 299
-     - 11
-     - 173
-     - 190
-     - 207
-     - 11
+     - 490
+     - 103
 
-The whole-block rows are the figures of the flat timing check (``make flat-timing``) on the same
-databases. The rows by port group come from a query in the same flat set-up, the routed netlists of
-both levels with their extracted parasitics, that collects the registers in the fan-out of each input
-group and the fan-in of each output group. That query is not part of ``make flat-timing`` yet.
+The arrival at the registers behind each group of ports, its mean, and the arrival of ``apb_pclk``
+have not been measured on t16. They come from a query in the same flat set-up that is not part of
+the flat timing check.
 
 The specification allows at most 600 ps from the ``core_clk`` pin to any flop or SRAM and 100 ps of
-skew, both measured flat. t14 with r8e misses both at the slow corner, where the slices' registers
-reach 872 ps, and its latest insertion at the fast corner is 633 ps. Most of the spread lies inside
-the slices, whose own tree spreads by 268 ps at the slow corner. Until the block meets the limit, the
-chip should balance its engines to the arrival in the table rather than to 600 ps.
+skew, both measured flat. t16 with r10 misses both at the slow corner, where the latest register,
+in the key cache of ``u_slice2``, is reached at 719 ps with 153 ps of spread. At the fast corner the
+latest insertion is 490 ps, within the limit, but the spread of 103 ps is 3 ps over it. Most of the
+spread lies inside the slices. The slice's own tree (r10 after its ECO) reaches its registers 318 to
+421 ps after the slice's clock pin with 104 ps of skew at the slow corner, and 212 to 296 ps after it
+with 83 ps at the fast corner. Until the block meets the limit, the chip cannot balance its engines
+to 600 ps, and the arrival by port group that it would use instead has still to be measured on t16.
 
 Port budgets
 ------------
 
 Each level has one SDC, and the hand-off gives it written out for each mode. Every budget counts from
-the mean clock arrival at the top's own registers of the port's clock, not from the clock pin, since
-the constraints set each input and output delay against the register nearest that mean.
+the mean clock arrival at the top's own registers of the port's clock, not from the clock pin. The
+constraints set each input and output delay against the register nearest that mean, so the timing
+counts from that register's own arrival, with the derates of the constraints.
 
-.. list-table:: Reference arrival of the port budgets, t14 sign-off (ps)
+.. list-table:: Reference arrival of the port budgets, t16 sign-off (ps)
    :header-rows: 1
 
-   * - Clock
+   * - Clock and arrival
      - SS
      - TT
      - FF
-   * - ``core_clk``
-     - 683
-     - 517
-     - 424
-   * - ``apb_pclk``
-     - 275
-     - 219
-     - 190
+   * - ``core_clk``, mean over the top's registers
+     - 604
+     - 459
+     - 378
+   * - ``core_clk``, late arrival at the reference register
+     - 643
+     - 488
+     - 402
+   * - ``core_clk``, early arrival at the reference register
+     - 565
+     - 429
+     - not reported
+   * - ``apb_pclk``, mean over the top's registers
+     - 265
+     - 209
+     - 180
+   * - ``apb_pclk``, late arrival at the reference register
+     - 282
+     - 223
+     - 192
+
+The late arrival sets the setup side of a budget and the early arrival the hold side. The sign-off
+reports of t16 print no early arrival at the fast corner and none for ``apb_pclk``, so those
+figures are not given here.
 
 .. list-table:: Outside delay of each port (ps)
    :header-rows: 1
@@ -297,12 +184,12 @@ the constraints set each input and output delay against the register nearest tha
      - 425, 0
      - 5,000, 0
 
-As an example, at the slow corner a packet input must be stable at its pin 683 + 380 = 1,063 ps after
-the ``core_clk`` edge at the block's clock pin, and at the fast corner it must not change until 424 ps
-after that edge. A packet output is stable at its pin 683 + 943 - 425 = 1,201 ps after the edge that
-launched it at the slow corner, and it does not change until 424 ps after that edge at the fast
-corner. If the chip's engines stand at 600 ps at the slow corner, their registers are 83 ps ahead of
-the reference, and those 83 ps come out of the 380 ps of an input and the 425 ps of an output.
+As an example, at the slow corner a packet input must be stable at its pin 643 + 380 = 1,023 ps after
+the ``core_clk`` edge at the block's clock pin, and it must not change until 565 ps after that edge.
+A packet output is stable at its pin 643 + 943 - 425 = 1,161 ps after the edge that launched it, and
+it does not change until 565 ps after that edge. If the chip's engines stand at 600 ps at the slow
+corner, their registers are 43 ps ahead of the reference, and those 43 ps come out of the 380 ps of
+an input and the 425 ps of an output.
 
 ``core_rst_n`` and ``apb_presetn`` have no budget of this kind. Each reaches only its synchronizer,
 within one period of its clock, and has no hold check. ``scan_en`` and ``scan_mode`` are held by case
@@ -338,7 +225,7 @@ The chains are stitched in the layout, one clock domain per chain, so no chain n
 Each slice has eight chains on ``core_clk``, and the top adds three on ``core_clk`` and one on
 ``apb_pclk``.
 
-.. list-table:: Scan chains (slice r8e, top t14)
+.. list-table:: Scan chains (slice r10, top t16)
    :header-rows: 1
 
    * - Chains
@@ -352,7 +239,7 @@ Each slice has eight chains on ``core_clk``, and the top adds three on ``core_cl
    * - 32, 33, 34
      - ``scan_in[34:32]``, ``scan_out[34:32]``
      - ``core_clk``
-     - 813, 813, 814
+     - 817, 817, 817
    * - 35
      - ``scan_in[35]``, ``scan_out[35]``
      - ``apb_pclk``
@@ -385,8 +272,7 @@ The chain order of each level is written by the flow beside its routed database
 (``psp_top_scan_chains.tsv`` and ``psp_slice_scan_chains.tsv``: chain, position, clock and register,
 position 0 being the register that ``scan_in`` drives).
 
-A shift simulation of t14's netlist with r8e's passes through all 36 chains. No capture mode is
-constrained or timed, and no test patterns have been generated.
+A shift simulation of t16's netlist with r10's passes through all 36 chains (release run). No capture mode is constrained or timed, and no test patterns have been generated.
 
 Power
 -----
@@ -399,13 +285,15 @@ so the chip's supply points, at a 50 um pitch per net, land on every other strap
 database also marks the ends of the M1 and M2 rails and of the M6 and M8 straps at the die edge as
 pins of the same nets. They are not feed points, and no figure below counts on them.
 
-Below M9 the grid has M8 straps of the same width and pitch running east to west, M7 straps 0.16 um
-wide between the reserved tracks with one of each net every 10.752 um, M5 and M6 straps in the band,
-the channels and the die-edge margins, and M1 and M2 rails. The M7 straps feed each slice through
-its supply pins, M6 straps across the slice's width.
+Below M9 the grid has M8 straps 1.6 um wide running east to west, one of each net every 12.5 um, M7
+straps 0.16 um wide between the reserved tracks with one of each net every 5.12 um, M5 and M6 straps
+in the band, the channels and the die-edge margins, and M1 and M2 rails. The M7 straps feed each
+slice through its supply pins. These are M6 straps across the slice's width, three tracks (0.16 um)
+wide between the slice's reserved M6 tracks, with one of each net every 5.12 um, the same pitch as
+the top's M7 straps.
 
-The block draws 497.8 mW at the typical corner on the bench's workload (t14 sign-off), about 0.71 A
-at 0.70 V. That counts each slice at the 120.1 mW of its own run (r8e) and each SRAM at what its
+The block draws 412.9 mW at the typical corner on the bench's workload (t16 sign-off), about 0.59 A
+at 0.70 V. That counts each slice at the 98.98 mW of its own run (r10) and each SRAM at what its
 Liberty gives plus the specification's figure (2.0 mW a 256x128, 0.8 mW a 256x34, 1.0 mW a 128x64).
 The SRAMs' models are not silicon figures, so the power and the drop are estimates.
 
@@ -424,29 +312,33 @@ chip's share of its budget.
      - Run and source
    * - slice
      - 1.0
-     - 1.28
-     - 1.57
-     - r8e, sign-off
+     - 0.717
+     - 0.771
+     - r10, sign-off
    * - top, with each slice's current at the top's vias onto its pins
      - 2.0
-     - 1.81
-     - 1.99
-     - t14, the project's IR check
+     - 0.889
+     - 1.018
+     - t16, the project's IR check
    * - top, as sign-off solves it
      - 2.0
-     - 34.07
-     - 11.95
-     - t14, sign-off
-   * - both levels, worst drops added
+     - 4.22
+     - 2.64
+     - t16, sign-off
+   * - both levels, the sign-off figures added
      - 3.0
-     - 3.09
-     - 3.56
-     - r8e and t14
+     - 4.94
+     - 3.41
+     - r10 and t16, sign-off
 
-Sign-off joins each slice's whole current to the middle of each of its one-track supply pins, so its
-figure at the top is the drop along those pins, not the grid's. That fault of the drop solver is
-listed among the open items, and the project's own check stands in for it. Even so, the slice misses
-its share, and the worst drops of the two levels add up to more than 3%.
+Sign-off joins each slice's whole current to the middle of each of its supply pins, so its figure at
+the top includes the drop along those pins from the top's nearest via to that point, and not only
+the grid's. The worst drop of t16 lies at that point on both nets, in the middle of ``u_slice1`` on
+``VDD`` and of ``u_slice0`` on ``VSS``. That fault of the drop solver is listed among the open items.
+The project's own check, which places each slice's current at the top's vias onto its pins and so
+stands in for sign-off at the top, reads 0.889% on ``VDD`` and 1.018% on ``VSS`` for t16. With the
+slice's 0.717% and 0.771% in r10, the two levels then take 1.61% and 1.79% of the 3%. By sign-off's
+figure the top misses its 2.0% on both nets.
 
 Routing over the block
 ----------------------
@@ -456,13 +348,13 @@ alone. The chip must place nothing inside the outline. It may route its own buse
 only on the reserved M7 tracks, because each of the other M7 tracks may carry the block's wires or
 straps, and M8 and M9 over the block are the block's grid.
 
-.. list-table:: Reserved M7 tracks (t14)
+.. list-table:: Reserved M7 tracks (t16)
    :header-rows: 1
 
    * - Item
      - Value
    * - direction
-     - north to south, over the whole height of the die (0 to 892.080 um)
+     - north to south, over the whole height of the die (0 to 874.800 um)
    * - centres
      - x = 0.016 + 0.256 k um, k = 0 to 1,219 (every fourth M7 track from the first)
    * - number
@@ -474,10 +366,10 @@ straps, and M8 and M9 over the block are the block's grid.
 
 A chip wire on a reserved track must therefore have the minimum width and lie on the track's centre.
 It can change layer only outside the outline, since M6 below and M8 above belong to the block. The
-block's database holds a routing obstruction on each reserved track, and the project's layout check
-finds no wire of the block on any of them (t14). The block's LEF abstract is written with every layer
-that the block uses blocked over the whole outline, M7 included, so these tracks have to be opened
-in the chip's view of the block before its router can use them.
+block's database holds a routing obstruction on each reserved track. The project's layout check
+counts the block's wire on these tracks. It found none in t14 and none in t16. The block's LEF abstract is written with every layer that the block uses blocked over the
+whole outline, M7 included, so these tracks have to be opened in the chip's view of the block before
+its router can use them.
 
 No halo around the block has been defined. Inside the slices every fourth M6 track is kept free in
 the same way, but M6 lies below the top's own wiring and is not open to the chip.
@@ -486,7 +378,9 @@ Hand-off
 --------
 
 ``make handoff`` gathers the views of both levels under ``build/handoff``, one folder per level, with
-a list of the SHA-256 checksums of every file. Each folder holds:
+a list of the SHA-256 checksums of every file, and reads every view back once. The views of the
+release, ``psp_slice`` from r10 after its ECO and ``psp_top`` from t16, pass that read-back. Each
+folder holds:
 
 .. list-table::
    :header-rows: 1
@@ -494,7 +388,7 @@ a list of the SHA-256 checksums of every file. Each folder holds:
    * - View
      - Contents
    * - routed database
-     - the level's final OpenDB database (``psp_slice`` from r8e, ``psp_top`` from t14)
+     - the level's final OpenDB database
    * - GDS
      - the level's layout, the top's with the slices' merged in; the SRAMs are black boxes
    * - LEF
@@ -517,15 +411,18 @@ of those paths are estimates.
 Open items
 ----------
 
-The design is not signed off. These misses of t14 with r8e touch the chip directly:
+The design is not signed off. These misses of t16 with r10 touch the chip directly:
 
 - Insertion delay and skew are over their limits, as given under Clock and insertion delay.
-- Setup at the slow corner misses at the top by 37 ps inside the key derivation, by 23 ps on
-  ``in<s>_valid`` and ``out<s>_ready`` of streams 0 and 3, and by 81 ps at ``scan_out[18]`` in the
-  functional mode, behind the slice's own ``scan_out[2]``. Inside a slice it misses by 170 ps. Hold
-  is met at every corner in sign-off. Flat timing reads -24 ps of hold at the slow corner at
-  ``scan_in[34]``, whose input delay there counts from the mean arrival over every register, the
-  slices' included.
-- The slice misses its 1.0% of IR drop, and the top's sign-off figure rests on the drop solver's
-  fault described under Power.
-- Slew is over its limit on 28 pins of the top at the slow corner and on 75 to 83 pins of a slice.
+- Sign-off times the top on the slice's timing models and meets setup by 9.3 ps at the slow corner
+  and hold by 4.2 ps at the fast corner. Inside a slice (r10) setup misses by 23.6 ps at the slow
+  corner, from a tag SRAM's read through the tag compare into the miss tracker, and hold misses by
+  4.3 ps at the fast corner on one scan link in the hold buffer. Flat timing reads the same two
+  misses inside ``u_slice1``. It also reads -3.2 ps of hold at the slow corner at ``scan_in[34]``,
+  whose input delay there counts from the mean arrival over every register, the slices' included
+  (543 ps, where the capturing register of the top stands at 656 ps).
+- By sign-off the top misses its 2.0% of IR drop on both nets, and that figure rests on the drop
+  solver's fault described under Power. The slice meets its 1.0%.
+- Slew is over its limit on 28 pins of the top at the slow corner, the worst at 0.419 ns against
+  0.32 ns, and on 38 to 45 pins of a slice, depending on the corner.
+- ``scan_out[34]`` is driven straight from the last register of its chain, with no buffer between.

@@ -288,3 +288,13 @@ slice also holds 17,604 um2 of SRAM. A run that decided something has a record b
      - 0 (router, routed and ECO)
      - 10,079 (routed)
      - `r10 <r10_slice_trunk_repeaters.rst>`_
+   * - t16
+     - ``psp_top``
+     - from synthesis in the release run, on r10's views after its ECO: the band at 50%, routed, GDS, whole sign-off
+     - -120.8 (placement), +0.16 (global route), -0.9 (routed, flow), +9.3 (routed, sign-off)
+     - -2.8 (placement), 0 (global route)
+     - +4.2 (routed, sign-off)
+     - 0
+     - 0 (router), DRC and LVS pass
+     - 3,949 (routed)
+     - `t16 <t16_top_release_build.rst>`_, `release 1.0 <release_1.0.rst>`_
