@@ -1,21 +1,21 @@
 Release 1.0
 ===========
 
-Release 1.0 is the commit tagged ``release-1.0``. Its design figures come from one ``make signoff`` run from a clean
-checkout and ``make handoff`` on its result. The checkout's build folder was the content-keyed one of
-the earlier runs, so every stage whose inputs had not changed was taken as built: the slice r10 with
-its ECO (``r10_slice_trunk_repeaters.rst``). The top was built from synthesis in the run (t16,
-``t16_top_release_build.rst``).
+Release 1.0 is the commit tagged ``release-1.0``. Its design figures come from one ``make signoff`` run
+from a clean checkout and ``make handoff`` on its result. The checkout's build folder was the
+content-keyed one of the earlier runs, so every stage whose inputs had not changed was taken as built:
+the slice r10 with its ECO (``r10_slice_trunk_repeaters.rst``). The top was built from synthesis in the
+run (t16, ``t16_top_release_build.rst``).
 
 What ran
 --------
 
 ``make signoff THREADS=8`` on a clean checkout of commit cd0efcb, from 07:28 to 11:13 UTC. It ended
-with status 2, since own checks failed (below). The
-slice's stages were up to date. Its timing views were written from the ECO's database, one corner a
-session, and its whole sign-off run went beside the top's flow. Before the top's sign-off run started,
-the checkout was brought to commit d6ca6ab, which changed only ``signoff/pending`` (the top's outline
-row dropped), ``runs/`` and the documents. ``make handoff`` then ran on the same build.
+with status 2, since own checks failed (below). The slice's stages were up to date. Its timing views
+were written from the ECO's database, one corner a session, and its whole sign-off run went beside the
+top's flow. Before the top's sign-off run started, the checkout was brought to commit d6ca6ab, which
+changed only ``signoff/pending`` (the top's outline row dropped), ``runs/`` and the documents.
+``make handoff`` then ran on the same build.
 
 .. list-table::
    :header-rows: 1
@@ -53,16 +53,18 @@ row dropped), and ``signoff run --release`` ran on each level against the renewe
 ::
 
    SIGNOFF FAIL psp_slice (not signed off): 26 passed; failed: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL psp_top (not signed off): 27 passed; failed: ir, electrical, levels; not applicable: frozen, antenna, rebuilt, faults
 
-The slice's ``record`` passes there against the renewed figures. The top's ``--release`` run was
-still going when this record was written; its verdict follows below once it has ended.
+``record`` passes on both against the renewed figures, and the top's ``slack`` passes. What fails is
+what the pending list holds, and nothing else.
 
 What passed
 -----------
 
 On both levels: lock, design, bench, coverage, mutants, gate simulation of the synthesised and final
 netlists, size, equivalence, RTL against the netlist, structure, crossings, placement, macros, grid,
-routing, power, DRC, LVS, corners, parasitics, SDC, constraints, exceptions and the outline goals. The
+routing, power, DRC, LVS, corners, parasitics, SDC, constraints, exceptions and the outline goals. At
+the top sign-off ran the DRC deck on 564 of the die's 2,816 windows, as it draws them. The
 slice's IR drop (0.717% on VDD, 0.771% on VSS against 1.0%) and the top's slack and clocks pass. The
 hand-off views of both levels were written and each read back (``handoff_check: psp_slice: PASS``,
 ``psp_top: PASS``), with a checksum list of 26 files.

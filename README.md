@@ -25,7 +25,7 @@ and `make handoff` on its result.
 
 - The slice, run r10 with its ECO (`runs/r10_slice_trunk_repeaters.rst`): SIGNOFF FAIL in the release run, 25 checks passed (DRC, LVS, IR drop, power, equivalence, gate simulation, mutants and the rest); failed on `record` alone, whose figures were r8e's and are now renewed; open on slack (setup -23.6 ps, hold -4.3 ps), clocks (port skew 60.0 ps) and electrical (slew on 38 to 45 pins).
 - The top, run t16 on r10's views (`runs/t16_top_release_build.rst`): SIGNOFF FAIL in the release run, 25 checks passed, setup (+9.3 ps) and hold (+4.2 ps) included; failed on `record` (t14's figures, now renewed) and on `slack` only through a pending row that no longer applied (dropped); open on IR drop (the `tool:` row), electrical (slew on 28 pins, `scan_out[34]` without a buffer) and levels (the slice is not passed).
-- `signoff run --release` on both levels: the slice's is SIGNOFF FAIL (26 passed, `record` among them against the renewed figures; failed: slack, clocks, electrical), as it must be while rows are pending; the top's is recorded in `runs/release_1.0.rst`.
+- `signoff run --release` on both levels: the slice's is SIGNOFF FAIL (26 passed, `record` among them against the renewed figures; failed: slack, clocks, electrical), as it must be while rows are pending; the top's is SIGNOFF FAIL (27 passed, `slack` and `record` among them; failed: ir, electrical, levels). What fails is what the pending list holds.
 
 The block holds about 59,000 cells a slice at synthesis, against the requirements' estimate of 27,000,
 because of the 512-bit datapath's scan flops and multiplexers (the plan gives the count by unit);
