@@ -10,7 +10,7 @@ SLICE_RESULTS := build/psp_slice/results/asap7/psp_slice/eco
 # The slice's share of the insertion delay and skew (the plan's clock budget)
 SLICE_CLOCK_PS := 350
 SLICE_SKEW_PS  := 50
-TOP_RESULTS   := build/psp_top/results/asap7/psp_top/base
+TOP_RESULTS   := build/psp_top/results/asap7/psp_top/eco
 
 .PHONY: all ci ci-bench ci-flow test-model bench-slice bench-top early-slice early-top check-floorplan \
         model slice top signoff own-checks check-cases flat-timing handoff pin-orders clean
@@ -113,6 +113,8 @@ top-grt: top-cts
 top-route: top-grt
 
 # The slice's last repairs are an ECO on its routed database, and its views come from the ECO.
+# The build takes one round. Later rounds on the routed result of the first (ECO_ROUNDS, with
+# margins by round) were tried on r10 and are not part of it (runs/r10_slice_eco_rounds.rst).
 slice-eco: slice-finish
 	flow/stage.sh psp_slice eco GDS_ALLOW_EMPTY='fakeram.*'
 
@@ -121,7 +123,13 @@ slice: $(addprefix slice-,$(STAGES)) slice-eco
 slice-abstract: slice-eco
 	ABSTRACT_SOURCE=eco flow/stage.sh psp_slice abstract
 
-top: slice slice-abstract $(addprefix top-,$(STAGES))
+# The top's last repairs are an ECO on its routed database too (flow/psp_top/config.mk). The
+# resizer counts the slices into the top's utilization (90% of its core), so its growth limit is
+# set above that.
+top-eco: top-finish
+	flow/stage.sh psp_top eco GDS_ALLOW_EMPTY='fakeram.*' ECO_MAX_UTILIZATION=99
+
+top: slice slice-abstract $(addprefix top-,$(STAGES)) top-eco
 
 
 # Sign-off: the command's whole run on each level, then the project's own checks. A failing

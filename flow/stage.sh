@@ -100,6 +100,15 @@ key=$( {
   done
 } | sha256sum | cut -d' ' -f1)
 
+# STAGE_RENEW_KEY=1 stores the key for the result as it stands, without running the stage: only
+# for a change to this script that leaves the stage's own commands as they were.
+if [[ -n ${STAGE_RENEW_KEY:-} ]]; then
+  [[ -f $results/$result ]] || { echo "stage.sh: $level $stage has no result to keep" >&2; exit 1; }
+  echo "$key" > "$keys/$stage"
+  echo "$level $stage: key renewed, not run"
+  exit 0
+fi
+
 if [[ -f $keys/$stage && $(cat "$keys/$stage") == "$key" && -f $results/$result ]]; then
   echo "$level $stage: up to date"
   exit 0
@@ -154,26 +163,64 @@ fi
 
 # The ECO reads the routed database and writes the ECO variant's 6_0_eco_unrouted.odb, whose
 # changed nets are then routed into its 6_1_fill.odb; the flow's own final report and GDS steps
-# run in that variant. ECO_START=route starts again from the first database.
+# run in that variant. With ECO_ROUNDS=N among the arguments the ECO runs N rounds, each on the
+# routed and extracted result of the one before: round r writes the variant eco<r>, the last
+# round the variant eco. ECO_START=route starts again from the last round's first database, and
+# ECO_START=round<r> from round r, on the rounds before it as built.
 if [[ $stage == eco ]]; then
-  eco_results=$work/results/asap7/$level/eco
-  steps="eco eco_route"
-  if [[ ${ECO_START:-} == route ]]; then
-    steps=eco_route
-  else
-    rm -rf "$eco_results" "$work/logs/asap7/$level/eco" "$work/reports/asap7/$level/eco"
-  fi
-  for step in $steps; do
-    flow_make RUN_SCRIPT="$root/flow/scripts/$step.tcl" RUN_LOG_NAME_STEM=$step "$@" run
+  rounds=1
+  for arg in "$@"; do
+    [[ $arg == ECO_ROUNDS=* ]] && rounds=${arg#ECO_ROUNDS=}
   done
-  if [[ ! -s $eco_results/6_1_fill.odb ]]; then
-    echo "stage.sh: the ECO of $level wrote no database" >&2
-    exit 1
-  fi
-  # The scan chains and pins stay those of the routed database.
-  cp "$results"/*.tsv "$eco_results/"
-  targets="do-6_report do-gds"
-  set -- FLOW_VARIANT=eco "$@"
+  first=1
+  [[ ${ECO_START:-} == round* ]] && first=${ECO_START#round}
+  for ((round = first; round <= rounds; round++)); do
+    source_variant=base
+    (( round > 1 )) && source_variant=eco$((round - 1))
+    variant=eco
+    (( round < rounds )) && variant=eco$round
+    eco_results=$work/results/asap7/$level/$variant
+    steps="eco eco_route"
+    if [[ ${ECO_START:-} == route ]]; then
+      steps=eco_route
+      (( round < rounds )) && continue
+    else
+      rm -rf "$eco_results" "$work/logs/asap7/$level/$variant" "$work/reports/asap7/$level/$variant"
+    fi
+    # A later round reads the constraints that the flow wrote beside the routed database.
+    if (( round > 1 )); then
+      cp "$results/6_final.sdc" "$work/results/asap7/$level/$source_variant/6_final.sdc"
+    fi
+    for step in $steps; do
+      # A pin without an access point stops the router (DRT-1231): it is listed for eco_route.tcl,
+      # whose next run takes the wires off that pin's net too, up to five pins.
+      for attempt in 1 2 3 4 5 6; do
+        if flow_make FLOW_VARIANT="$source_variant" ECO_VARIANT="$variant" ECO_ROUND="$round" \
+             RUN_SCRIPT="$root/flow/scripts/$step.tcl" RUN_LOG_NAME_STEM=$step "$@" run; then
+          break
+        fi
+        pin=$(grep -o 'DRT-1231\] Pin [^ ]* does not' "$work/logs/asap7/$level/$source_variant/$step.log" | tail -1 | cut -d' ' -f3)
+        if [[ $step != eco_route || -z $pin || $attempt -eq 6 ]] || grep -qxF "$pin" "$eco_results/eco_route_pins.txt" 2>/dev/null; then
+          echo "stage.sh: $step of round $round of the ECO of $level failed" >&2
+          exit 1
+        fi
+        echo "$pin" >> "$eco_results/eco_route_pins.txt"
+      done
+    done
+    if [[ ! -s $eco_results/6_1_fill.odb ]]; then
+      echo "stage.sh: round $round of the ECO of $level wrote no database" >&2
+      exit 1
+    fi
+    # The scan chains and pins stay those of the routed database.
+    cp "$results"/*.tsv "$eco_results/"
+    flow_make FLOW_VARIANT="$variant" "$@" do-6_report do-gds
+    if [[ ! -s $eco_results/6_final.gds ]]; then
+      echo "stage.sh: round $round of the ECO of $level left no 6_final.gds" >&2
+      exit 1
+    fi
+  done
+  echo "$key" > "$keys/$stage"
+  exit 0
 fi
 flow_make "$@" $targets
 if [[ ! -s $results/$result ]]; then

@@ -4,8 +4,8 @@ patience = 6
 
 [files]
 synth = "build/psp_top/results/asap7/psp_top/base/1_2_yosys.v"
-odb = "build/psp_top/results/asap7/psp_top/base/6_final.odb"
-gds = "build/psp_top/results/asap7/psp_top/base/6_final.gds"
+odb = "build/psp_top/results/asap7/psp_top/eco/6_final.odb"
+gds = "build/psp_top/results/asap7/psp_top/eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -44,10 +44,12 @@ export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 2000
 export SYNTH_ARGS              = -noabc
 export ADDER_MAP_FILE          =
-# No clock gates at the top. With every unit gated, hold repair after the tree stopped at its
-# buffer limit (8,314 buffers, run t3); with the event counters alone gated, their branches
-# came 585 ps after the other registers (1,033 against 448 ps at the slow corner, run t6).
-export SYNTH_GATED_MODULES     = none
+# Clock gates in every unit. Under the stock tree, gates in every unit took hold repair to its
+# buffer limit (8,314 buffers, run t3), and the event counters' gated branches came 585 ps after
+# the other registers (run t6), so t7 to t16 had none. The top's core clock now has the slice's
+# own tree, which clones each gate once for each local cluster of its registers and balances the
+# gated leaves with the others (flow/scripts/clock_tree.tcl).
+export SYNTH_GATED_MODULES     = psp_top psp_kdf psp_key_manager psp_counters
 
 # Floorplan
 # South to north: u_slice0, a channel, u_slice1, the logic band, u_slice2,
@@ -122,11 +124,24 @@ export GPL_TIMING_DRIVEN      = 0
 
 # Clock tree and routing
 export PRE_CTS_TCL           = $(FLOW_SCRIPTS)/cts_pre.tcl
-export SRAM_REGISTER_TREE    = fakeram7_128x64
+# The core clock's tree is the slice's own (flow/scripts/clock_tree.tcl): local clusters of
+# registers and SRAM clock pins, gate copies, four branch levels balanced at the slow corner; the
+# tree builder builds the APB clock's tree alone. The slices' clock pins hang on a spine of
+# their own from the clock pin's buffer (flow/scripts/post_cts.tcl): the stock tree reached them
+# through five to nine stages that crossed the band three times, and the flat insertion delay was
+# 719 ps against 600 (t16 with r10).
+export CLOCK_TREE_PORT       = core_clk
+export CLOCK_TREE_OTHER_NETS = apb_pclk
+export CLOCK_TREE_REPEAT_UM  = 40
+export CLOCK_SPINE_MASTER    = psp_slice
+export CLOCK_SPINE_BUFFER    = BUFx24_ASAP7_75t_SL
+export CLOCK_SPINE_REACH_UM  = 60
 # The top's registers against the slices' clock pins at the fast corner, midway between the
 # slices' latest input hold and earliest clock-to-output in their fast view. A fixed 330 ps,
-# set from the views of r8's tree, was 100 ps late for the routed slice's views (t9).
+# set from the views of r8's tree, was 100 ps late for the routed slice's views (t9). Delay
+# buffers go in front of the register tree or the spine until the lead is met within 10 ps.
 export CLOCK_REGISTER_LEAD_VIEW = $(SLICE_FAST_LIB)
+export CLOCK_LEAD_BUFFER      = BUFx12f_ASAP7_75t_L
 export CLOCK_BALANCE_MASTER   = psp_slice
 export CLOCK_BALANCE_BUFFER   = BUFx24_ASAP7_75t_L
 # The rules, and the slices as CORE cells for global routing alone: the router takes a block's
@@ -150,3 +165,15 @@ export HOLD_SLACK_MARGIN      = 10
 # once routed (t13).
 export SLEW_MARGIN            = 20
 export CAP_MARGIN             = 20
+
+# ECO on the routed database (flow/scripts/eco.tcl), one round: a buffer beside the last flop of
+# each of the top's own scan chains (scan_out[34] met its flop with no buffer in t16, where repair
+# after the tree had removed it), slew repair with the margin above (28 pins over at SS in t16),
+# the trunk's global-route runs below M6 lifted (68 segments in t16). Only the changed nets are
+# routed again: the top's full detailed route takes an hour.
+export ECO_BUFFER_PORTS  = scan_out[32] scan_out[33] scan_out[34] scan_out[35]
+export ECO_PORT_BUFFER   = BUFx4_ASAP7_75t_L
+export ECO_SLEW_MARGIN   = 20
+export ECO_CAP_MARGIN    = 20
+export ECO_SETUP_MARGIN  = 10
+export ECO_ROUTE_ALL     = 0

@@ -5,8 +5,50 @@
 # takes the wires off the nets whose pins changed and writes 6_0_eco_unrouted.odb of the ECO variant;
 # eco_route.tcl routes them. ECO_STOP = repair ends the run after the repairs,
 # with the slack printed, and writes nothing.
+#
+# flow/stage.sh runs it once a round (ECO_ROUND, from 1), on the routed result of the round before.
+# The margins may be lists with one value a round; a round past the list's end takes its last value.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+
+# The design without the flow's copy of the constraints, which are read once below: with both, the
+# input delays that count from a reference register were set twice, and the timer crashed on the
+# first report of the top (ORD-2018 in enqueueRefPinInputDelays, t17).
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db {*}[hier_options] $::env(RESULTS_DIR)/6_final.odb
+if { [file exists $::env(PLATFORM_DIR)/derate.tcl] } {
+  source $::env(PLATFORM_DIR)/derate.tcl
+}
+if { [env_var_exists_and_non_empty LAYER_PARASITICS_FILE] } {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+set ::eco_round 1
+if { [info exists ::env(ECO_ROUND)] } {
+  set ::eco_round $::env(ECO_ROUND)
+}
+# A later round's buffers take its number, so that their names stay apart from the first round's.
+set eco_prefix [expr { $::eco_round > 1 ? "eco$::eco_round" : "eco" }]
+proc eco_value { name { default "" } } {
+  set values $default
+  if { [info exists ::env($name)] } {
+    set values $::env($name)
+  }
+  if { [llength $values] == 0 } {
+    utl::error FLW 943 "eco.tcl: $name is not set."
+  }
+  return [lindex $values [expr { min($::eco_round, [llength $values]) - 1 }]]
+}
+set slew_margin [eco_value ECO_SLEW_MARGIN]
+set cap_margin [eco_value ECO_CAP_MARGIN]
+set setup_margin [eco_value ECO_SETUP_MARGIN]
+set hold_margin [eco_value ECO_HOLD_MARGIN $::env(HOLD_SLACK_MARGIN)]
+# The resizer counts macros into the utilization: the top's slices fill 90% of its core.
+set max_utilization [eco_value ECO_MAX_UTILIZATION 70]
+utl::info FLW 944 "ECO round $::eco_round of [file tail $::env(RESULTS_DIR)]: slew margin $slew_margin%,\
+  setup margin $setup_margin ps, hold margin $hold_margin ps."
 
 set ::clock_tree_built 1
 source $::env(PSP_SDC_FILE)
@@ -47,7 +89,19 @@ foreach net [$block getNets] {
 # The rules' padding before the legalization below, and their routing layers
 source $::env(FLOW_SCRIPTS)/mfg_rules.tcl
 remove_fillers
+# Hardened blocks that the global router must cross on their free top layer are CORE cells for
+# the global router's calls alone, as in the global-route stage (flow/scripts/grt_blocks.tcl); the
+# placer and the detailed router see them as the blocks they are.
+proc eco_block_class { class } {
+  if { [info exists ::env(GRT_OPEN_MASTERS)] } {
+    foreach name $::env(GRT_OPEN_MASTERS) {
+      [[ord::get_db] findMaster $name] setType $class
+    }
+  }
+}
+eco_block_class CORE
 global_route -start_incremental
+eco_block_class BLOCK
 
 # Output ports driven straight by a flop
 foreach port $::env(ECO_BUFFER_PORTS) {
@@ -62,7 +116,7 @@ foreach port $::env(ECO_BUFFER_PORTS) {
   set net [get_nets [[$bterm getNet] getName]]
   insert_buffer -net $net -buffer_cell $::env(ECO_PORT_BUFFER) \
     -location [list [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]] \
-    -buffer_name eco_port_buffer_[regsub -all {[\[\]]} $port _]
+    -buffer_name ${eco_prefix}_port_buffer_[regsub -all {[\[\]]} $port _]
 }
 
 # Input ports that reach a flop with no buffer between
@@ -86,15 +140,122 @@ foreach bterm [$block getBTerms] {
   set box [$bterm getBBox]
   insert_buffer -net [get_nets [$net getName]] -buffer_cell $::env(ECO_PORT_BUFFER) \
     -location [list [expr { [$box xCenter] / 1000.0 }] [expr { [$box yCenter] / 1000.0 }]] \
-    -buffer_name eco_port_buffer_[regsub -all {[\[\]]} [$bterm getName] _]
+    -buffer_name ${eco_prefix}_port_buffer_[regsub -all {[\[\]]} [$bterm getName] _]
+}
+
+# Port registers late on the tree
+# Sign-off holds every register on a port path within 5% of the period of the mean clock arrival.
+# In r10 the latest were 60 ps after the mean at the slow corner (129 of 2,299), under the trunk's
+# longest branches. With ECO_PORT_SKEW_PS set (one value a round; 0 leaves the tree), the port
+# registers later than the mean by more than that at the slow corner move, for each leaf driver, to
+# a copy of it that the leaf driver's parent's own input drives, which takes one stage out of their
+# path. The copy shares the leaf driver's other inputs (a clock gate's enables).
+set skew_limit [eco_value ECO_PORT_SKEW_PS 0]
+if { $skew_limit > 0 } {
+  set clock_name $::env(CLOCK_TREE_PORT)
+  set mean [mean_clock_arrival $clock_name slow]
+  set port_registers [dict create]
+  # Sign-off's functional mode holds scan_en and scan_mode at 0, so the scan ports reach no register.
+  foreach port [all_inputs -no_clocks] {
+    if { [string match scan_* [get_name $port]] } {
+      continue
+    }
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+      dict set port_registers [get_name [get_cells -of_objects $pin]] [get_cells -of_objects $pin]
+    }
+  }
+  foreach port [all_outputs] {
+    if { [string match scan_* [get_name $port]] } {
+      continue
+    }
+    foreach pin [get_fanin -to $port -startpoints_only -flat] {
+      dict set port_registers [get_name [get_cells -of_objects $pin]] [get_cells -of_objects $pin]
+    }
+  }
+  set groups [dict create]
+  set early 0
+  # The timer's names have no escapes, the database's have.
+  dict for {name cell} $port_registers {
+    set inst [sta::sta_to_db_inst $cell]
+    if { $inst eq "NULL" || ![[$inst getMaster] isSequential] } {
+      continue
+    }
+    set clock_iterm [$inst findITerm CLK]
+    if { $clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL" } {
+      continue
+    }
+    set arrival [get_property [sta::find_pin $name/CLK] arrival_max_rise]
+    if { $arrival < $mean - $skew_limit } {
+      incr early
+    } elseif { $arrival > $mean + $skew_limit } {
+      set leaf [[[$clock_iterm getNet] getFirstOutput] getInst]
+      dict lappend groups [$leaf getName] $clock_iterm
+    }
+  }
+  set moved 0
+  set copies 0
+  dict for {leaf_name iterms} $groups {
+    set leaf [$block findInst $leaf_name]
+    set leaf_master [$leaf getMaster]
+    set leaf_clock [$leaf findITerm [expr { [string match ICG* [$leaf_master getName]] ? "CLK" : "A" }]]
+    set parent [[[$leaf_clock getNet] getFirstOutput] getInst]
+    set parent_clock [$parent findITerm [expr { [string match ICG* [[$parent getMaster] getName]] ? "CLK" : "A" }]]
+    if { $parent_clock eq "NULL" || [$parent_clock getNet] eq "NULL" } {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set copy_name ${eco_prefix}_skew_$copies
+    set copy [odb::dbInst_create $block $leaf_master $copy_name]
+    set copy_net [odb::dbNet_create $block ${copy_name}_net]
+    $copy_net setSigType CLOCK
+    foreach input [$leaf getITerms] {
+      set pin_name [[$input getMTerm] getName]
+      if { [$input isInputSignal] && $input ne $leaf_clock && [$input getNet] ne "NULL" } {
+        [$copy findITerm $pin_name] connect [$input getNet]
+      }
+    }
+    [$copy findITerm [[$leaf_clock getMTerm] getName]] connect [$parent_clock getNet]
+    [$copy findITerm [expr { [string match ICG* [$leaf_master getName]] ? "GCLK" : "Y" }]] connect $copy_net
+    $copy setLocation [expr { $sum_x / [llength $iterms] }] [expr { $sum_y / [llength $iterms] }]
+    $copy setPlacementStatus PLACED
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $copy_net
+      incr moved
+    }
+    incr copies
+  }
+  global_connect
+  set latest 0.0
+  dict for {name cell} $port_registers {
+    set pin [sta::find_pin $name/CLK]
+    if { $pin ne "NULL" && $pin ne "" } {
+      set latest [expr { max($latest, [get_property $pin arrival_max_rise]) }]
+    }
+  }
+  utl::info FLW 949 [format "Port registers: %d later than the mean (%.1f ps, slow) by over %s ps moved to %d leaf copies one stage up; %d earlier by over it; latest now %.1f ps with the new nets by wire-load models." \
+    $moved $mean $skew_limit $copies $early $latest]
 }
 
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 report_eco_timing design
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_utilization 70
+# ECO_GATE_CLONING 0 keeps setup repair from copying gates. A round on the routed result of the
+# first placed its copies away from their drivers, judged them by wire-load models, and lost 32 ps
+# on the allocation loop through one of them once routed (r10's second round).
+set setup_args {}
+if { ![eco_value ECO_GATE_CLONING 1] } {
+  lappend setup_args -skip_gate_cloning
+}
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization {*}$setup_args
 report_eco_timing setup
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_utilization 70
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 report_eco_timing hold
 
 # Slew left after repair
@@ -146,7 +307,7 @@ dict for {name net} $slew_nets {
   set x [expr { ($driver_x + $sum_x / $loads) / 2000.0 }]
   set y [expr { ($driver_y + $sum_y / $loads) / 2000.0 }]
   insert_buffer -net [get_nets $name] -buffer_cell BUFx4f_ASAP7_75t_L -location [list $x $y] \
-    -buffer_name eco_slew_buffer
+    -buffer_name ${eco_prefix}_slew_buffer
 }
 utl::info FLW 942 "[dict size $slew_nets] nets over the slew limit got a buffer halfway."
 report_eco_timing slew
@@ -198,7 +359,9 @@ foreach net $changed {
   }
 }
 utl::info FLW 940 "[llength $changed] nets rerouted after the ECO."
+eco_block_class CORE
 global_route -end_incremental
+eco_block_class BLOCK
 
 # Trunk guides below the clock layers
 # Global routing keeps the tree's nets on M5 and M6, except for a few long runs of the upper
@@ -242,6 +405,10 @@ foreach net [$block getNets] {
       continue
     }
     odb::dbGuide_destroy $guide
+    # The router routes the net again along its new guides.
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
     odb::dbGuide_create $net [$tech findRoutingLayer $target] [$tech findRoutingLayer $target] $box 0
     if { [$layer getDirection] eq "HORIZONTAL" } {
       set ends [list [odb::new_Rect [$box xMin] [$box yMin] [expr { [$box xMin] + $gcell }] [$box yMax]] \

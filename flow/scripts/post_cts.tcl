@@ -76,6 +76,57 @@ if { [info exists ::detached_clock_pins] } {
   }
 }
 
+# Spine to the blocks' clock pins
+# The pins that cts_pre.tcl took off the clock net hang on a spine from the clock pin's buffer, which
+# already drives the register tree's root in the middle: a root buffer at the pins' middle drives
+# each pin within CLOCK_SPINE_REACH_UM, and each farther pin through a driver beside that root and
+# a repeater beside the pin, so that the long wire across a block has one load at each end. The
+# stock tree reached the slices' pins through five to nine stages that crossed the band three times
+# (t16). Hung on the clock pin buffer's net beside the register root, the pins and drivers slowed
+# that 156 um net's edge from 90 to 400 ps at placement (trial t17a).
+if { [info exists ::spine_pins] && [llength $::spine_pins] > 0 } {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dbu [$block getDbUnitsPerMicron]
+  set spine_master [$db findMaster $::env(CLOCK_SPINE_BUFFER)]
+  set source_net [[[$block findInst clock_pin_buffer] findITerm Y] getNet]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $::spine_pins {
+    lassign [clock_pin_xy $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set middle_x [expr { $sum_x / [llength $::spine_pins] }]
+  set middle_y [expr { $sum_y / [llength $::spine_pins] }]
+  set spine_root [clock_driver $spine_master clock_spine_root $middle_x $middle_y]
+  [$spine_root findITerm A] connect $source_net
+  set root_net [[$spine_root findITerm Y] getNet]
+  set reach [expr { round($::env(CLOCK_SPINE_REACH_UM) * $dbu) }]
+  set row [expr { round(2.16 * $dbu) }]
+  set far 0
+  foreach iterm $::spine_pins {
+    lassign [clock_pin_xy $iterm] x y
+    if { abs($x - $middle_x) + abs($y - $middle_y) <= $reach } {
+      $iterm connect $root_net
+      continue
+    }
+    set name [regsub -all {[^A-Za-z0-9_]} [[$iterm getInst] getName] _]
+    set driver [clock_driver $spine_master clock_spine_driver_$name $middle_x $middle_y]
+    [$driver findITerm A] connect $root_net
+    # One row from the pin towards the middle, in the channel beside the block: placed on the pin,
+    # the repeater overlapped the block, and legalization took it 153 um along the channel (t17a).
+    set repeater [clock_driver $spine_master clock_spine_repeater_$name $x \
+      [expr { $y + ($middle_y > $y ? $row : -$row) }]]
+    [$repeater findITerm A] connect [[$driver findITerm Y] getNet]
+    $iterm connect [[$repeater findITerm Y] getNet]
+    incr far
+  }
+  detailed_placement
+  utl::info FLW 978 [format "Spine: %d block clock pins, %d of them beyond %.0f um with a driver and a repeater." \
+    [llength $::spine_pins] $far $::env(CLOCK_SPINE_REACH_UM)]
+}
+
 # Port budgets
 # They count from the built tree's mean arrival, so the constraints are read again
 # before timing repair (ORFS has unset SDC_FILE by now).
@@ -87,7 +138,9 @@ estimate_parasitics -placement
 # Each slice's packet ports are timed against the mean arrival of the top's registers, so the
 # four slices' clock pins must meet each other: the tree left them 213 to 325 ps at the fast
 # corner (run t6), wider than the window between their input hold and clock-to-output. Buffers
-# go in front of the earlier pins until each is within 10 ps of the latest.
+# go in front of the earlier pins until each is within 10 ps of the latest at the fast corner.
+# Balanced at the slow corner instead, the spine's pins came out no earlier there (265 against 266 ps)
+# and hold repair took 542 buffers against 317 (t17b).
 if { [info exists ::env(CLOCK_BALANCE_MASTER)] } {
   set block [ord::get_db_block]
   set balance_pins [get_pins -of_objects [get_cells -filter "ref_name == $::env(CLOCK_BALANCE_MASTER)"] -filter "name == core_clk"]
@@ -127,8 +180,12 @@ if { [info exists ::env(CLOCK_BALANCE_MASTER)] } {
     global_connect
     estimate_parasitics -placement
   }
-  utl::info FLW 985 [format "%d buffers in front of the slices' clock pins; latest %.0f ps, the rest within 10 ps (fast)." \
-    $inserted $latest]
+  set spread {}
+  foreach pin $balance_pins {
+    lappend spread [format "%s %.0f/%.0f" [get_full_name $pin] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+  }
+  utl::info FLW 985 [format "%d buffers in front of the slices' clock pins; latest %.0f ps, the rest within 10 ps (fast); slow/fast: %s." \
+    $inserted $latest [join $spread ", "]]
 }
 
 # Register tree against the slices
@@ -169,7 +226,74 @@ if { [info exists ::env(CLOCK_REGISTER_LEAD_VIEW)] } {
   utl::info FLW 987 [format "Slices' latest input hold %.0f ps, earliest clock-to-output %.0f ps (fast view): lead %.0f ps." \
     $latest_hold $earliest_output $::env(CLOCK_REGISTER_LEAD_PS)]
 }
-if { [info exists ::env(CLOCK_REGISTER_LEAD_PS)] } {
+if { [info exists ::env(CLOCK_REGISTER_LEAD_PS)] && [info exists ::spine_pins] } {
+  # With the own tree and the spine, the registers' lead is set by a chain of delay buffers in
+  # front of the register tree's root where it is short, or in front of the spine where it is long,
+  # until it is within 10 ps of CLOCK_REGISTER_LEAD_PS at the fast corner. Each round adds as many
+  # buffers as the gap needs at the delay per buffer that the round before measured.
+  set block [ord::get_db_block]
+  set delay_master [[ord::get_db] findMaster $::env(CLOCK_LEAD_BUFFER)]
+  set source_net [[[$block findInst clock_pin_buffer] findITerm Y] getNet]
+  set added [dict create register 0 spine 0]
+  set step 10.0
+  set previous ""
+  set count 0
+  for { set round 0 } { $round < 20 } { incr round } {
+    estimate_parasitics -placement
+    set pin_sum 0.0
+    foreach iterm $::spine_pins {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set pin_sum [expr { $pin_sum + [get_property $pin arrival_min_rise] }]
+    }
+    set lead [expr { [mean_clock_arrival core_clk fast] - $pin_sum / [llength $::spine_pins] }]
+    if { $previous ne "" && $count > 0 && abs($lead - $previous) > 1.0 } {
+      set step [expr { abs($lead - $previous) / $count }]
+    }
+    set gap [expr { $::env(CLOCK_REGISTER_LEAD_PS) - $lead }]
+    if { abs($gap) <= 10 } {
+      break
+    }
+    set target [expr { $gap > 0 ? "register" : "spine" }]
+    set count [expr { max(1, int(abs($gap) / $step)) }]
+    set previous $lead
+    # The loads of that side of the clock pin buffer's net move behind the new chain: the spine's
+    # drivers, delay buffers and block pins, or the register tree's root and its delay buffers.
+    set moved {}
+    foreach load [$source_net getITerms] {
+      if { ![$load isInputSignal] } {
+        continue
+      }
+      set inst [$load getInst]
+      set spine_side [expr { [[$inst getMaster] getName] eq $::env(CLOCK_SPINE_MASTER)
+                             || [regexp {^clock_(spine|balance|lead_spine)_} [$inst getName]] }]
+      if { $spine_side == ($target eq "spine") } {
+        lappend moved $load
+      }
+    }
+    if { [llength $moved] == 0 } {
+      utl::error FLW 977 "No $target side on the clock pin buffer's net."
+    }
+    lassign [clock_pin_xy [lindex $moved 0]] x y
+    set chain_net $source_net
+    for { set index 0 } { $index < $count } { incr index } {
+      set buffer [clock_driver $delay_master clock_lead_${target}_${round}_$index $x $y]
+      [$buffer findITerm A] connect $chain_net
+      set chain_net [[$buffer findITerm Y] getNet]
+    }
+    foreach load $moved {
+      clock_move $load $chain_net
+    }
+    dict incr added $target $count
+  }
+  if { abs($gap) > 10 } {
+    utl::warn FLW 975 [format "The registers' lead is %.0f ps after 20 rounds, against %.0f ps." $lead $::env(CLOCK_REGISTER_LEAD_PS)]
+  }
+  detailed_placement
+  utl::info FLW 976 [format "%d delay buffers before the register tree, %d before the spine; registers %.0f ps after the slices' pins (fast)." \
+    [dict get $added register] [dict get $added spine] $lead]
+  source $::env(PSP_SDC_FILE)
+  estimate_parasitics -placement
+} elseif { [info exists ::env(CLOCK_REGISTER_LEAD_PS)] } {
   set block [ord::get_db_block]
   set slice_pins [get_pins -of_objects [get_cells -filter "ref_name == psp_slice"] -filter "name == core_clk"]
   set root [lindex [get_cells clkbuf_regs_0_*] 0]
