@@ -199,3 +199,67 @@ before the slice was rebuilt. Figures are from placement estimates at the slow c
      - minor
      - restated; a three-track strap has about 26 ohm there
      - plan, Power
+
+The top's clock tree and gates
+------------------------------
+
+The top's move to the slice's tree builder, with clock gates in every unit, a spine to the slices'
+clock pins and a delay chain for the registers' lead, was reviewed on the trials at global route
+(t17a, t17b) before the top was built. Each finding names the run or check that shows where it
+stands; the figures of t17 are in ``runs/t17_top_own_tree.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The flat insertion delay stays over 600 ps: the slices' pins arrive at 227 to 265 ps at the slow
+       corner and the slice's view adds up to 383 ps, and the near pins' padding, balanced at the fast
+       corner, makes them the latest at the slow one
+     - serious
+     - none that holds; balancing at the slow corner gave the same latest pin and 542 hold buffers
+       (t17b), and the far pins' 232 um across a slice has no room for a buffer. Open
+       (``insertion_delay``)
+     - ``make flat-timing`` on t17
+   * - T2
+     - The lead is set midway between the slice's latest input hold and earliest clock-to-output
+       without the derates on the clock paths the two sides do not share, leaving a few ps of hold on
+       the packet inputs
+     - minor
+     - hold repair after the tree covers what is left (306 buffers)
+     - sign-off ``slack`` (hold) and ``make flat-timing`` on t17
+   * - T3
+     - Delay chains and padding buffers stand side by side, so their nets' hops of a few um are routed
+       below the trunk layers, which the ECO's guide lift does not reach
+     - minor
+     - none; counted by the layout rules (``routed_rules``)
+     - ``scripts/layout_rules.sh`` on t17
+   * - T4
+     - The flow's tree builder took the APB clock's gates as sinks and left each driving about 31
+       registers directly
+     - serious
+     - the nets below those gates are listed for the tree builder, which builds a tree below each
+     - sign-off ``clocks`` and ``electrical`` on t17
+   * - T5
+     - Setup stood at +0.4 ps at global route, with gate copies' enables among the worst endpoints
+     - minor
+     - the ECO repairs setup with 10 ps of margin on the routed parasitics
+     - sign-off ``slack`` on t17
+   * - T6
+     - The lead and balance loops ended without a word when they had not converged
+     - minor
+     - the lead loop warns (``FLW-0975``)
+     - t17, tree stage log
+   * - T7
+     - The slice ECO's step for late port registers takes every input but the scan ports, the reset
+       included, which could be far more registers than sign-off's port registers
+     - minor
+     - compared on r10 after its ECO: the step's set holds 2,377 registers against sign-off's 2,333,
+       and the same 308 of them stand over 47.15 ps; the step itself did not work once routed and
+       is not in the build
+     - ``runs/r10_slice_eco_rounds.rst``

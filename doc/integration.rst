@@ -10,9 +10,15 @@ beside it. APB comes in on the north edge. The core clock, the core reset, ``sca
 slice's north edge. The supply is taken on M9.
 
 The figures below come from the top's run t16, which was built and timed on the views of the slice's
-run r10 after its ECO. This pair is the release build. Each table names the run that made it, and a
-figure that has not been measured on t16 is marked as such. Neither level is signed off yet, and the
-limits that the block still misses are listed at the end.
+run r10 after its ECO. This pair is release 1.0, and these notes describe its hand-off. Each table
+names the run that made it, and a figure that has not been measured on t16 is marked as such. Neither
+level is signed off yet, and the limits that the block still misses are listed at the end.
+
+The build since release 1.0 takes the same slice and a top rebuilt as t17, whose clock tree is the
+slice's own with clock gates in every unit and a spine to the slices' clock pins, and which ends in an
+ECO (``runs/t17_top_own_tree.rst``). Its pins and outline are t16's. Its clock arrival, port budgets,
+power and drop differ from the tables below and are given in that record and in the README; no
+hand-off has been written from t17.
 
 Outline and pins
 ----------------

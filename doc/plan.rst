@@ -492,7 +492,7 @@ parasitics, before any ECO:
 Against r9, the latest sink of r10 is 14 ps earlier and its skew 38 ps smaller, and nine in ten of
 its sinks lie within 57 ps. Still, r10's tree misses the slice's budget by 71 ps at its latest sink,
 and its skew is twice the slice's share. With the top's 200 ps, its latest sink would reach 621 ps
-flat. The last flat measurement is older (Top tree, below).
+flat; the measured flat figures are under Top tree, below.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -512,25 +512,38 @@ time and the skew between its launching register and the gate.
 
 The test enable of every gate and copy is ``scan_en``, so in scan shift every gate is open.
 
-The top has no clock gates. With every unit of the top gated, hold repair after the tree stopped at
-its buffer limit (8,314 buffers, run t3), and with only the event counters gated, their branches still
-came 585 ps after the other registers at the slow corner (run t6), because the tree builder balances
-gated branches coarsely.
+The top gates its clock in every unit as well (``psp_kdf``, ``psp_key_manager``, ``psp_counters`` and
+the logic that synthesis keeps inside ``psp_top``), with the same gate copies under the same tree
+builder. Run t17 has 32 gates on ``core_clk``, with 94 copies, and 9 on ``apb_pclk``. Under the
+flow's tree builder, gates in every unit of the top had taken hold repair to its buffer limit (8,314
+buffers, run t3), and with only the event counters gated their branches came 585 ps after the other
+registers at the slow corner (run t6), because that builder balances gated branches coarsely. Runs t7
+to t16 had no gate at the top.
 
 Top tree
 ~~~~~~~~
 
-The top's tree comes from the flow's tree builder, with its clock wire estimate taken from M6, the
-lower trunk layer. Three steps of ours set it against the slices:
+Since t17 the top's ``core_clk`` tree is built by the slice's script, with the same cluster sizes,
+cells and balancing. The top has 855 ungated sinks and 32 gates, so the tree has 197 leaf drivers
+under four branch levels of fanout 4 (50, 13, 4 and 1 buffers) and 5 repeaters, and its sinks arrive
+at 256 to 280 ps at the slow corner at placement (trial t17a). The flow's tree builder builds the
+``apb_pclk`` tree, with the nets below the APB gates listed so that it builds a tree under each gate
+too. Three steps of ours set the tree against the slices:
 
-- The round-key SRAMs' clock pins leave the clock net before the tree and join the leaf net of the
-  nearest ungated register after it. On the tree builder's macro tree they were clocked at 1,085 ps,
-  against 510 ps for the slices (run t6).
+- The slices' clock pins leave the clock net before the tree and hang on a spine of their own after
+  it. A root buffer (``BUFx24``, SLVT) stands at the pins' middle in the band, on the net of the
+  buffer beside the ``core_clk`` pin, which also drives the register tree's root. It drives the
+  pins of slices 1 and 2, 19 um away, and a driver for each of slices 0 and 3, whose pins are 232 um
+  away across slices 1 and 2. That wire runs on M7, the only layer free over a slice, to a repeater in
+  the channel beside the pin. The flow's tree builder had reached the pins through five to nine
+  stages that crossed the band three times (t16).
 - Buffers (``BUFx24``) go in front of the earlier slices' clock pins until all four are within 10 ps
   of the latest at the fast corner. Each slice's packet ports are timed against the same registers of
-  the top, and the tree left the pins 213 to 325 ps at the fast corner (run t6).
-- Delay buffers leave the chain at the root of the top's register tree until the registers' mean
-  arrival is at most a set lead after the slices' clock pins at the fast corner.
+  the top. Balanced at the slow corner instead, the pins came no earlier there (265 against 266 ps)
+  and hold repair took 542 buffers against 317 (trials t17b and t17a).
+- A chain of delay buffers (``BUFx12f``) goes in front of the register tree's root until the
+  registers' mean arrival is a set lead after the slices' clock pins at the fast corner, within
+  10 ps. Where the lead is too long, the chain goes in front of the spine instead.
 
 The lead follows from the packet ports, which pass from the top's pins to the slices' pins with no
 register between. Their budgets count from the mean clock arrival at the top's registers with a minimum
@@ -538,12 +551,38 @@ delay of 0. A slice's input therefore holds only if the top's registers are cloc
 input's hold time after the slice's clock pin, and a slice's output holds only if they are clocked no
 later than the output's clock-to-output after that pin. The lead is set midway in that window, from the
 latest input hold time and the earliest clock-to-output in the slice's fast timing view. The views of
-r8 gave 187 and 273 ps, which set the lead at 230 ps (run t10).
+r10 give 156 and 261 ps, which set the lead at 208 ps.
 
-The top has not been built on the views of r9 or r10. In run t11, slice 3's clock pin was at 267 ps at
-the slow corner, over the trunk's 200 ps, and the top's registers at 730 ps. Flat timing of t14 with
-r8e read 497 to 872 ps with 296 ps of skew at the slow corner, and 339 to 633 ps with 241 ps at the
-fast corner, against 600 and 100 ps.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - t16 (the flow's tree)
+     - t17a (own tree and spine, trial)
+   * - latest slice clock pin, fast corner (ps)
+     - 188
+     - 156
+   * - latest slice clock pin, slow corner (ps)
+     - 337
+     - 266
+   * - buffers in front of the slices' pins
+     - 8
+     - 12
+   * - lead after the slices' pins, fast corner (ps)
+     - 195
+     - 201
+   * - hold buffers after the tree
+     - 2,023
+     - 317
+   * - setup at the end of global route (ps)
+     - +0.16
+     - +0.43
+
+At t17's tree stage the far pins arrive at 227 ps and the near pins, padded to meet them at the fast
+corner, at 265 ps at the slow corner. The far pins' 232 um across a slice has no room for a buffer,
+so the trunk stays over its 200 ps share. Flat timing of t17 with r10 reads 437 to 661 ps with
+156.6 ps of skew at the slow corner, and 313 to 458 ps with 98.8 ps at the fast corner, against 600
+and 100 ps (t16: 492 to 719 ps and 153 ps, t14 with r8e: 497 to 872 ps and 296 ps).
 
 Other clocks and scan shift
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

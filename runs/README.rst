@@ -298,3 +298,33 @@ slice also holds 17,604 um2 of SRAM. A run that decided something has a record b
      - 0 (router), DRC and LVS pass
      - 3,949 (routed)
      - `t16 <t16_top_release_build.rst>`_, `release 1.0 <release_1.0.rst>`_
+   * - r10, second ECO round
+     - ``psp_slice``
+     - three tries on r10's routed ECO, not in the build: only the changed nets routed; every net routed, with late port registers moved a stage up; the same without gate copies
+     - -87.1 (changed nets, flow), -55.7 (every net, sign-off), -19.3 (no copies, sign-off)
+     - -4.0 (changed nets, flow), -1.05, -0.45 (sign-off)
+     - -24.1, -23.3 (sign-off, fast)
+     - 
+     - 0 (router)
+     - 
+     - `r10 ECO rounds <r10_slice_eco_rounds.rst>`_
+   * - t17a, t17b
+     - ``psp_top``
+     - trials on r10's views: the slice's tree builder with clock gates in every unit, a spine to the slices' pins, a lead chain; t17b balanced at the slow corner; global route
+     - +1.5 (tree), +0.43 (global route, t17a)
+     - 0 (global route)
+     - +10.0 (tree)
+     - 0
+     - not routed
+     - 
+     - `t17 <t17_top_own_tree.rst>`_
+   * - t17
+     - ``psp_top``
+     - from synthesis on r10's views with the flow of t17a; routed, ECO, GDS, whole sign-off
+     - +1.00 (global route), -2.2 (routed, flow), +11.6 (ECO, flow), +7.1 (sign-off)
+     - 0 (global route), 0 (sign-off)
+     - +10.4 (sign-off, fast)
+     - 0
+     - 0 (router, routed and ECO), DRC and LVS pass
+     - 3,714 (routed)
+     - `t17 <t17_top_own_tree.rst>`_
