@@ -16,9 +16,9 @@ level is signed off yet, and the limits that the block still misses are listed a
 
 The build since release 1.0 takes the same slice and a top rebuilt as t17, whose clock tree is the
 slice's own with clock gates in every unit and a spine to the slices' clock pins, and which ends in an
-ECO (``runs/t17_top_own_tree.rst``). Its pins and outline are t16's. Its clock arrival, port budgets,
-power and drop differ from the tables below and are given in that record and in the README; no
-hand-off has been written from t17.
+ECO (``runs/t17_top_own_tree.rst``). Its pins and outline are t16's, and its pin-order files are the
+same as those in ``doc/pins``. Its clock arrival, port budgets, power and drop differ from the tables
+below and are given in that record and in the README.
 
 Outline and pins
 ----------------
@@ -385,8 +385,8 @@ Hand-off
 
 ``make handoff`` gathers the views of both levels under ``build/handoff``, one folder per level, with
 a list of the SHA-256 checksums of every file, and reads every view back once. The views of the
-release, ``psp_slice`` from r10 after its ECO and ``psp_top`` from t16, pass that read-back. Each
-folder holds:
+release, ``psp_slice`` from r10 after its ECO and ``psp_top`` from t16, pass that read-back, and so do
+those of the build since, the same slice with ``psp_top`` from t17 (26 files). Each folder holds:
 
 .. list-table::
    :header-rows: 1

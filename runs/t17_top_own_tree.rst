@@ -174,4 +174,5 @@ and the capturing reference stands at the mean over every register, the slices' 
 against 614 ps). Which part of the difference comes from the view's model of the slice's long
 output wire has not been traced.
 
-Not run on t17: ``signoff run --release`` and ``make handoff``.
+``make handoff`` on t17 with r10 wrote and read back every view of both levels (26 files), with the
+same pin orders as release 1.0. ``signoff run --release`` has not been run on t17.

@@ -34,7 +34,7 @@ rebuilds it with them, and has not been run on this commit.
 
 - The slice, r10 after its ECO: SIGNOFF FAIL in the release run, open on slack (setup -23.6 ps, hold -4.3 ps), clocks (port skew 60.0 ps) and electrical (slew on 38 to 45 pins), with DRC, LVS, IR drop, power, equivalence, gate simulation and mutants passed.
 - The top, t17 after its ECO: SIGNOFF FAIL in its whole run, 26 checks passed (slack with setup +7.1 ps and hold +10.4 ps, clocks with the new gates, DRC, LVS, power, equivalence, gate simulation, mutants and the rest); failed on `record` alone, whose figures were t16's and are now renewed; open on IR drop (the `tool:` row), electrical (slew on 4 pins) and levels (the slice is not passed).
-- `signoff run --release` has not been run on t17.
+- `make handoff` on t17 with r10 wrote and read back every view of both levels (26 files), with the pin orders of `doc/pins`; `signoff run --release` has not been run on t17.
 
 The block holds about 59,000 cells a slice at synthesis, against the requirements' estimate of 27,000,
 because of the 512-bit datapath's scan flops and multiplexers (the plan gives the count by unit);
