@@ -115,8 +115,10 @@ top-route: top-grt
 # The slice's last repairs are an ECO on its routed database, and its views come from the ECO.
 # The build takes one round. Later rounds on the routed result of the first (ECO_ROUNDS, with
 # margins by round) were tried on r10 and are not part of it (runs/r10_slice_eco_rounds.rst).
+# Output ports more than 100 um from their drivers get repeaters (flow/scripts/eco.tcl): the scan
+# chains' last flops stand 181 to 332 um from their north-edge pins (r10).
 slice-eco: slice-finish
-	flow/stage.sh psp_slice eco GDS_ALLOW_EMPTY='fakeram.*'
+	flow/stage.sh psp_slice eco GDS_ALLOW_EMPTY='fakeram.*' ECO_PORT_REPEATER_UM=100
 
 slice: $(addprefix slice-,$(STAGES)) slice-eco
 
@@ -126,8 +128,10 @@ slice-abstract: slice-eco
 # The top's last repairs are an ECO on its routed database too (flow/psp_top/config.mk). The
 # resizer counts the slices into the top's utilization (90% of its core), so its growth limit is
 # set above that.
+# Its output ports take the cells' slew limit, which the flow's repair leaves alone, so each output
+# more than 100 um from its driver gets repeaters there too.
 top-eco: top-finish
-	flow/stage.sh psp_top eco GDS_ALLOW_EMPTY='fakeram.*' ECO_MAX_UTILIZATION=99
+	flow/stage.sh psp_top eco GDS_ALLOW_EMPTY='fakeram.*' ECO_MAX_UTILIZATION=99 ECO_PORT_REPEATER_UM=100
 
 top: slice slice-abstract $(addprefix top-,$(STAGES)) top-eco
 

@@ -57,6 +57,10 @@ if {!([info exists ::timing_view] && $::timing_view)} {
 }
 # The supply ports are left out of the load.
 set_load 3 [concat [all_inputs] [all_outputs]]
+# The cells hold the slew at their inputs within the kit's 320 ps, but an output port has no limit
+# of its own: repair and sign-off left nets of up to 424 um to the die edge at up to 983 ps at the
+# slow corner (t17). The outputs take the cells' limit, which the receiver beyond the port sees.
+set_max_transition 320 [all_outputs]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

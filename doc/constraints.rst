@@ -71,6 +71,17 @@ ps, and the ECO on the routed database takes what is left.
 Every input is driven by a ``BUFx4_ASAP7_75t_R``, except where a timing view is written (below), and
 every input and output carries 3 fF. The supply ports take no load.
 
+The cells' inputs hold their slew within the kit's 320 ps (its ``default_max_transition``), but a port
+has no limit of its own, so neither repair nor sign-off looked at the slew where a net leaves the
+block: in t17 the top's nets of up to 424 um to the die edge reached its output ports at up to
+983 ps at the slow corner. The top's outputs therefore take the cells' limit
+(``set_max_transition 320``), which is what a receiver beyond the port needs. The flow's repair does
+not act on a port's limit (a trial through global route left 135 outputs over it), so the top's ECO
+puts repeaters on every output net whose port stands more than 100 um from its driver, and sign-off
+checks the limit. The slice's file sets no such limit, since a change to it rebuilds the slice from
+synthesis; the slice's ECO puts repeaters on its output nets longer than 100 um, and the flat timing
+check holds every cell input on a net that crosses a slice's edge to 320 ps.
+
 Port budgets and the clock tree
 -------------------------------
 
@@ -231,7 +242,13 @@ A slice's timing view is written from its routed database, one corner a session,
 read from this file and ``::timing_view`` set to 1. The file then sets no driving cell on the inputs,
 because the view would count the driving cell's delay into every arc, on top of the real drivers at the
 top. The clock's source latency is set to 0, since the view would count that too. The top's file
-follows the same rule, so that a view of the top starts its arcs at the top's own pins. The flow's
+follows the same rule, so that a view of the top starts its arcs at the top's own pins.
+The model that OpenSTA writes gives the input pins no slew limit, so neither the top's repair nor its
+sign-off holds the slew at a slice's pins: the key broadcast reached ``u_slice3``'s pins at 566 ps in
+t17. A trial that gave each input pin of the view the cells' 320 ps made the top's repair buffer the
+broadcast to slices 0 and 3 halfway across the slice between, where legalization took the buffers to
+the east margin, 88 um aside, and global routing overflowed there (t18 trial, see the t18 record).
+The views keep no limit, and the flat timing check measures these pins. The flow's
 views, which the top's flow reads, are written in the flow's functional mode, and the hand-off views in
 sign-off's ``func`` mode.
 

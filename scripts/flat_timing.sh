@@ -38,7 +38,8 @@ fi
 
 # Each CHECK that a run must print, once
 expected="slice_instances black_boxes unannotated_drivers partially_annotated_drivers unparsed_annotation_lines
-constraint_problems setup_wns hold_wns sram_clock_pins untimed_clock_sinks inverted_clock_sinks insertion_max skew"
+constraint_problems setup_wns hold_wns boundary_slew_over sram_clock_pins untimed_clock_sinks inverted_clock_sinks
+insertion_max skew"
 
 # Runs
 # FLAT_JOBS runs go side by side and share the THREADS.
@@ -79,7 +80,7 @@ for corner in $corners; do
     if ! problems=$(log_problems "$log" "FLAT TIMING DONE" \
                       '^(FIGURE \S+ \S+|CHECK \S+ (PASS|FAIL) \S+ \S+)$' \
                       '^Warning 1212: \S+/platforms/asap7/lib/NLDM/\S+ line [0-9]+, timing group from output port\.$' \
-                      '^(latest sink \S+, earliest sink \S+|(unannotated|partially annotated) driver \S+|untimed sink \S+|unparsed annotation line: .*|constraint problem: .*)$'); then
+                      '^(latest sink \S+, earliest sink \S+|(unannotated|partially annotated) driver \S+|untimed sink \S+|boundary slew \S+ [0-9.]+|unparsed annotation line: .*|constraint problem: .*)$'); then
       echo "$problems" | sed "s/^/$corner $mode: /"
       failed=1
     fi

@@ -185,6 +185,7 @@ proc stitch_boundary {top_spef slice_spef instances file} {
     }
     if {$part == 0} continue
     incr stitched
+    lappend ::stitched_net_names $name
 
     set caps {}
     set resistors {}
@@ -447,6 +448,52 @@ foreach {kind side} {setup max hold min} {
   figure ${kind}_tns_ps [format %.1f $total]
   check ${kind}_wns [format %.1f $worst] 0 min
 }
+
+# Slew at the pins of the nets that cross a slice's edge
+# Each level's sign-off sees the other half of such a net through a timing view: a slice's output
+# pin shows its driver's slew, not the wire's inside the slice, and a net that drives a slice's
+# input pin ends at that pin. Here both halves are one network, so each cell input on such a net is
+# held to the cells' limit, the kit's default_max_transition (320 ps). In t17 the top's buffer
+# behind u_slice2's scan_out[1] saw 511 ps, and the cells behind u_slice3's key inputs more than 566.
+set boundary_limit 320.0
+set boundary_pins 0
+set boundary_over 0
+set boundary_worst 0.0
+set boundary_over_inside 0
+set ::stitched_net_names [expr {[info exists ::stitched_net_names] ? $::stitched_net_names : {}}]
+foreach name $::stitched_net_names {
+  set net [sta::find_net [string map {\\ {}} $name]]
+  if {$net eq "NULL" || $net eq ""} {
+    error "net $name of the boundary SPEF is not in the netlist"
+  }
+  set iterator [$net connected_pin_iterator]
+  while {[$iterator has_next]} {
+    set pin [$iterator next]
+    if {[$pin is_hierarchical] || [$pin is_top_level_port] || [sta::pin_direction $pin] ne "input"} {
+      continue
+    }
+    incr boundary_pins
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    set boundary_worst [expr {max($boundary_worst, $slew)}]
+    if {$slew > $boundary_limit} {
+      incr boundary_over
+      if {[lsearch -exact $slices [lindex [split [get_full_name $pin] /] 0]] >= 0} {
+        incr boundary_over_inside
+      }
+      if {$boundary_over <= 10} {
+        puts "boundary slew [get_full_name $pin] [format %.1f $slew]"
+      }
+    }
+  }
+  $iterator finish
+}
+if {$boundary_pins == 0} {
+  error "no cell input on a net that crosses a slice's edge"
+}
+figure boundary_pins $boundary_pins
+figure boundary_slew_worst_ps [format %.1f $boundary_worst]
+figure boundary_slew_over_inside_slices $boundary_over_inside
+check boundary_slew_over $boundary_over 0 max
 
 # Insertion delay and skew
 # Every flop clocked by core_clk and every SRAM clock pin is a sink. The tree has no inverting

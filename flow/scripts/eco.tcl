@@ -312,6 +312,66 @@ dict for {name net} $slew_nets {
 utl::info FLW 942 "[dict size $slew_nets] nets over the slew limit got a buffer halfway."
 report_eco_timing slew
 
+# Repeaters on long output-port nets
+# Sign-off holds the slew at cell pins only: an output port has no limit of its own, and the
+# level's timing view gives the driver's slew at the pin, not the wire's. In r10 the buffers beside
+# the scan chains' last flops drove up to 240 um to the north edge, 245 to 483 ps at the slice's
+# pins, and the top's buffer behind scan_out[1] saw 511 ps (flat timing of t17). With
+# ECO_PORT_REPEATER_UM set (0 leaves the nets), an output port farther than that from its driver
+# gets repeaters at equal steps on the line between them, each placed on the nearest free site by
+# the legalization below. Only the port's own branch is buffered; the driver's other loads stay.
+set repeater_um [eco_value ECO_PORT_REPEATER_UM 0]
+set repeated_nets 0
+set repeaters 0
+if { $repeater_um > 0 } {
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { [$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL" } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set box [$bterm getBBox]
+    set port_x [$box xCenter]
+    set port_y [$box yCenter]
+    set distance [expr { (abs($port_x - $driver_x) + abs($port_y - $driver_y)) / 1000.0 }]
+    set count [expr { int(ceil($distance / $repeater_um)) - 1 }]
+    if { $count < 1 } {
+      continue
+    }
+    # From the port back to the driver: each new repeater drives the one after it. The resizer
+    # adds a number to the name, so a new repeater is found as the new driver of its load's net.
+    set load [sta::get_port_pin [get_ports [$bterm getName]]]
+    set load_net [$bterm getNet]
+    for { set step $count } { $step >= 1 } { incr step -1 } {
+      set x [expr { ($driver_x + ($port_x - $driver_x) * $step / ($count + 1.0)) / 1000.0 }]
+      set y [expr { ($driver_y + ($port_y - $driver_y) * $step / ($count + 1.0)) / 1000.0 }]
+      set name ${eco_prefix}_port_repeater_${step}_[regsub -all {[\[\]]} [$bterm getName] _]
+      insert_buffer -net [get_nets [$load_net getName]] -load_pins [list $load] \
+        -buffer_cell $::env(ECO_PORT_BUFFER) -location [list $x $y] -buffer_name $name
+      if { $step == $count } {
+        set new_driver [[$bterm getNet] getFirstOutput]
+      } else {
+        set new_driver [[$load_iterm getNet] getFirstOutput]
+      }
+      set inst [expr { $new_driver eq "NULL" ? "NULL" : [$new_driver getInst] }]
+      if { $inst eq "NULL" || ![string match $name* [$inst getName]] } {
+        utl::error FLW 935 "eco.tcl: repeater $name was not made."
+      }
+      set load_iterm [$inst findITerm A]
+      set load [sta::find_pin [$inst getName]/A]
+      set load_net [$load_iterm getNet]
+      incr repeaters
+    }
+    incr repeated_nets
+  }
+  utl::info FLW 936 "$repeaters repeaters on $repeated_nets output-port nets longer than $repeater_um um."
+  report_eco_timing repeaters
+}
+
 if { [env_var_equals ECO_STOP repair] } {
   exit
 }
