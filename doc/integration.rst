@@ -14,11 +14,17 @@ run r10 after its ECO. This pair is release 1.0, and these notes describe its ha
 names the run that made it, and a figure that has not been measured on t16 is marked as such. Neither
 level is signed off yet, and the limits that the block still misses are listed at the end.
 
-The build since release 1.0 takes the same slice and a top rebuilt as t17, whose clock tree is the
-slice's own with clock gates in every unit and a spine to the slices' clock pins, and which ends in an
-ECO (``runs/t17_top_own_tree.rst``). Its pins and outline are t16's, and its pin-order files are the
-same as those in ``doc/pins``. Its clock arrival, port budgets, power and drop differ from the tables
-below and are given in that record and in the README.
+The build since release 1.0 is the slice r10p and the top t18. The top was first rebuilt as t17,
+whose clock tree is the slice's own with clock gates in every unit and a spine to the slices' clock
+pins, and which ends in an ECO (``runs/t17_top_own_tree.rst``). r10p is the slice's ECO again, with
+repeaters on its output nets longer than 100 um, and t18 the top from synthesis on r10p's views, with
+the cells' 320 ps slew limit on every output and repeaters on the outputs far from their drivers
+(``runs/t18_boundary_slew.rst``). In t17 and the release, no limit held the slew at the top's outputs:
+102 of them reached the die edge at more than 320 ps at the slow corner, up to 983 ps (the APB read
+data and the descriptor outputs of slices 0 and 3); in t18 every output is within 320 ps with 3 fF of
+load. The pins and outline are t16's, and the pin-order files are the same as those in ``doc/pins``.
+The clock arrival, port budgets, power and drop differ from the tables below and are given in those
+records and in the README.
 
 Outline and pins
 ----------------
@@ -386,7 +392,8 @@ Hand-off
 ``make handoff`` gathers the views of both levels under ``build/handoff``, one folder per level, with
 a list of the SHA-256 checksums of every file, and reads every view back once. The views of the
 release, ``psp_slice`` from r10 after its ECO and ``psp_top`` from t16, pass that read-back, and so do
-those of the build since, the same slice with ``psp_top`` from t17 (26 files). Each folder holds:
+those of the builds since, the same slice with ``psp_top`` from t17, and r10p with t18 (26 files
+each time). Each folder holds:
 
 .. list-table::
    :header-rows: 1

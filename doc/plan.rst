@@ -370,6 +370,15 @@ on the north edge and runs on M7 over slices 3 and 2 to the band. ``core_clk``, 
 scan chains. Each slice's chains enter and leave beside its north edge, in the band for slices 1 and 2
 and in the channel for slices 0 and 3.
 
+A net that crosses a slice has no row for a repeater over the 203 um between the band and the
+channel or the north strip. The top's outputs take the cells' 320 ps slew limit, and its ECO puts
+repeaters on every output more than 100 um from its driver, which lands them at the ends of such a
+run. In t18 eight APB read-data repeaters still see 0.32 to 0.46 ns at the slow corner at the end
+of that run. The key broadcast to slices 0 and 3 has no repeater at the channel: 131 cell inputs
+behind those slices' key pins see more than 320 ps in t18 (flat timing). A bank of repeaters in
+each channel beside the far slice's key pins, driven from the band on M7, is the design that the
+broadcast needs; it is not built (``runs/t18_boundary_slew.rst``).
+
 Clocking
 --------
 
@@ -580,9 +589,10 @@ r10 give 156 and 261 ps, which set the lead at 208 ps.
 
 At t17's tree stage the far pins arrive at 227 ps and the near pins, padded to meet them at the fast
 corner, at 265 ps at the slow corner. The far pins' 232 um across a slice has no room for a buffer,
-so the trunk stays over its 200 ps share. Flat timing of t17 with r10 reads 437 to 661 ps with
-156.6 ps of skew at the slow corner, and 313 to 458 ps with 98.8 ps at the fast corner, against 600
-and 100 ps (t16: 492 to 719 ps and 153 ps, t14 with r8e: 497 to 872 ps and 296 ps).
+so the trunk stays over its 200 ps share. Flat timing of t18 with r10p, on t17's tree, reads 443.5
+to 662.5 ps with 150.6 ps of skew at the slow corner, and 318.3 to 458.2 ps with 93.8 ps at the fast
+corner, against 600 and 100 ps (t17 with r10: 437 to 661 ps and 156.6 ps; t16: 492 to 719 ps and
+153 ps; t14 with r8e: 497 to 872 ps and 296 ps).
 
 Other clocks and scan shift
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -328,3 +328,33 @@ slice also holds 17,604 um2 of SRAM. A run that decided something has a record b
      - 0 (router, routed and ECO), DRC and LVS pass
      - 3,714 (routed)
      - `t17 <t17_top_own_tree.rst>`_
+   * - r10p
+     - ``psp_slice``
+     - r10's routed database through its ECO again, with repeaters on output nets over 100 um; routed, GDS, whole sign-off
+     - -20.5 (flow), -20.5 (sign-off)
+     - -1.02 (sign-off)
+     - -3.7 (sign-off, fast)
+     - 
+     - 0 (router), DRC and LVS pass
+     - 10,140 (sign-off)
+     - `t18 <t18_boundary_slew.rst>`_
+   * - t18 trials A, B
+     - ``psp_top``
+     - from synthesis on r10's views: A with slew limits on the views' input pins and the top's outputs, B on the outputs only; global route
+     - B: +1.0 (global route)
+     - B: 0
+     - B: +10.1
+     - A: 21 (GRT-0116), B: 0
+     - not routed
+     - 
+     - `t18 <t18_boundary_slew.rst>`_
+   * - t18
+     - ``psp_top``
+     - from synthesis on r10p's views, the outputs' slew limit and ECO repeaters; routed, ECO, GDS, whole sign-off in one ``make signoff``
+     - +1.0 (global route), -31.2 (routed, flow), +12.2 (ECO, flow), +12.2 (sign-off)
+     - 0 (global route), 0 (sign-off)
+     - +10.1 (sign-off, fast)
+     - 0
+     - 0 (router, routed and ECO), DRC and LVS pass
+     - 3,749 (sign-off)
+     - `t18 <t18_boundary_slew.rst>`_

@@ -3,32 +3,32 @@ psp_slice,bench_hit_latency_cycles,12
 psp_slice,bench_line_gbps,421.8
 psp_slice,bench_random_sizes_gbps,531.6
 psp_slice,bench_sizes_gbps,479.3
-psp_slice,cell_area_um2,10138.2
+psp_slice,cell_area_um2,10140.2
 psp_slice,core_area_um2,59492
 psp_slice,die_area_um2,61662.4
 psp_slice,excepted_endpoints,0
 psp_slice,exceptions,4
-psp_slice,hold_slack_ns,-0.004256
+psp_slice,hold_slack_ns,-0.003692
 psp_slice,period_ns,0.943
-psp_slice,power_mw,98.9845
-psp_slice,setup_slack_ns,-0.023562
+psp_slice,power_mw,98.9923
+psp_slice,setup_slack_ns,-0.020476
 psp_slice,synth_cells,58828
 psp_slice,timed_endpoints,56738
-psp_slice,wire_length_um,826378
+psp_slice,wire_length_um,826267
 psp_top,bench_hit_latency_cycles,11
 psp_top,bench_key_cycles,56
 psp_top,bench_line_gbps,415.7
 psp_top,bench_sizes_gbps,481.8
-psp_top,cell_area_um2,3713.58
+psp_top,cell_area_um2,3749.29
 psp_top,core_area_um2,273232
 psp_top,die_area_um2,273232
 psp_top,excepted_endpoints,1292
 psp_top,exceptions,12
-psp_top,hold_slack_ns,0.010419
+psp_top,hold_slack_ns,0.010138
 psp_top,max_delays_ns,10.943
 psp_top,period_ns,0.943
-psp_top,power_mw,409.54
-psp_top,setup_slack_ns,0.007121
+psp_top,power_mw,409.576
+psp_top,setup_slack_ns,0.012206
 psp_top,synth_cells,19885
 psp_top,timed_endpoints,26479
-psp_top,wire_length_um,487084
+psp_top,wire_length_um,488269

@@ -8,9 +8,9 @@ a 16-byte boundary with a 512-bit crypto descriptor beside its first beat. The t
 keys that slices miss, by AES-CMAC from one of two master keys, and holds the registers behind APB. The
 block is built on ASAP7 for 1.06 GHz (943 ps) at SS, 0.63 V, 100 C, under the NIC's manufacturability rules.
 
-![Routed top](runs/psp_top_route_t17_clock.png)
+![Routed top](runs/psp_top_route_t18_clock.png)
 
-*The routed top (run t17) without fill, north up: `u_slice3` and `u_slice2`, the band with the event
+*The routed top (run t18) without fill, north up: `u_slice3` and `u_slice2`, the band with the event
 counters (yellow), the key derivation (cyan), the miss arbiter (green), the key manager (magenta), the
 APB registers (red) and the two round-key SRAMs at its east end, then `u_slice1` and `u_slice0`; the
 clock's wires, among them the spine from the band across slices 1 and 2 to the pins of slices 0 and 3
@@ -19,22 +19,22 @@ and the APB clock from the north edge.*
 ## Status
 
 The design is not signed off. Release 1.0 (tag `release-1.0`, top t16, slice r10 after its ECO)
-is described in `runs/release_1.0.rst` and `doc/integration.rst`. Since then the top has been
-rebuilt as t17 (`runs/t17_top_own_tree.rst`): its `core_clk` tree is the slice's own, with clock
-gates in every unit, the slices' clock pins hang on a spine, and an ECO on the routed database ends
-its flow. The slice is release 1.0's. A second ECO round on the slice was tried three ways and is not
-in the build (`runs/r10_slice_eco_rounds.rst`).
+is described in `runs/release_1.0.rst` and `doc/integration.rst`. Since then the top was rebuilt as
+t17 (`runs/t17_top_own_tree.rst`): its `core_clk` tree is the slice's own, with clock gates in every
+unit, the slices' clock pins hang on a spine, and an ECO on the routed database ends its flow. The
+current build is r10p with t18 (`runs/t18_boundary_slew.rst`): the slice's ECO again on r10's routed
+database, with repeaters on its output nets longer than 100 um, and the top from synthesis on its
+views, with the cells' slew limit on the top's outputs and repeaters on them by ECO. Both follow from
+flat timing, which showed slew far over the limit where nets cross a slice's edge, and a probe after
+it at the top's outputs: places that neither level's sign-off checked.
 
-The top's figures come from t17 as built by the flow files of commit abad069, on the slice's
-release views, and from one whole `signoff run` of it; the slice's come from the release run. The own
-checks' figures come from one `make own-checks` on that pair. The slice was not built again: after the
-changes to `flow/stage.sh`, the tree hooks and the ECO scripts, which leave the slice's own commands
-as they were, its stage keys were renewed without a run (`STAGE_RENEW_KEY`). A clean `make signoff`
-rebuilds it with them, and has not been run on this commit.
+All figures of the current build come from one `make signoff THREADS=8` from a clean checkout of
+commit 04b3cdc, and the own checks' from its `make own-checks`. The slice's ECO and views had been
+built just before by the same flow files, and that run took them by their stage keys.
 
-- The slice, r10 after its ECO: SIGNOFF FAIL in the release run, open on slack (setup -23.6 ps, hold -4.3 ps), clocks (port skew 60.0 ps) and electrical (slew on 38 to 45 pins), with DRC, LVS, IR drop, power, equivalence, gate simulation and mutants passed.
-- The top, t17 after its ECO: SIGNOFF FAIL in its whole run, 26 checks passed (slack with setup +7.1 ps and hold +10.4 ps, clocks with the new gates, DRC, LVS, power, equivalence, gate simulation, mutants and the rest); failed on `record` alone, whose figures were t16's and are now renewed; open on IR drop (the `tool:` row), electrical (slew on 4 pins) and levels (the slice is not passed).
-- `make handoff` on t17 with r10 wrote and read back every view of both levels (26 files), with the pin orders of `doc/pins`; `signoff run --release` has not been run on t17.
+- The slice, r10p: SIGNOFF OPEN, 26 checks passed (DRC, LVS, IR drop, power, equivalence, gate simulation, mutants and the rest); open on slack (setup -20.5 ps, hold -3.7 ps), clocks (port skew 59.4 ps) and electrical (slew on 24 to 38 pins).
+- The top, t18: SIGNOFF OPEN, 27 checks passed (slack with setup +12.2 ps and hold +10.1 ps, clocks, DRC, LVS, power, equivalence, gate simulation, mutants and the rest); open on IR drop (the `tool:` row), electrical (slew on 14 pins at SS, 5 at TT and FF; every output within its new limit) and levels (the slice is not passed).
+- `make handoff` on t18 with r10p wrote and read back every view of both levels (26 files with checksums); the pin orders are those of `doc/pins`, unchanged. `signoff run --release` has not been run since release 1.0.
 
 The block holds about 59,000 cells a slice at synthesis, against the requirements' estimate of 27,000,
 because of the 512-bit datapath's scan flops and multiplexers (the plan gives the count by unit);
@@ -50,53 +50,58 @@ review finding or a failing test; the four made since are listed in `runs/rtl_ch
 | hit latency, first beat in to first beat out | at most 13 cycles | 12 (slice), 11 (top) | release run, benches |
 | key derivation rate | a key every 56 cycles | 56 | release run, top bench `test=keys` |
 | line rate at 129 to 164 bytes | at least 400 Gb/s | 479.3 Gb/s (slice), 481.8 Gb/s (top) | release run, bench `test=sizes` |
-| slice setup slack, slow corner (943 ps, 28 ps uncertainty) | 0 | -23.6 ps on 130 of 27,340 endpoints (1.18 ns) | r10 after its ECO, sign-off |
-| slice hold slack (8 ps uncertainty) | 0 | -4.3 ps at the fast corner on 1 endpoint | r10 after its ECO, sign-off |
-| slice slew | Liberty's limit, 0.32 ns | 38 (TT) to 45 (SS) pins over, worst 0.378 ns | r10 after its ECO, sign-off |
-| slice clock port skew | at most 47.15 ps | 60.0 ps, 129 of 2,299 port registers over | r10 after its ECO, sign-off |
-| clock gating | every unit with enable groups | every unit of both levels but the slice's miss tracker; top: 32 gates with 94 copies on `core_clk`, 9 on `apb_pclk` | r10, t17, sign-off `clocks` |
-| slice clock insertion and skew, own tree, slow corner | 350 ps and about 50 ps (the plan's share) | 318 to 421 ps, skew 104 ps (fast: 212 to 296 ps, 83 ps) | r10 after its ECO, `scripts/clock_report.sh` |
-| slice IR drop, per rail | at most 1.0% (the slice's share of 3%) | 0.717% (VDD), 0.771% (VSS) | r10 after its ECO, sign-off |
-| slice power, typical corner, bench workload | | 98.98 mW | r10 after its ECO, sign-off |
-| slice outline and utilization | 1.5:1, 48% to start, die at most 61,700 um2 | 303.7 x 203.0 um (61,662 um2), 48.08% routed | r10, `scripts/layout_rules.sh` |
-| top setup and hold slack | 0 | +7.1 ps (SS) and +10.4 ps (FF) | t17 after its ECO, sign-off |
-| top slew | 0.32 ns | 4 pins over at SS (none at TT and FF), worst 0.378 ns, on the APB pins' nets across slices 3 and 2; every port buffered | t17 after its ECO, sign-off |
-| top IR drop, per rail | at most 2.0% (the top's share of 3%) | sign-off 4.22% (VDD), 2.64% (VSS), see the `tool:` row; 0.868% (VDD) and 0.994% (VSS) with the slices' current at their vias | t17, sign-off and `scripts/ir_spread.sh` |
-| top power, typical corner, bench workload | | 409.5 mW, each slice at 98.98 mW | t17, sign-off |
-| top band utilization and outline | 50% to start, die at most 273,300 um2 | band 36.72 um set for 50%, 34.69% routed; die 312.3 x 874.8 um (273,231 um2) | t17, `scripts/layout_rules.sh` |
-| flat insertion delay and skew | at most 600 ps and 100 ps | 437 to 661 ps, skew 156.6 ps (slow); 313 to 458 ps, skew 98.8 ps (fast) | t17 with r10, `make flat-timing` |
-| flat timing across the hierarchy | 0 | setup -41.8 ps (slow, `scan_out[17]` in the functional mode) and -23.6 ps inside a slice; hold -4.3 ps (fast, inside a slice), +4.4 ps (slow) | t17 with r10, `make flat-timing` |
-| SLVT share | at most 28% per level | 14.5% (slice), 18.0% (top) | r10, t17, `scripts/layout_rules.sh` |
-| reserved tracks (every fourth M6 track in the slice, M7 at the top) | no wire | 0 on both | r10, t17, `scripts/layout_rules.sh` |
-| trunk nets on M5 and M6 (slice), M6 and M7 (top) | no wire below | slice 291 segments (219 um, the longest 4 um), top 158 segments (138.8 um, the longest 7.3 um) | r10, t17, `scripts/layout_rules.sh` |
-| padding on cells of five or more signal pins | every cell | all 21,126 (slice), all 5,070 (top) | r10, t17, `scripts/layout_rules.sh` |
+| slice setup slack, slow corner (943 ps, 28 ps uncertainty) | 0 | -20.5 ps on 126 of 27,340 endpoints (1.02 ns) | r10p, sign-off |
+| slice hold slack (8 ps uncertainty) | 0 | -3.7 ps at the fast corner on 1 endpoint | r10p, sign-off |
+| slice slew | Liberty's limit, 0.32 ns | 24 (TT) to 38 (FF) pins over, worst 0.350 ns | r10p, sign-off |
+| slice clock port skew | at most 47.15 ps | 59.4 ps, 129 of 2,299 port registers over | r10p, sign-off |
+| clock gating | every unit with enable groups | every unit of both levels but the slice's miss tracker; top: 32 gates with 94 copies on `core_clk`, 9 on `apb_pclk` | r10p, t18, sign-off `clocks` |
+| slice clock insertion and skew, own tree, slow corner | 350 ps and about 50 ps (the plan's share) | 317 to 422 ps, skew 105 ps (fast: 212 to 295 ps, 84 ps) | r10p, `scripts/clock_report.sh` |
+| slice IR drop, per rail | at most 1.0% (the slice's share of 3%) | 0.724% (VDD), 0.764% (VSS) | r10p, sign-off |
+| slice power, typical corner, bench workload | | 98.99 mW, 9.60 mW of it in the clock | r10p, sign-off |
+| slice outline and utilization | 1.5:1, 48% to start, die at most 61,700 um2 | 303.7 x 203.0 um (61,662 um2), 48.08% routed | r10p, `scripts/layout_rules.sh` |
+| top setup and hold slack | 0 | +12.2 ps (SS) and +10.1 ps (FF) | t18 after its ECO, sign-off |
+| top slew, at cells and at the outputs | 0.32 ns | 14 pins over at SS (5 at TT and FF), worst 0.458 ns, each at the end of an APB net's run across slices 2 and 3; every output within the limit | t18 after its ECO, sign-off |
+| top IR drop, per rail | at most 2.0% (the top's share of 3%) | sign-off 4.22% (VDD), 2.64% (VSS), see the `tool:` row; 0.868% (VDD) and 0.994% (VSS) with the slices' current at their vias | t18, sign-off and `scripts/ir_spread.sh` |
+| top power, typical corner, bench workload | | 409.6 mW, each slice at 98.99 mW; the top's clock 2.31 mW | t18, sign-off |
+| top band utilization and outline | 50% to start, die at most 273,300 um2 | band 36.72 um set for 50%, 34.73% routed; die 312.3 x 874.8 um (273,231 um2) | t18, `scripts/layout_rules.sh` |
+| flat insertion delay and skew | at most 600 ps and 100 ps | 443.5 to 662.5 ps, skew 150.6 ps (slow); 318.3 to 458.2 ps, skew 93.8 ps (fast) | t18 with r10p, `make flat-timing` |
+| flat timing across the hierarchy | 0 | setup -20.5 ps inside a slice (slow; `scan_out[17]`'s -41.8 ps of t17 is gone); hold -3.7 ps (fast, inside a slice), +2.3 ps (slow) | t18 with r10p, `make flat-timing` |
+| slew on nets that cross a slice's edge, flat | the cells' 0.32 ns | 136 cell inputs over at the slow corner (worst 540.9 ps), 131 of them in slices 0 and 3 on the key broadcast; 91 at the fast corner | t18 with r10p, `make flat-timing` |
+| SLVT share | at most 28% per level | 14.5% (slice), 17.9% (top) | r10p, t18, `scripts/layout_rules.sh` |
+| reserved tracks (every fourth M6 track in the slice, M7 at the top) | no wire | 0 on both | r10p, t18, `scripts/layout_rules.sh` |
+| trunk nets on M5 and M6 (slice), M6 and M7 (top) | no wire below | slice 278 segments (213 um, the longest 5.6 um), top 140 segments (114.2 um) | r10p, t18, `scripts/layout_rules.sh` |
+| padding on cells of five or more signal pins | every cell | all 21,126 (slice), all 5,070 (top) | r10p, t18, `scripts/layout_rules.sh` |
 | pins: packets west in and east out, APB north; layers M1 to M6 (slice), M1 to M7 (top) | as stated | as stated, with the pin order of each level in `doc/pins` | r10, t16, `make handoff` |
-| DRC, LVS, routing | clean | both levels clean (the slice in the release run; the top's deck ran on 564 windows in t17's sign-off) | release run (slice), t17 sign-off (top) |
-| scan shift through every chain, four-state reset | pass | scan shift passes through every chain of both levels; four-state reset passes on the RTL and gates of both | t17 with r10, `make own-checks` |
+| DRC, LVS, routing | clean | both levels clean (the slice's deck ran on 131 of its 651 windows, the top's on 564) | r10p and t18, sign-off in `make signoff` |
+| scan shift through every chain, four-state reset | pass | scan shift passes through every chain of both levels; four-state reset passes on the RTL and gates of both | t18 with r10p, `make own-checks` |
 
 ## Open
 
 Each is a row of `signoff/pending`, with its figure, its cause and the attempts made.
 
-- Slice timing (r10 after its ECO): setup -23.6 ps on 130 endpoints, on the one-cycle allocation loop
-  from a tag SRAM's read through the compare into the miss tracker; hold -4.3 ps on one scan link.
-  A second ECO round read -19.3 ps without gate copies, but hold -23.3 ps, and is not in the build.
-- Slice slew on 38 to 45 pins (worst 0.378 ns): the ECO's resizer judges its new buffers by wire-load
+- Slice timing (r10p): setup -20.5 ps on 126 endpoints, on the one-cycle allocation loop from a tag
+  SRAM's read through the compare into the miss tracker; hold -3.7 ps on one scan link. A second ECO
+  round on r10 read -19.3 ps without gate copies, but hold -23.3 ps, and is not in the build.
+- Slice slew on 24 to 38 pins (worst 0.350 ns): the ECO's resizer judges its new buffers by wire-load
   models. The second round's tries closed it to 3 or 4 pins while missing setup or hold.
 - The slice's clock tree: 318 to 421 ps with 104 ps of skew at SS against the plan's 350 ps and about
-  50 ps, so port registers stand up to 60.0 ps from their mean (47.15 ps allowed). Moving the late
+  50 ps, so port registers stand up to 59.4 ps from their mean (47.15 ps allowed). Moving the late
   ones one stage up in an ECO did not hold once routed.
-- Flat insertion delay 437 to 661 ps and skew 156.6 ps at SS against 600 and 100 ps (t17 with r10):
-  the slice's own spread and the spine's 227 to 265 ps to the slices' pins, where the plan gives the
-  top 200 ps.
-- Flat setup -41.8 ps at `scan_out[17]` in the functional mode, through the top's output buffer, which
-  the top's own sign-off on the slice's view passes; the difference has not been traced.
-- The top's slew on 4 pins at SS (worst 0.378 ns), at the ends of the APB pins' nets across slices 3
-  and 2.
+- Flat insertion delay 443.5 to 662.5 ps and skew 150.6 ps at SS against 600 and 100 ps (t18 with
+  r10p): the slice's own spread and the spine's 227 to 265 ps to the slices' pins, where the plan
+  gives the top 200 ps.
+- Slew where nets cross a slice's edge (flat): 136 cell inputs over 320 ps at SS, 131 of them in
+  slices 0 and 3 behind the key broadcast, which crosses slices 1 and 2 with no row for a repeater.
+  Limits on the slice's view pins made the top's repair put the broadcast's buffers on the east
+  margin, where global routing overflowed (trial A of t18). A repeater bank in each channel beside
+  the far slices' key pins is not built.
+- The top's slew: 14 pins over 320 ps at SS, 5 at TT and FF (worst 0.458 ns), each at the end of an
+  APB net's run across slices 2 and 3, where no row stands for a repeater. t17 had 4 pins over at the
+  cells but 102 outputs over with no limit set; the outputs now take the limit and meet it.
 - The top's IR drop, a `tool:` row: sign-off lumps each slice's current at the middle of its supply
-  pins and reads 4.22% and 2.64% (the same with sign-off 1.6d on t17); the project's check, with the
+  pins and reads 4.22% and 2.64% (unchanged from t16); the project's check, with the
   current at the top's vias onto those pins, reads 0.868% and 0.994% against 2.0%.
-- Trunk nets below their layers: 291 short segments (219 um) in the slice, 158 at the top (138.8 um),
+- Trunk nets below their layers: 278 short segments (213 um) in the slice, 140 at the top (114.2 um),
   the detailed router's short hops between neighbouring clock cells and the APB gates' small trees.
 - The slice's miss tracker is ungated, for a recorded reason; the gates are inferred by synthesis,
   so the RTL has no clock-gate wrapper.
@@ -128,5 +133,5 @@ IR drop with each slice's current lumped at the middle of its supply pins; `scri
 in for that figure (the `tool:` row of `signoff/pending`).
 
 CI runs `.ci/run`, which calls `make ci`. The flow (four threads) starts first; the two levels'
-benches run beside it at a lower priority, with coverage and mutants. CI passed on commit a7206d1 in
-1,121 s (19 minutes).
+benches run beside it at a lower priority, with coverage and mutants. `.ci/run` passed on commit
+04b3cdc in a clean clone with an empty HOME in 949 s (16 minutes), beside the end of a sign-off run.
