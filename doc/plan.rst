@@ -375,9 +375,13 @@ channel or the north strip. The top's outputs take the cells' 320 ps slew limit,
 repeaters on every output more than 100 um from its driver, which lands them at the ends of such a
 run. In t18 eight APB read-data repeaters still see 0.32 to 0.46 ns at the slow corner at the end
 of that run. The key broadcast to slices 0 and 3 has no repeater at the channel: 131 cell inputs
-behind those slices' key pins see more than 320 ps in t18 (flat timing). A bank of repeaters in
-each channel beside the far slice's key pins, driven from the band on M7, is the design that the
-broadcast needs; it is not built (``runs/t18_boundary_slew.rst``).
+behind those slices' key pins see more than 320 ps in t18 (flat timing), although a ``BUFx16f`` in
+the band drives each bit. The router lays the runs side by side at M7's minimum pitch, and the
+coupling to the two neighbours (51 fF on a 246 um run, against 2.7 fF to ground) makes most of the
+slew (``runs/t18c_runs_past_slices.rst``). A free M7 track beside each run, blocked before the top's
+first global route, and a ``BUFx16f`` at the start of each run are the design that these runs need.
+Done as an ECO on the routed top (trial t18c), the detailed route did not converge, so it is not
+built.
 
 Clocking
 --------

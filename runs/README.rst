@@ -358,3 +358,13 @@ slice also holds 17,604 um2 of SRAM. A run that decided something has a record b
      - 0 (router, routed and ECO), DRC and LVS pass
      - 3,749 (sign-off)
      - `t18 <t18_boundary_slew.rst>`_
+   * - t18c (trial)
+     - ``psp_top``
+     - ECO on t18's routed database: M7 tracks blocked between the runs past the slices, a ``BUFx16f`` on each of 1,371 runs; stopped in detailed routing, not in the build
+     - +12.2 (ECO's own estimate before routing)
+     - 
+     - +10.0 (ECO's own estimate before routing)
+     - 
+     - 4 left by the router after 8 passes (M7 spacing)
+     - 
+     - `t18c <t18c_runs_past_slices.rst>`_

@@ -89,6 +89,63 @@ foreach net [$block getNets] {
 # The rules' padding before the legalization below, and their routing layers
 source $::env(FLOW_SCRIPTS)/mfg_rules.tcl
 remove_fillers
+
+# Free tracks beside the runs past a hardened block
+# Over a block only its free top layer is left (M7 at the top) and no row, so a net that runs past
+# a slice goes 40 to 250 um with no buffer, beside its neighbours at the layer's minimum pitch.
+# Sign-off's extraction put 51 fF of coupling on the run of key_fill_key[239] to u_slice3 (246 um),
+# 540 ps of slew at the slice's first cell with a BUFx16f driving, and a BUFx2 on a 208 um APB run
+# gave 387 ps (t18 with r10p). With ECO_CROSSING_MASTERS set (empty leaves the nets), the track
+# midway between each two reserved tracks of ECO_CROSSING_LAYER is blocked over every instance of
+# those masters, so that each run there has a free track on each side. A rule with that spacing
+# stopped the global router (GRT-0228, edge usage over its limit), so the tracks are blocked
+# instead. They are blocked before the incremental route starts, which reads its capacities then.
+# No target sets ECO_CROSSING_MASTERS: on t18's routed top the detailed router kept four M7
+# spacing violations through its stubborn-tile passes (27 minutes and 38 GB each, run t18c).
+set crossing_masters [expr { [info exists ::env(ECO_CROSSING_MASTERS)] ? $::env(ECO_CROSSING_MASTERS) : {} }]
+set crossing_boxes {}
+if { [llength $crossing_masters] > 0 } {
+  set crossing_layer [[ord::get_db_tech] findLayer [eco_value ECO_CROSSING_LAYER]]
+  if { $crossing_layer eq "NULL" || [$crossing_layer getDirection] ne "VERTICAL" } {
+    utl::error FLW 920 "eco.tcl: ECO_CROSSING_LAYER is not a vertical routing layer."
+  }
+  set half_width [expr { [$crossing_layer getWidth] / 2 }]
+  set tracks [[$block findTrackGrid $crossing_layer] getGridX]
+  set blocked 0
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] ni $crossing_masters } {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend crossing_boxes $box
+    # A later round finds the tracks blocked already.
+    set present 0
+    foreach obstruction [$block getObstructions] {
+      set shape [$obstruction getBBox]
+      if { [$shape getTechLayer] eq $crossing_layer && [$shape yMin] == [$box yMin] && [$shape yMax] == [$box yMax] } {
+        set present 1
+        break
+      }
+    }
+    if { $present } {
+      continue
+    }
+    for { set index 2 } { $index < [llength $tracks] } { incr index 4 } {
+      set track [lindex $tracks $index]
+      if { $track - $half_width < [$box xMin] || $track + $half_width > [$box xMax] } {
+        continue
+      }
+      odb::dbObstruction_create $block $crossing_layer [expr { $track - $half_width }] [$box yMin] \
+        [expr { $track + $half_width }] [$box yMax]
+      incr blocked
+    }
+  }
+  if { [llength $crossing_boxes] == 0 } {
+    utl::error FLW 921 "eco.tcl: no instance of ECO_CROSSING_MASTERS ($crossing_masters)."
+  }
+  utl::info FLW 924 "$blocked tracks of [$crossing_layer getName] blocked over [llength $crossing_boxes] instances of $crossing_masters."
+}
+
 # Hardened blocks that the global router must cross on their free top layer are CORE cells for
 # the global router's calls alone, as in the global-route stage (flow/scripts/grt_blocks.tcl); the
 # placer and the detailed router see them as the blocks they are.
@@ -272,7 +329,7 @@ foreach line [split $slew_report \n] {
     set pin [sta::find_pin $pin_name]
     if { $pin ne "NULL" && $pin ne "" } {
       set net [sta::sta_to_db_net [$pin net]]
-      if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" } {
+      if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] } {
         dict set slew_nets [$net getName] $net
       }
     }
@@ -313,20 +370,22 @@ utl::info FLW 942 "[dict size $slew_nets] nets over the slew limit got a buffer 
 report_eco_timing slew
 
 # Repeaters on long output-port nets
-# Sign-off holds the slew at cell pins only: an output port has no limit of its own, and the
-# level's timing view gives the driver's slew at the pin, not the wire's. In r10 the buffers beside
-# the scan chains' last flops drove up to 240 um to the north edge, 245 to 483 ps at the slice's
-# pins, and the top's buffer behind scan_out[1] saw 511 ps (flat timing of t17). With
-# ECO_PORT_REPEATER_UM set (0 leaves the nets), an output port farther than that from its driver
-# gets repeaters at equal steps on the line between them, each placed on the nearest free site by
-# the legalization below. Only the port's own branch is buffered; the driver's other loads stay.
+# The flow's repair leaves a port's slew alone, whether the level sets a limit on its outputs (the
+# top) or not (the slice, whose timing view then gives the driver's slew at the pin, not the
+# wire's). In r10 the buffers beside the scan chains' last flops drove up to 240 um to the north
+# edge, 245 to 483 ps at the slice's pins, and the top's buffer behind scan_out[1] saw 511 ps (flat
+# timing of t17). With ECO_PORT_REPEATER_UM set (0 leaves the nets), an output port farther than
+# that from its driver gets repeaters at equal steps on the line between them, each placed on the
+# nearest free site by the legalization below. Only the port's own branch is buffered; the
+# driver's other loads stay.
 set repeater_um [eco_value ECO_PORT_REPEATER_UM 0]
 set repeated_nets 0
 set repeaters 0
 if { $repeater_um > 0 } {
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if { [$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL" } {
+    if { [$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"
+         || [$net isDoNotTouch] } {
       continue
     }
     set driver [$net getFirstOutput]
@@ -370,6 +429,162 @@ if { $repeater_um > 0 } {
   }
   utl::info FLW 936 "$repeaters repeaters on $repeated_nets output-port nets longer than $repeater_um um."
   report_eco_timing repeaters
+}
+
+# Nets that run past a hardened block
+# Every signal net whose pins span more than ECO_CROSSING_UM of such a block's height gets
+# ECO_CROSSING_BUFFER as its driver (a buffer is resized, any other driver gets one beside it) and
+# dont_touch, so that later repairs leave the run whole. Such nets, and any other net with a wire on
+# a blocked track, lose their wires and are routed again.
+if { [llength $crossing_boxes] > 0 } {
+  set crossing_um [eco_value ECO_CROSSING_UM 40]
+  set crossing_buffer [[ord::get_db] findMaster [eco_value ECO_CROSSING_BUFFER]]
+  if { $crossing_buffer eq "NULL" } {
+    utl::error FLW 925 "eco.tcl: ECO_CROSSING_BUFFER is not in the libraries."
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set crossing_nets {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net isDoNotTouch] } {
+      continue
+    }
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend ys [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend ys [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    }
+    if { [llength $ys] < 2 } {
+      continue
+    }
+    set low [tcl::mathfunc::min {*}$ys]
+    set high [tcl::mathfunc::max {*}$ys]
+    set run 0
+    foreach box $crossing_boxes {
+      set run [expr { max($run, min($high, [$box yMax]) - max($low, [$box yMin])) }]
+    }
+    if { $run > $crossing_um * $dbu } {
+      lappend crossing_nets $net
+    }
+  }
+
+  set resized 0
+  set inserted 0
+  set routed {}
+  foreach net $crossing_nets {
+    set driver [$net getFirstOutput]
+    set master [expr { $driver eq "NULL" ? "NULL" : [[$driver getInst] getMaster] }]
+    # A buffer as wide as the new one, of any threshold voltage, stays.
+    if { $master ne "NULL" && [string match BUF* [$master getName]]
+         && [$master getWidth] >= [$crossing_buffer getWidth] } {
+      lappend routed $net
+      continue
+    }
+    if { $master ne "NULL" && [string match BUF* [$master getName]] } {
+      [$driver getInst] swapMaster $crossing_buffer
+      lappend routed $net
+      incr resized
+      continue
+    }
+    # A block's pin, a port or a logic cell drives: the new buffer goes beside it and takes over the
+    # run, found as the new driver of one of the loads.
+    set load "NULL"
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        set load $iterm
+        break
+      }
+    }
+    if { $load eq "NULL" } {
+      lappend routed $net
+      continue
+    }
+    if { $driver eq "NULL" } {
+      set box [[lindex [$net getBTerms] 0] getBBox]
+    } else {
+      set box [$driver getBBox]
+    }
+    set name ${eco_prefix}_crossing_buffer
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell [$crossing_buffer getName] \
+      -location [list [expr { double([$box xCenter]) / $dbu }] [expr { double([$box yCenter]) / $dbu }]] \
+      -buffer_name $name
+    set new_driver [[$load getNet] getFirstOutput]
+    if { $new_driver eq "NULL" || ![string match $name* [[$new_driver getInst] getName]] } {
+      utl::error FLW 922 "eco.tcl: the buffer on [$net getName] was not made."
+    }
+    lappend routed [$load getNet]
+    incr inserted
+  }
+
+  # Wires on the blocked tracks
+  set track_origin [lindex $tracks 0]
+  set track_pitch [expr { [lindex $tracks 1] - $track_origin }]
+  set crossing [dict create]
+  foreach net $routed {
+    dict set crossing $net 1
+  }
+  set path_iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set blocked_nets 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $crossing $net] } {
+      continue
+    }
+    set hit 0
+    $path_iterator begin [$net getWire]
+    while { !$hit && [$path_iterator getNextPath $path] } {
+      while { !$hit && [$path_iterator getNextShape $path_shape] } {
+        set shape [$path_shape cget -shape]
+        if { [$shape isVia] || [$shape getTechLayer] ne $crossing_layer } {
+          continue
+        }
+        set first [expr { int(ceil(double([$shape xMin] - $half_width - $track_origin) / $track_pitch)) }]
+        set last [expr { int(floor(double([$shape xMax] + $half_width - $track_origin) / $track_pitch)) }]
+        for { set index $first } { $index <= $last && !$hit } { incr index } {
+          if { $index % 4 != 2 } {
+            continue
+          }
+          set x [expr { $track_origin + $index * $track_pitch }]
+          foreach box $crossing_boxes {
+            if { $x - $half_width >= [$box xMin] && $x + $half_width <= [$box xMax]
+                 && [$shape yMin] < [$box yMax] && [$shape yMax] > [$box yMin] } {
+              set hit 1
+              break
+            }
+          }
+        }
+      }
+    }
+    if { $hit } {
+      lappend routed $net
+      incr blocked_nets
+    }
+  }
+
+  # The incremental global route takes up only the nets whose connections changed, so one pin of
+  # each net is connected again before the runs take dont_touch.
+  foreach net $routed {
+    set iterm [$net getFirstOutput]
+    if { $iterm eq "NULL" } {
+      set iterm [lindex [$net getITerms] 0]
+    }
+    $iterm disconnect
+    $iterm connect $net
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  dict for {net flag} $crossing {
+    $net setDoNotTouch 1
+  }
+  utl::info FLW 923 "[llength $crossing_nets] nets run past $crossing_masters over $crossing_um um:\
+    $resized drivers resized and $inserted buffers added to [$crossing_buffer getName];\
+    $blocked_nets other nets had wires on the blocked tracks."
+  report_eco_timing crossing
 }
 
 if { [env_var_equals ECO_STOP repair] } {

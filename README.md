@@ -26,11 +26,15 @@ current build is r10p with t18 (`runs/t18_boundary_slew.rst`): the slice's ECO a
 database, with repeaters on its output nets longer than 100 um, and the top from synthesis on its
 views, with the cells' slew limit on the top's outputs and repeaters on them by ECO. Both follow from
 flat timing, which showed slew far over the limit where nets cross a slice's edge, and a probe after
-it at the top's outputs: places that neither level's sign-off checked.
+it at the top's outputs: places that neither level's sign-off checked. A trial since, t18c
+(`runs/t18c_runs_past_slices.rst`), traced the slew left on the runs past the slices to their
+coupling and tried free tracks beside them by ECO; its detailed route did not converge, and the
+build keeps t18.
 
 All figures of the current build come from one `make signoff THREADS=8` from a clean checkout of
 commit 04b3cdc, and the own checks' from its `make own-checks`. The slice's ECO and views had been
-built just before by the same flow files, and that run took them by their stage keys.
+built just before by the same flow files, and that run took them by their stage keys. The ECO script
+has since gained the trial's step, which no target sets, so the flow of this commit builds the same.
 
 - The slice, r10p: SIGNOFF OPEN, 26 checks passed (DRC, LVS, IR drop, power, equivalence, gate simulation, mutants and the rest); open on slack (setup -20.5 ps, hold -3.7 ps), clocks (port skew 59.4 ps) and electrical (slew on 24 to 38 pins).
 - The top, t18: SIGNOFF OPEN, 27 checks passed (slack with setup +12.2 ps and hold +10.1 ps, clocks, DRC, LVS, power, equivalence, gate simulation, mutants and the rest); open on IR drop (the `tool:` row), electrical (slew on 14 pins at SS, 5 at TT and FF; every output within its new limit) and levels (the slice is not passed).
@@ -92,12 +96,16 @@ Each is a row of `signoff/pending`, with its figure, its cause and the attempts 
   gives the top 200 ps.
 - Slew where nets cross a slice's edge (flat): 136 cell inputs over 320 ps at SS, 131 of them in
   slices 0 and 3 behind the key broadcast, which crosses slices 1 and 2 with no row for a repeater.
-  Limits on the slice's view pins made the top's repair put the broadcast's buffers on the east
-  margin, where global routing overflowed (trial A of t18). A repeater bank in each channel beside
-  the far slices' key pins is not built.
+  The cause is coupling, since the broadcast's bits run side by side at M7's minimum pitch (51 fF to
+  the neighbours against 2.7 fF to ground on one bit, behind a `BUFx16f`). Limits on the slice's view
+  pins made the top's repair put the broadcast's buffers on the east margin, where global routing
+  overflowed (trial A of t18). An ECO that blocked the M7 track between each two runs over the
+  slices and gave every run a `BUFx16f` (trial t18c, `runs/t18c_runs_past_slices.rst`) stopped in
+  detailed routing with four M7 spacing violations left, and is not in the build.
 - The top's slew: 14 pins over 320 ps at SS, 5 at TT and FF (worst 0.458 ns), each at the end of an
-  APB net's run across slices 2 and 3, where no row stands for a repeater. t17 had 4 pins over at the
-  cells but 102 outputs over with no limit set; the outputs now take the limit and meet it.
+  APB net's run across slices 2 and 3, where no row stands for a repeater, with the same cause and
+  the same trial. t17 had 4 pins over at the cells but 102 outputs over with no limit set; the
+  outputs now take the limit and meet it.
 - The top's IR drop, a `tool:` row: sign-off lumps each slice's current at the middle of its supply
   pins and reads 4.22% and 2.64% (unchanged from t16); the project's check, with the
   current at the top's vias onto those pins, reads 0.868% and 0.994% against 2.0%.
