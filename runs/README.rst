@@ -360,11 +360,11 @@ slice also holds 17,604 um2 of SRAM. A run that decided something has a record b
      - `t18 <t18_boundary_slew.rst>`_
    * - t18c (trial)
      - ``psp_top``
-     - ECO on t18's routed database: M7 tracks blocked between the runs past the slices, a ``BUFx16f`` on each of 1,371 runs; stopped in detailed routing, not in the build
-     - +12.2 (ECO's own estimate before routing)
+     - ECO on t18's routed database: M7 tracks blocked between the runs past the slices, a ``BUFx16f`` on each of 1,371 runs; two rounds stopped in detailed routing; round 1 routed again with five passes, sign-off's slack and electrical checks alone; not in the build
+     - +8.7 (sign-off, second route)
+     - 0 (sign-off, second route)
+     - +9.8 (sign-off, fast)
      - 
-     - +10.0 (ECO's own estimate before routing)
-     - 
-     - 4 left by the router after 8 passes (M7 spacing)
+     - 7 left by the router on two APB clock branches (M7 spacing)
      - 
      - `t18c <t18c_runs_past_slices.rst>`_

@@ -6,7 +6,8 @@ every APB net between the north edge and the band, therefore runs 200 to 250 um 
 repeater. These runs carry t18's last slew misses: 14 pins at the top's sign-off (the ends of the
 APB runs across slices 2 and 3) and 136 cell inputs in flat timing (131 behind the key pins of
 slices 0 and 3). t18c was a trial of the top's ECO again on t18's routed database, with a step for
-those runs. It did not finish, and the build stays t18.
+those runs. Its two-round ECO did not finish, and the build stays t18; a second route of its first round,
+limited in passes, measured the step.
 
 The cause
 ---------
@@ -28,8 +29,9 @@ router had laid the broadcast's bits side by side at the minimum pitch. The APB 
 wire with weaker drivers: 204 um from a ``BUFx4`` (``eco_port_repeater_2_apb_prdata_16``) gave
 457 ps, and the APB inputs' runs from ``BUFx2`` drivers up to 387 ps.
 
-A free track on each side of such a run cuts its coupling to about a third, and a ``BUFx16f`` on
-every run takes the driver's share down. That is the design the trial tried.
+A free track on each side of such a run should cut its coupling to about a third (an estimate from
+the spacing), and a ``BUFx16f`` on every run takes the driver's share down. That is the design the
+trial tried.
 
 A spacing rule
 --------------
@@ -113,22 +115,84 @@ read:
 
 Two stubborn-tile passes left the same four M7 spacing violations, each pass near the machine's
 memory, so the run was stopped in pass 10, two and a half hours after it began. The router writes
-its violation report only at its end, so where the four lie is not known; the blocked tracks are
-the only new M7 shapes, so they are the likely neighbours. Round 2, the reports and the layout were
-not reached, and nothing of t18c was extracted or signed off: its effect on slew is estimated above,
-not measured.
+its violation report only at its end; the second route below found where they lie. Round 2, the
+reports and the layout of this run were not reached.
 
 The build keeps t18's ECO result. The key of the top's ECO stage and those of the slice's ECO and
 views were renewed for the new ``eco.tcl`` without a run, since its step acts only with
 ``ECO_CROSSING_MASTERS`` set and its other change skips ``dont_touch`` nets, of which neither level's
 routed database has any.
 
+A second route, its passes limited
+----------------------------------
+
+To measure the step, we ran round 1 again in a folder of its own (``build/top_trial_c``, from t18's
+routed database), with the two pins of the first route listed beforehand and the router's passes
+limited to five (``DETAILED_ROUTE_END_ITERATION=5``). The router ended in 52 minutes with the same 7
+violations as after pass 5 above, and its report places them all on two nets::
+
+   violation type: Metal Spacing
+   	srcs: obstruction:  net:net7642
+   	bbox = (144.4800, 453.8160) - (144.5120, 656.8560) on Layer M7
+
+``net7642`` and ``net7644`` are branches of the APB clock's tree (``wire7646`` and ``wire7648``,
+``BUFx6f``) that cross slices 2 and 3 from the north edge, with the tree's rule of double spacing
+(``CTS_NDR_9``). They were the two nets taken up for having a wire on a blocked track. Beside a blocked
+track no M7 track leaves them their spacing, so the router cannot finish them. The blocked tracks must
+leave a column free for each clock net that crosses a slice.
+
+Sign-off's ``electrical`` and ``slack`` checks on that database (``signoff run --only
+electrical,slack`` on a copy of ``signoff/psp_top.toml`` that names it; the 7 violations are outside
+both) and flat timing at the slow corner in ``func``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - t18 (the build)
+     - second route of t18c
+   * - slew at the top's cells, SS
+     - 14 pins over, worst 0.458 ns
+     - 0 over, worst 0.315 ns (``eco_port_repeater_2_apb_prdata_30/A``)
+   * - slew at the top's cells, TT and FF
+     - 5 pins over
+     - 0 over, worst 0.309 and 0.307 ns
+   * - setup, SS; hold, FF (sign-off)
+     - +12.2 ps; +10.1 ps
+     - +8.7 ps (``in3_valid`` to ``u_slice3/in_valid``); +9.8 ps
+   * - flat: cell inputs over 320 ps on nets across a slice's edge, SS
+     - 136, worst 540.9 ps
+     - 11, worst 473.6 ps (``u_slice0/hold24692/A``), all inside slices 0 and 3
+   * - flat: setup, hold at SS
+     - -20.5 ps, +2.3 ps
+     - -20.5 ps (inside a slice, as before), +0.3 ps
+   * - flat: insertion and skew at SS
+     - 443.5 to 662.5 ps, 150.6 ps
+     - 437.3 to 662.5 ps, 157.5 ps
+
+The 11 left are ten key bits into ``u_slice3`` at 321 to 356 ps, each behind a ``BUFx16f`` (RVT) in
+the band that the step kept, and ``key_req_ready[0]`` into ``u_slice0`` at 473.6 ps behind a new
+``BUFx16f``. The free tracks and the stronger drivers take the top's slew misses to none and the
+boundary's from 136 to 11, so the design holds. What stands between it and the build is the clock's columns, and
+the last 11 pins.
+
+The IR row tried again
+----------------------
+
+Sign-off's ``ir`` check alone on t18 (``signoff run signoff/psp_top.toml --only ir``, 758 s) read the
+same as before, so the ``tool:`` row stands::
+
+   fail drop/VSS: 2.6441 % (at most 2), 18.5 mV at u_slice0 (156.168, 99.728)
+   fail drop/VDD: 4.2223 % (at most 2), 29.6 mV at u_slice1 (156.168, 316.128)
+
 Next
 ----
 
+- Leave a free column around each clock net that crosses a slice (the APB clock's two branches), so
+  that the tree's double-spacing rule can be met beside the blocked tracks.
 - Block the tracks in the top's own flow before its first global route, so that the detailed route
   starts from them, rather than rip up 1,485 routed nets in an ECO.
 - Limit the router's passes in the ECO (``DETAILED_ROUTE_END_ITERATION``) and read its report, so
   that a few leftovers can be found and mended by hand.
-- Block only the columns that the runs use (the key pins' 37 um and the APB pins), if the leftovers
-  lie where the blocked tracks meet the slices' pins.
+- Trace the 11 flat pins left; the band's part of each run, from a driver in the band's middle to its
+  edge, is still at the minimum pitch.

@@ -100,8 +100,9 @@ remove_fillers
 # those masters, so that each run there has a free track on each side. A rule with that spacing
 # stopped the global router (GRT-0228, edge usage over its limit), so the tracks are blocked
 # instead. They are blocked before the incremental route starts, which reads its capacities then.
-# No target sets ECO_CROSSING_MASTERS: on t18's routed top the detailed router kept four M7
-# spacing violations through its stubborn-tile passes (27 minutes and 38 GB each, run t18c).
+# No target sets ECO_CROSSING_MASTERS yet: on t18's routed top (run t18c) two branches of the APB
+# clock's tree, whose rule wants double spacing, were left with M7 spacing violations beside the
+# blocked tracks, which must first leave such nets a free column.
 set crossing_masters [expr { [info exists ::env(ECO_CROSSING_MASTERS)] ? $::env(ECO_CROSSING_MASTERS) : {} }]
 set crossing_boxes {}
 if { [llength $crossing_masters] > 0 } {

@@ -28,8 +28,9 @@ views, with the cells' slew limit on the top's outputs and repeaters on them by 
 flat timing, which showed slew far over the limit where nets cross a slice's edge, and a probe after
 it at the top's outputs: places that neither level's sign-off checked. A trial since, t18c
 (`runs/t18c_runs_past_slices.rst`), traced the slew left on the runs past the slices to their
-coupling and tried free tracks beside them by ECO; its detailed route did not converge, and the
-build keeps t18.
+coupling and tried free tracks beside them by ECO. It took the top's slew misses to none and the
+flat boundary's from 136 to 11, but its route kept 7 violations on two branches of the APB clock's
+tree, so the build keeps t18.
 
 All figures of the current build come from one `make signoff THREADS=8` from a clean checkout of
 commit 04b3cdc, and the own checks' from its `make own-checks`. The slice's ECO and views had been
@@ -100,12 +101,14 @@ Each is a row of `signoff/pending`, with its figure, its cause and the attempts 
   the neighbours against 2.7 fF to ground on one bit, behind a `BUFx16f`). Limits on the slice's view
   pins made the top's repair put the broadcast's buffers on the east margin, where global routing
   overflowed (trial A of t18). An ECO that blocked the M7 track between each two runs over the
-  slices and gave every run a `BUFx16f` (trial t18c, `runs/t18c_runs_past_slices.rst`) stopped in
-  detailed routing with four M7 spacing violations left, and is not in the build.
+  slices and gave every run a `BUFx16f` (trial t18c, `runs/t18c_runs_past_slices.rst`) took the
+  count to 11 (worst 473.6 ps), but left 7 routing violations on two branches of the APB clock's
+  tree, whose double-spacing rule cannot be met beside a blocked track, and is not in the build.
 - The top's slew: 14 pins over 320 ps at SS, 5 at TT and FF (worst 0.458 ns), each at the end of an
-  APB net's run across slices 2 and 3, where no row stands for a repeater, with the same cause and
-  the same trial. t17 had 4 pins over at the cells but 102 outputs over with no limit set; the
-  outputs now take the limit and meet it.
+  APB net's run across slices 2 and 3, where no row stands for a repeater, with the same cause. The
+  trial t18c took them to none (worst 0.315 ns, setup +8.7 ps, hold +9.8 ps by sign-off's slack and
+  electrical checks alone). t17 had 4 pins over at the cells but 102 outputs over with no limit set;
+  the outputs now take the limit and meet it.
 - The top's IR drop, a `tool:` row: sign-off lumps each slice's current at the middle of its supply
   pins and reads 4.22% and 2.64% (unchanged from t16); the project's check, with the
   current at the top's vias onto those pins, reads 0.868% and 0.994% against 2.0%.
