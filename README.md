@@ -110,7 +110,7 @@ Each is a row of `signoff/pending`, with its figure, its cause and the attempts 
   electrical checks alone). t17 had 4 pins over at the cells but 102 outputs over with no limit set;
   the outputs now take the limit and meet it.
 - The top's IR drop, a `tool:` row: sign-off lumps each slice's current at the middle of its supply
-  pins and reads 4.22% and 2.64% (unchanged from t16); the project's check, with the
+  pins and reads 4.22% and 2.64% (unchanged from t16, and tried once more on t18); the project's check, with the
   current at the top's vias onto those pins, reads 0.868% and 0.994% against 2.0%.
 - Trunk nets below their layers: 278 short segments (213 um) in the slice, 140 at the top (114.2 um),
   the detailed router's short hops between neighbouring clock cells and the APB gates' small trees.
@@ -145,4 +145,4 @@ in for that figure (the `tool:` row of `signoff/pending`).
 
 CI runs `.ci/run`, which calls `make ci`. The flow (four threads) starts first; the two levels'
 benches run beside it at a lower priority, with coverage and mutants. `.ci/run` passed on commit
-04b3cdc in a clean clone with an empty HOME in 949 s (16 minutes), beside the end of a sign-off run.
+c37c7af in a clean clone with an empty HOME in 1001 s (17 minutes).
