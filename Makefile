@@ -130,8 +130,11 @@ slice-abstract: slice-eco
 # set above that.
 # Its output ports take the cells' slew limit, which the flow's repair leaves alone, so each output
 # more than 100 um from its driver gets repeaters there too.
+# Nets that run past a slice on M7 get a free track on each side and a BUFx16f driver, since at
+# the layer's minimum pitch their coupling gave up to 541 ps of slew at the slices' pins (t18).
 top-eco: top-finish
-	flow/stage.sh psp_top eco GDS_ALLOW_EMPTY='fakeram.*' ECO_MAX_UTILIZATION=99 ECO_PORT_REPEATER_UM=100
+	flow/stage.sh psp_top eco GDS_ALLOW_EMPTY='fakeram.*' ECO_MAX_UTILIZATION=99 ECO_PORT_REPEATER_UM=100 \
+	  ECO_CROSSING_MASTERS=psp_slice ECO_CROSSING_LAYER=M7 ECO_CROSSING_BUFFER=BUFx16f_ASAP7_75t_L
 
 top: slice slice-abstract $(addprefix top-,$(STAGES)) top-eco
 

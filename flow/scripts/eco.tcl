@@ -100,9 +100,10 @@ remove_fillers
 # those masters, so that each run there has a free track on each side. A rule with that spacing
 # stopped the global router (GRT-0228, edge usage over its limit), so the tracks are blocked
 # instead. They are blocked before the incremental route starts, which reads its capacities then.
-# No target sets ECO_CROSSING_MASTERS yet: on t18's routed top (run t18c) two branches of the APB
-# clock's tree, whose rule wants double spacing, were left with M7 spacing violations beside the
-# blocked tracks, which must first leave such nets a free column.
+# A clock net's rule wants double spacing, and over a block the blocked track is its only legal
+# one (every fourth track is reserved), so a blocked track within three tracks of a clock wire
+# stays open: on t18's routed top (run t18c) two branches of the APB clock's tree were left with
+# M7 spacing violations beside blocked tracks.
 set crossing_masters [expr { [info exists ::env(ECO_CROSSING_MASTERS)] ? $::env(ECO_CROSSING_MASTERS) : {} }]
 set crossing_boxes {}
 if { [llength $crossing_masters] > 0 } {
@@ -112,7 +113,37 @@ if { [llength $crossing_masters] > 0 } {
   }
   set half_width [expr { [$crossing_layer getWidth] / 2 }]
   set tracks [[$block findTrackGrid $crossing_layer] getGridX]
+  set track_pitch [expr { [lindex $tracks 1] - [lindex $tracks 0] }]
+
+  # Clock columns
+  set clock_spans {}
+  set clock_nets 0
+  set path_iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getWire] eq "NULL"
+         || ([$net getSigType] ne "CLOCK" && [$net getNonDefaultRule] eq "NULL") } {
+      continue
+    }
+    set found 0
+    $path_iterator begin [$net getWire]
+    while { [$path_iterator getNextPath $path] } {
+      while { [$path_iterator getNextShape $path_shape] } {
+        set shape [$path_shape cget -shape]
+        if { [$shape isVia] || [$shape getTechLayer] ne $crossing_layer } {
+          continue
+        }
+        lappend clock_spans [list [expr { [$shape xMin] - 3 * $track_pitch }] [expr { [$shape xMax] + 3 * $track_pitch }] \
+          [$shape yMin] [$shape yMax]]
+        set found 1
+      }
+    }
+    incr clock_nets $found
+  }
+
   set blocked 0
+  set spared 0
   foreach inst [$block getInsts] {
     if { [[$inst getMaster] getName] ni $crossing_masters } {
       continue
@@ -136,15 +167,45 @@ if { [llength $crossing_masters] > 0 } {
       if { $track - $half_width < [$box xMin] || $track + $half_width > [$box xMax] } {
         continue
       }
+      set clock 0
+      foreach span $clock_spans {
+        lassign $span low high bottom top
+        if { $track >= $low && $track <= $high && $bottom < [$box yMax] && $top > [$box yMin] } {
+          set clock 1
+          break
+        }
+      }
+      if { $clock } {
+        incr spared
+        continue
+      }
       odb::dbObstruction_create $block $crossing_layer [expr { $track - $half_width }] [$box yMin] \
         [expr { $track + $half_width }] [$box yMax]
       incr blocked
     }
   }
+
+  # Blocked tracks by index, this round's and an earlier round's
+  set track_origin [lindex $tracks 0]
+  set blocked_tracks [dict create]
+  foreach obstruction [$block getObstructions] {
+    set shape [$obstruction getBBox]
+    if { [$shape getTechLayer] ne $crossing_layer } {
+      continue
+    }
+    foreach box $crossing_boxes {
+      if { [$shape yMin] == [$box yMin] && [$shape yMax] == [$box yMax] } {
+        set index [expr { ([$shape xMin] + $half_width - $track_origin) / $track_pitch }]
+        dict lappend blocked_tracks $index [list [$shape yMin] [$shape yMax]]
+        break
+      }
+    }
+  }
   if { [llength $crossing_boxes] == 0 } {
     utl::error FLW 921 "eco.tcl: no instance of ECO_CROSSING_MASTERS ($crossing_masters)."
   }
-  utl::info FLW 924 "$blocked tracks of [$crossing_layer getName] blocked over [llength $crossing_boxes] instances of $crossing_masters."
+  utl::info FLW 924 "$blocked tracks of [$crossing_layer getName] blocked over [llength $crossing_boxes] instances of\
+    $crossing_masters, $spared left open beside the wires of $clock_nets clock nets."
 }
 
 # Hardened blocks that the global router must cross on their free top layer are CORE cells for
@@ -478,9 +539,12 @@ if { [llength $crossing_boxes] > 0 } {
   foreach net $crossing_nets {
     set driver [$net getFirstOutput]
     set master [expr { $driver eq "NULL" ? "NULL" : [[$driver getInst] getMaster] }]
-    # A buffer as wide as the new one, of any threshold voltage, stays.
-    if { $master ne "NULL" && [string match BUF* [$master getName]]
-         && [$master getWidth] >= [$crossing_buffer getWidth] } {
+    # A wider buffer or an SLVT one as wide stays, one as wide of another threshold voltage is
+    # swapped: ten key bits into u_slice3 kept RVT BUFx16f drivers in t18c and ended 321 to 356 ps
+    # at the slice's pins.
+    if { $master ne "NULL" && ($master eq $crossing_buffer || ([string match BUF* [$master getName]]
+         && ([$master getWidth] > [$crossing_buffer getWidth]
+             || ([$master getWidth] == [$crossing_buffer getWidth] && [string match *_SL [$master getName]])))) } {
       lappend routed $net
       continue
     }
@@ -521,15 +585,10 @@ if { [llength $crossing_boxes] > 0 } {
   }
 
   # Wires on the blocked tracks
-  set track_origin [lindex $tracks 0]
-  set track_pitch [expr { [lindex $tracks 1] - $track_origin }]
   set crossing [dict create]
   foreach net $routed {
     dict set crossing $net 1
   }
-  set path_iterator [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
   set blocked_nets 0
   foreach net [$block getNets] {
     if { [$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $crossing $net] } {
@@ -546,13 +605,11 @@ if { [llength $crossing_boxes] > 0 } {
         set first [expr { int(ceil(double([$shape xMin] - $half_width - $track_origin) / $track_pitch)) }]
         set last [expr { int(floor(double([$shape xMax] + $half_width - $track_origin) / $track_pitch)) }]
         for { set index $first } { $index <= $last && !$hit } { incr index } {
-          if { $index % 4 != 2 } {
+          if { ![dict exists $blocked_tracks $index] } {
             continue
           }
-          set x [expr { $track_origin + $index * $track_pitch }]
-          foreach box $crossing_boxes {
-            if { $x - $half_width >= [$box xMin] && $x + $half_width <= [$box xMax]
-                 && [$shape yMin] < [$box yMax] && [$shape yMax] > [$box yMin] } {
+          foreach span [dict get $blocked_tracks $index] {
+            if { [$shape yMin] < [lindex $span 1] && [$shape yMax] > [lindex $span 0] } {
               set hit 1
               break
             }
