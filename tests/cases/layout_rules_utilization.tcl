@@ -6,6 +6,12 @@ read_db $::env(CASE_INPUT)
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] eq "psp_slice" } {
+    # The ECO's runs past the slices are dont_touch, which bars disconnecting their pins.
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getNet] ne "NULL" } {
+        [$iterm getNet] setDoNotTouch 0
+      }
+    }
     odb::dbInst_destroy $inst
     break
   }
