@@ -373,16 +373,22 @@ and in the channel for slices 0 and 3.
 A net that crosses a slice has no row for a repeater over the 203 um between the band and the
 channel or the north strip. The top's outputs take the cells' 320 ps slew limit, and its ECO puts
 repeaters on every output more than 100 um from its driver, which lands them at the ends of such a
-run. In t18 eight APB read-data repeaters still see 0.32 to 0.46 ns at the slow corner at the end
-of that run. The key broadcast to slices 0 and 3 has no repeater at the channel: 131 cell inputs
-behind those slices' key pins see more than 320 ps in t18 (flat timing), although a ``BUFx16f`` in
-the band drives each bit. The router lays the runs side by side at M7's minimum pitch, and the
-coupling to the two neighbours (51 fF on a 246 um run, against 2.7 fF to ground) makes most of the
-slew (``runs/t18c_runs_past_slices.rst``). A free M7 track beside each run, blocked before the top's
-first global route, and a ``BUFx16f`` at the start of each run are the design that these runs need.
-Done as an ECO on the routed top (trial t18c), it took the top's slew misses to none and the flat
-count behind the slices' pins from 136 to 11, but the APB clock's two branches across slices 2 and 3
-need a free column of their own for their double spacing, so it is not built yet.
+run. The router laid the runs side by side at M7's minimum pitch, and the coupling to the two
+neighbours (51 fF on a 246 um run, against 2.7 fF to ground) made most of their slew: in t18 eight
+APB read-data repeaters saw 0.32 to 0.46 ns at the slow corner, and 131 cell inputs behind the key
+pins of slices 0 and 3 more than 320 ps in flat timing, each bit behind a ``BUFx16f`` in the band
+(``runs/t18c_runs_past_slices.rst``).
+
+The top's ECO therefore blocks the M7 track midway between each two reserved tracks over every
+slice, so that each run has a free track on each side, and gives every net running more than 40 um
+past a slice an LVT ``BUFx16f`` driver. A clock net keeps the tree's double spacing, and over a slice
+its one legal track is the blocked one, so each track within three tracks of a clock wire stays open.
+In t18d this leaves no slew miss at the top's cells (worst 0.269 ns at the slow corner) and 8 inputs
+over 320 ps in flat timing (``runs/t18d_free_tracks.rst``). Seven are key bits into slice 3 at the
+end of the longest runs, at most 355 ps. The eighth, slice 0's ``key_req_ready``, has its pin at the
+slice's west edge and runs 216 um down the west margin on M3, which the blocked tracks do not cover.
+Blocking the tracks before the top's first global route, rather than routing 2,446 nets again in the
+ECO, would give the same design with one detailed route.
 
 Clocking
 --------

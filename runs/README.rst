@@ -368,3 +368,13 @@ slice also holds 17,604 um2 of SRAM. A run that decided something has a record b
      - 7 left by the router on two APB clock branches (M7 spacing)
      - 
      - `t18c <t18c_runs_past_slices.rst>`_
+   * - t18d
+     - ``psp_top``
+     - ECO on t18's routed database with a free M7 track beside each run past a slice (clock columns left open, LVT ``BUFx16f`` drivers), routed again, GDS, whole sign-off run; the build
+     - +12.7 (sign-off)
+     - 0 (sign-off)
+     - +10.1 (sign-off, fast)
+     - 
+     - 0 (router); sign-off drc passes
+     - 3,874 (sign-off)
+     - `t18d <t18d_free_tracks.rst>`_

@@ -8,9 +8,9 @@ a 16-byte boundary with a 512-bit crypto descriptor beside its first beat. The t
 keys that slices miss, by AES-CMAC from one of two master keys, and holds the registers behind APB. The
 block is built on ASAP7 for 1.06 GHz (943 ps) at SS, 0.63 V, 100 C, under the NIC's manufacturability rules.
 
-![Routed top](runs/psp_top_route_t18_clock.png)
+![Routed top](runs/psp_top_route_t18d_clock.png)
 
-*The routed top (run t18) without fill, north up: `u_slice3` and `u_slice2`, the band with the event
+*The routed top (run t18d) without fill, north up: `u_slice3` and `u_slice2`, the band with the event
 counters (yellow), the key derivation (cyan), the miss arbiter (green), the key manager (magenta), the
 APB registers (red) and the two round-key SRAMs at its east end, then `u_slice1` and `u_slice0`; the
 clock's wires, among them the spine from the band across slices 1 and 2 to the pins of slices 0 and 3
@@ -22,24 +22,25 @@ The design is not signed off. Release 1.0 (tag `release-1.0`, top t16, slice r10
 is described in `runs/release_1.0.rst` and `doc/integration.rst`. Since then the top was rebuilt as
 t17 (`runs/t17_top_own_tree.rst`): its `core_clk` tree is the slice's own, with clock gates in every
 unit, the slices' clock pins hang on a spine, and an ECO on the routed database ends its flow. The
-current build is r10p with t18 (`runs/t18_boundary_slew.rst`): the slice's ECO again on r10's routed
-database, with repeaters on its output nets longer than 100 um, and the top from synthesis on its
-views, with the cells' slew limit on the top's outputs and repeaters on them by ECO. Both follow from
-flat timing, which showed slew far over the limit where nets cross a slice's edge, and a probe after
-it at the top's outputs: places that neither level's sign-off checked. A trial since, t18c
-(`runs/t18c_runs_past_slices.rst`), traced the slew left on the runs past the slices to their
-coupling and tried free tracks beside them by ECO. It took the top's slew misses to none and the
-flat boundary's from 136 to 11, but its route kept 7 violations on two branches of the APB clock's
-tree, so the build keeps t18.
+current build is r10p with t18d. r10p is the slice's ECO again on r10's routed database, with
+repeaters on its output nets longer than 100 um (`runs/t18_boundary_slew.rst`). t18 is the top from
+synthesis on r10p's views, with the cells' slew limit on the top's outputs and repeaters on them by
+ECO. Both follow from flat timing, which showed slew far over the limit where nets cross a slice's
+edge, and a probe after it at the top's outputs: places that neither level's sign-off checked. t18d
+is t18's routed top through its ECO again with a free M7 track beside every run past a slice and a
+`BUFx16f` driving each run (`runs/t18d_free_tracks.rst`; its trial t18c in
+`runs/t18c_runs_past_slices.rst` traced the slew left on those runs to their coupling). It leaves no
+slew miss at the top's cells and 8 flat ones behind the slices' pins, against 14 and 136 in t18.
 
-All figures of the current build come from one `make signoff THREADS=8` from a clean checkout of
-commit 04b3cdc, and the own checks' from its `make own-checks`. The slice's ECO and views had been
-built just before by the same flow files, and that run took them by their stage keys. The ECO script
-has since gained the trial's step, which no target sets, so the flow of this commit builds the same.
+The top's figures come from the whole `signoff run signoff/psp_top.toml` on t18d from a clean checkout
+of commit 03c4903, and the own checks' from its `make own-checks` (the IR check after the sign-off
+run). The slice's come from its whole run from commit 83521fe, whose slice files are the same; the
+slice's stages were not run again, since their stage keys were met. The top's record of figures was
+renewed afterwards with `--record` on the checks whose figures moved (`runs/signoff.csv`).
 
 - The slice, r10p: SIGNOFF OPEN, 26 checks passed (DRC, LVS, IR drop, power, equivalence, gate simulation, mutants and the rest); open on slack (setup -20.5 ps, hold -3.7 ps), clocks (port skew 59.4 ps) and electrical (slew on 24 to 38 pins).
-- The top, t18: SIGNOFF OPEN, 27 checks passed (slack with setup +12.2 ps and hold +10.1 ps, clocks, DRC, LVS, power, equivalence, gate simulation, mutants and the rest); open on IR drop (the `tool:` row), electrical (slew on 14 pins at SS, 5 at TT and FF; every output within its new limit) and levels (the slice is not passed).
-- `make handoff` on t18 with r10p wrote and read back every view of both levels (26 files with checksums); the pin orders are those of `doc/pins`, unchanged. `signoff run --release` has not been run since release 1.0.
+- The top, t18d: SIGNOFF FAIL on `record` alone, 27 checks passed (slack with setup +12.7 ps and hold +10.1 ps, electrical with no slew miss, clocks, DRC, LVS, power, equivalence, gate simulation, mutants and the rest); open on IR drop (the `tool:` row) and levels (the slice is not passed). `record` failed because the ECO's `BUFx16f` drivers took the cell area from 3,749 to 3,874 um2, 3.3% over the recorded figure; the record was then renewed.
+- `make handoff` on t18 with r10p wrote and read back every view of both levels (26 files with checksums); the pin orders are those of `doc/pins`, unchanged. No hand-off was written from t18d. `signoff run --release` has not been run since release 1.0.
 
 The block holds about 59,000 cells a slice at synthesis, against the requirements' estimate of 27,000,
 because of the 512-bit datapath's scan flops and multiplexers (the plan gives the count by unit);
@@ -59,26 +60,26 @@ review finding or a failing test; the four made since are listed in `runs/rtl_ch
 | slice hold slack (8 ps uncertainty) | 0 | -3.7 ps at the fast corner on 1 endpoint | r10p, sign-off |
 | slice slew | Liberty's limit, 0.32 ns | 24 (TT) to 38 (FF) pins over, worst 0.350 ns | r10p, sign-off |
 | slice clock port skew | at most 47.15 ps | 59.4 ps, 129 of 2,299 port registers over | r10p, sign-off |
-| clock gating | every unit with enable groups | every unit of both levels but the slice's miss tracker; top: 32 gates with 94 copies on `core_clk`, 9 on `apb_pclk` | r10p, t18, sign-off `clocks` |
+| clock gating | every unit with enable groups | every unit of both levels but the slice's miss tracker; top: 32 gates with 94 copies on `core_clk`, 9 on `apb_pclk` | r10p, t18d, sign-off `clocks` |
 | slice clock insertion and skew, own tree, slow corner | 350 ps and about 50 ps (the plan's share) | 317 to 422 ps, skew 105 ps (fast: 212 to 295 ps, 84 ps) | r10p, `scripts/clock_report.sh` |
 | slice IR drop, per rail | at most 1.0% (the slice's share of 3%) | 0.724% (VDD), 0.764% (VSS) | r10p, sign-off |
 | slice power, typical corner, bench workload | | 98.99 mW, 9.60 mW of it in the clock | r10p, sign-off |
 | slice outline and utilization | 1.5:1, 48% to start, die at most 61,700 um2 | 303.7 x 203.0 um (61,662 um2), 48.08% routed | r10p, `scripts/layout_rules.sh` |
-| top setup and hold slack | 0 | +12.2 ps (SS) and +10.1 ps (FF) | t18 after its ECO, sign-off |
-| top slew, at cells and at the outputs | 0.32 ns | 14 pins over at SS (5 at TT and FF), worst 0.458 ns, each at the end of an APB net's run across slices 2 and 3; every output within the limit | t18 after its ECO, sign-off |
-| top IR drop, per rail | at most 2.0% (the top's share of 3%) | sign-off 4.22% (VDD), 2.64% (VSS), see the `tool:` row; 0.868% (VDD) and 0.994% (VSS) with the slices' current at their vias | t18, sign-off and `scripts/ir_spread.sh` |
-| top power, typical corner, bench workload | | 409.6 mW, each slice at 98.99 mW; the top's clock 2.31 mW | t18, sign-off |
-| top band utilization and outline | 50% to start, die at most 273,300 um2 | band 36.72 um set for 50%, 34.73% routed; die 312.3 x 874.8 um (273,231 um2) | t18, `scripts/layout_rules.sh` |
-| flat insertion delay and skew | at most 600 ps and 100 ps | 443.5 to 662.5 ps, skew 150.6 ps (slow); 318.3 to 458.2 ps, skew 93.8 ps (fast) | t18 with r10p, `make flat-timing` |
-| flat timing across the hierarchy | 0 | setup -20.5 ps inside a slice (slow; `scan_out[17]`'s -41.8 ps of t17 is gone); hold -3.7 ps (fast, inside a slice), +2.3 ps (slow) | t18 with r10p, `make flat-timing` |
-| slew on nets that cross a slice's edge, flat | the cells' 0.32 ns | 136 cell inputs over at the slow corner (worst 540.9 ps), 131 of them in slices 0 and 3 on the key broadcast; 91 at the fast corner | t18 with r10p, `make flat-timing` |
-| SLVT share | at most 28% per level | 14.5% (slice), 17.9% (top) | r10p, t18, `scripts/layout_rules.sh` |
-| reserved tracks (every fourth M6 track in the slice, M7 at the top) | no wire | 0 on both | r10p, t18, `scripts/layout_rules.sh` |
-| trunk nets on M5 and M6 (slice), M6 and M7 (top) | no wire below | slice 278 segments (213 um, the longest 5.6 um), top 140 segments (114.2 um) | r10p, t18, `scripts/layout_rules.sh` |
-| padding on cells of five or more signal pins | every cell | all 21,126 (slice), all 5,070 (top) | r10p, t18, `scripts/layout_rules.sh` |
+| top setup and hold slack | 0 | +12.7 ps (SS) and +10.1 ps (FF) | t18d, sign-off |
+| top slew, at cells and at the outputs | 0.32 ns | none over, worst 0.269 ns at SS (t18: 14 pins over, worst 0.458 ns) | t18d, sign-off |
+| top IR drop, per rail | at most 2.0% (the top's share of 3%) | sign-off 4.22% (VDD), 2.64% (VSS), see the `tool:` row; 0.868% (VDD) and 0.994% (VSS) with the slices' current at their vias | t18d, sign-off and `scripts/ir_spread.sh` |
+| top power, typical corner, bench workload | | 409.6 mW, each slice at 98.99 mW; the top's clock 2.32 mW | t18d, sign-off |
+| top band utilization and outline | 50% to start, die at most 273,300 um2 | band 36.72 um set for 50%, 34.93% routed; die 312.3 x 874.8 um (273,231 um2) | t18d, `scripts/layout_rules.sh` |
+| flat insertion delay and skew | at most 600 ps and 100 ps | 443.5 to 662.5 ps, skew 150.6 ps (slow); 318.3 to 458.2 ps, skew 93.8 ps (fast) | t18d with r10p, `make flat-timing` |
+| flat timing across the hierarchy | 0 | setup -20.5 ps inside a slice (slow; `scan_out[17]`'s -41.8 ps of t17 is gone); hold -3.7 ps (fast, inside a slice), +1.3 ps (slow) | t18d with r10p, `make flat-timing` |
+| slew on nets that cross a slice's edge, flat | the cells' 0.32 ns | 8 cell inputs over at the slow corner (worst 473.6 ps), seven key bits into slice 3 and one pin of slice 0; 4 at the fast corner (t18: 136 and 91) | t18d with r10p, `make flat-timing` |
+| SLVT share | at most 28% per level | 14.5% (slice), 17.84% (top) | r10p, t18d, `scripts/layout_rules.sh` |
+| reserved tracks (every fourth M6 track in the slice, M7 at the top) | no wire | 0 on both | r10p, t18d, `scripts/layout_rules.sh` |
+| trunk nets on M5 and M6 (slice), M6 and M7 (top) | no wire below | slice 278 segments (213 um, the longest 5.6 um), top 138 segments (114.6 um) | r10p, t18d, `scripts/layout_rules.sh` |
+| padding on cells of five or more signal pins | every cell | all 21,126 (slice), all 5,070 (top) | r10p, t18d, `scripts/layout_rules.sh` |
 | pins: packets west in and east out, APB north; layers M1 to M6 (slice), M1 to M7 (top) | as stated | as stated, with the pin order of each level in `doc/pins` | r10, t16, `make handoff` |
-| DRC, LVS, routing | clean | both levels clean (the slice's deck ran on 131 of its 651 windows, the top's on 564) | r10p and t18, sign-off in `make signoff` |
-| scan shift through every chain, four-state reset | pass | scan shift passes through every chain of both levels; four-state reset passes on the RTL and gates of both | t18 with r10p, `make own-checks` |
+| DRC, LVS, routing | clean | both levels clean (the slice's deck ran on 131 of its 651 windows, the top's on 564) | r10p and t18d, sign-off |
+| scan shift through every chain, four-state reset | pass | scan shift passes through every chain of both levels; four-state reset passes on the RTL and gates of both | t18d with r10p, `make own-checks` |
 
 ## Open
 
@@ -92,27 +93,18 @@ Each is a row of `signoff/pending`, with its figure, its cause and the attempts 
 - The slice's clock tree: 318 to 421 ps with 104 ps of skew at SS against the plan's 350 ps and about
   50 ps, so port registers stand up to 59.4 ps from their mean (47.15 ps allowed). Moving the late
   ones one stage up in an ECO did not hold once routed.
-- Flat insertion delay 443.5 to 662.5 ps and skew 150.6 ps at SS against 600 and 100 ps (t18 with
+- Flat insertion delay 443.5 to 662.5 ps and skew 150.6 ps at SS against 600 and 100 ps (t18d with
   r10p): the slice's own spread and the spine's 227 to 265 ps to the slices' pins, where the plan
   gives the top 200 ps.
-- Slew where nets cross a slice's edge (flat): 136 cell inputs over 320 ps at SS, 131 of them in
-  slices 0 and 3 behind the key broadcast, which crosses slices 1 and 2 with no row for a repeater.
-  The cause is coupling, since the broadcast's bits run side by side at M7's minimum pitch (51 fF to
-  the neighbours against 2.7 fF to ground on one bit, behind a `BUFx16f`). Limits on the slice's view
-  pins made the top's repair put the broadcast's buffers on the east margin, where global routing
-  overflowed (trial A of t18). An ECO that blocked the M7 track between each two runs over the
-  slices and gave every run a `BUFx16f` (trial t18c, `runs/t18c_runs_past_slices.rst`) took the
-  count to 11 (worst 473.6 ps), but left 7 routing violations on two branches of the APB clock's
-  tree, whose double-spacing rule cannot be met beside a blocked track, and is not in the build.
-- The top's slew: 14 pins over 320 ps at SS, 5 at TT and FF (worst 0.458 ns), each at the end of an
-  APB net's run across slices 2 and 3, where no row stands for a repeater, with the same cause. The
-  trial t18c took them to none (worst 0.315 ns, setup +8.7 ps, hold +9.8 ps by sign-off's slack and
-  electrical checks alone). t17 had 4 pins over at the cells but 102 outputs over with no limit set;
-  the outputs now take the limit and meet it.
+- Slew where nets cross a slice's edge (flat): 8 cell inputs over 320 ps at SS (worst 473.6 ps), 4 at
+  FF. Seven are key bits into slice 3 at the end of the longest runs over slice 2 (at most 355 ps),
+  behind LVT `BUFx16f` drivers with a free track on each side. The eighth, slice 0's
+  `key_req_ready`, runs 216 um down the west margin on M3, where no track is blocked and no repeater
+  stands. t18 had 136, from the runs' coupling at M7's minimum pitch.
 - The top's IR drop, a `tool:` row: sign-off lumps each slice's current at the middle of its supply
-  pins and reads 4.22% and 2.64% (unchanged from t16, and tried once more on t18); the project's check, with the
+  pins and reads 4.22% and 2.64% (unchanged from t16 to t18d); the project's check, with the
   current at the top's vias onto those pins, reads 0.868% and 0.994% against 2.0%.
-- Trunk nets below their layers: 278 short segments (213 um) in the slice, 140 at the top (114.2 um),
+- Trunk nets below their layers: 278 short segments (213 um) in the slice, 138 at the top (114.6 um),
   the detailed router's short hops between neighbouring clock cells and the APB gates' small trees.
 - The slice's miss tracker is ungated, for a recorded reason; the gates are inferred by synthesis,
   so the RTL has no clock-gate wrapper.
