@@ -137,4 +137,4 @@ in for that figure (the `tool:` row of `signoff/pending`).
 
 CI runs `.ci/run`, which calls `make ci`. The flow (four threads) starts first; the two levels'
 benches run beside it at a lower priority, with coverage and mutants. `.ci/run` passed on commit
-c37c7af in a clean clone with an empty HOME in 1001 s (17 minutes).
+72b1335 in a clean clone with an empty HOME in 830 s (14 minutes).
