@@ -262,19 +262,10 @@ foreach bterm [$block getBTerms] {
     -buffer_name ${eco_prefix}_port_buffer_[regsub -all {[\[\]]} [$bterm getName] _]
 }
 
-# Port registers late on the tree
-# Sign-off holds every register on a port path within 5% of the period of the mean clock arrival.
-# In r10 the latest were 60 ps after the mean at the slow corner (129 of 2,299), under the trunk's
-# longest branches. With ECO_PORT_SKEW_PS set (one value a round; 0 leaves the tree), the port
-# registers later than the mean by more than that at the slow corner move, for each leaf driver, to
-# a copy of it that the leaf driver's parent's own input drives, which takes one stage out of their
-# path. The copy shares the leaf driver's other inputs (a clock gate's enables).
-set skew_limit [eco_value ECO_PORT_SKEW_PS 0]
-if { $skew_limit > 0 } {
-  set clock_name $::env(CLOCK_TREE_PORT)
-  set mean [mean_clock_arrival $clock_name slow]
+# The registers on the port paths, by the timer's name. Sign-off's functional mode holds scan_en and
+# scan_mode at 0, so the scan ports reach no register.
+proc eco_port_registers {} {
   set port_registers [dict create]
-  # Sign-off's functional mode holds scan_en and scan_mode at 0, so the scan ports reach no register.
   foreach port [all_inputs -no_clocks] {
     if { [string match scan_* [get_name $port]] } {
       continue
@@ -291,6 +282,72 @@ if { $skew_limit > 0 } {
       dict set port_registers [get_name [get_cells -of_objects $pin]] [get_cells -of_objects $pin]
     }
   }
+  return $port_registers
+}
+
+# Moves each group of clock pins (a dict from a leaf driver's name to the pins) to a copy of its
+# leaf driver that the leaf driver's parent's own input drives, placed at the pins' middle; returns
+# the pins moved and the copies made.
+proc eco_leaf_copies { groups } {
+  global block eco_prefix
+  if { ![info exists ::eco_leaf_copy_count] } {
+    set ::eco_leaf_copy_count 0
+  }
+  set moved 0
+  set copies 0
+  dict for {leaf_name iterms} $groups {
+    set leaf [$block findInst $leaf_name]
+    set leaf_master [$leaf getMaster]
+    set leaf_clock [$leaf findITerm [expr { [string match ICG* [$leaf_master getName]] ? "CLK" : "A" }]]
+    set parent [[[$leaf_clock getNet] getFirstOutput] getInst]
+    set parent_clock [$parent findITerm [expr { [string match ICG* [[$parent getMaster] getName]] ? "CLK" : "A" }]]
+    if { $parent_clock eq "NULL" || [$parent_clock getNet] eq "NULL" } {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set copy_name ${eco_prefix}_skew_$::eco_leaf_copy_count
+    set copy [odb::dbInst_create $block $leaf_master $copy_name]
+    set copy_net [odb::dbNet_create $block ${copy_name}_net]
+    $copy_net setSigType CLOCK
+    foreach input [$leaf getITerms] {
+      set pin_name [[$input getMTerm] getName]
+      if { [$input isInputSignal] && $input ne $leaf_clock && [$input getNet] ne "NULL" } {
+        [$copy findITerm $pin_name] connect [$input getNet]
+      }
+    }
+    [$copy findITerm [[$leaf_clock getMTerm] getName]] connect [$parent_clock getNet]
+    [$copy findITerm [expr { [string match ICG* [$leaf_master getName]] ? "GCLK" : "Y" }]] connect $copy_net
+    $copy setLocation [expr { $sum_x / [llength $iterms] }] [expr { $sum_y / [llength $iterms] }]
+    $copy setPlacementStatus PLACED
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $copy_net
+      incr moved
+    }
+    incr copies
+    incr ::eco_leaf_copy_count
+  }
+  return [list $moved $copies]
+}
+
+# Port registers late on the tree
+# Sign-off holds every register on a port path within 5% of the period of the mean clock arrival.
+# In r10 the latest were 60 ps after the mean at the slow corner (129 of 2,299), under the trunk's
+# longest branches. With ECO_PORT_SKEW_PS set (one value a round; 0 leaves the tree), the port
+# registers later than the mean by more than that at the slow corner move, for each leaf driver, to
+# a copy of it that the leaf driver's parent's own input drives, which takes one stage out of their
+# path. The copy shares the leaf driver's other inputs (a clock gate's enables).
+set skew_limit [eco_value ECO_PORT_SKEW_PS 0]
+if { $skew_limit > 0 } {
+  set clock_name $::env(CLOCK_TREE_PORT)
+  set mean [mean_clock_arrival $clock_name slow]
+  set port_registers [eco_port_registers]
   set groups [dict create]
   set early 0
   # The timer's names have no escapes, the database's have.
@@ -311,45 +368,7 @@ if { $skew_limit > 0 } {
       dict lappend groups [$leaf getName] $clock_iterm
     }
   }
-  set moved 0
-  set copies 0
-  dict for {leaf_name iterms} $groups {
-    set leaf [$block findInst $leaf_name]
-    set leaf_master [$leaf getMaster]
-    set leaf_clock [$leaf findITerm [expr { [string match ICG* [$leaf_master getName]] ? "CLK" : "A" }]]
-    set parent [[[$leaf_clock getNet] getFirstOutput] getInst]
-    set parent_clock [$parent findITerm [expr { [string match ICG* [[$parent getMaster] getName]] ? "CLK" : "A" }]]
-    if { $parent_clock eq "NULL" || [$parent_clock getNet] eq "NULL" } {
-      continue
-    }
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $iterms {
-      lassign [[$iterm getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    set copy_name ${eco_prefix}_skew_$copies
-    set copy [odb::dbInst_create $block $leaf_master $copy_name]
-    set copy_net [odb::dbNet_create $block ${copy_name}_net]
-    $copy_net setSigType CLOCK
-    foreach input [$leaf getITerms] {
-      set pin_name [[$input getMTerm] getName]
-      if { [$input isInputSignal] && $input ne $leaf_clock && [$input getNet] ne "NULL" } {
-        [$copy findITerm $pin_name] connect [$input getNet]
-      }
-    }
-    [$copy findITerm [[$leaf_clock getMTerm] getName]] connect [$parent_clock getNet]
-    [$copy findITerm [expr { [string match ICG* [$leaf_master getName]] ? "GCLK" : "Y" }]] connect $copy_net
-    $copy setLocation [expr { $sum_x / [llength $iterms] }] [expr { $sum_y / [llength $iterms] }]
-    $copy setPlacementStatus PLACED
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $copy_net
-      incr moved
-    }
-    incr copies
-  }
+  lassign [eco_leaf_copies $groups] moved copies
   global_connect
   set latest 0.0
   dict for {name cell} $port_registers {
@@ -363,73 +382,78 @@ if { $skew_limit > 0 } {
 }
 
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-report_eco_timing design
-# ECO_GATE_CLONING 0 keeps setup repair from copying gates. A round on the routed result of the
-# first placed its copies away from their drivers, judged them by wire-load models, and lost 32 ps
-# on the allocation loop through one of them once routed (r10's second round).
-set setup_args {}
-if { ![eco_value ECO_GATE_CLONING 1] } {
-  lappend setup_args -skip_gate_cloning
-}
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization {*}$setup_args
-report_eco_timing setup
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
-report_eco_timing hold
+# ECO_REPAIR 0 (one value a round) leaves out the resizer's repairs and the buffers halfway below,
+# for a round of threshold-voltage swaps and load splits alone (see below).
+set eco_repair [eco_value ECO_REPAIR 1]
+if { $eco_repair } {
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  report_eco_timing design
+  # ECO_GATE_CLONING 0 keeps setup repair from copying gates. A round on the routed result of the
+  # first placed its copies away from their drivers, judged them by wire-load models, and lost 32 ps
+  # on the allocation loop through one of them once routed (r10's second round).
+  set setup_args {}
+  if { ![eco_value ECO_GATE_CLONING 1] } {
+    lappend setup_args -skip_gate_cloning
+  }
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization {*}$setup_args
+  report_eco_timing setup
+  repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+  report_eco_timing hold
 
-# Slew left after repair
-# The resizer reads the routed nets' extracted parasitics but judges its own new buffers by
-# wire-load models, so a few long nets stay over the limit (run r10: 13 pins at the slow corner,
-# the worst 100 um from a BUFx5). Each such net gets a buffer halfway between its driver and the
-# middle of its loads.
-sta::with_output_to_variable slew_report {
-  report_check_types -max_slew -violators -format end
-}
-set slew_nets [dict create]
-foreach line [split $slew_report \n] {
-  if { [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name] } {
-    set pin [sta::find_pin $pin_name]
-    if { $pin ne "NULL" && $pin ne "" } {
-      set net [sta::sta_to_db_net [$pin net]]
-      if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] } {
-        dict set slew_nets [$net getName] $net
+  # Slew left after repair
+  # The resizer reads the routed nets' extracted parasitics but judges its own new buffers by
+  # wire-load models, so a few long nets stay over the limit (run r10: 13 pins at the slow corner,
+  # the worst 100 um from a BUFx5). Each such net gets a buffer halfway between its driver and the
+  # middle of its loads.
+  sta::with_output_to_variable slew_report {
+    report_check_types -max_slew -violators -format end
+  }
+  set slew_nets [dict create]
+  foreach line [split $slew_report \n] {
+    if { [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name] } {
+      set pin [sta::find_pin $pin_name]
+      if { $pin ne "NULL" && $pin ne "" } {
+        set net [sta::sta_to_db_net [$pin net]]
+        if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] } {
+          dict set slew_nets [$net getName] $net
+        }
       }
     }
   }
-}
-dict for {name net} $slew_nets {
-  set driver [$net getFirstOutput]
-  if { $driver eq "NULL" } {
-    continue
-  }
-  lassign [[$driver getInst] getLocation] driver_x driver_y
-  set loads 0
-  set sum_x 0
-  set sum_y 0
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
-      lassign [[$iterm getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
+  dict for {name net} $slew_nets {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set loads 0
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr loads
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      incr sum_x [$box xCenter]
+      incr sum_y [$box yCenter]
       incr loads
     }
+    if { $loads == 0 } {
+      continue
+    }
+    set x [expr { ($driver_x + $sum_x / $loads) / 2000.0 }]
+    set y [expr { ($driver_y + $sum_y / $loads) / 2000.0 }]
+    insert_buffer -net [get_nets $name] -buffer_cell BUFx4f_ASAP7_75t_L -location [list $x $y] \
+      -buffer_name ${eco_prefix}_slew_buffer
   }
-  foreach bterm [$net getBTerms] {
-    set box [$bterm getBBox]
-    incr sum_x [$box xCenter]
-    incr sum_y [$box yCenter]
-    incr loads
-  }
-  if { $loads == 0 } {
-    continue
-  }
-  set x [expr { ($driver_x + $sum_x / $loads) / 2000.0 }]
-  set y [expr { ($driver_y + $sum_y / $loads) / 2000.0 }]
-  insert_buffer -net [get_nets $name] -buffer_cell BUFx4f_ASAP7_75t_L -location [list $x $y] \
-    -buffer_name ${eco_prefix}_slew_buffer
+  utl::info FLW 942 "[dict size $slew_nets] nets over the slew limit got a buffer halfway."
+  report_eco_timing slew
 }
-utl::info FLW 942 "[dict size $slew_nets] nets over the slew limit got a buffer halfway."
-report_eco_timing slew
 
 # Repeaters on long output-port nets
 # The flow's repair leaves a port's slew alone, whether the level sets a limit on its outputs (the
@@ -645,6 +669,495 @@ if { [llength $crossing_boxes] > 0 } {
   report_eco_timing crossing
 }
 
+# The sum of the slew slacks below 0 at every corner, by the pins over the limit.
+proc eco_slew_misses {} {
+  set misses [dict create]
+  foreach ::eco_corner $::env(CORNERS) {
+    sta::with_output_to_variable ::eco_slew_report {
+      report_check_types -max_slew -violators -corner $::eco_corner -format end
+    }
+    foreach line [split $::eco_slew_report \n] {
+      if { [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+) \(VIOLATED\)} $line -> pin_name slack] } {
+        dict set misses $pin_name [expr { min($slack, [dict exists $misses $pin_name] ? [dict get $misses $pin_name] : 0) }]
+      }
+    }
+  }
+  return $misses
+}
+
+# Loads split from a buffer's net over the slew limit
+# r10p's last slew misses (24 to 38 pins by corner, 0.350 ns the worst, at FF) were all loads of one
+# net: a BUFx10 in u_desc_build drives the reset term of 109 descriptor registers, 63 fF, and the
+# routed net's far pins saw 277 ps at SS. With ECO_SLEW_SPLIT set (loads a driver, one value a
+# round; 0 leaves the nets), a net over the slew limit at a corner, driven by a buffer and with more
+# loads than that, gets copies of its buffer that share its input, each with a band of the loads
+# along the longer side of their box, placed at the band's middle; the buffer keeps the first band.
+set split_loads [eco_value ECO_SLEW_SPLIT 0]
+if { $split_loads > 0 } {
+  set split_nets [dict create]
+  foreach pin_name [dict keys [eco_slew_misses]] {
+    set pin [sta::find_pin $pin_name]
+    if { $pin ne "NULL" && $pin ne "" } {
+      set net [sta::sta_to_db_net [$pin net]]
+      if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] } {
+        dict set split_nets [$net getName] $net
+      }
+    }
+  }
+  set split_copies 0
+  dict for {name net} $split_nets {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    set buffer [$driver getInst]
+    set input_net [[$buffer findITerm A] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list $x $y $iterm]
+      }
+    }
+    if { [llength $loads] <= $split_loads || [llength [$net getBTerms]] > 0 } {
+      continue
+    }
+    set xs [lmap load $loads { lindex $load 0 }]
+    set ys [lmap load $loads { lindex $load 1 }]
+    set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                     >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1 }]
+    set loads [lsort -integer -index $axis $loads]
+    set bands [expr { int(ceil([llength $loads] / double($split_loads))) }]
+    set size [expr { int(ceil([llength $loads] / double($bands))) }]
+    for { set band 1 } { $band < $bands } { incr band } {
+      set members [lrange $loads [expr { $band * $size }] [expr { ($band + 1) * $size - 1 }]]
+      set copy_name ${eco_prefix}_split_$split_copies
+      set copy [odb::dbInst_create $block [$buffer getMaster] $copy_name]
+      set copy_net [odb::dbNet_create $block ${copy_name}_net]
+      [$copy findITerm A] connect $input_net
+      [$copy findITerm Y] connect $copy_net
+      set sum_x 0
+      set sum_y 0
+      foreach member $members {
+        lassign $member x y iterm
+        $iterm disconnect
+        $iterm connect $copy_net
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $copy setLocation [expr { $sum_x / [llength $members] }] [expr { $sum_y / [llength $members] }]
+      $copy setPlacementStatus PLACED
+      incr split_copies
+    }
+    utl::info FLW 950 "[$net getName]: [llength $loads] loads split over [$buffer getName] and [expr { $bands - 1 }] copies."
+  }
+  global_connect
+  report_eco_timing split
+}
+
+# Threshold-voltage swaps on the routed nets
+# The flavours of an ASAP7 cell share its outline and pins (only the implant layers differ), so a
+# swap keeps the cell's place and wires, and the parasitics that sign-off extracts from them: the
+# timer judges each swap on the routed nets themselves, where new buffers are judged by wire-load
+# models. With ECO_VT_SWAP set (one value a round; 0 leaves the cells), in this order:
+#  1. Port registers later than the mean clock arrival at the slow corner by more than
+#     ECO_VT_SKEW_PS, each arrival taken midway between early and late as sign-off takes it: on each
+#     one's clock path, the buffer nearest the register that is not SLVT becomes SLVT, one stage a
+#     pass, until none is late or none is left. Registers still late move to leaf copies one stage
+#     up (as for ECO_PORT_SKEW_PS above). In r10p the latest were the header check's configuration
+#     registers and the key fill registers under the north pins, 59 ps after the mean, on LVT leaves
+#     and level-1 branches.
+#  2. Setup misses at the slow corner: the clock leaf of a launching register or macro, where it
+#     clocks it alone, and the three buffers above it become SLVT; a capturing register's leaf and
+#     the buffer above it become RVT, so that its registers take the clock later; the data cells of
+#     a failing path that are not SLVT become SLVT. After a clock buffer's swap every port register
+#     must stay within ECO_VT_SKEW_PS of the mean. Each swap stays only if it lessens the total
+#     negative setup slack and leaves the hold slack at the fast corner no lower than where the
+#     round found it (or 0) or than before the swap.
+#  3. Hold misses at the fast corner: the launching register or a data cell of a failing path becomes
+#     RVT, the capturing leaf SLVT or the launching leaf RVT, each only if the total negative hold
+#     slack improves, the worst hold slack and the total negative setup slack are no worse, and
+#     after a clock buffer's swap every port register stays within ECO_VT_SKEW_PS of the mean.
+#  4. Slew: the driver of a pin over the limit becomes SLVT, or else a buffer driving it takes the
+#     next drive strength (the one change here that moves a cell and its wires), each only if the
+#     misses lessen and neither total negative slack grows.
+# Setup and hold count from margins, ECO_VT_SETUP_MARGIN and ECO_VT_HOLD_MARGIN (ps), for the nets
+# that the round routes again and the sign-off's own extraction.
+proc eco_flavour { master_name flavour } {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master_name _ASAP7_75t_$flavour name
+  return $name
+}
+# Swaps an instance to a flavour; returns its old master, or "" where nothing changed.
+proc eco_swap { inst flavour } {
+  set old [$inst getMaster]
+  set name [eco_flavour [$old getName] $flavour]
+  if { $name eq [$old getName] } {
+    return ""
+  }
+  set master [[ord::get_db] findMaster $name]
+  if { $master eq "NULL" } {
+    return ""
+  }
+  $inst swapMaster $master
+  return $old
+}
+proc eco_slack { side corner } {
+  set paths [find_timing_paths -path_delay $side -corner $corner -group_path_count 1 -endpoint_path_count 1]
+  return [expr { [llength $paths] ? [get_property [lindex $paths 0] slack] : 1e30 }]
+}
+# The sum over the endpoints below a margin of their slack less the margin (0 with none below it).
+proc eco_tns { { side max } { corner slow } { margin "" } } {
+  if { $margin eq "" } {
+    set margin [expr { $side eq "max" ? $::vt_setup_margin : $::vt_hold_margin }]
+  }
+  set total 0.0
+  foreach path [find_timing_paths -path_delay $side -corner $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+    set total [expr { $total + [get_property $path slack] - $margin }]
+  }
+  return $total
+}
+# The clock arrival of a register's clock pin at the slow corner, midway between early and late.
+proc eco_arrival { pin } {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  dict for {clock corners} $times {
+    if { [dict exists $corners slow] } {
+      return [sta::time_sta_ui [dict get $corners slow]]
+    }
+  }
+  return ""
+}
+# The names of the instances on a path, from its start to its end.
+proc eco_path_cells { path_end } {
+  set cells {}
+  foreach pin [get_property $path_end points] {
+    set pin [get_property $pin pin]
+    if { [$pin is_top_level_port] } {
+      continue
+    }
+    set name [[sta::sta_to_db_inst [$pin instance]] getName]
+    if { [lsearch -exact $cells $name] < 0 } {
+      lappend cells $name
+    }
+  }
+  return $cells
+}
+# The cells of the failing paths, by name, read before any swap: a swap and the timing that it
+# updates leave the timer's paths stale.
+proc eco_failing_paths { side corner count } {
+  set found {}
+  set margin [expr { $side eq "max" ? $::vt_setup_margin : $::vt_hold_margin }]
+  foreach path_end [find_timing_paths -path_delay $side -corner $corner -group_path_count $count -endpoint_path_count 1 -slack_max $margin] {
+    lappend found [eco_path_cells $path_end]
+  }
+  return $found
+}
+set vt_swap [eco_value ECO_VT_SWAP 0]
+set vt_swapped [dict create]
+if { $vt_swap } {
+  set vt_setup_margin [eco_value ECO_VT_SETUP_MARGIN 0]
+  set vt_hold_margin [eco_value ECO_VT_HOLD_MARGIN 0]
+  set skew_ps [eco_value ECO_VT_SKEW_PS]
+  # No swap for setup may take the hold slack at the fast corner below where the round found it (or
+  # 0), or below where it stood before the swap.
+  set hold_floor [expr { min(0.0, [eco_slack min fast]) }]
+  set port_registers [eco_port_registers]
+  set clock_pins [dict create]
+  dict for {name cell} $port_registers {
+    set inst [sta::sta_to_db_inst $cell]
+    # Clock gates are no sinks of the tree, and sign-off leaves them out.
+    if { $inst ne "NULL" && [[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]
+         && [$inst findITerm CLK] ne "NULL" && [[$inst findITerm CLK] getNet] ne "NULL" } {
+      dict set clock_pins $name [list $inst [sta::find_pin $name/CLK]]
+    }
+  }
+  proc eco_late_registers { clock_pins skew_ps } {
+    # The arrivals are read from the timing graph as it stands, so it is brought up to date first.
+    sta::worst_slack_cmd max
+    set arrivals [dict create]
+    dict for {name entry} $clock_pins {
+      set arrival [eco_arrival [lindex $entry 1]]
+      if { $arrival ne "" } {
+        dict set arrivals $name $arrival
+      }
+    }
+    set mean [expr { [tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals] }]
+    set late {}
+    set worst 0.0
+    set ::eco_port_arrivals $arrivals
+    dict for {name arrival} $arrivals {
+      set worst [expr { max($worst, abs($arrival - $mean)) }]
+      if { $arrival > $mean + $skew_ps } {
+        lappend late $name
+      }
+    }
+    return [list $mean $worst $late]
+  }
+  proc eco_farthest { mean count } {
+    set ranked {}
+    dict for {name arrival} $::eco_port_arrivals {
+      lappend ranked [list [expr { abs($arrival - $mean) }] $name $arrival]
+    }
+    foreach entry [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr { $count - 1 }]] {
+      puts [format "  %-50s %.1f ps" [lindex $entry 1] [lindex $entry 2]]
+    }
+  }
+  lassign [eco_late_registers $clock_pins $skew_ps] mean worst late
+  utl::info FLW 951 [format "Port registers: mean %.1f ps at the slow corner, %.1f ps the farthest from it, %d later by over %s ps." \
+    $mean $worst [llength $late] $skew_ps]
+  for { set pass 1 } { $pass <= 10 && [llength $late] > 0 } { incr pass } {
+    set swapped 0
+    foreach name $late {
+      set net [[[lindex [dict get $clock_pins $name] 0] findITerm CLK] getNet]
+      while { $net ne "NULL" && [$net getFirstOutput] ne "NULL" } {
+        set driver [[$net getFirstOutput] getInst]
+        if { ![string match BUF* [[$driver getMaster] getName]] } {
+          break
+        }
+        if { [dict exists $vt_swapped [$driver getName]] || [string match *_SL [[$driver getMaster] getName]] } {
+          set net [[$driver findITerm A] getNet]
+          continue
+        }
+        set old [eco_swap $driver SL]
+        if { $old ne "" } {
+          dict set vt_swapped [$driver getName] [$old getName]
+          incr swapped
+        }
+        break
+      }
+    }
+    lassign [eco_late_registers $clock_pins $skew_ps] mean worst late
+    utl::info FLW 952 [format "Pass %d: %d clock buffers to SLVT; mean %.1f ps, farthest %.1f ps, %d later by over %s ps." \
+      $pass $swapped $mean $worst [llength $late] $skew_ps]
+    if { $swapped == 0 } {
+      break
+    }
+  }
+  eco_farthest $mean 10
+  if { [llength $late] > 0 && [eco_value ECO_VT_LEAF_COPIES 1] } {
+    set groups [dict create]
+    foreach name $late {
+      set clock_iterm [[lindex [dict get $clock_pins $name] 0] findITerm CLK]
+      dict lappend groups [[[[$clock_iterm getNet] getFirstOutput] getInst] getName] $clock_iterm
+    }
+    lassign [eco_leaf_copies $groups] moved copies
+    global_connect
+    lassign [eco_late_registers $clock_pins $skew_ps] mean worst late
+    utl::info FLW 953 [format "%d port registers moved to %d leaf copies one stage up; mean %.1f ps, farthest %.1f ps, %d later by over %s ps, the copies' nets by wire-load models." \
+      $moved $copies $mean $worst [llength $late] $skew_ps]
+    eco_farthest $mean 10
+  }
+  set skew_mean $mean
+  report_eco_timing "port skew"
+
+  # Setup
+  set port_cells [dict create]
+  dict for {name entry} $clock_pins {
+    dict set port_cells [[lindex $entry 0] getName] [lindex $entry 1]
+  }
+  set tns [eco_tns]
+  set kept 0
+  set tried [dict create]
+  # After a clock buffer's swap, every port register must stay within ECO_VT_SKEW_PS of the mean.
+  proc eco_ports_within {} {
+    upvar #0 clock_pins clock_pins skew_ps skew_ps
+    lassign [eco_late_registers $clock_pins $skew_ps] mean worst late
+    return [expr { $worst <= $skew_ps }]
+  }
+  proc eco_try { inst flavour { leaf 0 } } {
+    upvar #0 tns tns hold_floor hold_floor kept kept tried tried vt_swapped vt_swapped
+    if { [dict exists $tried [$inst getName]] || [dict exists $vt_swapped [$inst getName]] } {
+      return
+    }
+    dict set tried [$inst getName] 1
+    set hold [eco_slack min fast]
+    set old [eco_swap $inst $flavour]
+    if { $old eq "" } {
+      return
+    }
+    set new_tns [eco_tns]
+    if { $new_tns > $tns && [eco_slack min fast] >= min($hold_floor, $hold) && (!$leaf || [eco_ports_within]) } {
+      set tns $new_tns
+      dict set vt_swapped [$inst getName] [$old getName]
+      incr kept
+    } else {
+      $inst swapMaster $old
+    }
+  }
+  # The buffers of a register's or a macro's clock path, from its leaf up, at most levels of them.
+  proc eco_clock_buffers { inst levels } {
+    set found {}
+    foreach clock_pin {CLK clk} {
+      set iterm [$inst findITerm $clock_pin]
+      if { $iterm ne "NULL" } {
+        set net [$iterm getNet]
+        while { $net ne "NULL" && [$net getFirstOutput] ne "NULL" && [llength $found] < $levels } {
+          set driver [[$net getFirstOutput] getInst]
+          if { ![string match BUF* [[$driver getMaster] getName]] } {
+            break
+          }
+          lappend found $driver
+          set net [[$driver findITerm A] getNet]
+        }
+      }
+    }
+    return $found
+  }
+  utl::info FLW 954 [format "Setup before the swaps: total negative slack %.1f ps at the slow corner." $tns]
+  for { set pass 1 } { $pass <= 4 && $tns < 0 } { incr pass } {
+    set before $kept
+    foreach names [eco_failing_paths max slow 200] {
+      set cells [lmap name $names { $block findInst $name }]
+      set start [lindex $cells 0]
+      set end [lindex $cells end]
+      # The launching clock path earlier: its leaf, where the leaf clocks the start alone, and
+      # the three buffers above it
+      set launch [eco_clock_buffers $start 4]
+      if { [llength $launch] > 0 } {
+        set sinks [lsearch -all -inline [lmap load [[[[lindex $launch 0] findITerm Y] getNet] getITerms] { $load isInputSignal }] 1]
+        if { [llength $sinks] == 1 } {
+          eco_try [lindex $launch 0] SL 1
+        }
+        foreach buffer [lrange $launch 1 end] {
+          eco_try $buffer SL 1
+        }
+      }
+      # The capturing clock path later: its leaf and the buffer above it
+      foreach buffer [eco_clock_buffers $end 2] {
+        eco_try $buffer R 1
+      }
+      # The data cells
+      foreach inst [lrange $cells 1 end-1] {
+        if { ![[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] } {
+          eco_try $inst SL
+        }
+      }
+    }
+    utl::info FLW 955 [format "Setup pass %d: %d swaps kept; total negative slack %.1f ps, worst %.1f ps." \
+      $pass [expr { $kept - $before }] $tns [eco_slack max slow]]
+    if { $kept == $before } {
+      break
+    }
+  }
+
+  # Hold
+  set hold_kept 0
+  proc eco_try_hold { inst flavour { leaf 0 } } {
+    upvar #0 tns tns hold_kept hold_kept vt_swapped vt_swapped
+    if { [dict exists $vt_swapped [$inst getName]] } {
+      return
+    }
+    set hold [eco_slack min fast]
+    set hold_tns [eco_tns min fast]
+    set old [eco_swap $inst $flavour]
+    if { $old eq "" } {
+      return
+    }
+    if { [eco_tns min fast] > $hold_tns && [eco_slack min fast] >= $hold && [eco_tns] >= $tns
+         && (!$leaf || [eco_ports_within]) } {
+      dict set vt_swapped [$inst getName] [$old getName]
+      incr hold_kept
+    } else {
+      $inst swapMaster $old
+    }
+  }
+  foreach names [eco_failing_paths min fast 100] {
+    set cells [lmap name $names { $block findInst $name }]
+    # The data cells and the launching register slower
+    foreach inst [lrange $cells 0 end-1] {
+      if { ![[$inst getMaster] isBlock] } {
+        eco_try_hold $inst R
+      }
+    }
+    # The capturing leaf earlier, the launching leaf later
+    foreach { inst flavour } [list [lindex $cells end] SL [lindex $cells 0] R] {
+      foreach leaf [eco_clock_buffers $inst 1] {
+        eco_try_hold $leaf $flavour 1
+      }
+    }
+  }
+  # Slew: the driver of a pin over the limit becomes SLVT, if the slew misses lessen and neither
+  # total negative slack grows.
+  proc eco_pin_driver { pin_name } {
+    set pin [sta::find_pin $pin_name]
+    if { $pin eq "NULL" || $pin eq "" } {
+      return "NULL"
+    }
+    set net [sta::sta_to_db_net [$pin net]]
+    if { $net eq "NULL" || [$net getFirstOutput] eq "NULL" } {
+      return "NULL"
+    }
+    return [[$net getFirstOutput] getInst]
+  }
+  set slew_kept 0
+  set misses [eco_slew_misses]
+  foreach pin_name [dict keys $misses] {
+    set driver [eco_pin_driver $pin_name]
+    if { $driver eq "NULL" } {
+      continue
+    }
+    if { [dict exists $vt_swapped [$driver getName]] || [[$driver getMaster] isBlock] } {
+      continue
+    }
+    set before [tcl::mathop::+ 0 {*}[dict values $misses]]
+    set setup_tns [eco_tns]
+    set hold_tns [eco_tns min fast]
+    set old [eco_swap $driver SL]
+    if { $old eq "" } {
+      continue
+    }
+    set after [eco_slew_misses]
+    if { [tcl::mathop::+ 0 {*}[dict values $after]] > $before && [eco_tns] >= $setup_tns && [eco_tns min fast] >= $hold_tns } {
+      dict set vt_swapped [$driver getName] [$old getName]
+      set misses $after
+      incr slew_kept
+    } else {
+      $driver swapMaster $old
+    }
+  }
+  # A buffer still driving a pin over the limit takes the next drive strength of its flavour, under
+  # the same test; the legalization below places it, and its nets are routed again.
+  set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  set resized_slew 0
+  foreach pin_name [dict keys $misses] {
+    set driver [eco_pin_driver $pin_name]
+    if { $driver eq "NULL" } {
+      continue
+    }
+    set old [$driver getMaster]
+    if { ![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(L|R|SL)$} [$old getName] -> size flavour] } {
+      continue
+    }
+    set index [lsearch -exact $sizes $size]
+    if { $index < 0 || $index == [llength $sizes] - 1 } {
+      continue
+    }
+    set master [[ord::get_db] findMaster [lindex $sizes [expr { $index + 1 }]]_ASAP7_75t_$flavour]
+    if { $master eq "NULL" } {
+      continue
+    }
+    set before [tcl::mathop::+ 0 {*}[dict values $misses]]
+    set setup_tns [eco_tns]
+    set hold_tns [eco_tns min fast]
+    $driver swapMaster $master
+    set after [eco_slew_misses]
+    if { [tcl::mathop::+ 0 {*}[dict values $after]] > $before && [eco_tns] >= $setup_tns && [eco_tns min fast] >= $hold_tns } {
+      dict unset vt_swapped [$driver getName]
+      set misses $after
+      incr resized_slew
+    } else {
+      $driver swapMaster $old
+    }
+  }
+  utl::info FLW 957 "[dict size $misses] pins over the slew limit after $slew_kept drivers to SLVT and $resized_slew buffers one size up."
+  utl::info FLW 956 "[dict size $vt_swapped] threshold-voltage swaps kept ($kept for setup, $hold_kept for hold, $slew_kept for slew)."
+  dict for {name old} $vt_swapped {
+    puts "ECO swap $name $old -> [[[$block findInst $name] getMaster] getName]"
+  }
+  report_eco_timing "threshold-voltage swaps"
+  report_checks -path_delay max -corner slow -digits 1
+  report_checks -path_delay min -corner fast -digits 1
+}
+
 if { [env_var_equals ECO_STOP repair] } {
   exit
 }
@@ -653,8 +1166,8 @@ if { [env_var_equals ECO_STOP repair] } {
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [dict exists $before_insts $name] && [lindex [dict get $before_insts $name] 0] eq [[$inst getMaster] getName]
-       && [$inst getPlacementStatus] eq "PLACED" } {
+  if { [dict exists $before_insts $name] && ([lindex [dict get $before_insts $name] 0] eq [[$inst getMaster] getName]
+       || [dict exists $vt_swapped $name]) && [$inst getPlacementStatus] eq "PLACED" } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -678,7 +1191,8 @@ foreach net [$block getNets] {
     set inst [$iterm getInst]
     lappend terms "[$inst getName]/[[$iterm getMTerm] getName]"
     set old [expr { [dict exists $before_insts [$inst getName]] ? [dict get $before_insts [$inst getName]] : {} }]
-    if { $old eq {} || [lindex $old 0] ne [[$inst getMaster] getName] || [lindex $old 1] ne [$inst getLocation] } {
+    if { $old eq {} || ([lindex $old 0] ne [[$inst getMaster] getName] && ![dict exists $vt_swapped [$inst getName]])
+         || [lindex $old 1] ne [$inst getLocation] } {
       set moved 1
     }
   }
