@@ -50,11 +50,25 @@ set max_utilization [eco_value ECO_MAX_UTILIZATION 70]
 utl::info FLW 944 "ECO round $::eco_round of [file tail $::env(RESULTS_DIR)]: slew margin $slew_margin%,\
   setup margin $setup_margin ps, hold margin $hold_margin ps."
 
+# The constraints' input and output budgets count from the register nearest the mean clock
+# arrival, which they pick when they are read. With ECO_PARASITICS_FIRST (one value a round; 0 by
+# default) the parasitics are read first, so that the pick is sign-off's, made on the extracted
+# clock arrivals. Read before them, round 3 of r10q judged key_req_ready's paths from another
+# register: +5 ps there, -2.3 ps at sign-off.
 set ::clock_tree_built 1
+proc eco_read_parasitics {} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  }
+}
+set parasitics_first [eco_value ECO_PARASITICS_FIRST 0]
+if { $parasitics_first } {
+  eco_read_parasitics
+}
 source $::env(PSP_SDC_FILE)
 set_propagated_clock [all_clocks]
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+if { !$parasitics_first } {
+  eco_read_parasitics
 }
 
 proc report_eco_timing { label } {
