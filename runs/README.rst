@@ -378,3 +378,13 @@ slice also holds 17,604 um2 of SRAM. A run that decided something has a record b
      - 0 (router); sign-off drc passes
      - 3,874 (sign-off)
      - `t18d <t18d_free_tracks.rst>`_
+   * - r10q
+     - ``psp_slice``
+     - r10p through three more ECO rounds on its routed result: a load split, threshold-voltage swaps that keep every wire, four leaf copies and one buffer sized up; routed, GDS, whole sign-off
+     - +5.5 (ECO round 4), +5.5 (sign-off)
+     - 0 (sign-off)
+     - +3.7 (sign-off, fast)
+     - 
+     - 0 (router), DRC and LVS pass
+     - 10,142 (sign-off)
+     - `r10q <r10q_slice_vt_swaps.rst>`_

@@ -114,4 +114,74 @@ summed below the 5 ps margin). ``clock_leaf_21``, the leaf of the ``key_req_spi`
 to RVT and ``u_miss_tracker/_09516_`` to SLVT: setup +5.5 ps and hold +3.7 ps in the session. No
 wire changed.
 
-ROUND4_PLACEHOLDER
+The views were written from round 4's result (``make slice-abstract``).
+
+Sign-off
+--------
+
+The whole run on round 4 (``signoff run signoff/psp_slice.toml -j 6`` from a clean checkout of
+commit 4505ac0, 28 minutes) passed every check but ``record``, whose recorded setup slack was
+r10p's; the record was renewed (``--record --only slack``)::
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  drc          3 of 3 items passed
+   FAIL  record       17 of 18 items passed
+           fail setup_slack_ns: 0.005474, recorded as -0.020476 (within 0.0189)
+   SIGNOFF FAIL psp_slice (not signed off): 28 passed; failed: record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - r10p
+     - r10q
+     - Bar
+   * - setup slack, SS
+     - -20.5 ps (126 endpoints)
+     - +5.5 ps (``u_tag1`` to ``entry_key[1][183]``)
+     - 0
+   * - hold slack, FF
+     - -3.7 ps
+     - +3.7 ps (the same scan link)
+     - 0
+   * - slew, pins over at SS, TT, FF
+     - 26, 24, 38 (worst 0.350 ns)
+     - 0, 0, 0 (worst 0.315 ns at SS)
+     - 0.32 ns
+   * - port skew at SS, TT, FF
+     - 59.4, 53.4, 50.6 ps
+     - 37.9, 38.2, 40.6 ps (0 of 2,299 over)
+     - 47.15 ps
+   * - clock skew, SS (sign-off's figure)
+     - 97.9 ps
+     - 91.9 ps
+     - 
+   * - cell area, cells
+     - 10,140.2 um2, 72,870
+     - 10,141.9 um2, 72,876
+     - 
+   * - power, typical corner (clock)
+     - 98.99 mW (9.60 mW)
+     - 99.07 mW (9.68 mW)
+     - 
+   * - IR drop
+     - 0.764%
+     - 0.764%
+     - 1.0%
+
+Not run on r10q: the project's own checks (``make own-checks``: the slice's clock report, layout
+rules, scan and four-state simulations, flat timing), and the top on r10q's views. The views differ
+from r10p's, since the port registers' clocks moved, so the top (t18d, built on r10p's views) is to
+be built again on them; that build (t19) was started and had not ended when this record was written.
+
+What is left
+------------
+
+- The margins are thin: setup +5.5 ps and hold +3.7 ps, where flat timing read a slice's hold 4 to
+  6 ps worse inside the top than alone (``signoff help closing``).
+- The leaf copies' new nets were judged by wire-load models and came out up to 6 ps later once
+  routed; only the next round saw it.
+- The round's setup and hold sums stop at a 5 ps and a 3 ps margin; the steps know no other
+  corner than those loaded (slow and fast), and sign-off's typical corner passed by itself.

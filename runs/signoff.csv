@@ -8,10 +8,10 @@ psp_slice,core_area_um2,59492
 psp_slice,die_area_um2,61662.4
 psp_slice,excepted_endpoints,0
 psp_slice,exceptions,4
-psp_slice,hold_slack_ns,-0.003692
+psp_slice,hold_slack_ns,0.003718
 psp_slice,period_ns,0.943
 psp_slice,power_mw,98.9923
-psp_slice,setup_slack_ns,-0.020476
+psp_slice,setup_slack_ns,0.005474
 psp_slice,synth_cells,58828
 psp_slice,timed_endpoints,56738
 psp_slice,wire_length_um,826267

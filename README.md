@@ -32,13 +32,20 @@ is t18's routed top through its ECO again with a free M7 track beside every run 
 `runs/t18c_runs_past_slices.rst` traced the slew left on those runs to their coupling). It leaves no
 slew miss at the top's cells and 8 flat ones behind the slices' pins, against 14 and 136 in t18.
 
+The slice is now r10q (`runs/r10q_slice_vt_swaps.rst`): r10p's routed result through three more ECO
+rounds that make no repair of the resizer's, with threshold-voltage swaps that keep every wire, a load
+split on one net, four leaf copies and one buffer sized up. Its views differ from r10p's, so the top,
+t18d, is built on the slice's previous views and is to be built again on r10q's (t19, started and not
+ended at this commit). Until then the top's figures below are t18d's, and the flat figures and the own
+checks are those of t18d with r10p.
+
 The top's figures come from the whole `signoff run signoff/psp_top.toml` on t18d from a clean checkout
 of commit 03c4903, and the own checks' from its `make own-checks` (the IR check after the sign-off
-run). The slice's come from its whole run from commit 83521fe, whose slice files are the same; the
-slice's stages were not run again, since their stage keys were met. The top's record of figures was
+run). The slice's come from its whole run on r10q from a clean checkout of commit 4505ac0, in the
+build folder where its stages had run. The top's record of figures was
 renewed afterwards with `--record` on the checks whose figures moved (`runs/signoff.csv`).
 
-- The slice, r10p: SIGNOFF OPEN, 26 checks passed (DRC, LVS, IR drop, power, equivalence, gate simulation, mutants and the rest); open on slack (setup -20.5 ps, hold -3.7 ps), clocks (port skew 59.4 ps) and electrical (slew on 24 to 38 pins).
+- The slice, r10q: the whole run from a clean checkout of commit 4505ac0 failed `record` alone, 28 checks passed (slack, clocks and electrical among them, with DRC, LVS, IR drop, power, equivalence, gate simulation and mutants); `record` failed because the recorded setup slack was r10p's, and was renewed (`--record --only slack`). r10p was SIGNOFF OPEN on slack (setup -20.5 ps, hold -3.7 ps), clocks (port skew 59.4 ps) and electrical (slew on 24 to 38 pins).
 - The top, t18d: SIGNOFF FAIL on `record` alone, 27 checks passed (slack with setup +12.7 ps and hold +10.1 ps, electrical with no slew miss, clocks, DRC, LVS, power, equivalence, gate simulation, mutants and the rest); open on IR drop (the `tool:` row) and levels (the slice is not passed). `record` failed because the ECO's `BUFx16f` drivers took the cell area from 3,749 to 3,874 um2, 3.3% over the recorded figure; the record was then renewed.
 - `make handoff` on t18 with r10p wrote and read back every view of both levels (26 files with checksums); the pin orders are those of `doc/pins`, unchanged. No hand-off was written from t18d. `signoff run --release` has not been run since release 1.0.
 
@@ -56,14 +63,14 @@ review finding or a failing test; the four made since are listed in `runs/rtl_ch
 | hit latency, first beat in to first beat out | at most 13 cycles | 12 (slice), 11 (top) | release run, benches |
 | key derivation rate | a key every 56 cycles | 56 | release run, top bench `test=keys` |
 | line rate at 129 to 164 bytes | at least 400 Gb/s | 479.3 Gb/s (slice), 481.8 Gb/s (top) | release run, bench `test=sizes` |
-| slice setup slack, slow corner (943 ps, 28 ps uncertainty) | 0 | -20.5 ps on 126 of 27,340 endpoints (1.02 ns) | r10p, sign-off |
-| slice hold slack (8 ps uncertainty) | 0 | -3.7 ps at the fast corner on 1 endpoint | r10p, sign-off |
-| slice slew | Liberty's limit, 0.32 ns | 24 (TT) to 38 (FF) pins over, worst 0.350 ns | r10p, sign-off |
-| slice clock port skew | at most 47.15 ps | 59.4 ps, 129 of 2,299 port registers over | r10p, sign-off |
+| slice setup slack, slow corner (943 ps, 28 ps uncertainty) | 0 | +5.5 ps (r10p: -20.5 ps on 126 endpoints) | r10q, sign-off |
+| slice hold slack (8 ps uncertainty) | 0 | +3.7 ps at the fast corner (r10p: -3.7 ps) | r10q, sign-off |
+| slice slew | Liberty's limit, 0.32 ns | no pin over at any corner, worst 0.315 ns (r10p: 24 to 38 pins) | r10q, sign-off |
+| slice clock port skew | at most 47.15 ps | 37.9 (SS), 38.2 (TT), 40.6 ps (FF) (r10p: 59.4 ps) | r10q, sign-off |
 | clock gating | every unit with enable groups | every unit of both levels but the slice's miss tracker; top: 32 gates with 94 copies on `core_clk`, 9 on `apb_pclk` | r10p, t18d, sign-off `clocks` |
 | slice clock insertion and skew, own tree, slow corner | 350 ps and about 50 ps (the plan's share) | 317 to 422 ps, skew 105 ps (fast: 212 to 295 ps, 84 ps) | r10p, `scripts/clock_report.sh` |
-| slice IR drop, per rail | at most 1.0% (the slice's share of 3%) | 0.724% (VDD), 0.764% (VSS) | r10p, sign-off |
-| slice power, typical corner, bench workload | | 98.99 mW, 9.60 mW of it in the clock | r10p, sign-off |
+| slice IR drop, per rail | at most 1.0% (the slice's share of 3%) | 0.764% (the worst rail) | r10q, sign-off |
+| slice power, typical corner, bench workload | | 99.07 mW, 9.68 mW of it in the clock | r10q, sign-off |
 | slice outline and utilization | 1.5:1, 48% to start, die at most 61,700 um2 | 303.7 x 203.0 um (61,662 um2), 48.08% routed | r10p, `scripts/layout_rules.sh` |
 | top setup and hold slack | 0 | +12.7 ps (SS) and +10.1 ps (FF) | t18d, sign-off |
 | top slew, at cells and at the outputs | 0.32 ns | none over, worst 0.269 ns at SS (t18: 14 pins over, worst 0.458 ns) | t18d, sign-off |
@@ -85,14 +92,13 @@ review finding or a failing test; the four made since are listed in `runs/rtl_ch
 
 Each is a row of `signoff/pending`, with its figure, its cause and the attempts made.
 
-- Slice timing (r10p): setup -20.5 ps on 126 endpoints, on the one-cycle allocation loop from a tag
-  SRAM's read through the compare into the miss tracker; hold -3.7 ps on one scan link. A second ECO
-  round on r10 read -19.3 ps without gate copies, but hold -23.3 ps, and is not in the build.
-- Slice slew on 24 to 38 pins (worst 0.350 ns): the ECO's resizer judges its new buffers by wire-load
-  models. The second round's tries closed it to 3 or 4 pins while missing setup or hold.
-- The slice's clock tree: 318 to 421 ps with 104 ps of skew at SS against the plan's 350 ps and about
-  50 ps, so port registers stand up to 59.4 ps from their mean (47.15 ps allowed). Moving the late
-  ones one stage up in an ECO did not hold once routed.
+- The top on the slice r10q's views: t18d is built on r10p's, and its rebuild (t19) had not ended at
+  this commit; the top's sign-off, the flat timing and the own checks are to be run on it.
+- The slice's margins are thin (setup +5.5 ps, hold +3.7 ps, r10q), where flat timing has read a
+  slice's hold a few picoseconds worse inside the top than alone.
+- The slice's clock tree (r10p, the own check not run on r10q): 318 to 421 ps with 104 ps of skew at
+  SS against the plan's 350 ps and about 50 ps; r10q's swaps and leaf copies bring the port registers
+  within their bar, not the tree within the plan's.
 - Flat insertion delay 443.5 to 662.5 ps and skew 150.6 ps at SS against 600 and 100 ps (t18d with
   r10p): the slice's own spread and the spine's 227 to 265 ps to the slices' pins, where the plan
   gives the top 200 ps.
@@ -109,7 +115,7 @@ Each is a row of `signoff/pending`, with its figure, its cause and the attempts 
 - The slice's miss tracker is ungated, for a recorded reason; the gates are inferred by synthesis,
   so the RTL has no clock-gate wrapper.
 - Mutants that survive within the bar, each with its reason in `signoff/pending`.
-- The top is not signed off while the slice is not (`levels`).
+- The top's `levels` row: its run on t18d read the slice's run of r10p.
 
 ## Building
 
