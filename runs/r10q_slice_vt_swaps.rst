@@ -171,6 +171,10 @@ r10p's; the record was renewed (``--record --only slack``)::
      - 0.764%
      - 1.0%
 
+A second whole run, from a clean checkout of commit aa9663f with the renewed record, ended::
+
+   SIGNOFF PASS psp_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Not run on r10q: the project's own checks (``make own-checks``: the slice's clock report, layout
 rules, scan and four-state simulations, flat timing), and the top on r10q's views. The views differ
 from r10p's, since the port registers' clocks moved, so the top (t18d, built on r10p's views) is to

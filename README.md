@@ -18,7 +18,7 @@ and the APB clock from the north edge.*
 
 ## Status
 
-The design is not signed off. Release 1.0 (tag `release-1.0`, top t16, slice r10 after its ECO)
+The design is not signed off: the slice is (r10q, SIGNOFF PASS), the top is not. Release 1.0 (tag `release-1.0`, top t16, slice r10 after its ECO)
 is described in `runs/release_1.0.rst` and `doc/integration.rst`. Since then the top was rebuilt as
 t17 (`runs/t17_top_own_tree.rst`): its `core_clk` tree is the slice's own, with clock gates in every
 unit, the slices' clock pins hang on a spine, and an ECO on the routed database ends its flow. The
@@ -41,11 +41,11 @@ checks are those of t18d with r10p.
 
 The top's figures come from the whole `signoff run signoff/psp_top.toml` on t18d from a clean checkout
 of commit 03c4903, and the own checks' from its `make own-checks` (the IR check after the sign-off
-run). The slice's come from its whole run on r10q from a clean checkout of commit 4505ac0, in the
+run). The slice's come from its whole run on r10q from a clean checkout of commit aa9663f, in the
 build folder where its stages had run. The top's record of figures was
 renewed afterwards with `--record` on the checks whose figures moved (`runs/signoff.csv`).
 
-- The slice, r10q: the whole run from a clean checkout of commit 4505ac0 failed `record` alone, 28 checks passed (slack, clocks and electrical among them, with DRC, LVS, IR drop, power, equivalence, gate simulation and mutants); `record` failed because the recorded setup slack was r10p's, and was renewed (`--record --only slack`). r10p was SIGNOFF OPEN on slack (setup -20.5 ps, hold -3.7 ps), clocks (port skew 59.4 ps) and electrical (slew on 24 to 38 pins).
+- The slice, r10q: **SIGNOFF PASS**, 29 checks passed (the whole run from a clean checkout of commit aa9663f, after a run on 4505ac0 had failed `record` alone on r10p's recorded setup slack, which was renewed). r10p was SIGNOFF OPEN on slack (setup -20.5 ps, hold -3.7 ps), clocks (port skew 59.4 ps) and electrical (slew on 24 to 38 pins).
 - The top, t18d: SIGNOFF FAIL on `record` alone, 27 checks passed (slack with setup +12.7 ps and hold +10.1 ps, electrical with no slew miss, clocks, DRC, LVS, power, equivalence, gate simulation, mutants and the rest); open on IR drop (the `tool:` row) and levels (the slice is not passed). `record` failed because the ECO's `BUFx16f` drivers took the cell area from 3,749 to 3,874 um2, 3.3% over the recorded figure; the record was then renewed.
 - `make handoff` on t18 with r10p wrote and read back every view of both levels (26 files with checksums); the pin orders are those of `doc/pins`, unchanged. No hand-off was written from t18d. `signoff run --release` has not been run since release 1.0.
 
@@ -143,4 +143,4 @@ in for that figure (the `tool:` row of `signoff/pending`).
 
 CI runs `.ci/run`, which calls `make ci`. The flow (four threads) starts first; the two levels'
 benches run beside it at a lower priority, with coverage and mutants. `.ci/run` passed on commit
-72b1335 in a clean clone with an empty HOME in 830 s (14 minutes).
+aa9663f in a clean clone with an empty HOME in 846 s (14 minutes).
