@@ -175,8 +175,19 @@ A second whole run, from a clean checkout of commit aa9663f with the renewed rec
 
    SIGNOFF PASS psp_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Not run on r10q: the project's own checks (``make own-checks``: the slice's clock report, layout
-rules, scan and four-state simulations, flat timing), and the top on r10q's views. The views differ
+The slice's own checks, run one by one on r10q after the sign-off (``scripts/run_check.sh`` as
+``make own-checks`` calls it):
+
+- ``scripts/clock_report.sh``: 317 to 416 ps and 98 ps of skew at SS (r10p: 317 to 422 ps, 105 ps),
+  212 to 293 ps and 82 ps at FF (r10p: 212 to 295 ps, 84 ps); fails against the plan's 350 ps and
+  50 ps, as before.
+- ``scripts/layout_rules.sh``: reserved tracks 0 and padding 0 pass; trunk nets below M5, 276
+  segments (r10p: 278), fails, as before.
+- ``tests/scan/run.sh``: SCAN PASS through all eight chains. ``tests/reset_x/run.sh`` on the gates:
+  RESET_X PASS.
+
+Not run on r10q: flat timing and the IR check (both need the top), the check cases, and the top on
+r10q's views. The views differ
 from r10p's, since the port registers' clocks moved, so the top (t18d, built on r10p's views) is to
 be built again on them; that build (t19) was started and had not ended when this record was written.
 

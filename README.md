@@ -68,7 +68,7 @@ review finding or a failing test; the four made since are listed in `runs/rtl_ch
 | slice slew | Liberty's limit, 0.32 ns | no pin over at any corner, worst 0.315 ns (r10p: 24 to 38 pins) | r10q, sign-off |
 | slice clock port skew | at most 47.15 ps | 37.9 (SS), 38.2 (TT), 40.6 ps (FF) (r10p: 59.4 ps) | r10q, sign-off |
 | clock gating | every unit with enable groups | every unit of both levels but the slice's miss tracker; top: 32 gates with 94 copies on `core_clk`, 9 on `apb_pclk` | r10p, t18d, sign-off `clocks` |
-| slice clock insertion and skew, own tree, slow corner | 350 ps and about 50 ps (the plan's share) | 317 to 422 ps, skew 105 ps (fast: 212 to 295 ps, 84 ps) | r10p, `scripts/clock_report.sh` |
+| slice clock insertion and skew, own tree, slow corner | 350 ps and about 50 ps (the plan's share) | 317 to 416 ps, skew 98 ps (fast: 212 to 293 ps, 82 ps) | r10q, `scripts/clock_report.sh` |
 | slice IR drop, per rail | at most 1.0% (the slice's share of 3%) | 0.764% (the worst rail) | r10q, sign-off |
 | slice power, typical corner, bench workload | | 99.07 mW, 9.68 mW of it in the clock | r10q, sign-off |
 | slice outline and utilization | 1.5:1, 48% to start, die at most 61,700 um2 | 303.7 x 203.0 um (61,662 um2), 48.08% routed | r10p, `scripts/layout_rules.sh` |
@@ -82,7 +82,7 @@ review finding or a failing test; the four made since are listed in `runs/rtl_ch
 | slew on nets that cross a slice's edge, flat | the cells' 0.32 ns | 8 cell inputs over at the slow corner (worst 473.6 ps), seven key bits into slice 3 and one pin of slice 0; 4 at the fast corner (t18: 136 and 91) | t18d with r10p, `make flat-timing` |
 | SLVT share | at most 28% per level | 14.5% (slice), 17.84% (top) | r10p, t18d, `scripts/layout_rules.sh` |
 | reserved tracks (every fourth M6 track in the slice, M7 at the top) | no wire | 0 on both | r10p, t18d, `scripts/layout_rules.sh` |
-| trunk nets on M5 and M6 (slice), M6 and M7 (top) | no wire below | slice 278 segments (213 um, the longest 5.6 um), top 138 segments (114.6 um) | r10p, t18d, `scripts/layout_rules.sh` |
+| trunk nets on M5 and M6 (slice), M6 and M7 (top) | no wire below | slice 276 segments (r10q; r10p 278, 213 um), top 138 segments (114.6 um) | r10q, t18d, `scripts/layout_rules.sh` |
 | padding on cells of five or more signal pins | every cell | all 21,126 (slice), all 5,070 (top) | r10p, t18d, `scripts/layout_rules.sh` |
 | pins: packets west in and east out, APB north; layers M1 to M6 (slice), M1 to M7 (top) | as stated | as stated, with the pin order of each level in `doc/pins` | r10, t16, `make handoff` |
 | DRC, LVS, routing | clean | both levels clean (the slice's deck ran on 131 of its 651 windows, the top's on 564) | r10p and t18d, sign-off |
@@ -96,8 +96,8 @@ Each is a row of `signoff/pending`, with its figure, its cause and the attempts 
   this commit; the top's sign-off, the flat timing and the own checks are to be run on it.
 - The slice's margins are thin (setup +5.5 ps, hold +3.7 ps, r10q), where flat timing has read a
   slice's hold a few picoseconds worse inside the top than alone.
-- The slice's clock tree (r10p, the own check not run on r10q): 318 to 421 ps with 104 ps of skew at
-  SS against the plan's 350 ps and about 50 ps; r10q's swaps and leaf copies bring the port registers
+- The slice's clock tree (r10q, `scripts/clock_report.sh`): 317 to 416 ps with 98 ps of skew at SS
+  against the plan's 350 ps and about 50 ps; r10q's swaps and leaf copies bring the port registers
   within their bar, not the tree within the plan's.
 - Flat insertion delay 443.5 to 662.5 ps and skew 150.6 ps at SS against 600 and 100 ps (t18d with
   r10p): the slice's own spread and the spine's 227 to 265 ps to the slices' pins, where the plan
@@ -110,7 +110,7 @@ Each is a row of `signoff/pending`, with its figure, its cause and the attempts 
 - The top's IR drop, a `tool:` row: sign-off lumps each slice's current at the middle of its supply
   pins and reads 4.22% and 2.64% (unchanged from t16 to t18d); the project's check, with the
   current at the top's vias onto those pins, reads 0.868% and 0.994% against 2.0%.
-- Trunk nets below their layers: 278 short segments (213 um) in the slice, 138 at the top (114.6 um),
+- Trunk nets below their layers: 276 short segments in the slice (r10q), 138 at the top (114.6 um),
   the detailed router's short hops between neighbouring clock cells and the APB gates' small trees.
 - The slice's miss tracker is ungated, for a recorded reason; the gates are inferred by synthesis,
   so the RTL has no clock-gate wrapper.
