@@ -92,8 +92,11 @@ review finding or a failing test; the four made since are listed in `runs/rtl_ch
 
 Each is a row of `signoff/pending`, with its figure, its cause and the attempts made.
 
-- The top on the slice r10q's views: t18d is built on r10p's, and its rebuild (t19) had not ended at
-  this commit; the top's sign-off, the flat timing and the own checks are to be run on it.
+- The top on the slice r10q's views: t18d is built on r10p's. Its rebuild t19 (the same flow and ECO
+  on r10q's views) routed with 0 violations after its ECO, and a partial sign-off run on it
+  (`--only slack,electrical,clocks,levels`) passed slack (setup +15.0 ps, hold +10.4 ps), electrical
+  (no slew miss, worst 0.269 ns), clocks and levels (the slice's run now passes). Its whole run, the
+  flat timing, the top's own checks and the hand-off are not run.
 - The slice's margins are thin (setup +5.5 ps, hold +3.7 ps, r10q), where flat timing has read a
   slice's hold a few picoseconds worse inside the top than alone.
 - The slice's clock tree (r10q, `scripts/clock_report.sh`): 317 to 416 ps with 98 ps of skew at SS
@@ -115,7 +118,6 @@ Each is a row of `signoff/pending`, with its figure, its cause and the attempts 
 - The slice's miss tracker is ungated, for a recorded reason; the gates are inferred by synthesis,
   so the RTL has no clock-gate wrapper.
 - Mutants that survive within the bar, each with its reason in `signoff/pending`.
-- The top's `levels` row: its run on t18d read the slice's run of r10p.
 
 ## Building
 
