@@ -35,9 +35,9 @@ slew miss at the top's cells and 8 flat ones behind the slices' pins, against 14
 The slice is now r10q (`runs/r10q_slice_vt_swaps.rst`): r10p's routed result through three more ECO
 rounds that make no repair of the resizer's, with threshold-voltage swaps that keep every wire, a load
 split on one net, four leaf copies and one buffer sized up. Its views differ from r10p's, so the top,
-t18d, is built on the slice's previous views and is to be built again on r10q's (t19, started and not
-ended at this commit). Until then the top's figures below are t18d's, and the flat figures and the own
-checks are those of t18d with r10p.
+t18d, is built on the slice's previous views. t19, the top built again on r10q's views, has a partial
+sign-off run only (see the open list); until its whole run the top's figures below are t18d's, and the
+flat figures and the top's own checks are those of t18d with r10p.
 
 The top's figures come from the whole `signoff run signoff/psp_top.toml` on t18d from a clean checkout
 of commit 03c4903, and the own checks' from its `make own-checks` (the IR check after the sign-off
