@@ -388,3 +388,23 @@ slice also holds 17,604 um2 of SRAM. A run that decided something has a record b
      - 0 (router), DRC and LVS pass
      - 10,142 (sign-off)
      - `r10q <r10q_slice_vt_swaps.rst>`_
+   * - t19
+     - ``psp_top``
+     - from synthesis on r10q's views with t18d's flow and ECO; routed, GDS, whole sign-off run
+     - +11.4 (ECO, placement parasitics), +15.0 (sign-off)
+     - 0 (sign-off)
+     - +10.4 (sign-off, fast)
+     - 0
+     - 0 (router); sign-off drc passes
+     - 3,875 (sign-off)
+     - `t19 <t19_top_on_r10q.rst>`_
+   * - t19b
+     - ``psp_top``
+     - trial: t19's ECO again with the runs' drivers moved toward their loads and their long guides below M7 lifted; routed with one short left; flat timing only; not the build
+     - -44.4 (flat, SS)
+     - 
+     - -15.0 (flat, fast)
+     - 
+     - 1 short (router)
+     - 
+     - `t19 <t19_top_on_r10q.rst>`_

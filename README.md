@@ -8,9 +8,9 @@ a 16-byte boundary with a 512-bit crypto descriptor beside its first beat. The t
 keys that slices miss, by AES-CMAC from one of two master keys, and holds the registers behind APB. The
 block is built on ASAP7 for 1.06 GHz (943 ps) at SS, 0.63 V, 100 C, under the NIC's manufacturability rules.
 
-![Routed top](runs/psp_top_route_t18d_clock.png)
+![Routed top](runs/psp_top_route_t19_clock.png)
 
-*The routed top (run t18d) without fill, north up: `u_slice3` and `u_slice2`, the band with the event
+*The routed top (run t19) without fill, north up: `u_slice3` and `u_slice2`, the band with the event
 counters (yellow), the key derivation (cyan), the miss arbiter (green), the key manager (magenta), the
 APB registers (red) and the two round-key SRAMs at its east end, then `u_slice1` and `u_slice0`; the
 clock's wires, among them the spine from the band across slices 1 and 2 to the pins of slices 0 and 3
@@ -18,36 +18,30 @@ and the APB clock from the north edge.*
 
 ## Status
 
-The design is not signed off: the slice is (r10q, SIGNOFF PASS), the top is not. Release 1.0 (tag `release-1.0`, top t16, slice r10 after its ECO)
-is described in `runs/release_1.0.rst` and `doc/integration.rst`. Since then the top was rebuilt as
-t17 (`runs/t17_top_own_tree.rst`): its `core_clk` tree is the slice's own, with clock gates in every
-unit, the slices' clock pins hang on a spine, and an ECO on the routed database ends its flow. The
-current build is r10p with t18d. r10p is the slice's ECO again on r10's routed database, with
-repeaters on its output nets longer than 100 um (`runs/t18_boundary_slew.rst`). t18 is the top from
-synthesis on r10p's views, with the cells' slew limit on the top's outputs and repeaters on them by
-ECO. Both follow from flat timing, which showed slew far over the limit where nets cross a slice's
-edge, and a probe after it at the top's outputs: places that neither level's sign-off checked. t18d
-is t18's routed top through its ECO again with a free M7 track beside every run past a slice and a
-`BUFx16f` driving each run (`runs/t18d_free_tracks.rst`; its trial t18c in
-`runs/t18c_runs_past_slices.rst` traced the slew left on those runs to their coupling). It leaves no
-slew miss at the top's cells and 8 flat ones behind the slices' pins, against 14 and 136 in t18.
+The slice is signed off: r10q passes its whole sign-off run (SIGNOFF PASS). The top is not: t19,
+built on r10q's views, passes every check of its whole run but IR drop, which stays open on a
+`tool:` row of `signoff/pending`, so its verdict is SIGNOFF OPEN. Release 1.0 (tag `release-1.0`,
+top t16, slice r10 after its ECO) is described in `runs/release_1.0.rst` and `doc/integration.rst`.
 
-The slice is now r10q (`runs/r10q_slice_vt_swaps.rst`): r10p's routed result through three more ECO
-rounds that make no repair of the resizer's, with threshold-voltage swaps that keep every wire, a load
-split on one net, four leaf copies and one buffer sized up. Its views differ from r10p's, so the top,
-t18d, is built on the slice's previous views. t19, the top built again on r10q's views, has a partial
-sign-off run only (see the open list); until its whole run the top's figures below are t18d's, and the
-flat figures and the top's own checks are those of t18d with r10p.
+Since release 1.0 the top was rebuilt as t17 (`runs/t17_top_own_tree.rst`): its `core_clk` tree is
+the slice's own, with clock gates in every unit, the slices' clock pins hang on a spine, and an ECO
+on the routed database ends its flow. Flat timing then showed slew far over the limit where nets
+cross a slice's edge, which neither level's sign-off reads. The slice's ECO put repeaters on its
+long output nets (r10p, `runs/t18_boundary_slew.rst`), and the top's ECO frees an M7 track beside
+every run past a slice and drives each run with a `BUFx16f` (t18d, `runs/t18d_free_tracks.rst`).
+r10q (`runs/r10q_slice_vt_swaps.rst`) takes r10p through three more ECO rounds that swap threshold
+voltages and keep every wire, and closes the slice. t19 (`runs/t19_top_on_r10q.rst`) is the top from
+synthesis on r10q's views with t18d's flow.
 
-The top's figures come from the whole `signoff run signoff/psp_top.toml` on t18d from a clean checkout
-of commit 03c4903, and the own checks' from its `make own-checks` (the IR check after the sign-off
-run). The slice's come from its whole run on r10q from a clean checkout of commit aa9663f, in the
-build folder where its stages had run. The top's record of figures was
-renewed afterwards with `--record` on the checks whose figures moved (`runs/signoff.csv`).
+The current build is r10q with t19. The slice's figures come from its whole run on r10q from a clean
+checkout of commit aa9663f; the top's from the whole `signoff run signoff/psp_top.toml` on t19 from a
+checkout of commit fcd4993, whose flow files differ from this commit's only by two ECO steps that no
+target sets. The own
+checks' figures come from `make own-checks` on the same build (the IR check after the sign-off run).
 
-- The slice, r10q: **SIGNOFF PASS**, 29 checks passed (the whole run from a clean checkout of commit aa9663f, after a run on 4505ac0 had failed `record` alone on r10p's recorded setup slack, which was renewed). r10p was SIGNOFF OPEN on slack (setup -20.5 ps, hold -3.7 ps), clocks (port skew 59.4 ps) and electrical (slew on 24 to 38 pins).
-- The top, t18d: SIGNOFF FAIL on `record` alone, 27 checks passed (slack with setup +12.7 ps and hold +10.1 ps, electrical with no slew miss, clocks, DRC, LVS, power, equivalence, gate simulation, mutants and the rest); open on IR drop (the `tool:` row) and levels (the slice is not passed). `record` failed because the ECO's `BUFx16f` drivers took the cell area from 3,749 to 3,874 um2, 3.3% over the recorded figure; the record was then renewed.
-- `make handoff` on t18 with r10p wrote and read back every view of both levels (26 files with checksums); the pin orders are those of `doc/pins`, unchanged. No hand-off was written from t18d. `signoff run --release` has not been run since release 1.0.
+- The slice, r10q: **SIGNOFF PASS**, 29 checks passed.
+- The top, t19: SIGNOFF OPEN, 29 checks passed (slack with setup +15.0 ps and hold +10.4 ps, electrical with no slew miss, clocks, DRC, LVS, levels, power, equivalence, gate simulation, mutants and record); open on IR drop alone, the `tool:` row (4.2257% on VDD, 2.6461% on VSS; the project's stand-in reads 0.868% and 0.994%).
+- `make handoff` on t19 with r10q wrote and read back every view of both levels (26 files with checksums); the pin orders are those of `doc/pins`, unchanged. `signoff run --release` has not been run since release 1.0.
 
 The block holds about 59,000 cells a slice at synthesis, against the requirements' estimate of 27,000,
 because of the 512-bit datapath's scan flops and multiplexers (the plan gives the count by unit);
@@ -67,54 +61,52 @@ review finding or a failing test; the four made since are listed in `runs/rtl_ch
 | slice hold slack (8 ps uncertainty) | 0 | +3.7 ps at the fast corner (r10p: -3.7 ps) | r10q, sign-off |
 | slice slew | Liberty's limit, 0.32 ns | no pin over at any corner, worst 0.315 ns (r10p: 24 to 38 pins) | r10q, sign-off |
 | slice clock port skew | at most 47.15 ps | 37.9 (SS), 38.2 (TT), 40.6 ps (FF) (r10p: 59.4 ps) | r10q, sign-off |
-| clock gating | every unit with enable groups | every unit of both levels but the slice's miss tracker; top: 32 gates with 94 copies on `core_clk`, 9 on `apb_pclk` | r10p, t18d, sign-off `clocks` |
+| clock gating | every unit with enable groups | every unit of both levels but the slice's miss tracker; top: 32 gates with 94 copies on `core_clk`, 9 on `apb_pclk` | r10q, t19, sign-off `clocks` |
 | slice clock insertion and skew, own tree, slow corner | 350 ps and about 50 ps (the plan's share) | 317 to 416 ps, skew 98 ps (fast: 212 to 293 ps, 82 ps) | r10q, `scripts/clock_report.sh` |
 | slice IR drop, per rail | at most 1.0% (the slice's share of 3%) | 0.764% (the worst rail) | r10q, sign-off |
 | slice power, typical corner, bench workload | | 99.07 mW, 9.68 mW of it in the clock | r10q, sign-off |
 | slice outline and utilization | 1.5:1, 48% to start, die at most 61,700 um2 | 303.7 x 203.0 um (61,662 um2), 48.08% routed | r10p, `scripts/layout_rules.sh` |
-| top setup and hold slack | 0 | +12.7 ps (SS) and +10.1 ps (FF) | t18d, sign-off |
-| top slew, at cells and at the outputs | 0.32 ns | none over, worst 0.269 ns at SS (t18: 14 pins over, worst 0.458 ns) | t18d, sign-off |
-| top IR drop, per rail | at most 2.0% (the top's share of 3%) | sign-off 4.22% (VDD), 2.64% (VSS), see the `tool:` row; 0.868% (VDD) and 0.994% (VSS) with the slices' current at their vias | t18d, sign-off and `scripts/ir_spread.sh` |
-| top power, typical corner, bench workload | | 409.6 mW, each slice at 98.99 mW; the top's clock 2.32 mW | t18d, sign-off |
-| top band utilization and outline | 50% to start, die at most 273,300 um2 | band 36.72 um set for 50%, 34.93% routed; die 312.3 x 874.8 um (273,231 um2) | t18d, `scripts/layout_rules.sh` |
-| flat insertion delay and skew | at most 600 ps and 100 ps | 443.5 to 662.5 ps, skew 150.6 ps (slow); 318.3 to 458.2 ps, skew 93.8 ps (fast) | t18d with r10p, `make flat-timing` |
-| flat timing across the hierarchy | 0 | setup -20.5 ps inside a slice (slow; `scan_out[17]`'s -41.8 ps of t17 is gone); hold -3.7 ps (fast, inside a slice), +1.3 ps (slow) | t18d with r10p, `make flat-timing` |
-| slew on nets that cross a slice's edge, flat | the cells' 0.32 ns | 8 cell inputs over at the slow corner (worst 473.6 ps), seven key bits into slice 3 and one pin of slice 0; 4 at the fast corner (t18: 136 and 91) | t18d with r10p, `make flat-timing` |
-| SLVT share | at most 28% per level | 14.5% (slice), 17.84% (top) | r10p, t18d, `scripts/layout_rules.sh` |
-| reserved tracks (every fourth M6 track in the slice, M7 at the top) | no wire | 0 on both | r10p, t18d, `scripts/layout_rules.sh` |
-| trunk nets on M5 and M6 (slice), M6 and M7 (top) | no wire below | slice 276 segments (r10q; r10p 278, 213 um), top 138 segments (114.6 um) | r10q, t18d, `scripts/layout_rules.sh` |
-| padding on cells of five or more signal pins | every cell | all 21,126 (slice), all 5,070 (top) | r10p, t18d, `scripts/layout_rules.sh` |
+| top setup and hold slack | 0 | +15.0 ps (SS) and +10.4 ps (FF) | t19, sign-off |
+| top slew, at cells and at the outputs | 0.32 ns | none over, worst 0.269 ns at SS (t18: 14 pins over, worst 0.458 ns) | t19, sign-off |
+| top IR drop, per rail | at most 2.0% (the top's share of 3%) | sign-off 4.23% (VDD), 2.65% (VSS), see the `tool:` row; 0.868% (VDD) and 0.994% (VSS) with the slices' current at their vias | t19, sign-off and `scripts/ir_spread.sh` |
+| top power, typical corner, bench workload | | 409.9 mW, each slice at 99.07 mW (r10q); the top's clock 2.31 mW | t19, sign-off |
+| top band utilization and outline | 50% to start, die at most 273,300 um2 | band 36.72 um set for 50%, 34.93% routed; die 312.3 x 874.8 um (273,231 um2) | t19, `scripts/layout_rules.sh` |
+| flat insertion delay and skew | at most 600 ps and 100 ps | 443.6 to 656.2 ps, skew 144.2 ps (slow); 318.4 to 456.4 ps, skew 92.1 ps (fast) | t19 with r10q, `make flat-timing` |
+| flat timing across the hierarchy | 0 | setup +1.6 ps (slow); hold +3.7 ps (fast), +2.2 ps (slow) | t19 with r10q, `make flat-timing` |
+| slew on nets that cross a slice's edge, flat | the cells' 0.32 ns | 7 cell inputs over at the slow corner (worst 474.7 ps), six key bits into slice 3 and one pin of slice 0; 5 at the fast corner (t18: 136 and 91) | t19 with r10q, `make flat-timing` |
+| SLVT share | at most 28% per level | 14.56% (slice), 17.85% (top) | r10q, t19, `scripts/layout_rules.sh` |
+| reserved tracks (every fourth M6 track in the slice, M7 at the top) | no wire | 0 on both | r10q, t19, `scripts/layout_rules.sh` |
+| trunk nets on M5 and M6 (slice), M6 and M7 (top) | no wire below | slice 276 segments (r10q; r10p 278, 213 um), top 138 segments (103.3 um) | r10q, t19, `scripts/layout_rules.sh` |
+| padding on cells of five or more signal pins | every cell | every such cell (slice and top) | r10q, t19, `scripts/layout_rules.sh` |
 | pins: packets west in and east out, APB north; layers M1 to M6 (slice), M1 to M7 (top) | as stated | as stated, with the pin order of each level in `doc/pins` | r10, t16, `make handoff` |
-| DRC, LVS, routing | clean | both levels clean (the slice's deck ran on 131 of its 651 windows, the top's on 564) | r10p and t18d, sign-off |
-| scan shift through every chain, four-state reset | pass | scan shift passes through every chain of both levels; four-state reset passes on the RTL and gates of both | t18d with r10p, `make own-checks` |
+| DRC, LVS, routing | clean | both levels clean (the slice's deck ran on 131 of its 651 windows, the top's on 564) | r10q and t19, sign-off |
+| scan shift through every chain, four-state reset | pass | scan shift passes through every chain of both levels; four-state reset passes on the RTL and gates of both | t19 with r10q, `make own-checks` |
 
 ## Open
 
 Each is a row of `signoff/pending`, with its figure, its cause and the attempts made.
 
-- The top on the slice r10q's views: t18d is built on r10p's. Its rebuild t19 (the same flow and ECO
-  on r10q's views) routed with 0 violations after its ECO, and a partial sign-off run on it
-  (`--only slack,electrical,clocks,levels`) passed slack (setup +15.0 ps, hold +10.4 ps), electrical
-  (no slew miss, worst 0.269 ns), clocks and levels (the slice's run now passes). Its whole run, the
-  flat timing, the top's own checks and the hand-off are not run.
-- The slice's margins are thin (setup +5.5 ps, hold +3.7 ps, r10q), where flat timing has read a
-  slice's hold a few picoseconds worse inside the top than alone.
+- The top's IR drop, a `tool:` row and the top's only open sign-off check: sign-off lumps each
+  slice's current at the middle of its supply pins and reads 4.23% and 2.65% (t19; the same from t16
+  to t18d); the project's check, with the current at the top's vias onto those pins, reads 0.868%
+  and 0.994% against 2.0%.
+- Slew where nets cross a slice's edge (flat): 7 cell inputs over 320 ps at SS (worst 474.7 ps), 5
+  at FF. Six are key bits into slice 3 (at most 352.8 ps), whose drivers stand in the band's southern
+  half, so each run crosses the band before its 210 um over slice 2. The seventh, slice 0's
+  `key_req_ready`, runs 214 um down the west margin on M3. A trial that moved every run's driver
+  toward its loads and lifted the runs' long guides (t19b) made it far worse (297 pins) and is not
+  in the build.
+- Flat insertion delay 443.6 to 656.2 ps and skew 144.2 ps at SS against 600 and 100 ps (t19 with
+  r10q): each slice spreads over 98 ps, and the spine, balanced at FF, brings the near slices'
+  pins about 40 ps after the far slices' at SS.
 - The slice's clock tree (r10q, `scripts/clock_report.sh`): 317 to 416 ps with 98 ps of skew at SS
   against the plan's 350 ps and about 50 ps; r10q's swaps and leaf copies bring the port registers
   within their bar, not the tree within the plan's.
-- Flat insertion delay 443.5 to 662.5 ps and skew 150.6 ps at SS against 600 and 100 ps (t18d with
-  r10p): the slice's own spread and the spine's 227 to 265 ps to the slices' pins, where the plan
-  gives the top 200 ps.
-- Slew where nets cross a slice's edge (flat): 8 cell inputs over 320 ps at SS (worst 473.6 ps), 4 at
-  FF. Seven are key bits into slice 3 at the end of the longest runs over slice 2 (at most 355 ps),
-  behind LVT `BUFx16f` drivers with a free track on each side. The eighth, slice 0's
-  `key_req_ready`, runs 216 um down the west margin on M3, where no track is blocked and no repeater
-  stands. t18 had 136, from the runs' coupling at M7's minimum pitch.
-- The top's IR drop, a `tool:` row: sign-off lumps each slice's current at the middle of its supply
-  pins and reads 4.22% and 2.64% (unchanged from t16 to t18d); the project's check, with the
-  current at the top's vias onto those pins, reads 0.868% and 0.994% against 2.0%.
-- Trunk nets below their layers: 276 short segments in the slice (r10q), 138 at the top (114.6 um),
-  the detailed router's short hops between neighbouring clock cells and the APB gates' small trees.
+- The slice's margins are thin (setup +5.5 ps, hold +3.7 ps, r10q); flat timing reads +1.6 ps of
+  setup and +3.7 ps of hold at the top with its slices.
+- Trunk nets below their layers: 276 short segments in the slice (r10q), 138 at the top (103.3 um,
+  t19), the detailed router's short hops between neighbouring clock cells and the APB gates' small
+  trees.
 - The slice's miss tracker is ungated, for a recorded reason; the gates are inferred by synthesis,
   so the RTL has no clock-gate wrapper.
 - Mutants that survive within the bar, each with its reason in `signoff/pending`.
