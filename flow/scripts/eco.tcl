@@ -624,13 +624,11 @@ if { [llength $crossing_boxes] > 0 } {
 
   # Drivers at the edge of their rows nearest their loads
   # The resizer's buffers of the key broadcast stay beside their sources in the band's southern half,
-  # so a run to u_slice3 crossed the band before u_slice2, about 245 um in all, and seven of them
+  # so a run to u_slice3 crossed the band before u_slice2, about 245 um in all, and six of them
   # ended 321 to 353 ps at the slice's first cells, where the runs to u_slice0 start at the band's
-  # southern edge (about 215 um) and pass (flat timing of t19). With ECO_CROSSING_DRIVERS = 1 each
-  # run's driver moves, at its own x, to the height of its loads' mean, within the rows between the
-  # blocks above and below it, and the legalization below places it. No target sets it: with the
-  # guides below, trial t19b moved 1,352 drivers into the band's edge rows and ended with 297 flat
-  # pins over the limit and a short at u_slice2's edge (runs/t19_top_on_r10q.rst).
+  # southern edge (about 215 um) and pass (flat timing of t19). With ECO_CROSSING_DRIVERS = 1 a run's
+  # driver whose loads all lie beyond the same edge of the rows around it moves, at its own x, to
+  # that edge, and the legalization below places it. No target sets it (runs/t19_top_on_r10q.rst).
   set moved_drivers 0
   set moved_insts [dict create]
   if { [eco_value ECO_CROSSING_DRIVERS 0] } {
@@ -641,15 +639,6 @@ if { [llength $crossing_boxes] > 0 } {
         continue
       }
       set inst [$driver getInst]
-      set ys {}
-      foreach iterm [$net getITerms] {
-        if { $iterm ne $driver } {
-          lappend ys [[$iterm getBBox] yCenter]
-        }
-      }
-      foreach bterm [$net getBTerms] {
-        lappend ys [[$bterm getBBox] yCenter]
-      }
       lassign [$inst getLocation] x y
       set low [$core yMin]
       set high [$core yMax]
@@ -660,10 +649,28 @@ if { [llength $crossing_boxes] > 0 } {
           set high [expr { min($high, [$box yMin]) }]
         }
       }
-      set mean [expr { round(([tcl::mathop::+ {*}$ys]) / double([llength $ys])) }]
+      set above 0
+      set below 0
+      set inside 0
+      foreach iterm [$net getITerms] {
+        if { $iterm eq $driver } {
+          continue
+        }
+        set load_y [[$iterm getBBox] yCenter]
+        if { $load_y >= $high } {
+          incr above
+        } elseif { $load_y <= $low } {
+          incr below
+        } else {
+          incr inside
+        }
+      }
       set height [[$inst getMaster] getHeight]
-      set target [expr { min(max($mean - $height / 2, $low), $high - $height) }]
-      if { abs($target - $y) > $height } {
+      if { $inside > 0 || [llength [$net getBTerms]] > 0 || ($above > 0 && $below > 0) } {
+        continue
+      }
+      set target [expr { $above > 0 ? $high - $height : $low }]
+      if { abs($target - $y) > 20 * $height } {
         $inst setLocation $x $target
         dict set moved_insts [$inst getName] 1
         incr moved_drivers
@@ -1358,7 +1365,8 @@ utl::info FLW 941 "$lifted trunk guides below $lowest_name moved up on $lifted_n
 # after 52 um along the band on M2, and it ended at 474.7 ps at the slice's first cell (flat timing
 # of t19). With ECO_CROSSING_LIFT = 1 a run's guide below ECO_CROSSING_LAYER longer than
 # ECO_CROSSING_UM moves to the highest layer of its direction up to that layer. No target sets it
-# (trial t19b, see the drivers' step above).
+# (trial t19b, with every run's driver moved as well: 297 flat pins over the limit and a short,
+# runs/t19_top_on_r10q.rst).
 if { [llength $crossing_boxes] > 0 && [eco_value ECO_CROSSING_LIFT 0] } {
   set crossing_level [$crossing_layer getRoutingLevel]
   set run_lifted 0

@@ -137,4 +137,4 @@ in for that figure (the `tool:` row of `signoff/pending`).
 
 CI runs `.ci/run`, which calls `make ci`. The flow (four threads) starts first; the two levels'
 benches run beside it at a lower priority, with coverage and mutants. `.ci/run` passed on commit
-aa9663f in a clean clone with an empty HOME in 846 s (14 minutes).
+f4dd72b in a clean clone with an empty HOME in 962 s (16 minutes).
