@@ -400,10 +400,20 @@ slice also holds 17,604 um2 of SRAM. A run that decided something has a record b
      - `t19 <t19_top_on_r10q.rst>`_
    * - t19b
      - ``psp_top``
-     - trial: t19's ECO again with the runs' drivers moved toward their loads and their long guides below M7 lifted; routed with one short left; flat timing only; not the build
+     - trial: t19's ECO again with the runs' drivers moved toward their loads and their long guides below M7 lifted; routed with one short left; flat timing only; not the build (commit f4dd72b)
      - -44.4 (flat, SS)
      - 
      - -15.0 (flat, fast)
+     - 
+     - 1 short (router)
+     - 
+     - `t19 <t19_top_on_r10q.rst>`_
+   * - t19c
+     - ``psp_top``
+     - trial: t19's ECO again with the drivers of 355 runs whose loads lie beyond one edge moved to it; routed with one short left; flat timing only; not the build (commit f5c55c6)
+     - -26.8 (flat, SS)
+     - 
+     - -13.4 (flat, fast)
      - 
      - 1 short (router)
      - 

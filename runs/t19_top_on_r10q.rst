@@ -141,12 +141,43 @@ Legalization moved the cells by up to 41.5 um. The detailed route started from 1
      - 92.1 ps
      - 124.8 ps
 
-The trial made every figure worse and was not signed off; it was not traced further. Moving
-every driver, rather than the few behind the failing runs, packed about 1,350 ``BUFx16f`` cells
-into the band's edge rows, and the lifted guides took runs off the layers that the global router
-had balanced. t19 was put back as the build. Both steps stay in ``eco.tcl`` behind their variables,
-which no target sets, and the stage keys of both levels' ECO and of the slice's views were renewed
-without a run, since with the variables unset the script does what it did.
+The trial made every figure worse and was not signed off; it was not traced further. Moving every
+driver, rather than only those behind the runs that fail, packed about 1,350 ``BUFx16f`` cells into
+the band's edge rows, and the lifted guides took runs off the layers that the global router had
+balanced. The steps are those of commit f4dd72b.
+
+Trial t19c: only the drivers whose loads lie beyond one edge
+------------------------------------------------------------
+
+t19c left the guides alone and moved a run's driver only when every load of its run lies beyond the
+same edge of the rows around it, to that edge (commit f5c55c6, ``ECO_CROSSING_DRIVERS=1``). It
+moved 355 drivers, among them the key bits' buffers for ``u_slice2`` and ``u_slice3``; legalization
+moved cells by up to 89.1 um. The detailed route started from 6,364 violations (t19: 3,479), came
+to 3 after its fourth pass and kept one to its 64th, again a short on M6 with ``u_slice2``
+(``net7104`` at 169.65, 646.27 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - t19
+     - t19c
+   * - cell inputs over 320 ps across a slice's edge, SS
+     - 7 (worst 474.7 ps)
+     - 237 (worst 860.3 ps)
+   * - the same, FF
+     - 5
+     - 217
+   * - setup at SS, hold at FF
+     - +1.6 ps, +3.7 ps
+     - -26.8 ps, -13.4 ps
+   * - skew at FF
+     - 92.1 ps
+     - 125.1 ps
+
+This too is worse, on pins of ``u_slice0`` as well as of ``u_slice3``, and the flat clock skew at FF rose in both trials, which neither step touches
+directly. Those effects were not traced in this session. t19 was put back as the build, and both
+steps were taken out of ``eco.tcl`` again, so that the committed flow builds t19.
 
 Hand-off
 --------

@@ -622,62 +622,6 @@ if { [llength $crossing_boxes] > 0 } {
     incr inserted
   }
 
-  # Drivers at the edge of their rows nearest their loads
-  # The resizer's buffers of the key broadcast stay beside their sources in the band's southern half,
-  # so a run to u_slice3 crossed the band before u_slice2, about 245 um in all, and six of them
-  # ended 321 to 353 ps at the slice's first cells, where the runs to u_slice0 start at the band's
-  # southern edge (about 215 um) and pass (flat timing of t19). With ECO_CROSSING_DRIVERS = 1 a run's
-  # driver whose loads all lie beyond the same edge of the rows around it moves, at its own x, to
-  # that edge, and the legalization below places it. No target sets it (runs/t19_top_on_r10q.rst).
-  set moved_drivers 0
-  set moved_insts [dict create]
-  if { [eco_value ECO_CROSSING_DRIVERS 0] } {
-    set core [$block getCoreArea]
-    foreach net $routed {
-      set driver [$net getFirstOutput]
-      if { $driver eq "NULL" || [[[$driver getInst] getMaster] isBlock] } {
-        continue
-      }
-      set inst [$driver getInst]
-      lassign [$inst getLocation] x y
-      set low [$core yMin]
-      set high [$core yMax]
-      foreach box $crossing_boxes {
-        if { [$box yMax] <= $y } {
-          set low [expr { max($low, [$box yMax]) }]
-        } elseif { [$box yMin] > $y } {
-          set high [expr { min($high, [$box yMin]) }]
-        }
-      }
-      set above 0
-      set below 0
-      set inside 0
-      foreach iterm [$net getITerms] {
-        if { $iterm eq $driver } {
-          continue
-        }
-        set load_y [[$iterm getBBox] yCenter]
-        if { $load_y >= $high } {
-          incr above
-        } elseif { $load_y <= $low } {
-          incr below
-        } else {
-          incr inside
-        }
-      }
-      set height [[$inst getMaster] getHeight]
-      if { $inside > 0 || [llength [$net getBTerms]] > 0 || ($above > 0 && $below > 0) } {
-        continue
-      }
-      set target [expr { $above > 0 ? $high - $height : $low }]
-      if { abs($target - $y) > 20 * $height } {
-        $inst setLocation $x $target
-        dict set moved_insts [$inst getName] 1
-        incr moved_drivers
-      }
-    }
-  }
-
   # Wires on the blocked tracks
   set crossing [dict create]
   foreach net $routed {
@@ -734,8 +678,8 @@ if { [llength $crossing_boxes] > 0 } {
     $net setDoNotTouch 1
   }
   utl::info FLW 923 "[llength $crossing_nets] nets run past $crossing_masters over $crossing_um um:\
-    $resized drivers resized and $inserted buffers added to [$crossing_buffer getName], $moved_drivers drivers\
-    moved toward their loads; $blocked_nets other nets had wires on the blocked tracks."
+    $resized drivers resized and $inserted buffers added to [$crossing_buffer getName];\
+    $blocked_nets other nets had wires on the blocked tracks."
   report_eco_timing crossing
 }
 
@@ -1232,15 +1176,12 @@ if { [env_var_equals ECO_STOP repair] } {
   exit
 }
 
-# Legalize new, resized and moved cells only
-if { ![info exists moved_insts] } {
-  set moved_insts [dict create]
-}
+# Legalize new and resized cells only
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [dict exists $before_insts $name] && ([lindex [dict get $before_insts $name] 0] eq [[$inst getMaster] getName]
-       || [dict exists $vt_swapped $name]) && ![dict exists $moved_insts $name] && [$inst getPlacementStatus] eq "PLACED" } {
+       || [dict exists $vt_swapped $name]) && [$inst getPlacementStatus] eq "PLACED" } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -1283,38 +1224,11 @@ eco_block_class CORE
 global_route -end_incremental
 eco_block_class BLOCK
 
-# Moves a net's guide on a routing layer to the routing level TARGET of the same direction, with a
-# via stack at each end down to the layer it left, so that the detailed router follows it.
-proc eco_lift_guide { net guide target } {
-  set tech [ord::get_db_tech]
-  set grid_x [[[ord::get_db_block] getGCellGrid] getGridX]
-  set gcell [expr { [lindex $grid_x 1] - [lindex $grid_x 0] }]
-  set layer [$guide getLayer]
-  set level [$layer getRoutingLevel]
-  set box [$guide getBox]
-  odb::dbGuide_destroy $guide
-  if { [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-  odb::dbGuide_create $net [$tech findRoutingLayer $target] [$tech findRoutingLayer $target] $box 0
-  if { [$layer getDirection] eq "HORIZONTAL" } {
-    set ends [list [odb::new_Rect [$box xMin] [$box yMin] [expr { [$box xMin] + $gcell }] [$box yMax]] \
-                   [odb::new_Rect [expr { [$box xMax] - $gcell }] [$box yMin] [$box xMax] [$box yMax]]]
-  } else {
-    set ends [list [odb::new_Rect [$box xMin] [$box yMin] [$box xMax] [expr { [$box yMin] + $gcell }]] \
-                   [odb::new_Rect [$box xMin] [expr { [$box yMax] - $gcell }] [$box xMax] [$box yMax]]]
-  }
-  foreach end $ends {
-    for { set step $level } { $step < $target } { incr step } {
-      odb::dbGuide_create $net [$tech findRoutingLayer $step] [$tech findRoutingLayer [expr { $step + 1 }]] $end 0
-    }
-  }
-}
-
 # Trunk guides below the clock layers
 # Global routing keeps the tree's nets on M5 and M6, except for a few long runs of the upper
 # branch nets on M3 and M4 (run r10: 32 guides of 5 nets, the detailed router then followed
-# them). Such a run is moved to the clock layer of its direction.
+# them). Such a run is moved to the clock layer of its direction, with a via stack at each end
+# down to the layer it left, so that the router reads the rule from the guides.
 set tech [ord::get_db_tech]
 lassign [split $::env(MFG_CLOCK_LAYERS) -] lowest_name highest_name
 set lowest [[$tech findLayer $lowest_name] getRoutingLevel]
@@ -1351,7 +1265,24 @@ foreach net [$block getNets] {
     if { $target > $highest } {
       continue
     }
-    eco_lift_guide $net $guide $target
+    odb::dbGuide_destroy $guide
+    # The router routes the net again along its new guides.
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    odb::dbGuide_create $net [$tech findRoutingLayer $target] [$tech findRoutingLayer $target] $box 0
+    if { [$layer getDirection] eq "HORIZONTAL" } {
+      set ends [list [odb::new_Rect [$box xMin] [$box yMin] [expr { [$box xMin] + $gcell }] [$box yMax]] \
+                     [odb::new_Rect [expr { [$box xMax] - $gcell }] [$box yMin] [$box xMax] [$box yMax]]]
+    } else {
+      set ends [list [odb::new_Rect [$box xMin] [$box yMin] [$box xMax] [expr { [$box yMin] + $gcell }]] \
+                     [odb::new_Rect [$box xMin] [expr { [$box yMax] - $gcell }] [$box xMax] [$box yMax]]]
+    }
+    foreach end $ends {
+      for { set step $level } { $step < $target } { incr step } {
+        odb::dbGuide_create $net [$tech findRoutingLayer $step] [$tech findRoutingLayer [expr { $step + 1 }]] $end 0
+      }
+    }
     incr lifted
   }
   if { $lifted > $count } {
@@ -1359,44 +1290,6 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 941 "$lifted trunk guides below $lowest_name moved up on $lifted_nets nets."
-
-# Runs past a block below its free layer
-# The global router took key_req_ready[0]'s run to u_slice0 down the west margin on M3 (214 um),
-# after 52 um along the band on M2, and it ended at 474.7 ps at the slice's first cell (flat timing
-# of t19). With ECO_CROSSING_LIFT = 1 a run's guide below ECO_CROSSING_LAYER longer than
-# ECO_CROSSING_UM moves to the highest layer of its direction up to that layer. No target sets it
-# (trial t19b, with every run's driver moved as well: 297 flat pins over the limit and a short,
-# runs/t19_top_on_r10q.rst).
-if { [llength $crossing_boxes] > 0 && [eco_value ECO_CROSSING_LIFT 0] } {
-  set crossing_level [$crossing_layer getRoutingLevel]
-  set run_lifted 0
-  set run_nets 0
-  dict for {net flag} $crossing {
-    set count $run_lifted
-    foreach guide [$net getGuides] {
-      set layer [$guide getLayer]
-      set box [$guide getBox]
-      if { [$layer getRoutingLevel] >= $crossing_level || $layer ne [$guide getViaLayer]
-           || max([$box dx], [$box dy]) <= $crossing_um * [$block getDbUnitsPerMicron] } {
-        continue
-      }
-      set target $crossing_level
-      while { $target > [$layer getRoutingLevel]
-              && [[$tech findRoutingLayer $target] getDirection] ne [$layer getDirection] } {
-        incr target -1
-      }
-      if { $target > [$layer getRoutingLevel] } {
-        eco_lift_guide $net $guide $target
-        incr run_lifted
-      }
-    }
-    if { $run_lifted > $count } {
-      incr run_nets
-    }
-  }
-  utl::info FLW 903 "$run_lifted guides below [$crossing_layer getName] longer than $crossing_um um moved up on\
-    $run_nets nets that run past $crossing_masters."
-}
 
 set eco_dir [file join [file dirname $::env(RESULTS_DIR)] $::env(ECO_VARIANT)]
 file mkdir $eco_dir

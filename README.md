@@ -35,8 +35,7 @@ synthesis on r10q's views with t18d's flow.
 
 The current build is r10q with t19. The slice's figures come from its whole run on r10q from a clean
 checkout of commit aa9663f; the top's from the whole `signoff run signoff/psp_top.toml` on t19 from a
-checkout of commit fcd4993, whose flow files differ from this commit's only by two ECO steps that no
-target sets. The own
+checkout of commit fcd4993, whose flow files are this commit's. The own
 checks' figures come from `make own-checks` on the same build (the IR check after the sign-off run).
 
 - The slice, r10q: **SIGNOFF PASS**, 29 checks passed.
@@ -93,9 +92,9 @@ Each is a row of `signoff/pending`, with its figure, its cause and the attempts 
 - Slew where nets cross a slice's edge (flat): 7 cell inputs over 320 ps at SS (worst 474.7 ps), 5
   at FF. Six are key bits into slice 3 (at most 352.8 ps), whose drivers stand in the band's southern
   half, so each run crosses the band before its 210 um over slice 2. The seventh, slice 0's
-  `key_req_ready`, runs 214 um down the west margin on M3. A trial that moved every run's driver
-  toward its loads and lifted the runs' long guides (t19b) made it far worse (297 pins) and is not
-  in the build.
+  `key_req_ready`, runs 214 um down the west margin on M3. Two trials that moved the runs' drivers
+  toward their loads (t19b, with the runs' long guides lifted, and t19c, 355 drivers alone) made it
+  far worse (297 and 237 pins) and are not in the build.
 - Flat insertion delay 443.6 to 656.2 ps and skew 144.2 ps at SS against 600 and 100 ps (t19 with
   r10q): each slice spreads over 98 ps, and the spine, balanced at FF, brings the near slices'
   pins about 40 ps after the far slices' at SS.
