@@ -176,7 +176,9 @@ to 3 after its fourth pass and kept one to its 64th, again a short on M6 with ``
      - 125.1 ps
 
 This too is worse, on pins of ``u_slice0`` as well as of ``u_slice3``, and the flat clock skew at FF rose in both trials, which neither step touches
-directly. Those effects were not traced in this session. t19 was put back as the build, and both
+directly: in t19c the latest sink at FF is in ``u_slice0`` at 489.3 ps (t19: ``u_slice1``, 456.4 ps),
+so the spine's branch to ``u_slice0`` came out later once routed again. Those effects were not
+traced further in this session. t19 was put back as the build, and both
 steps were taken out of ``eco.tcl`` again, so that the committed flow builds t19.
 
 Hand-off
