@@ -65,6 +65,44 @@ foreach {low high} [list 0.0 $margin_rows [expr { $die_width - $margin_rows }] $
   }
 }
 
+# M7 straps beside the slices' supply pins' middle
+# The drop solver joins a slice's whole current to the middle of each of its supply pins, so each
+# pin's share left the slice through the nearest crossing of the pattern, up to 2.4 um of M6 away,
+# and sign-off read 4.22% on VDD and 2.64% on VSS there. Each net gets two more straps there, one on
+# each side of the middle. A strap in the slot beside another net's strap is dropped by pdngen,
+# so the new straps stand two and four slots from the pattern's strap nearest the middle.
+set slice_middles {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "psp_slice" } {
+    continue
+  }
+  if { [$inst getOrient] ni {R0 MX} } {
+    utl::error FLW 943 "[$inst getName] is placed [$inst getOrient], not R0 or MX."
+  }
+  set pin_x {}
+  foreach mpin [[[$inst getMaster] findMTerm VDD] getMPins] {
+    foreach box [$mpin getGeometry] {
+      lappend pin_x [$box xMin] [$box xMax]
+    }
+  }
+  set middle [expr { ([[$inst getBBox] xMin] + ([tcl::mathfunc::min {*}$pin_x] + [tcl::mathfunc::max {*}$pin_x]) / 2.0) / $dbu }]
+  if { [lsearch -real $slice_middles $middle] < 0 } {
+    lappend slice_middles $middle
+  }
+}
+foreach middle $slice_middles {
+  set nearest [expr { round(($middle - $m7_offset) / $m7_period) }]
+  set nearest_net [expr { $nearest % 2 == 0 ? "VDD" : "VSS" }]
+  set other_net [expr { $nearest % 2 == 0 ? "VSS" : "VDD" }]
+  set centre [expr { $m7_offset + $nearest * $m7_period }]
+  foreach slots {2 -2} net_name [list $other_net $other_net] {
+    lappend margin_straps $net_name [expr { $centre + $slots * $m7_reserved_period }]
+  }
+  foreach slots {4 -4} {
+    lappend margin_straps $nearest_net [expr { $centre + $slots * $m7_reserved_period }]
+  }
+}
+
 # M5 straps
 # The rows in the die-edge margins beside the slices are reached by M5
 # alone, so the pitch is set near 5.4 um such that the first and the last
@@ -74,14 +112,59 @@ set m5_offset [expr { $margin_middle - 0.096 }]
 set m5_span [expr { $die_width - 2 * $margin_middle }]
 set m5_pitch [expr { floor($m5_span / round($m5_span / 5.4) * 1000) / 1000 }]
 
+# M8 straps over the slices' supply pins
+# M8 carries no signals. Over a slice, an M8 strap of each net stands over each of its M6 supply
+# pins, so a slice's current rises from its pins through V6 and V7 and runs along no M7. With
+# straps 12.5 um apart, each pin's share ran up to 6 um along the 0.16 um M7 strap at the middle.
+# Between the slices the straps alternate 2.56 um apart or more. At 0.96 um the straps keep 1.6 um
+# apart, and pdngen drops a wider one beside another net's strap.
+set m8_width 0.96
+set m8_pitch 2.56
+set m8_straps {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "psp_slice" } {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach net_name {VDD VSS} {
+    foreach mpin [[[$inst getMaster] findMTerm $net_name] getMPins] {
+      foreach pin [$mpin getGeometry] {
+        set pin_y [expr { ([$pin yMin] + [$pin yMax]) / 2.0 }]
+        if { [$inst getOrient] eq "MX" } {
+          set y [expr { [$box yMax] - $pin_y }]
+        } else {
+          set y [expr { [$box yMin] + $pin_y }]
+        }
+        lappend m8_straps [list [expr { $y / $dbu }] $net_name]
+      }
+    }
+  }
+}
+set m8_straps [lsort -real -index 0 $m8_straps]
+
+# Straps between the slices and at the die's edges, spread evenly over each gap
+set die_height [expr { [[$block getDieArea] dy] / double($dbu) }]
+set m8_all {}
+set below [expr { $m8_width / 2 + 0.5 - $m8_pitch }]
+set below_net VSS
+foreach item [concat $m8_straps [list [list [expr { $die_height - $m8_width / 2 - 2.0 + $m8_pitch }] ""]]] {
+  lassign $item y net_name
+  set count [expr { int(floor(($y - $below) / $m8_pitch + 1e-6)) - 1 }]
+  for { set index 1 } { $index <= $count } { incr index } {
+    set below_net [expr { $below_net eq "VDD" ? "VSS" : "VDD" }]
+    lappend m8_all [list [expr { $below + $index * ($y - $below) / ($count + 1) }] $below_net]
+  }
+  if { $net_name ne "" } {
+    lappend m8_all $item
+  }
+  set below $y
+  set below_net $net_name
+}
+
 # Standard-cell grid, supply pins on M9
 # The M5 and M6 straps stop at the slices, which use those layers; M7, M8 and
 # M9 run over everything. The M9 straps stand 25 um apart for each rail, so
-# that the chip's supply points at a 50 um pitch land on them. M8 carries no
-# signals, so its straps stand 12.5 um apart for each rail: the 0.16 um M7
-# straps then carry their current at most about 6 um to an M8 strap (with
-# 25 um, the band's channel between the round-key SRAMs dropped 1.99% on VSS
-# in t14).
+# that the chip's supply points at a 50 um pitch land on them.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -94,7 +177,11 @@ foreach {net_name centre} $margin_straps {
   add_pdn_stripe -grid core -layer M7 -nets $net_name -width $m7_width -pitch [expr { 2 * $m7_period }] \
     -offset $centre -number_of_straps 1
 }
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 5
+foreach item $m8_all {
+  lassign $item y net_name
+  add_pdn_stripe -grid core -layer M8 -nets $net_name -width $m8_width -pitch 100 -offset [format %.3f $y] \
+    -number_of_straps 1
+}
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 10.9 -pitch 25 -offset 5
 
 # The pattern's last VDD strap on M9 stands 20 um from the die's east edge, so the slices' current
