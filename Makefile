@@ -202,7 +202,7 @@ check-cases:
 	  tests/reset_x/run.sh psp_top; test $$? -eq 1
 	mkdir -p build/cases
 	-scripts/layout_rules.sh $(TOP_RESULTS)/6_final.odb psp_top > build/cases/layout_good.check 2>&1
-	for case in reserved:reserved_tracks trunk:trunk_layers trunk_pin:trunk_layers padding:padding \
+	for case in reserved:reserved_tracks trunk:trunk_layers trunk_pin:trunk_layers padding:padding supply:supply_straps \
 	            slvt:slvt_pct utilization:utilization_pct; do \
 	  fault=$${case%%:*}; line=$${case#*:}; \
 	  CASE_INPUT=$(TOP_RESULTS)/6_final.odb CASE_OUTPUT=build/cases/layout_$$fault.odb \

@@ -1,6 +1,6 @@
 #!/bin/bash
 # usage: scripts/layout_rules.sh ODB LEVEL [NAME=VALUE ...]
-# Passes only when the three rules and the two targets all print PASS; a crash, a time-out or a
+# Passes only when the four rules and the two targets all print PASS; a crash, a time-out or a
 # missing line fails.
 set -uo pipefail
 
@@ -18,7 +18,7 @@ output=$(timeout 900 openroad -exit -no_init -no_splash -threads 1 "$root/script
 status=$?
 echo "$output"
 
-expected="RULE:reserved_tracks RULE:trunk_layers RULE:padding TARGET:slvt_pct TARGET:utilization_pct"
+expected="RULE:reserved_tracks RULE:trunk_layers RULE:padding RULE:supply_straps TARGET:slvt_pct TARGET:utilization_pct"
 found=$(echo "$output" | awk '/^(RULE|TARGET) [a-z_]+ (PASS|FAIL) [^ ]+ [^ ]+$/ {print $1 ":" $2}' | xargs)
 passed=$(echo "$output" | awk '/^(RULE|TARGET) [a-z_]+ PASS [^ ]+ [^ ]+$/ {print $1 ":" $2}' | xargs)
 

@@ -8,7 +8,7 @@ set level $::env(LAYOUT_RULES_LEVEL)
 set failed {}
 set figures {}
 
-# The three rules print RULE lines with a count, the two targets TARGET lines.
+# The rules print RULE lines with a count, the two targets TARGET lines.
 proc check { kind name passed figure limit details } {
   if { !$passed } {
     lappend ::failed $name
@@ -58,8 +58,9 @@ foreach assignment [expr { [info exists ::env(LAYOUT_RULES_SETTINGS)] ? $::env(L
 puts "layout_rules: $level, $odb_file"
 puts "layout_rules: [join [lmap {name value} $settings { string cat $name=$value }] { }]"
 
-set limits [dict create reserved_tracks 0 trunk_layers 0 padding 0 slvt_pct - utilization_pct -]
-set kinds [dict create reserved_tracks RULE trunk_layers RULE padding RULE slvt_pct TARGET utilization_pct TARGET]
+set limits [dict create reserved_tracks 0 trunk_layers 0 padding 0 supply_straps 0 slvt_pct - utilization_pct -]
+set kinds [dict create reserved_tracks RULE trunk_layers RULE padding RULE supply_straps RULE slvt_pct TARGET \
+  utilization_pct TARGET]
 foreach {name setting_name} {slvt_pct SLVT_LIMIT_PCT utilization_pct UTILIZATION_LIMIT_PCT} {
   if { [dict exists $settings $setting_name] } {
     dict set limits $name [dict get $settings $setting_name]
@@ -130,6 +131,14 @@ set path_iterator [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
 
+proc special_via { box } {
+  set via [$box getTechVia]
+  if { $via eq "NULL" } {
+    set via [$box getBlockVia]
+  }
+  return $via
+}
+
 proc net_shapes { net {keep {}} } {
   set shapes {}
   set wire [$net getWire]
@@ -153,11 +162,7 @@ proc net_shapes { net {keep {}} } {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if { [$box isVia] } {
-        set via [$box getTechVia]
-        if { $via eq "NULL" } {
-          set via [$box getBlockVia]
-        }
-        lappend shapes {*}[via_boxes $via {*}[$box getViaXY] $keep special_via]
+        lappend shapes {*}[via_boxes [special_via $box] {*}[$box getViaXY] $keep special_via]
       } elseif { $keep eq {} || [$box getTechLayer] in $keep } {
         lappend shapes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] special]
       }
@@ -590,6 +595,116 @@ if { [catch {
   check RULE padding 0 unmeasured 0 [list "not measured: $message"]
 }
 
+# Supply straps over the slices' pins
+# At the top each M6 supply pin of a slice has an M8 strap of its net over its whole length, and
+# a V6 and a V7 at each of its crossings with its net's M7 straps (flow/scripts/pdn_top.tcl).
+# pdngen leaves out, without a message, a strap that it finds too close to another net's. The
+# count is of pins. A level without slices has none to count.
+if { [catch {
+  set slices {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] eq "psp_slice" } {
+      lappend slices $inst
+    }
+  }
+  set pins 0
+  set faults {}
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    if { $net eq "NULL" } {
+      error "no net $net_name"
+    }
+    set m8_boxes {}
+    set v6 {}
+    set v7 {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if { [$box isVia] } {
+          lassign [$box getViaXY] x y
+          switch [[[special_via $box] getBottomLayer] getName] {
+            M6 { lappend v6 [list $x $y] }
+            M7 { dict lappend v7 [expr { round($x / 10.0) }] $y }
+          }
+        } elseif { [[$box getTechLayer] getName] eq "M8" } {
+          lappend m8_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    foreach inst $slices {
+      set orient [$inst getOrient]
+      if { $orient ni {R0 MX} } {
+        error "[$inst getName] is placed $orient"
+      }
+      set outline [$inst getBBox]
+      foreach mpin [[[$inst getMaster] findMTerm $net_name] getMPins] {
+        foreach geometry [$mpin getGeometry] {
+          if { [[$geometry getTechLayer] getName] ne "M6" } {
+            continue
+          }
+          incr pins
+          set x_low [expr { [$outline xMin] + [$geometry xMin] }]
+          set x_high [expr { [$outline xMin] + [$geometry xMax] }]
+          if { $orient eq "MX" } {
+            set y_low [expr { [$outline yMax] - [$geometry yMax] }]
+            set y_high [expr { [$outline yMax] - [$geometry yMin] }]
+          } else {
+            set y_low [expr { [$outline yMin] + [$geometry yMin] }]
+            set y_high [expr { [$outline yMin] + [$geometry yMax] }]
+          }
+          set y [expr { ($y_low + $y_high) / 2 }]
+          set covered 0
+          set strap_low $y
+          set strap_high $y
+          foreach strap $m8_boxes {
+            lassign $strap sx_low sy_low sx_high sy_high
+            if { $sy_low <= $y && $sy_high >= $y && $sx_high > $x_low && $sx_low < $x_high } {
+              incr covered [expr { min($sx_high, $x_high) - max($sx_low, $x_low) }]
+              set strap_low [expr { min($strap_low, $sy_low) }]
+              set strap_high [expr { max($strap_high, $sy_high) }]
+            }
+          }
+          set crossings 0
+          set open 0
+          foreach via $v6 {
+            lassign $via vx vy
+            if { $vx < $x_low || $vx > $x_high || $vy < $y_low || $vy > $y_high } {
+              continue
+            }
+            incr crossings
+            set stacked 0
+            foreach column [list [expr { round($vx / 10.0) - 1 }] [expr { round($vx / 10.0) }] [expr { round($vx / 10.0) + 1 }]] {
+              if { [dict exists $v7 $column] } {
+                foreach v7_y [dict get $v7 $column] {
+                  if { $v7_y >= $strap_low && $v7_y <= $strap_high } {
+                    set stacked 1
+                  }
+                }
+              }
+            }
+            if { !$stacked } {
+              incr open
+            }
+          }
+          if { $covered < $x_high - $x_low || $crossings == 0 || $open > 0 } {
+            lappend faults [format "%s %s pin at y %.3f: M8 over %.3f of %.3f um, %d crossings, %d without a V7" \
+              [$inst getName] $net_name [um $y] [um $covered] [um [expr { $x_high - $x_low }]] $crossings $open]
+          }
+        }
+      }
+    }
+  }
+  set details [list "[llength $slices] slices, $pins M6 supply pins"]
+  if { [llength $slices] == 0 } {
+    set details [list "the level holds no slice"]
+  }
+  foreach fault [lrange $faults 0 9] {
+    lappend details "  $fault"
+  }
+  check RULE supply_straps [expr { [llength $faults] == 0 }] [llength $faults] 0 $details
+} message] } {
+  check RULE supply_straps 0 unmeasured 0 [list "not measured: $message"]
+}
+
 # SLVT share
 # Counted over the level's own standard cells: every instance but fill, decap,
 # tap and macro instances.
@@ -690,7 +805,7 @@ if { [catch {
 }
 
 set counts {}
-foreach name {reserved_tracks trunk_layers padding} {
+foreach name {reserved_tracks trunk_layers padding supply_straps} {
   lappend counts "$name [dict get $::figures $name]"
 }
 puts "layout_rules: [join $counts {, }]"
