@@ -67,10 +67,11 @@ foreach {low high} [list 0.0 $margin_rows [expr { $die_width - $margin_rows }] $
 
 # M7 straps beside the slices' supply pins' middle
 # The drop solver joins a slice's whole current to the middle of each of its supply pins, so each
-# pin's share left the slice through the nearest crossing of the pattern, up to 2.4 um of M6 away,
-# and sign-off read 4.22% on VDD and 2.64% on VSS there. Each net gets two more straps there, one on
-# each side of the middle. A strap in the slot beside another net's strap is dropped by pdngen,
-# so the new straps stand two and four slots from the pattern's strap nearest the middle.
+# pin's share leaves the slice there, through the nearest crossings. Each net gets two more straps
+# there, one on each side of the middle. pdngen drops a strap in the slot beside another net's, so
+# they stand two and four slots from the pattern's strap nearest the middle. Among a pin's
+# crossings all along it, where the current really leaves the slice, they add little.
+set core_x_um [expr { [[$block getCoreArea] xMin] / double($dbu) }]
 set slice_middles {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] ne "psp_slice" } {
@@ -79,27 +80,28 @@ foreach inst [$block getInsts] {
   if { [$inst getOrient] ni {R0 MX} } {
     utl::error FLW 943 "[$inst getName] is placed [$inst getOrient], not R0 or MX."
   }
-  set pin_x {}
-  foreach mpin [[[$inst getMaster] findMTerm VDD] getMPins] {
-    foreach box [$mpin getGeometry] {
-      lappend pin_x [$box xMin] [$box xMax]
+  foreach net_name {VDD VSS} {
+    foreach mpin [[[$inst getMaster] findMTerm $net_name] getMPins] {
+      foreach box [$mpin getGeometry] {
+        set middle [expr { [[$inst getBBox] xMin] + ([$box xMin] + [$box xMax]) / 2.0 }]
+        if { $middle ni $slice_middles } {
+          lappend slice_middles $middle
+        }
+      }
     }
   }
-  set middle [expr { ([[$inst getBBox] xMin] + ([tcl::mathfunc::min {*}$pin_x] + [tcl::mathfunc::max {*}$pin_x]) / 2.0) / $dbu }]
-  if { [lsearch -real $slice_middles $middle] < 0 } {
-    lappend slice_middles $middle
-  }
 }
+set middle_straps {}
 foreach middle $slice_middles {
-  set nearest [expr { round(($middle - $m7_offset) / $m7_period) }]
+  set nearest [expr { round(($middle / double($dbu) - $core_x_um - $m7_offset) / $m7_period) }]
   set nearest_net [expr { $nearest % 2 == 0 ? "VDD" : "VSS" }]
   set other_net [expr { $nearest % 2 == 0 ? "VSS" : "VDD" }]
   set centre [expr { $m7_offset + $nearest * $m7_period }]
-  foreach slots {2 -2} net_name [list $other_net $other_net] {
-    lappend margin_straps $net_name [expr { $centre + $slots * $m7_reserved_period }]
+  foreach slots {2 -2} {
+    lappend middle_straps $other_net [expr { $centre + $slots * $m7_reserved_period }]
   }
   foreach slots {4 -4} {
-    lappend margin_straps $nearest_net [expr { $centre + $slots * $m7_reserved_period }]
+    lappend middle_straps $nearest_net [expr { $centre + $slots * $m7_reserved_period }]
   }
 }
 
@@ -114,12 +116,13 @@ set m5_pitch [expr { floor($m5_span / round($m5_span / 5.4) * 1000) / 1000 }]
 
 # M8 straps over the slices' supply pins
 # M8 carries no signals. Over a slice, an M8 strap of each net stands over each of its M6 supply
-# pins, so a slice's current rises from its pins through V6 and V7 and runs along no M7. With
-# straps 12.5 um apart, each pin's share ran up to 6 um along the 0.16 um M7 strap at the middle.
-# Between the slices the straps alternate 2.56 um apart or more. At 0.96 um the straps keep 1.6 um
-# apart, and pdngen drops a wider one beside another net's strap.
+# pins, so a slice's current rises from its pins through V6 and V7 and runs along no M7 (with M8
+# straps 12.5 um apart it ran up to 6 um along the 0.16 um M7 straps). At 0.96 um the straps keep
+# 1.6 um apart; pdngen drops a wider one beside another net's strap without a message, which
+# scripts/layout_rules.sh reports.
 set m8_width 0.96
 set m8_pitch 2.56
+set core_y_um [expr { [[$block getCoreArea] yMin] / double($dbu) }]
 set m8_straps {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] ne "psp_slice" } {
@@ -135,19 +138,22 @@ foreach inst [$block getInsts] {
         } else {
           set y [expr { [$box yMin] + $pin_y }]
         }
-        lappend m8_straps [list [expr { $y / $dbu }] $net_name]
+        lappend m8_straps [list [expr { $y / double($dbu) - $core_y_um }] $net_name]
       }
     }
   }
 }
 set m8_straps [lsort -real -index 0 $m8_straps]
 
-# Straps between the slices and at the die's edges, spread evenly over each gap
-set die_height [expr { [[$block getDieArea] dy] / double($dbu) }]
+# Straps between the slices and at the die's edges, spread evenly over each gap, each of the
+# other net from the strap below it. The first stands at least 0.5 um inside the south edge.
+# pdngen stops (PDN-0185) on a strap within about its own width of the grid's north end, so the
+# last keeps 2 um clear.
+set core_height [expr { [[$block getCoreArea] dy] / double($dbu) }]
 set m8_all {}
 set below [expr { $m8_width / 2 + 0.5 - $m8_pitch }]
 set below_net VSS
-foreach item [concat $m8_straps [list [list [expr { $die_height - $m8_width / 2 - 2.0 + $m8_pitch }] ""]]] {
+foreach item [concat $m8_straps [list [list [expr { $core_height - $m8_width / 2 - 2.0 + $m8_pitch }] ""]]] {
   lassign $item y net_name
   set count [expr { int(floor(($y - $below) / $m8_pitch + 1e-6)) - 1 }]
   for { set index 1 } { $index <= $count } { incr index } {
@@ -173,7 +179,7 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # The offset places the centre of the first VDD strap.
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch [expr { 2 * $m7_period }] \
   -offset $m7_offset -starts_with POWER
-foreach {net_name centre} $margin_straps {
+foreach {net_name centre} [concat $margin_straps $middle_straps] {
   add_pdn_stripe -grid core -layer M7 -nets $net_name -width $m7_width -pitch [expr { 2 * $m7_period }] \
     -offset $centre -number_of_straps 1
 }
