@@ -67,10 +67,13 @@ foreach {low high} [list 0.0 $margin_rows [expr { $die_width - $margin_rows }] $
 
 # M7 straps beside the slices' supply pins' middle
 # The drop solver joins a slice's whole current to the middle of each of its supply pins, so each
-# pin's share leaves the slice there, through the nearest crossings. Each net gets two more straps
-# there, one on each side of the middle. pdngen drops a strap in the slot beside another net's, so
-# they stand two and four slots from the pattern's strap nearest the middle. Among a pin's
-# crossings all along it, where the current really leaves the slice, they add little.
+# pin's share leaves the slice there, through the nearest crossings. The pattern's strap nearest
+# the middle is of one net; the other net gets three more straps, two and four slots west of it and
+# six slots east (pdngen drops a strap in the slot beside another net's). The five slots east of it
+# stay free for the clock spine, which runs there from the band to the slices' clock pins: with
+# straps there too (t20) the global router moved the spine to u_slice3 6 um west among the runs
+# past the slices, which made it 61 ps later at the fast corner and cost 2,089 hold buffers. Among a
+# pin's crossings all along it, where the current really leaves the slice, the straps add little.
 set core_x_um [expr { [[$block getCoreArea] xMin] / double($dbu) }]
 set slice_middles {}
 foreach inst [$block getInsts] {
@@ -94,14 +97,10 @@ foreach inst [$block getInsts] {
 set middle_straps {}
 foreach middle $slice_middles {
   set nearest [expr { round(($middle / double($dbu) - $core_x_um - $m7_offset) / $m7_period) }]
-  set nearest_net [expr { $nearest % 2 == 0 ? "VDD" : "VSS" }]
   set other_net [expr { $nearest % 2 == 0 ? "VSS" : "VDD" }]
   set centre [expr { $m7_offset + $nearest * $m7_period }]
-  foreach slots {2 -2} {
+  foreach slots {-2 -4 6} {
     lappend middle_straps $other_net [expr { $centre + $slots * $m7_reserved_period }]
-  }
-  foreach slots {4 -4} {
-    lappend middle_straps $nearest_net [expr { $centre + $slots * $m7_reserved_period }]
   }
 }
 
