@@ -151,7 +151,7 @@ top: slice slice-abstract $(addprefix top-,$(STAGES)) top-eco
 # run does not stop the ones after it; the target fails at the end if any own check failed,
 # and the command prints its own verdict for each level.
 OWN_CHECKS := layout-slice layout-top clock-slice scan-slice scan-top reset-x-slice reset-x-top \
-              reset-x-slice-gates reset-x-top-gates flat-timing ir-top check-cases
+              reset-x-slice-gates reset-x-top-gates flat-timing ir-top ir-top-points check-cases
 
 # The slice's run needs only the slice, so it runs beside the top's flow on the cores that the flow
 # leaves; its output follows once both have ended.
@@ -183,6 +183,8 @@ own-checks:
 	scripts/run_check.sh flat-timing $(MAKE) flat-timing
 	scripts/run_check.sh ir-top scripts/ir_spread.sh psp_top $(TOP_RESULTS) build/signoff/psp_top build/ir_top \
 	  psp_slice build/signoff/psp_slice
+	IR_FEED_PITCH=50 scripts/run_check.sh ir-top-points scripts/ir_spread.sh psp_top $(TOP_RESULTS) \
+	  build/signoff/psp_top build/ir_top_points psp_slice build/signoff/psp_slice
 	scripts/run_check.sh check-cases $(MAKE) check-cases
 	scripts/check_summary.sh $(OWN_CHECKS)
 
@@ -239,9 +241,12 @@ check-cases:
 	  bad=$$(awk '/^CHECK clock_insertion FAIL/ && /slow/ {print $$4}' build/cases/clock_late_sink.check); \
 	  echo "clock case: insertion $$good ps on the routed slice, $$bad ps on the case"; \
 	  test -n "$$good" -a -n "$$bad" && test $$bad -gt $$good
-	IR_SPREAD=0 scripts/ir_spread.sh psp_top $(TOP_RESULTS) build/signoff/psp_top build/cases/ir_top_lumped \
-	  psp_slice build/signoff/psp_slice \
-	  > build/cases/ir_top_lumped.check 2>&1; test $$? -eq 1
+	IR_SPREAD=0 IR_FEED_PITCH=50 scripts/ir_spread.sh psp_top $(TOP_RESULTS) build/signoff/psp_top \
+	  build/cases/ir_top_lumped psp_slice build/signoff/psp_slice > build/cases/ir_top_lumped.check 2>&1; \
+	  test $$? -eq 1 && grep -q '^CHECK VDD_drop FAIL' build/cases/ir_top_lumped.check
+	IR_FEED_PITCH=2000 scripts/ir_spread.sh psp_top $(TOP_RESULTS) build/signoff/psp_top build/cases/ir_top_no_feed \
+	  psp_slice build/signoff/psp_slice > build/cases/ir_top_no_feed.check 2>&1; \
+	  test $$? -eq 1 && grep -q '^CHECK VSS_feeds FAIL' build/cases/ir_top_no_feed.check
 	scripts/check_summary.sh no_such_check; test $$? -eq 1
 
 # Hand-off views for chip integration: each level's database, layout, abstract, timing models,

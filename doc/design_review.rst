@@ -263,3 +263,78 @@ stands; the figures of t17 are in ``runs/t17_top_own_tree.rst``.
        and the same 308 of them stand over 47.15 ps; the step itself did not work once routed and
        is not in the build
      - ``runs/r10_slice_eco_rounds.rst``
+
+The top's grid over the slices' supply pins (M8 straps over each pin and M7 straps beside the pins'
+middle, ``flow/scripts/pdn_top.tcl``) was reviewed on t20's floorplan database and on t19's database
+with only the grid rebuilt, before the top was routed on it. G8 was found by the run t20 itself. The
+figures are in ``runs/t21_top_grid.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Both IR figures feed each net over its whole M9 straps, where the plan models the chip's supply
+       points on M9 at a 50 um pitch a rail. With points at that pitch, centred on the die, the
+       project's stand-in reads about 2.0% on VDD at the die's south-west corner on the new grid
+       (1.6 um M9 straps 25 um apart a rail)
+     - moderate
+     - none in t21; sign-off keeps its own feed over the block's pins. With M9 straps 12.5 um apart a
+       rail the same model reads 1.5% (1.3% at 2.0 um wide). Open (``supply_points``)
+     - ``scripts/ir_spread.sh`` with point feeds on t19's database with the new grid (record of t21)
+   * - G2
+     - The four M7 straps at each slice's middle serve the drop solver's placement of a slice's current
+       at the middle of each pin; over the pin's other crossings they add little, and they take 12 M7
+       tracks over the slices' clock pin and their north-edge control pins
+     - moderate
+     - three straps of the other net in t21 (see G8), kept since sign-off's figure needs them; the
+       record gives sign-off's figure and the stand-in's side by side and says what they are for
+     - sign-off ``ir`` and ``scripts/ir_spread.sh`` on t21; global route of t21 (no overflow)
+   * - G3
+     - pdngen leaves out an M8 strap that it finds too close to another net's without a message; with
+       1.5 um straps it built 170 of 339 and the drop read 46% to 66%
+     - moderate
+     - the layout rules count every slice supply pin without its M8 strap or without a V6 and a V7 at
+       each crossing (``supply_straps``)
+     - ``scripts/layout_rules.sh`` on t21, and its case in ``make check-cases``
+   * - G4
+     - Where a gap's spread straps end on the net of the next pin's strap, two M8 straps of one net
+       stand side by side (three places, the other net 7.7 to 8.1 um apart there)
+     - minor
+     - none; the rows there have M6 and M7 straps of both nets, and the comment now says how the
+       spread straps take their nets
+     - t20's floorplan database
+   * - G5
+     - The M8 offsets and the middles' slot counted from the die's corner, pdngen's from the core's,
+       and the middle came from the VDD pins alone
+     - minor
+     - offsets count from the core's corner and the middles come from every supply pin; pdngen builds
+       the same grid on t20's floorplan, shape for shape
+     - t20's floorplan database
+   * - G6
+     - Sign-off's VDD figure on the new grid leaves little headroom (1.735% on t20's grid, 1.777% on
+       t21's), so a slice drawing about 13% more would fail the top
+     - minor
+     - none while the figure passes; a VDD M9 strap beside the middle changed the stand-in's lumped
+       figure by nothing (probe on t19's database)
+     - sign-off ``ir`` on t21
+   * - G7
+     - The middle straps were listed with the margins' straps, and the M8 clearances at the die's edges
+       were not explained
+     - minor
+     - a list of their own, and a comment on each clearance
+     - ``flow/scripts/pdn_top.tcl``
+   * - G8
+     - With straps in the slots just east of the middle (t20), the global router moved the clock spine
+       to ``u_slice3`` from that column 6 um west, among the runs past the slices: the slice's clock pin
+       came 61 ps later at the fast corner, its inputs missed hold by up to 34.6 ps and the ECO took
+       2,089 hold buffers
+     - serious
+     - the five slots east of the middle's pattern strap stay free for the spine; the other net's
+       straps stand two and four slots west and six east. t20 was stopped in its ECO
+     - global route of t21 (the spine's guides in t19's columns) and sign-off ``slack`` on t21

@@ -1,6 +1,6 @@
 #!/bin/bash
 # Static drop of a level's grid with each macro's current at the grid's vias onto its supply pins
-# usage: scripts/ir_spread.sh LEVEL RESULTS SIGNOFF OUT [BLOCK BLOCK_SIGNOFF ...]  (env: IR_SPREAD, THREADS)
+# usage: scripts/ir_spread.sh LEVEL RESULTS SIGNOFF OUT [BLOCK BLOCK_SIGNOFF ...]  (env: IR_SPREAD, IR_FEED_PITCH, THREADS)
 #
 # SIGNOFF is the level's sign-off run folder, which gives each instance's power; a hardened BLOCK
 # (a master's name) draws the power of its own run in BLOCK_SIGNOFF. The limit is the level's

@@ -1,6 +1,6 @@
 # Static drop of a level's grid with each macro's current drawn where the grid meets its supply pins
 # usage: openroad -exit -no_init scripts/ir_spread.tcl
-#   (env: IR_ODB, IR_POWER, IR_MACRO_MW, IR_BLOCK_MW, IR_VOLTS, IR_OUT, IR_SPREAD)
+#   (env: IR_ODB, IR_POWER, IR_MACRO_MW, IR_BLOCK_MW, IR_VOLTS, IR_OUT, IR_SPREAD, IR_FEED_PITCH)
 #
 # The drop solver joins a macro's whole current to the middle of each of its supply pin shapes. Those
 # are long thin bars (a slice's one-track M6 straps, an SRAM's M4 bars), so there each pin's share of
@@ -210,7 +210,12 @@ puts "FIGURE sinks $sinks"
 # Feed points
 # The solver feeds a net over all its pins, the followpin ends on M1 at the die's edge included.
 # The supply reaches a level on its pins' highest layer, so each pin shape becomes wire and the
-# shapes on that layer become the one pin.
+# shapes on that layer become the one pin. With IR_FEED_PITCH (um) the pin is instead a square
+# on the nearest such shape at each point of a grid of that pitch, as the chip's supply points
+# land on the straps: the grid is centred on the die, and the VSS points stand half a pitch from
+# the VDD points in x and in y.
+set feed_pitch [expr { [info exists ::env(IR_FEED_PITCH)] ? $::env(IR_FEED_PITCH) : 0 }]
+set die [$block getDieArea]
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set shapes {}
@@ -229,12 +234,53 @@ foreach net_name {VDD VSS} {
   set bterm [lindex [$net getBTerms] 0]
   set feed [odb::dbBPin_create $bterm]
   set feeds 0
+  set straps {}
   foreach shape $shapes {
     lassign $shape layer x0 y0 x1 y1
     odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 STRIPE
     if { [$layer getRoutingLevel] == $top_level } {
-      odb::dbBox_create $feed $layer $x0 $y0 $x1 $y1
-      incr feeds
+      lappend straps $shape
+      if { $feed_pitch == 0 } {
+        odb::dbBox_create $feed $layer $x0 $y0 $x1 $y1
+        incr feeds
+      }
+    }
+  }
+  if { $feed_pitch > 0 } {
+    set pitch [expr { round($feed_pitch * [$block getDbUnitsPerMicron]) }]
+    set offset [expr { $net_name eq "VDD" ? 0 : $pitch / 2 }]
+    set count [expr { max([$die dx], [$die dy]) / $pitch + 1 }]
+    for { set column -$count } { $column <= $count } { incr column } {
+      set x [expr { [$die xCenter] + $offset + $column * $pitch }]
+      if { $x < [$die xMin] || $x > [$die xMax] } {
+        continue
+      }
+      # The strap nearest the point's column, when one lies within half a pitch
+      set nearest ""
+      foreach shape $straps {
+        lassign $shape layer x0 y0 x1 y1
+        set distance [expr { abs(($x0 + $x1) / 2 - $x) }]
+        if { $x1 - $x0 < $y1 - $y0 && $distance <= $pitch / 2 && ($nearest eq "" || $distance < $best) } {
+          set nearest $shape
+          set best $distance
+        }
+      }
+      if { $nearest eq "" } {
+        continue
+      }
+      lassign $nearest layer x0 y0 x1 y1
+      set half [expr { ($x1 - $x0) / 2 }]
+      for { set row -$count } { $row <= $count } { incr row } {
+        set y [expr { [$die yCenter] + $offset + $row * $pitch }]
+        if { $y - $half >= $y0 && $y + $half <= $y1 } {
+          odb::dbBox_create $feed $layer $x0 [expr { $y - $half }] $x1 [expr { $y + $half }]
+          incr feeds
+        }
+      }
+    }
+    if { $feeds == 0 } {
+      puts "CHECK ${net_name}_feeds FAIL no point of the $feed_pitch um grid lands on a strap"
+      exit 1
     }
   }
   $feed setPlacementStatus FIRM
