@@ -140,9 +140,12 @@ slice-abstract: slice-eco
 # more than 100 um from its driver gets repeaters there too.
 # Nets that run past a slice on M7 get a free track on each side and a BUFx16f driver, since at
 # the layer's minimum pitch their coupling gave up to 541 ps of slew at the slices' pins (t18).
+# A net with more than 150 um of wire in a die-edge margin gets repeaters in the margin's rows
+# (key_req_ready[0], 214 um down the west margin, 474.7 ps at u_slice0's pin in t19).
 top-eco: top-finish
 	flow/stage.sh psp_top eco GDS_ALLOW_EMPTY='fakeram.*' ECO_MAX_UTILIZATION=99 ECO_PORT_REPEATER_UM=100 \
-	  ECO_CROSSING_MASTERS=psp_slice ECO_CROSSING_LAYER=M7 ECO_CROSSING_BUFFER=BUFx16f_ASAP7_75t_L
+	  ECO_MARGIN_REPEATER_UM=150 ECO_CROSSING_MASTERS=psp_slice ECO_CROSSING_LAYER=M7 \
+	  ECO_CROSSING_BUFFER=BUFx16f_ASAP7_75t_L
 
 top: slice slice-abstract $(addprefix top-,$(STAGES)) top-eco
 

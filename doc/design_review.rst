@@ -280,13 +280,14 @@ figures are in ``runs/t21_top_grid.rst``.
      - Covered by
    * - G1
      - Both IR figures feed each net over its whole M9 straps, where the plan models the chip's supply
-       points on M9 at a 50 um pitch a rail. With points at that pitch, centred on the die, the
-       project's stand-in reads about 2.0% on VDD at the die's south-west corner on the new grid
-       (1.6 um M9 straps 25 um apart a rail)
+       points on M9 at a 50 um pitch a rail. With points at that pitch the project's stand-in reads
+       2.141% on VSS at the band's east end (VDD points at the die's centre, VSS half a pitch off) or
+       1.972% on VDD at the die's south-west corner (the other phase), on the new grid with 1.6 um M9
+       straps 25 um apart a rail
      - moderate
      - none in t21; sign-off keeps its own feed over the block's pins. With M9 straps 12.5 um apart a
-       rail the same model reads 1.5% (1.3% at 2.0 um wide). Open (``supply_points``)
-     - ``scripts/ir_spread.sh`` with point feeds on t19's database with the new grid (record of t21)
+       rail a probe of the same model read 1.5% (1.3% at 2.0 um wide). Open (``supply_points``)
+     - own check ``ir-top-points`` (``scripts/ir_spread.sh`` with ``IR_FEED_PITCH=50``) on t21
    * - G2
      - The four M7 straps at each slice's middle serve the drop solver's placement of a slice's current
        at the middle of each pin; over the pin's other crossings they add little, and they take 12 M7

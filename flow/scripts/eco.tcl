@@ -531,6 +531,100 @@ if { $repeater_um > 0 } {
   report_eco_timing repeaters
 }
 
+# Repeaters in the die-edge margins
+# Beside a slice the die-edge margin holds a column of rows and no block, so the router may take a
+# net from the band to a slice's pin near that edge down the margin on M3, with no buffer on the
+# way: key_req_ready[0] ran 214 um down the west margin to u_slice0's north-west pin and reached it
+# with 474.7 ps of slew at the slow corner (flat timing of t19; 352.8 ps at worst with one repeater,
+# trial t19e). With ECO_MARGIN_REPEATER_UM set (0 leaves the nets), a net with more routed wire
+# than that in one margin gets repeaters in that margin's rows, at equal steps in y between its
+# driver and those of its loads farther than that in y, which the repeaters then drive.
+set margin_um [eco_value ECO_MARGIN_REPEATER_UM 0]
+set margin_repeaters 0
+if { $margin_um > 0 } {
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set margin [expr { round($::env(TOP_EDGE) * $dbu) }]
+  set rows_middle [expr { ($::env(TOP_EDGE) - $::env(MACRO_ROWS_HALO_X)) / 2 }]
+  set step_dbu [expr { $margin_um * $dbu }]
+  set margin_iterator [odb::dbWirePathItr]
+  set margin_path [odb::dbWirePath]
+  set margin_shape [odb::dbWirePathShape]
+  set margin_nets {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net getWire] eq "NULL" } {
+      continue
+    }
+    set west 0
+    set east 0
+    $margin_iterator begin [$net getWire]
+    while { [$margin_iterator getNextPath $margin_path] } {
+      while { [$margin_iterator getNextShape $margin_shape] } {
+        set shape [$margin_shape cget -shape]
+        if { [$shape isVia] } {
+          continue
+        }
+        set length [expr { max([$shape getDX], [$shape getDY]) }]
+        if { [$shape xMax] <= [$die xMin] + $margin } {
+          incr west $length
+        } elseif { [$shape xMin] >= [$die xMax] - $margin } {
+          incr east $length
+        }
+      }
+    }
+    if { $west > $step_dbu } {
+      lappend margin_nets $net [expr { [$die xMin] / double($dbu) + $rows_middle }] $west
+    } elseif { $east > $step_dbu } {
+      lappend margin_nets $net [expr { [$die xMax] / double($dbu) - $rows_middle }] $east
+    }
+  }
+
+  foreach {net x length} $margin_nets {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      continue
+    }
+    set driver_y [[$driver getBBox] yCenter]
+    set loads {}
+    set load_y 0.0
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set y [[$iterm getBBox] yCenter]
+      if { abs($y - $driver_y) > $step_dbu } {
+        lappend loads $iterm
+        set load_y [expr { $load_y + $y }]
+      }
+    }
+    if { [llength $loads] == 0 } {
+      continue
+    }
+    set load_y [expr { $load_y / [llength $loads] }]
+    set count [expr { max(1, int(ceil(abs($load_y - $driver_y) / $step_dbu)) - 1) }]
+    $net setDoNotTouch 0
+    set load_pins [lmap iterm $loads { sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+    set load_iterm [lindex $loads 0]
+    # From the loads back to the driver, as for the output ports above
+    for { set step $count } { $step >= 1 } { incr step -1 } {
+      set y [expr { ($driver_y + ($load_y - $driver_y) * $step / ($count + 1.0)) / $dbu }]
+      set name ${eco_prefix}_margin_repeater_${step}_[regsub -all {[^A-Za-z0-9_]} [$net getName] _]
+      insert_buffer -net [get_nets -of_objects [lindex $load_pins 0]] -load_pins $load_pins \
+        -buffer_cell $::env(ECO_PORT_BUFFER) -location [list $x $y] -buffer_name $name
+      set inst [[[$load_iterm getNet] getFirstOutput] getInst]
+      if { ![string match $name* [$inst getName]] } {
+        utl::error FLW 937 "eco.tcl: repeater $name was not made."
+      }
+      set load_iterm [$inst findITerm A]
+      set load_pins [list [sta::find_pin [$inst getName]/A]]
+      incr margin_repeaters
+    }
+    utl::info FLW 938 [format "%s: %.1f um in a margin, %d loads %.1f um from its driver, %d repeaters at x %.2f um" \
+      [$net getName] [expr { $length / double($dbu) }] [llength $loads] [expr { abs($load_y - $driver_y) / $dbu }] $count $x]
+  }
+  report_eco_timing margin_repeaters
+}
+
 # Nets that run past a hardened block
 # Every signal net whose pins span more than ECO_CROSSING_UM of such a block's height gets
 # ECO_CROSSING_BUFFER as its driver (a buffer is resized, any other driver gets one beside it) and
