@@ -294,8 +294,10 @@ figures are in ``runs/t21_top_grid.rst``.
        tracks over the slices' clock pin and their north-edge control pins
      - moderate
      - three straps of the other net in t21 (see G8), kept since sign-off's figure needs them; the
-       record gives sign-off's figure and the stand-in's side by side and says what they are for
-     - sign-off ``ir`` and ``scripts/ir_spread.sh`` on t21; global route of t21 (no overflow)
+       record gives sign-off's figure and the stand-in's side by side and says what they are for.
+       Open: in t21 the APB runs over ``u_slice2`` lost their M7 column and 39 of their pins went
+       over the slew limit (``psp_top:electrical``)
+     - sign-off ``ir`` (passes) and ``electrical`` (fails) on t21
    * - G3
      - pdngen leaves out an M8 strap that it finds too close to another net's without a message; with
        1.5 um straps it built 170 of 339 and the drop read 46% to 66%

@@ -418,3 +418,33 @@ slice also holds 17,604 um2 of SRAM. A run that decided something has a record b
      - 1 short (router)
      - 
      - `t19 <t19_top_on_r10q.rst>`_
+   * - t19e
+     - ``psp_top``
+     - trial: a second ECO round on t19 with the margin repeaters alone (one on ``key_req_ready[0]``, one on ``key_req_ready[3]``'s run); routed, 0 violations; flat timing only; not the build (commit 7c2b3c3)
+     - +1.6 (flat, SS)
+     - 
+     - +2.2 (flat, SS)
+     - 
+     - 0 (router)
+     - 
+     - `t21 <t21_top_grid.rst>`_
+   * - t20
+     - ``psp_top``
+     - from the floorplan with M8 straps over the slices' pins and four M7 straps at their middles; routed; stopped in its ECO, since the clock spine to ``u_slice3`` had moved into the runs past the slices (commit 0626b83)
+     - -27.8 (ECO, before repairs)
+     - -0.1
+     - -34.6 (before repairs), 2,089 ECO hold buffers
+     - 0
+     - 0 (router)
+     - 
+     - `t21 <t21_top_grid.rst>`_
+   * - t21
+     - ``psp_top``
+     - from the floorplan with M8 straps over the slices' pins, three VDD M7 straps at their middles clear of the spine's column, and the ECO's margin repeaters; routed, GDS, whole sign-off run with ``--record``
+     - +11.4 (ECO, placement parasitics)
+     - 
+     - +10.0 (ECO)
+     - 0
+     - 0 (router)
+     - 
+     - `t21 <t21_top_grid.rst>`_

@@ -85,3 +85,84 @@ rows (``ECO_MARGIN_REPEATER_UM``). Trial t19e ran the step as a second ECO round
 the changed nets routed again, 0 violations): one repeater each on ``key_req_ready[0]`` and on the
 run of ``key_req_ready[3]``, and flat timing read 5 boundary pins over at the slow corner, worst
 352.8 ps (t19: 7, 474.7 ps), with setup +1.6 ps and hold +2.2 ps as before. t21's ECO has the step.
+
+The run
+-------
+
+``make top`` with eight threads, from the floorplan (synthesis as t19's). Global routing had no
+overflow, hold repair took 293 buffers after the tree and 6 at global route, and the detailed route
+ended with 0 violations. The ECO read -26.0 ps of setup and +6.1 ps of hold before its repairs and
++11.4 ps and +10.0 ps after them (placement parasitics). It added 154 hold buffers, a repeater in the
+west margin on ``key_req_ready[0]`` and on ``key_req_ready[3]``'s run, gave the 1,375 runs past a
+slice their ``BUFx16f`` drivers and routed 2,462 nets again, with 0 violations.
+
+Flat timing and own checks
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (``make flat-timing``, with r10q)
+     - t19
+     - t21
+   * - setup, SS
+     - +1.6 ps
+     - -2.8 ps (``u_slice1``'s scan chain to ``scan_out[8]``)
+   * - hold, SS and FF
+     - +2.2 ps, +3.7 ps
+     - +0.3 ps, +3.7 ps
+   * - boundary pins over 320 ps, SS and FF
+     - 7 (worst 474.7 ps), 5
+     - 7 (worst 390.4 ps), 6, all key bits into ``u_slice3``
+   * - insertion and skew, SS
+     - 443.6 to 656.2 ps, 144.2 ps
+     - 433.5 to 656.2 ps, 155.4 ps
+   * - insertion and skew, FF
+     - 318.4 to 456.4 ps, 92.1 ps
+     - 309.1 to 456.3 ps, 100.8 ps
+
+``key_req_ready[0]`` is off the list. The key bits into ``u_slice3`` came out worse than on t19
+(worst 390.4 ps against 352.8 ps), and the fast corner's skew passes its 100 ps no longer.
+
+The layout rules pass on reserved tracks, padding and the new ``supply_straps`` (312 pins) and fail
+on trunk layers (145 segments below M6, 105.5 um on 70 nets; t19 138); SLVT is 17.84% and the band
+34.93%. Scan shift through the 36 chains with the slices' and four-state reset on the gates pass.
+
+Sign-off
+--------
+
+The whole run of ``signoff/psp_top.toml`` with ``--record`` on t21, from the working copy of commit
+72e278b:
+
+::
+
+   PASS  ir           2 of 2 items passed, 955 s
+   FAIL  electrical   7 of 13 items passed, 503 s
+   PASS  slack        42 of 42 items passed, 503 s
+   PASS  drc          3 of 3 items passed, 2528 s
+   PASS  lvs          7 of 7 items passed, 860 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL psp_top (not signed off): 28 passed; failed: electrical
+
+IR drop passes at sign-off for the first time: 1.78% on VDD and 1.10% on VSS against 2.0% (t19:
+4.2257% and 2.6461%), as the stand-in foretold on t19's database, so the ``tool:`` row is gone. Setup
+is +5.2 ps at SS (``in3_valid`` into ``u_slice3``; t19 +15.0 ps) and hold +10.2 ps at FF. Power is
+409.9 mW and the cell area 3,875.8 um2. ``scripts/ir_spread.sh`` reads 0.476% and 0.669% with the
+slices' current at the vias, and 1.691% and 2.141% with the supply points at 50 um
+(``ir-top-points``, which fails). Worst paths and the worst slew pins are in
+``runs/t21_signoff_worst_paths.txt``.
+
+Electrical fails on 39 pins at SS (36 at FF), worst 0.627 ns, all on the APB runs between the north
+edge and the band: the output ports' repeater chains and the input buffers. t19 had none. The
+repeaters stand where t19's did, but the runs between them no longer find an M7 track over
+``u_slice2`` near the APB ports' column. In t19 ``apb_prdata[28]``'s middle run went straight up on
+M7 at x = 172.2 um (216 um); in t21 it runs 80 um along the band on M2 and 111 um through the channel
+on M4 before crossing at x = 68.7 um (400 um in all). The three VDD straps at the slices' middles and
+the ECO's blocked tracks leave too few M7 tracks there. The row ``psp_top:electrical`` was added
+after the run had read ``signoff/pending``, so the run's verdict is FAIL; with the row a run reads
+OPEN.
+
+Not run on t21: ``make handoff`` and the slice's sign-off again (its files did not change). Next:
+give the APB runs their M7 column back (the middle straps over the slices only where the runs do not
+need it, or the blocked tracks spared there) and route the top again, then the denser M9 grid for
+the plan's supply points.

@@ -8,9 +8,9 @@ a 16-byte boundary with a 512-bit crypto descriptor beside its first beat. The t
 keys that slices miss, by AES-CMAC from one of two master keys, and holds the registers behind APB. The
 block is built on ASAP7 for 1.06 GHz (943 ps) at SS, 0.63 V, 100 C, under the NIC's manufacturability rules.
 
-![Routed top](runs/psp_top_route_t19_clock.png)
+![Routed top](runs/psp_top_route_t21_clock.png)
 
-*The routed top (run t19) without fill, north up: `u_slice3` and `u_slice2`, the band with the event
+*The routed top (run t21) without fill, north up: `u_slice3` and `u_slice2`, the band with the event
 counters (yellow), the key derivation (cyan), the miss arbiter (green), the key manager (magenta), the
 APB registers (red) and the two round-key SRAMs at its east end, then `u_slice1` and `u_slice0`; the
 clock's wires, among them the spine from the band across slices 1 and 2 to the pins of slices 0 and 3
@@ -18,29 +18,38 @@ and the APB clock from the north edge.*
 
 ## Status
 
-The slice is signed off: r10q passes its whole sign-off run (SIGNOFF PASS). The top is not: t19,
-built on r10q's views, passes every check of its whole run but IR drop, which stays open on a
-`tool:` row of `signoff/pending`, so its verdict is SIGNOFF OPEN. Release 1.0 (tag `release-1.0`,
-top t16, slice r10 after its ECO) is described in `runs/release_1.0.rst` and `doc/integration.rst`.
+The slice is signed off: r10q passes its whole sign-off run (SIGNOFF PASS). The top is not. Its
+build is now t21, whose grid puts an M8 strap over each supply pin of each slice and three VDD M7
+straps beside the pins' middle (`runs/t21_top_grid.rst`). With it the top's IR drop passes at
+sign-off for the first time (1.78% on VDD, 1.10% on VSS, against 2.0%; t19 read 4.23% and 2.65%),
+and the `tool:` row is gone. The same straps took the M7 column that the APB runs used over
+`u_slice2`, so 39 APB pins went over the slew limit and the whole run of t21 ended SIGNOFF FAIL on
+electrical alone (28 checks passed). That failure now has a pending row with its cause, so the
+next run reads OPEN until it is fixed. Release 1.0 (tag `release-1.0`, top t16, slice r10 after its
+ECO) is described in `runs/release_1.0.rst` and `doc/integration.rst`.
 
-Since release 1.0 the top was rebuilt as t17 (`runs/t17_top_own_tree.rst`): its `core_clk` tree is
-the slice's own, with clock gates in every unit, the slices' clock pins hang on a spine, and an ECO
-on the routed database ends its flow. Flat timing then showed slew far over the limit where nets
-cross a slice's edge, which neither level's sign-off reads. The slice's ECO put repeaters on its
-long output nets (r10p, `runs/t18_boundary_slew.rst`), and the top's ECO frees an M7 track beside
-every run past a slice and drives each run with a `BUFx16f` (t18d, `runs/t18d_free_tracks.rst`).
-r10q (`runs/r10q_slice_vt_swaps.rst`) takes r10p through three more ECO rounds that swap threshold
-voltages and keep every wire, and closes the slice. t19 (`runs/t19_top_on_r10q.rst`) is the top from
-synthesis on r10q's views with t18d's flow.
+Since release 1.0 the top was rebuilt as t17 (`runs/t17_top_own_tree.rst`) with the slice's own
+clock tree builder, clock gates in every unit, a spine to the slices' clock pins and an ECO on the
+routed database. Flat timing then showed slew far over the limit where nets cross a slice's edge,
+which neither level's sign-off reads. The slice's ECO put repeaters on its long output nets (r10p,
+`runs/t18_boundary_slew.rst`), and the top's ECO frees an M7 track beside every run past a slice and
+drives each run with a `BUFx16f` (t18d, `runs/t18d_free_tracks.rst`). r10q
+(`runs/r10q_slice_vt_swaps.rst`) closes the slice. t19 (`runs/t19_top_on_r10q.rst`) is the top on
+r10q's views. t21 adds the grid over the slices' pins and repeaters for nets that run down a
+die-edge margin (`key_req_ready[0]`, 474.7 ps at `u_slice0`'s pin in t19, is off the flat list).
+t20, with four M7 straps at the middles, moved the clock spine to `u_slice3` and was stopped.
 
-The current build is r10q with t19. The slice's figures come from its whole run on r10q from a clean
-checkout of commit aa9663f; the top's from the whole `signoff run signoff/psp_top.toml` on t19 from a
-checkout of commit fcd4993, whose flow files are this commit's. The own
-checks' figures come from `make own-checks` on the same build (the IR check after the sign-off run).
+The current build is r10q with t21. The slice's figures come from its whole run on r10q from a clean
+checkout of commit aa9663f (the slice's files have not changed since). The top's come from the
+whole `signoff run signoff/psp_top.toml --record` on t21 from the working copy of commit 72e278b,
+whose flow files are this commit's. The top's own checks were run step by step on the same build:
+flat timing, the top's layout rules, scan shift, four-state reset on the gates and both IR checks
+(after the sign-off run). The slice's own checks are r10q's; `make check-cases` ran on t21 as noted
+in the record.
 
 - The slice, r10q: **SIGNOFF PASS**, 29 checks passed.
-- The top, t19: SIGNOFF OPEN, 29 checks passed (slack with setup +15.0 ps and hold +10.4 ps, electrical with no slew miss, clocks, DRC, LVS, levels, power, equivalence, gate simulation, mutants and record); open on IR drop alone, the `tool:` row (4.2257% on VDD, 2.6461% on VSS; the project's stand-in reads 0.868% and 0.994%).
-- `make handoff` on t19 with r10q wrote and read back every view of both levels (26 files with checksums); the pin orders are those of `doc/pins`, unchanged. `signoff run --release` has not been run since release 1.0.
+- The top, t21: SIGNOFF FAIL on electrical alone (39 APB pins over the slew limit, worst 0.627 ns), now a pending row; 28 checks passed, among them ir (1.78% and 1.10%), slack (setup +5.2 ps, hold +10.2 ps), clocks, DRC, LVS, levels, power, equivalence, gate simulation and mutants.
+- `make handoff` was last run on t19 with r10q; it has not been run on t21. `signoff run --release` has not been run since release 1.0.
 
 The block holds about 59,000 cells a slice at synthesis, against the requirements' estimate of 27,000,
 because of the 512-bit datapath's scan flops and multiplexers (the plan gives the count by unit);
@@ -60,51 +69,52 @@ review finding or a failing test; the four made since are listed in `runs/rtl_ch
 | slice hold slack (8 ps uncertainty) | 0 | +3.7 ps at the fast corner (r10p: -3.7 ps) | r10q, sign-off |
 | slice slew | Liberty's limit, 0.32 ns | no pin over at any corner, worst 0.315 ns (r10p: 24 to 38 pins) | r10q, sign-off |
 | slice clock port skew | at most 47.15 ps | 37.9 (SS), 38.2 (TT), 40.6 ps (FF) (r10p: 59.4 ps) | r10q, sign-off |
-| clock gating | every unit with enable groups | every unit of both levels but the slice's miss tracker; top: 32 gates with 94 copies on `core_clk`, 9 on `apb_pclk` | r10q, t19, sign-off `clocks` |
+| clock gating | every unit with enable groups | every unit of both levels but the slice's miss tracker; top: 32 gates with 94 copies on `core_clk`, 9 on `apb_pclk` | r10q, t21, sign-off `clocks` |
 | slice clock insertion and skew, own tree, slow corner | 350 ps and about 50 ps (the plan's share) | 317 to 416 ps, skew 98 ps (fast: 212 to 293 ps, 82 ps) | r10q, `scripts/clock_report.sh` |
 | slice IR drop, per rail | at most 1.0% (the slice's share of 3%) | 0.764% (the worst rail) | r10q, sign-off |
 | slice power, typical corner, bench workload | | 99.07 mW, 9.68 mW of it in the clock | r10q, sign-off |
 | slice outline and utilization | 1.5:1, 48% to start, die at most 61,700 um2 | 303.7 x 203.0 um (61,662 um2), 48.08% routed | r10p, `scripts/layout_rules.sh` |
-| top setup and hold slack | 0 | +15.0 ps (SS) and +10.4 ps (FF) | t19, sign-off |
-| top slew, at cells and at the outputs | 0.32 ns | none over, worst 0.269 ns at SS (t18: 14 pins over, worst 0.458 ns) | t19, sign-off |
-| top IR drop, per rail | at most 2.0% (the top's share of 3%) | sign-off 4.23% (VDD), 2.65% (VSS), see the `tool:` row; 0.868% (VDD) and 0.994% (VSS) with the slices' current at their vias | t19, sign-off and `scripts/ir_spread.sh` |
-| top power, typical corner, bench workload | | 409.9 mW, each slice at 99.07 mW (r10q); the top's clock 2.31 mW | t19, sign-off |
-| top band utilization and outline | 50% to start, die at most 273,300 um2 | band 36.72 um set for 50%, 34.93% routed; die 312.3 x 874.8 um (273,231 um2) | t19, `scripts/layout_rules.sh` |
-| flat insertion delay and skew | at most 600 ps and 100 ps | 443.6 to 656.2 ps, skew 144.2 ps (slow); 318.4 to 456.4 ps, skew 92.1 ps (fast) | t19 with r10q, `make flat-timing` |
-| flat timing across the hierarchy | 0 | setup +1.6 ps (slow); hold +3.7 ps (fast), +2.2 ps (slow) | t19 with r10q, `make flat-timing` |
-| slew on nets that cross a slice's edge, flat | the cells' 0.32 ns | 7 cell inputs over at the slow corner (worst 474.7 ps), six key bits into slice 3 and one pin of slice 0; 5 at the fast corner (t18: 136 and 91) | t19 with r10q, `make flat-timing` |
-| SLVT share | at most 28% per level | 14.56% (slice), 17.85% (top) | r10q, t19, `scripts/layout_rules.sh` |
-| reserved tracks (every fourth M6 track in the slice, M7 at the top) | no wire | 0 on both | r10q, t19, `scripts/layout_rules.sh` |
-| trunk nets on M5 and M6 (slice), M6 and M7 (top) | no wire below | slice 276 segments (r10q; r10p 278, 213 um), top 138 segments (103.3 um) | r10q, t19, `scripts/layout_rules.sh` |
-| padding on cells of five or more signal pins | every cell | every such cell (slice and top) | r10q, t19, `scripts/layout_rules.sh` |
+| top setup and hold slack | 0 | +5.2 ps (SS) and +10.2 ps (FF) (t19: +15.0 and +10.4 ps) | t21, sign-off |
+| top slew, at cells and at the outputs | 0.32 ns | 39 pins over at SS, worst 0.627 ns, all on APB runs (t19: none over, worst 0.269 ns) | t21, sign-off |
+| top IR drop, per rail | at most 2.0% (the top's share of 3%) | sign-off 1.78% (VDD), 1.10% (VSS) (t19: 4.23% and 2.65%); 0.476% and 0.669% with the slices' current at their vias; 1.691% and 2.141% with the supply points at 50 um | t21, sign-off, own checks `ir-top` and `ir-top-points` |
+| top power, typical corner, bench workload | | 409.9 mW, each slice at 99.07 mW (r10q) | t21, sign-off |
+| top band utilization and outline | 50% to start, die at most 273,300 um2 | band 36.72 um set for 50%, 34.93% routed; die 312.3 x 874.8 um (273,231 um2) | t21, `scripts/layout_rules.sh` |
+| flat insertion delay and skew | at most 600 ps and 100 ps | 433.5 to 656.2 ps, skew 155.4 ps (slow); 309.1 to 456.3 ps, skew 100.8 ps (fast) | t21 with r10q, `make flat-timing` |
+| flat timing across the hierarchy | 0 | setup -2.8 ps (slow, `u_slice1`'s scan chain to `scan_out[8]`); hold +3.7 ps (fast), +0.3 ps (slow) (t19: +1.6, +3.7, +2.2 ps) | t21 with r10q, `make flat-timing` |
+| slew on nets that cross a slice's edge, flat | the cells' 0.32 ns | 7 cell inputs over at the slow corner (worst 390.4 ps), all key bits into slice 3; 6 at the fast corner (t19: 7, worst 474.7 ps) | t21 with r10q, `make flat-timing` |
+| SLVT share | at most 28% per level | 14.56% (slice), 17.84% (top) | r10q, t21, `scripts/layout_rules.sh` |
+| reserved tracks (every fourth M6 track in the slice, M7 at the top) | no wire | 0 on both | r10q, t21, `scripts/layout_rules.sh` |
+| M8 strap and vias over each slice supply pin (the top's grid) | every pin | 312 of 312 | t21, `scripts/layout_rules.sh` |
+| trunk nets on M5 and M6 (slice), M6 and M7 (top) | no wire below | slice 276 segments (r10q; r10p 278, 213 um), top 145 segments (105.5 um; t19 138) | r10q, t21, `scripts/layout_rules.sh` |
+| padding on cells of five or more signal pins | every cell | every such cell (slice and top) | r10q, t21, `scripts/layout_rules.sh` |
 | pins: packets west in and east out, APB north; layers M1 to M6 (slice), M1 to M7 (top) | as stated | as stated, with the pin order of each level in `doc/pins` | r10, t16, `make handoff` |
-| DRC, LVS, routing | clean | both levels clean (the slice's deck ran on 131 of its 651 windows, the top's on 564) | r10q and t19, sign-off |
-| scan shift through every chain, four-state reset | pass | scan shift passes through every chain of both levels; four-state reset passes on the RTL and gates of both | t19 with r10q, `make own-checks` |
+| DRC, LVS, routing | clean | both levels clean (the slice's deck ran on 131 of its 651 windows) | r10q and t21, sign-off |
+| scan shift through every chain, four-state reset | pass | scan shift passes through every chain of both levels; four-state reset passes on the RTL and gates of both | t21 with r10q, `make own-checks` steps |
 
 ## Open
 
 Each is a row of `signoff/pending`, with its figure, its cause and the attempts made.
 
-- The top's IR drop, a `tool:` row and the top's only open sign-off check: sign-off lumps each
-  slice's current at the middle of its supply pins and reads 4.23% and 2.65% (t19; the same from t16
-  to t18d); the project's check, with the current at the top's vias onto those pins, reads 0.868%
-  and 0.994% against 2.0%.
-- Slew where nets cross a slice's edge (flat): 7 cell inputs over 320 ps at SS (worst 474.7 ps), 5
-  at FF. Six are key bits into slice 3 (at most 352.8 ps), whose drivers stand in the band's southern
-  half, so each run crosses the band before its 210 um over slice 2. The seventh, slice 0's
-  `key_req_ready`, runs 214 um down the west margin on M3. Two trials that moved the runs' drivers
-  toward their loads (t19b, with the runs' long guides lifted, and t19c, 355 drivers alone) made it
-  far worse (297 and 237 pins) and are not in the build.
-- Flat insertion delay 443.6 to 656.2 ps and skew 144.2 ps at SS against 600 and 100 ps (t19 with
-  r10q): each slice spreads over 98 ps, and the spine, balanced at FF, brings the near slices'
-  pins about 40 ps after the far slices' at SS.
+- The top's electrical check (t21): 39 APB pins over the slew limit, worst 0.627 ns. The APB runs
+  between the north edge and the band lost their M7 column over `u_slice2` to the VDD straps at the
+  slices' middles and the ECO's blocked tracks, and detour on M2 and M4 (t19 had none over).
+- The plan's supply points: with the chip's supply points at 50 um a rail, the own check
+  `ir-top-points` reads 2.141% on VSS at the band's east end against 2.0% (sign-off feeds the top
+  over its whole M9 straps). A probe with M9 straps 12.5 um apart read 1.5%; not built.
+- Slew where nets cross a slice's edge (flat): 7 cell inputs over 320 ps at SS (worst 390.4 ps), 6
+  at FF, all key bits into slice 3 at the end of their 210 um over slice 2. `key_req_ready[0]`, the
+  west margin's run, now has a repeater. Two trials that moved the runs' drivers toward their loads
+  (t19b and t19c) made it far worse and are not in the build.
+- Flat insertion delay 433.5 to 656.2 ps and skew 155.4 ps at SS against 600 and 100 ps, and
+  100.8 ps of skew at FF (t21 with r10q): each slice spreads over 98 ps, and the spine, balanced at
+  FF, brings the near slices' pins about 40 ps after the far slices' at SS.
 - The slice's clock tree (r10q, `scripts/clock_report.sh`): 317 to 416 ps with 98 ps of skew at SS
   against the plan's 350 ps and about 50 ps; r10q's swaps and leaf copies bring the port registers
   within their bar, not the tree within the plan's.
-- The slice's margins are thin (setup +5.5 ps, hold +3.7 ps, r10q); flat timing reads +1.6 ps of
-  setup and +3.7 ps of hold at the top with its slices.
-- Trunk nets below their layers: 276 short segments in the slice (r10q), 138 at the top (103.3 um,
-  t19), the detailed router's short hops between neighbouring clock cells and the APB gates' small
+- The slice's margins are thin (setup +5.5 ps, hold +3.7 ps, r10q); flat timing of t21 reads -2.8 ps
+  of setup (`u_slice1`'s scan chain to `scan_out[8]`) and +0.3 ps of hold at SS.
+- Trunk nets below their layers: 276 short segments in the slice (r10q), 145 at the top (105.5 um,
+  t21), the detailed router's short hops between neighbouring clock cells and the APB gates' small
   trees.
 - The slice's miss tracker is ungated, for a recorded reason; the gates are inferred by synthesis,
   so the RTL has no clock-gate wrapper.
@@ -128,12 +138,11 @@ a level off.
 The project's own checks (`make own-checks`) are the layout rules of each routed database
 (`scripts/layout_rules.sh`), the slice's clock arrival at every register and SRAM clock pin
 (`scripts/clock_report.sh`), scan shift and four-state reset simulations (`tests/scan`, `tests/reset_x`),
-flat timing (`scripts/flat_timing.sh`), the top's IR drop with the slices' current at their vias
-(`scripts/ir_spread.sh`), and their bad inputs (`make check-cases`). The IR check reads the power of
-each instance from the top's sign-off run, so it runs after it. The sign-off command measures the top's
-IR drop with each slice's current lumped at the middle of its supply pins; `scripts/ir_spread.sh` stands
-in for that figure (the `tool:` row of `signoff/pending`).
+flat timing (`scripts/flat_timing.sh`), the top's IR drop with the slices' current at their vias and
+with the supply points at 50 um (`scripts/ir_spread.sh`), and their bad inputs (`make check-cases`).
+The IR checks read the power of each instance from the top's sign-off run, so they run after it.
 
 CI runs `.ci/run`, which calls `make ci`. The flow (four threads) starts first; the two levels'
 benches run beside it at a lower priority, with coverage and mutants. `.ci/run` passed on commit
-f4dd72b in a clean clone with an empty HOME in 962 s (16 minutes).
+72e278b in a clean clone with an empty HOME in 1,158 s (19 minutes, at low priority beside a
+sign-off run).
