@@ -127,6 +127,9 @@ Flat timing and own checks
 The layout rules pass on reserved tracks, padding and the new ``supply_straps`` (312 pins) and fail
 on trunk layers (145 segments below M6, 105.5 um on 70 nets; t19 138); SLVT is 17.84% and the band
 34.93%. Scan shift through the 36 chains with the slices' and four-state reset on the gates pass.
+``make check-cases`` passes on t21: every own check fails on its bad input, among them the new
+``supply_straps`` case (1 pin), the lumped current with the supply points (4.029% and 4.525%) and a
+supply-point grid that lands on no strap.
 
 Sign-off
 --------
