@@ -211,8 +211,11 @@ Slice ports
      - 8
      - the slice's scan chains
 
+A change of ``cfg_version_mask``, ``cfg_cookie_allowed`` or ``cfg_cookie_required`` applies to packets
+whose first beat moves in one or more cycles later; earlier packets see the old or the new value.
+
 Parameter ``TRACKER_DEPTH`` of ``psp_slice`` sets the number of miss tracker entries, a power of two
-from 4 to 16. The top instantiates the slices without overriding it.
+from 4 to 16, 4 by default. The top instantiates the slices without overriding it.
 
 Packet streams
 --------------
@@ -309,8 +312,8 @@ the packet's last beat or for the beat that holds byte ``e + 15``, whichever com
 first beat leaves. Bytes past the end of a short packet count as zero in every condition, so a packet
 that ends before byte ``p+3`` is taken to have no cookie. The reserved bits, S and D are not checked.
 
-A packet with codes 1 to 7 is not looked up in the key cache. A packet with code 8 may have been looked
-up, and its lookup counts as a hit or a miss.
+A packet with codes 1 to 7 is not looked up in the key cache. A packet with code 8 is looked up like one
+with code 0, and its lookup counts as a hit or a miss.
 
 Realignment
 -----------
@@ -432,7 +435,7 @@ and generation, then an entry that is invalid or whose generation is not the cur
 slot (bank 0 first), then the bank named by the slice's replacement bit, then the other bank. The
 replacement bit is 0 after reset and changes at every cache write. With both places
 pinned, the write is skipped. A lookup that starts 16 or more cycles after the broadcast sees the
-written entry. Here a lookup starts in the cycle in which its packet's first beat moves in, and the
+written entry, and one that starts earlier sees the entry as it was or as written. Here a lookup starts in the cycle in which its packet's first beat moves in, and the
 broadcast counts from the cycle in which ``key_fill_valid`` is high.
 
 An entry is pinned from the cycle its lookup address is registered until the packet that hit it has
@@ -459,7 +462,7 @@ A slice drives ``key_req_valid`` with ``key_req_spi`` and ``key_req_gen`` and ho
 ``key_req_ready`` is high; the request moves in that cycle. While ``key_req_valid`` is low the other
 request fields are zero. A slice sends requests in the order its tracker entries were taken, one per
 entry. The top raises a slice's ``key_req_ready`` for one cycle in answer to its ``key_req_valid``,
-for at most one slice a cycle.
+for at most one slice a cycle, and may answer the slice's next request in the following cycle.
 
 The top takes requests from the four slices in round-robin order into a derivation queue, starting
 after the slice served last, and with slice 0 first after a core reset. A request
@@ -485,7 +488,8 @@ into the copy of the non-current generation, expands its round keys, computes it
 the slot's generation and sets its key-valid bit. A rotation starts only when every slice's
 ``sts_gen_busy[k]`` is low and the top holds no request of slot ``k`` at the non-current generation, so
 no request, tracker entry or cache entry of the copy being overwritten exists anywhere. The slices see
-a generation change some cycles after the top makes it, and until then their ``sts_gen_busy`` is still
+a generation change two cycles after the top makes it, so a packet whose first beat moves in after a
+``STATUS`` read that shows the new generation is looked up with it. Until then their ``sts_gen_busy`` is still
 computed against the old value, so the top ignores ``sts_gen_busy`` for 8 cycles after any generation
 change. Each copy has its own key-valid bit. It is cleared when a rotation starts loading the copy and
 set when the generation toggles to it, and ``cfg_slot_valid[k]`` is the bit of the current
@@ -504,8 +508,9 @@ Registers
 ---------
 
 All registers are 32 bits. An access to an address not listed, a write to a read-only register and a
-read of a write-only register complete with ``PSLVERR`` and are ignored (a read returns 0). Registers in
-the APB domain complete without wait states. Core-domain registers are reached through a handshake
+read of a write-only register, core-domain addresses included, complete at once with ``PSLVERR`` and are
+ignored (a read returns 0). Registers in the APB domain complete without wait states, except an access
+that starts in the first ``apb_pclk`` cycle after ``apb_presetn`` rises, which takes one. Core-domain registers are reached through a handshake
 between the clocks and complete with wait states. While the core domain is in reset, an access to a
 core-domain register completes at once with ``PSLVERR``, and so does one that a core reset cuts.
 
@@ -635,7 +640,8 @@ an open packet when the block is reset. ``in_ready``, ``out_valid`` and ``key_fi
 the first rising edge of ``core_clk`` at which the reset has reached the slices, at most 4 cycles after
 ``core_rst_n`` falls, until the slices' cache clear ends, at most 300 cycles after ``core_rst_n`` rises.
 Beats that move in the cycles before the reset reaches the slices are lost with the rest. The APB
-domain is not reset. A core-domain access in progress completes with ``PSLVERR``.
+domain is not reset. A core-domain access in progress completes with ``PSLVERR``, unless it completes
+within two ``apb_pclk`` cycles of ``core_rst_n`` falling, when it may complete normally.
 
 An APB reset (``apb_presetn`` low) returns the APB interface to idle. From the first ``apb_pclk`` edge
 of the reset until it ends, ``apb_pready`` and ``apb_pslverr`` are low and ``apb_prdata`` is zero.
@@ -648,7 +654,7 @@ both clocks running. That covers the two-stage synchronizers on both sides and t
 pipeline. After ``core_rst_n`` rises, an access to a core-domain register that starts within 4
 ``apb_pclk`` cycles completes either normally or with ``PSLVERR``; one that starts later completes
 normally. After ``apb_presetn`` rises, the first access is served normally. A transfer whose access phase the
-master holds through an APB reset ends with ``PSLVERR`` and has no effect. Both resets must be
+master holds through an APB reset ends with ``PSLVERR``, and its command is carried out once or not at all. Both resets must be
 applied after power-up, and the two may be asserted and released in any order.
 
 Outcomes where requests meet
@@ -659,8 +665,8 @@ Outcomes where requests meet
 
    * - Case
      - Outcome
-   * - Lookup and broadcast on one index in the same cycle
-     - The lookup sees the entry as it was; the write goes to a place the lookup has not pinned, or is skipped
+   * - Lookup and broadcast on one index within 16 cycles
+     - The lookup sees the entry as it was or as written; the write goes to a place the lookup has not pinned, or is skipped
    * - Two slices miss one SPI and generation
      - The top merges the requests while the first is queued or in derivation, and both slices take the one broadcast. A request that moves after the broadcast was driven gets a second derivation
    * - A broadcast of an SPI that this slice did not request

@@ -61,7 +61,7 @@ review finding or a failing test; the four made since are listed in `runs/rtl_ch
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| line rate per stream, minimum-size packets | at least 400 Gb/s | 421.9 Gb/s (slice), 415.7 Gb/s (top, lowest stream) | release run, bench `test=workload` |
+| line rate per stream, minimum-size packets | at least 400 Gb/s | 421.9 Gb/s (slice, back to back, three quarters 74 bytes and a quarter 82 bytes with the 8-byte cookie, two beats each), 415.7 Gb/s (top, lowest stream, 74 bytes back to back) | release run, bench `test=workload` |
 | hit latency, first beat in to first beat out | at most 13 cycles | 12 (slice), 11 (top) | release run, benches |
 | key derivation rate | a key every 56 cycles | 56 | release run, top bench `test=keys` |
 | line rate at 129 to 164 bytes | at least 400 Gb/s | 479.3 Gb/s (slice), 481.8 Gb/s (top) | release run, bench `test=sizes` |
