@@ -13,7 +13,7 @@ SLICE_SKEW_PS  := 50
 TOP_RESULTS   := build/psp_top/results/asap7/psp_top/eco
 
 .PHONY: all ci ci-bench ci-flow test-model bench-slice bench-top early-slice early-top check-floorplan \
-        model slice top signoff own-checks check-cases flat-timing handoff pin-orders clean
+        model slice top signoff check-signoff-status own-checks check-cases flat-timing handoff pin-orders clean
 
 all: signoff
 
@@ -32,7 +32,7 @@ ci:
 	tail -n 40 build/ci-flow.log; \
 	test $$bench -eq 0 -a $$flow_status -eq 0
 
-ci-bench: test-model
+ci-bench: test-model check-signoff-status
 	$(MAKE) bench-slice BENCH_JOBS=4 > build/ci-bench-slice.log 2>&1 & slice=$$!; \
 	$(MAKE) bench-top BENCH_JOBS=11; top=$$?; \
 	wait $$slice; slice_status=$$?; \
@@ -151,23 +151,45 @@ top: slice slice-abstract $(addprefix top-,$(STAGES)) top-eco
 
 
 # Sign-off: the command's whole run on each level, then the project's own checks. A failing
-# run does not stop the ones after it; the target fails at the end if any own check failed,
-# and the command prints its own verdict for each level.
+# run does not stop the ones after it; the target fails at the end unless both levels' runs and
+# every own check passed.
 OWN_CHECKS := layout-slice layout-top clock-slice scan-slice scan-top reset-x-slice reset-x-top \
               reset-x-slice-gates reset-x-top-gates flat-timing ir-top ir-top-points check-cases
 
 # The slice's run needs only the slice, so it runs beside the top's flow on the cores that the flow
 # leaves; its output follows once both have ended.
 SIGNOFF_SLICE_JOBS ?= 6
-signoff: slice slice-abstract
+# Each step is a variable, so that check-signoff-status can run the recipe with stand-ins.
+SIGNOFF_COMMAND     ?= signoff
+SIGNOFF_SLICE_BUILD ?= $(MAKE) slice slice-abstract
+SIGNOFF_TOP_BUILD   ?= $(MAKE) top
+SIGNOFF_OWN         ?= $(MAKE) own-checks
+SIGNOFF_SLICE_LOG   ?= build/signoff-psp_slice.log
+signoff:
 	mkdir -p build
-	signoff run signoff/psp_slice.toml -j $(SIGNOFF_SLICE_JOBS) > build/signoff-psp_slice.log 2>&1 & slice=$$!; \
-	$(MAKE) top; top=$$?; \
-	wait $$slice; \
-	cat build/signoff-psp_slice.log; \
-	test $$top -eq 0
-	-signoff run signoff/psp_top.toml -j $(THREADS)
-	$(MAKE) own-checks
+	$(SIGNOFF_SLICE_BUILD)
+	$(SIGNOFF_COMMAND) run signoff/psp_slice.toml -j $(SIGNOFF_SLICE_JOBS) > $(SIGNOFF_SLICE_LOG) 2>&1 & slice=$$!; \
+	$(SIGNOFF_TOP_BUILD); flow=$$?; \
+	wait $$slice; slice=$$?; \
+	cat $(SIGNOFF_SLICE_LOG); \
+	top=1; \
+	if [ $$flow -eq 0 ]; then $(SIGNOFF_COMMAND) run signoff/psp_top.toml -j $(THREADS); top=$$?; fi; \
+	$(SIGNOFF_OWN); own=$$?; \
+	echo "make signoff: psp_slice exit $$slice, top flow exit $$flow, psp_top exit $$top, own checks exit $$own"; \
+	test $$slice -eq 0 -a $$flow -eq 0 -a $$top -eq 0 -a $$own -eq 0
+
+# make signoff fails when either level's run fails, and passes when every step passes.
+check-signoff-status:
+	mkdir -p build/cases
+	for case in slice:1:0 top:0:1 none:0:0; do \
+	  name=$${case%%:*}; rest=$${case#*:}; \
+	  SIGNOFF_CASE_SLICE=$${rest%%:*} SIGNOFF_CASE_TOP=$${rest#*:} \
+	    $(MAKE) --no-print-directory signoff SIGNOFF_COMMAND=tests/cases/signoff_exit.sh SIGNOFF_SLICE_BUILD=true \
+	    SIGNOFF_TOP_BUILD=true SIGNOFF_OWN=true \
+	    SIGNOFF_SLICE_LOG=build/cases/signoff_status_$$name.slice > build/cases/signoff_status_$$name.log 2>&1; status=$$?; \
+	  echo "signoff status case $$name: make signoff exit $$status"; \
+	  if [ $$name = none ]; then test $$status -eq 0 || exit 1; else test $$status -ne 0 || exit 1; fi; \
+	done
 
 own-checks:
 	scripts/run_check.sh layout-slice scripts/layout_rules.sh $(SLICE_RESULTS)/6_final.odb psp_slice

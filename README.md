@@ -128,9 +128,9 @@ a level off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks CI runs: model tests, testbenches with mutants on both levels, the slice through placement, early sign-off checks and the floorplan check |
+| `make ci` | the checks CI runs: model tests, the sign-off target's exit status, testbenches with mutants on both levels, the slice through placement, early sign-off checks and the floorplan check |
 | `make slice`, `make top` | the flow of a level, stage by stage, each ending in an ECO on its routed database (`make slice-eco`, `make top-eco`); a stage is redone only when the content of its inputs changes |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each (the slice's beside the top's flow), then the project's own checks (`make own-checks`) |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each (the slice's beside the top's flow), then the project's own checks (`make own-checks`); every step runs, and the target fails unless both levels' runs exit 0 and every own check passes (`make check-signoff-status` runs the recipe with stand-in exit statuses) |
 | `make handoff` | the hand-off views of both levels under `build/handoff`, each read back, with a checksum list |
 | `make pin-orders` | the pin-order files of both levels into `doc/pins`, from the hand-off |
 | `make model` | the protocol models (needs Debian's `rumur`) |
