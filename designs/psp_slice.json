@@ -51,8 +51,8 @@
       "+test=reset +seed=8",
       "+test=backpressure +seed=9",
       "+test=backpressure +seed=10",
-      "+test=reset +seed=11",
-      "+test=errors +seed=12"
+      "+test=errors +seed=12",
+      "+test=clear_fills +seed=13"
     ]
   },
   "spec": "doc/interface.rst",

@@ -51,3 +51,17 @@ for it.
      - The slice bench passes with the test (15 of 15 runs, hit latency 12 cycles, 421.9 Gb/s).
        The slice's routed run r9 was built from the RTL before this change; mutants were not run
        again on it.
+   * - ``psp_key_cache``: the tag SRAMs take a broadcast's two places as their address only in a
+       cycle in which the cache's fill engine reads them (``fill_takes & engine_read``).
+     - A broadcast taken while the generation clear was writing (``SCRUB_WRITE``, which holds the
+       engine's read off) steered the clear's zero tag to the broadcast's two places. The entry at
+       the clear's own index kept its valid bit, ``sts_gen_busy`` fell, and after a second rotation
+       back to that generation packets of SPIs cached before it hit with the key of the retired
+       master key. The slice bench's new test ``clear_fills`` (a clear with slot-1 broadcasts
+       arriving during it, the slot rotated back, the 300 SPIs cached before sent again) found 2 to 8
+       of 300 packets wrong on seeds 1 to 20 before the change.
+     - ``clear_fills`` passes on seeds 1 to 20 with 0 of 300 wrong, and the other runs of the slice
+       bench pass. No other writer of the tag ports can be steered: the lookup's read excludes every
+       write, the reset clear excludes lookups and fills, the engine's read and write exclude the
+       clear's hold and each other, and the clear reads only while the engine is idle. The slice was
+       routed again from this RTL (r11).

@@ -136,13 +136,14 @@ module psp_slice_tb;
   longint edge_count;
   longint max_edges;
   int     error_count;
+  int     error_limit;
   bit     started;
   bit     finishing;
 
   function automatic void fail(string message);
     error_count++;
     $display("ERROR at edge %0d: %s", edge_count, message);
-    if (error_count >= MAX_ERRORS)
+    if (error_count >= error_limit)
       finish_run();
   endfunction
 
@@ -2884,6 +2885,106 @@ module psp_slice_tb;
     cfg_cookie_required = 1'b0;
   endtask
 
+  function automatic logic [31:0] distinct_spi(int slot, ref bit taken [logic [31:0]]);
+    logic [31:0] spi;
+    do begin
+      spi = $urandom;
+      spi[31] = slot;
+    end while (spi[30:0] == 0 || taken.exists(spi));
+    taken[spi] = 1'b1;
+    return spi;
+  endfunction
+
+  task automatic run_clear_fills();
+    logic [31:0]  spis[$];
+    bit           taken [logic [31:0]];
+    psp_flight    second[$];
+    psp_flight    flight;
+    logic         generation;
+    logic [255:0] key;
+    int           old_epoch;
+    int           new_epoch;
+    int           fills_in_clear;
+    int           clear_cycles;
+    int           waited;
+    int           hits;
+    int           retired;
+    int           wrong;
+    gap_percent = 0;
+    setup(1'b1);
+    generation = top_generation[0];
+    old_epoch = copy_epoch[0][generation];
+
+    // Slot 0 at generation g, one miss per SPI
+    for (int i = 0; i < 300; i++) begin
+      spis.push_back(distinct_spi(0, taken));
+      void'(queue_packet(minimum_packet(spis[i], i % 4 == 3), edge_count + 4 + 70 * i, 0));
+    end
+    wait_idle(300 * 70 + 5000);
+
+    // Rotation to g', with slot 1 broadcasts kept coming while the clear runs
+    rotate(0);
+    waited = 0;
+    while (!sts_gen_busy[0] && waited <= BUSY_RISE_CYCLES + 2) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (!sts_gen_busy[0])
+      fail("sts_gen_busy[0] did not rise after the rotation of slot 0");
+    fills_in_clear = 0;
+    clear_cycles = 0;
+    while (sts_gen_busy[0] && clear_cycles < BUSY_FALL_LIMIT) begin
+      if (broadcast_queue.size() == 0)
+        broadcast_at(distinct_spi(1, taken), edge_count + 1);
+      @(negedge core_clk);
+      clear_cycles++;
+      if (key_fill_valid && sts_gen_busy[0])
+        fills_in_clear++;
+    end
+    $display("clear of slot 0: sts_gen_busy[0] high for %0d cycles, %0d broadcasts of slot 1 meanwhile",
+             clear_cycles, fills_in_clear);
+    if (fills_in_clear < 12)
+      note($sformatf("only %0d broadcasts arrived during the clear, the test wants 12 or more", fills_in_clear));
+    wait_idle(2000);
+
+    // Back to g with a third master key
+    rotate(0);
+    if (top_generation[0] != generation)
+      fail("bench error: slot 0 did not return to its first generation");
+    new_epoch = copy_epoch[0][generation];
+
+    // Every SPI must miss again and take the new key. A wrong packet fails two checks as it leaves, so
+    // the error limit is lifted until all of them are counted.
+    error_limit = MAX_ERRORS + 3 * spis.size();
+    foreach (spis[i])
+      second.push_back(queue_packet(minimum_packet(spis[i], i % 4 == 3), edge_count + 4 + 70 * i, 0));
+    wait_idle(300 * 70 + 5000);
+    hits = 0;
+    retired = 0;
+    wrong = 0;
+    foreach (second[i]) begin
+      flight = second[i];
+      key = flight.seen_descriptor[DESC_KEY_LSB +: 256];
+      if (!flight.left_first) begin
+        wrong++;
+        continue;
+      end
+      if (flight.seen_descriptor[DESC_HIT])
+        hits++;
+      if (key == model_key(spis[i], old_epoch))
+        retired++;
+      if (flight.seen_descriptor[DESC_HIT] || flight.seen_descriptor[DESC_ERROR_LSB +: 4] != ERR_OK
+          || flight.seen_descriptor[DESC_KEY_GEN] != generation || key != model_key(spis[i], new_epoch))
+        wrong++;
+    end
+    $display("after two rotations: %0d of %0d packets wrong, %0d hit, %0d with the key of two rotations ago",
+             wrong, spis.size(), hits, retired);
+    error_limit = MAX_ERRORS;
+    if (wrong > 0)
+      fail($sformatf("%0d of %0d packets wrong after two rotations, %0d hit, %0d with the key of two rotations ago",
+                     wrong, spis.size(), hits, retired));
+  endtask
+
   // Main
   initial begin
     rst_n = 1'b0;
@@ -2911,6 +3012,7 @@ module psp_slice_tb;
 
     edge_count = 0;
     error_count = 0;
+    error_limit = MAX_ERRORS;
     started = 1'b0;
     finishing = 1'b0;
     sending = null;
@@ -3014,6 +3116,7 @@ module psp_slice_tb;
       "keyerr":       run_keyerr();
       "reset":        run_reset();
       "backpressure": run_backpressure();
+      "clear_fills":  run_clear_fills();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle(60000);

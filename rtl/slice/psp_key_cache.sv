@@ -441,7 +441,7 @@ module psp_key_cache (
         tag_address[b] = (b == 0) ? token_index0 : token_index1;
       end else if (reset_write) begin
         tag_address[b] = reset_index;
-      end else if (fill_takes) begin
+      end else if (fill_takes & engine_read) begin
         tag_address[b] = (b == 0) ? fill_index0 : fill_index1;
       end else if (engine_read | engine_write[b]) begin
         tag_address[b] = engine_index[b];
