@@ -13,7 +13,7 @@ SLICE_SKEW_PS  := 50
 TOP_RESULTS   := build/psp_top/results/asap7/psp_top/eco
 
 .PHONY: all ci ci-bench ci-flow test-model bench-slice bench-top early-slice early-top check-floorplan \
-        model slice top signoff check-signoff-status own-checks check-cases flat-timing handoff pin-orders clean
+        model slice top signoff check-signoff-status own-checks check-cases sram-estimate flat-timing handoff pin-orders clean
 
 all: signoff
 
@@ -124,9 +124,10 @@ top-route: top-grt
 # the nets that they changed. Round 4 reads the parasitics before the constraints, so that the
 # port budgets count from the register that sign-off picks.
 slice-eco: slice-finish
-	flow/stage.sh psp_slice eco GDS_ALLOW_EMPTY='fakeram.*' ECO_ROUNDS=4 ECO_PORT_REPEATER_UM='100 0' \
-	  ECO_REPAIR='1 0' ECO_SLEW_SPLIT='0 40' ECO_VT_SWAP='0 1' ECO_VT_SKEW_PS='0 44' ECO_VT_SETUP_MARGIN='0 5' \
-	  ECO_VT_HOLD_MARGIN='0 3' ECO_ROUTE_ALL='1 0' ECO_PARASITICS_FIRST='0 0 0 1'
+	flow/stage.sh psp_slice eco GDS_ALLOW_EMPTY='fakeram.*' ECO_ROUNDS=5 ECO_PORT_REPEATER_UM='100 0' \
+	  ECO_REPAIR='1 0 0 0 1' ECO_GATE_CLONING='1 1 1 1 0' ECO_SLEW_SPLIT='0 40' ECO_VT_SWAP='0 1' \
+	  ECO_VT_SKEW_PS='0 44' ECO_VT_SETUP_MARGIN='0 5' ECO_VT_HOLD_MARGIN='0 3' ECO_ROUTE_ALL='1 0' \
+	  ECO_PARASITICS_FIRST='0 0 0 1'
 
 slice: $(addprefix slice-,$(STAGES)) slice-eco
 
@@ -212,6 +213,11 @@ own-checks:
 	  build/signoff/psp_top build/ir_top_points psp_slice build/signoff/psp_slice
 	scripts/run_check.sh check-cases $(MAKE) check-cases
 	scripts/check_summary.sh $(OWN_CHECKS)
+
+# Slice timing with its SRAM views scaled by the kit's own corner spread, beside the stock typical
+# view: an estimate for the open item of the SRAMs' typical-only views, not a check
+sram-estimate:
+	THREADS=$(THREADS) scripts/sram_corner_timing.sh psp_slice $(SLICE_RESULTS) build/sram_corner_timing/psp_slice
 
 flat-timing:
 	FLAT_JOBS=4 scripts/flat_timing.sh $(SLICE_RESULTS) $(TOP_RESULTS) build/flat_timing

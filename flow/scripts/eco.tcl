@@ -411,8 +411,13 @@ if { $eco_repair } {
   }
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization {*}$setup_args
   report_eco_timing setup
-  repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
-  report_eco_timing hold
+  # In a round that also swaps threshold voltages, hold is repaired after the swaps, since their
+  # leaf copies for the port registers move clock arrivals: in r11's fifth round 88 registers moved
+  # after hold repair and took the fast corner's hold from +10.0 to -31.8 ps.
+  if { ![eco_value ECO_VT_SWAP 0] } {
+    repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+    report_eco_timing hold
+  }
 
   # Slew left after repair
   # The resizer reads the routed nets' extracted parasitics but judges its own new buffers by
@@ -1264,6 +1269,11 @@ if { $vt_swap } {
   report_eco_timing "threshold-voltage swaps"
   report_checks -path_delay max -corner slow -digits 1
   report_checks -path_delay min -corner fast -digits 1
+
+  if { $eco_repair } {
+    repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+    report_eco_timing hold
+  }
 }
 
 if { [env_var_equals ECO_STOP repair] } {
