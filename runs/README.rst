@@ -448,3 +448,13 @@ slice also holds 17,604 um2 of SRAM. A run that decided something has a record b
      - 0 (router)
      - 
      - `t21 <t21_top_grid.rst>`_
+   * - r11
+     - ``psp_slice``
+     - from synthesis on the key cache mend with r10q's flow, six ECO rounds (the fifth with the resizer's hold repair after its leaf copies, the sixth swaps alone); routed, GDS, whole sign-off run with ``--record``
+     - +6.9 (sign-off)
+     - 0 (sign-off)
+     - +2.6 (sign-off, fast)
+     - 
+     - 0 (router)
+     - 10,310 (sign-off)
+     - `r11 <r11_slice_key_cache_mend.rst>`_

@@ -18,15 +18,24 @@ and the APB clock from the north edge.*
 
 ## Status
 
-The slice is signed off: r10q passes its whole sign-off run (SIGNOFF PASS). The top is not. Its
-build is now t21, whose grid puts an M8 strap over each supply pin of each slice and three VDD M7
-straps beside the pins' middle (`runs/t21_top_grid.rst`). With it the top's IR drop passes at
-sign-off for the first time (1.78% on VDD, 1.10% on VSS, against 2.0%; t19 read 4.23% and 2.65%),
-and the `tool:` row is gone. The same straps took the M7 column that the APB runs used over
-`u_slice2`, so 39 APB pins went over the slew limit and the whole run of t21 ended SIGNOFF FAIL on
-electrical alone (28 checks passed). That failure now has a pending row with its cause, so the
-next run reads OPEN until it is fixed. Release 1.0 (tag `release-1.0`, top t16, slice r10 after its
-ECO) is described in `runs/release_1.0.rst` and `doc/integration.rst`.
+The slice is r11, built from synthesis on the key cache's mend (the generation clear after a
+rotation could leave entries of the old generation valid, so a slot rotated back served a retired
+master key's key; `runs/rtl_changes.rst`). Its whole sign-off run ends SIGNOFF OPEN: 27 checks pass, among them slack (setup +6.9 ps at SS, hold +2.6 ps at FF), electrical, IR, DRC, LVS, equivalence, gate simulation and mutants, and only clocks is open, the port registers' clock skew (54.0 ps at SS against 47.15 ps), which the ECO's six rounds left (`runs/r11_slice_key_cache_mend.rst`). The top has not been rebuilt on r11 yet:
+its last build, t21, carries r10q, whose RTL has the fault, and is not a deliverable. t22, the top
+from synthesis on r11's views, was started with this commit and has not ended.
+
+t21's own figures stand as a record of the top's flow (`runs/t21_top_grid.rst`). Its grid puts an
+M8 strap over each supply pin of each slice and three VDD M7 straps beside the pins' middle, and
+its IR drop passed at sign-off (1.78% on VDD, 1.10% on VSS, against 2.0%). The same straps took
+the M7 column that the APB runs used over `u_slice2`, so 39 APB pins went over the slew limit and
+its whole run ended SIGNOFF FAIL on electrical alone (28 checks passed). Release 1.0 (tag
+`release-1.0`, top t16, slice r10 after its ECO) is described in `runs/release_1.0.rst` and
+`doc/integration.rst`.
+
+Every SRAM is timed from its only view, typical at 0.7 V and 25 C, with a 10% derate at SS and FF,
+so every timing figure on a path into or out of an SRAM is an estimate, and the slice's setup
+closure at SS rests on that view. With views scaled by the kit's own SRAM-flavour corner spread,
+the slice's setup at SS reads -88.9 ps (`make sram-estimate` on r11, row `sram_corner_views`).
 
 Since release 1.0 the top was rebuilt as t17 (`runs/t17_top_own_tree.rst`) with the slice's own
 clock tree builder, clock gates in every unit, a spine to the slices' clock pins and an ECO on the
@@ -34,22 +43,17 @@ routed database. Flat timing then showed slew far over the limit where nets cros
 which neither level's sign-off reads. The slice's ECO put repeaters on its long output nets (r10p,
 `runs/t18_boundary_slew.rst`), and the top's ECO frees an M7 track beside every run past a slice and
 drives each run with a `BUFx16f` (t18d, `runs/t18d_free_tracks.rst`). r10q
-(`runs/r10q_slice_vt_swaps.rst`) closes the slice. t19 (`runs/t19_top_on_r10q.rst`) is the top on
-r10q's views. t21 adds the grid over the slices' pins and repeaters for nets that run down a
-die-edge margin (`key_req_ready[0]`, 474.7 ps at `u_slice0`'s pin in t19, is off the flat list).
-t20, with four M7 straps at the middles, moved the clock spine to `u_slice3` and was stopped.
+(`runs/r10q_slice_vt_swaps.rst`) closed the slice before the mend. t21 adds the grid over the slices'
+pins and repeaters for nets that run down a die-edge margin.
 
-The current build is r10q with t21. The slice's figures come from its whole run on r10q from a clean
-checkout of commit aa9663f (the slice's files have not changed since). The top's come from the
-whole `signoff run signoff/psp_top.toml --record` on t21 from the working copy of commit 72e278b,
-whose flow files are this commit's. The top's own checks were run step by step on the same build:
-flat timing, the top's layout rules, scan shift, four-state reset on the gates and both IR checks
-(after the sign-off run). The slice's own checks are r10q's; `make check-cases` ran on t21 as noted
-in the record.
+The slice's figures come from the whole `signoff run signoff/psp_slice.toml --record` on r11 from
+the working copy of commit c078425 with the round-6 Makefile of the commit that records it, whose flow files are this commit's. The top's figures
+below are t21's on r10q, from its whole run with `--record` (working copy of commit 72e278b), and
+its own checks' on the same build, all before the mend.
 
-- The slice, r10q: **SIGNOFF PASS**, 29 checks passed.
-- The top, t21: SIGNOFF FAIL on electrical alone (39 APB pins over the slew limit, worst 0.627 ns), now a pending row; 28 checks passed, among them ir (1.78% and 1.10%), slack (setup +5.2 ps, hold +10.2 ps), clocks, DRC, LVS, levels, power, equivalence, gate simulation and mutants.
-- `make handoff` was last run on t19 with r10q; it has not been run on t21. `signoff run --release` has not been run since release 1.0.
+- The slice, r11: SIGNOFF OPEN, 27 checks passed; open: clocks (port skew 54.0 ps at SS, 57.7 ps at TT, 62.7 ps at FF, against 47.15 ps). Setup +6.9 ps (SS), hold +2.6 ps (FF), power 100.1 mW, cell area 10,310 um2.
+- The top, t21 on r10q: SIGNOFF FAIL on electrical alone (39 APB pins over the slew limit, worst 0.627 ns); 28 checks passed, among them ir (1.78% and 1.10%), slack (setup +5.2 ps, hold +10.2 ps, SRAM paths estimated), clocks, DRC, LVS, levels, power, equivalence, gate simulation and mutants. Not rebuilt on r11.
+- `make handoff` was last run on t19 with r10q, and `signoff run --release` not since release 1.0.
 
 The block holds about 59,000 cells a slice at synthesis, against the requirements' estimate of 27,000,
 because of the 512-bit datapath's scan flops and multiplexers (the plan gives the count by unit);
@@ -57,7 +61,7 @@ the locked planned size follows the trial synthesis.
 
 Figures come from the runs named in `runs/`; the README's status is that of the commit that carries it.
 RTL freeze: the RTL of commit ccb6844 is frozen. Any later RTL change needs a reason from a report, a
-review finding or a failing test; the four made since are listed in `runs/rtl_changes.rst`.
+review finding or a failing test; the five made since are listed in `runs/rtl_changes.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -65,14 +69,14 @@ review finding or a failing test; the four made since are listed in `runs/rtl_ch
 | hit latency, first beat in to first beat out | at most 13 cycles | 12 (slice), 11 (top) | release run, benches |
 | key derivation rate | a key every 56 cycles | 56 | release run, top bench `test=keys` |
 | line rate at 129 to 164 bytes | at least 400 Gb/s | 479.3 Gb/s (slice), 481.8 Gb/s (top) | release run, bench `test=sizes` |
-| slice setup slack, slow corner (943 ps, 28 ps uncertainty) | 0 | +5.5 ps (r10p: -20.5 ps on 126 endpoints) | r10q, sign-off |
-| slice hold slack (8 ps uncertainty) | 0 | +3.7 ps at the fast corner (r10p: -3.7 ps) | r10q, sign-off |
-| slice slew | Liberty's limit, 0.32 ns | no pin over at any corner, worst 0.315 ns (r10p: 24 to 38 pins) | r10q, sign-off |
-| slice clock port skew | at most 47.15 ps | 37.9 (SS), 38.2 (TT), 40.6 ps (FF) (r10p: 59.4 ps) | r10q, sign-off |
+| slice setup slack, slow corner (943 ps, 28 ps uncertainty) | 0 | +6.9 ps, an estimate on the SRAMs' typical views (r10q: +5.5 ps) | r11, sign-off |
+| slice hold slack (8 ps uncertainty) | 0 | +2.6 ps at the fast corner (r10q: +3.7 ps) | r11, sign-off |
+| slice slew | Liberty's limit, 0.32 ns | no pin over at any corner | r11, sign-off |
+| slice clock port skew | at most 47.15 ps | 54.0 (SS), 57.7 (TT), 62.7 ps (FF), open (r10q: 37.9, 38.2, 40.6 ps) | r11, sign-off |
 | clock gating | every unit with enable groups | every unit of both levels but the slice's miss tracker; top: 32 gates with 94 copies on `core_clk`, 9 on `apb_pclk` | r10q, t21, sign-off `clocks` |
-| slice clock insertion and skew, own tree, slow corner | 350 ps and about 50 ps (the plan's share) | 317 to 416 ps, skew 98 ps (fast: 212 to 293 ps, 82 ps) | r10q, `scripts/clock_report.sh` |
-| slice IR drop, per rail | at most 1.0% (the slice's share of 3%) | 0.764% (the worst rail) | r10q, sign-off |
-| slice power, typical corner, bench workload | | 99.07 mW, 9.68 mW of it in the clock | r10q, sign-off |
+| slice clock insertion and skew, own tree, slow corner | 350 ps and about 50 ps (the plan's share) | 304 to 464 ps, skew 160 ps (fast: 204 to 333 ps, 129 ps); r10q 317 to 416 ps, 98 ps | r11, `scripts/clock_report.sh` |
+| slice IR drop, per rail | at most 1.0% (the slice's share of 3%) | 0.944% (the worst rail; r10q 0.764%) | r11, sign-off |
+| slice power, typical corner, bench workload | | 100.1 mW (r10q 99.07 mW) | r11, sign-off |
 | slice outline and utilization | 1.5:1, 48% to start, die at most 61,700 um2 | 303.7 x 203.0 um (61,662 um2), 48.08% routed | r10p, `scripts/layout_rules.sh` |
 | top setup and hold slack | 0 | +5.2 ps (SS) and +10.2 ps (FF) (t19: +15.0 and +10.4 ps) | t21, sign-off |
 | top slew, at cells and at the outputs | 0.32 ns | 39 pins over at SS, worst 0.627 ns, all on APB runs (t19: none over, worst 0.269 ns) | t21, sign-off |
@@ -82,19 +86,26 @@ review finding or a failing test; the four made since are listed in `runs/rtl_ch
 | flat insertion delay and skew | at most 600 ps and 100 ps | 433.5 to 656.2 ps, skew 155.4 ps (slow); 309.1 to 456.3 ps, skew 100.8 ps (fast) | t21 with r10q, `make flat-timing` |
 | flat timing across the hierarchy | 0 | setup -2.8 ps (slow, `u_slice1`'s scan chain to `scan_out[8]`); hold +3.7 ps (fast), +0.3 ps (slow) (t19: +1.6, +3.7, +2.2 ps) | t21 with r10q, `make flat-timing` |
 | slew on nets that cross a slice's edge, flat | the cells' 0.32 ns | 7 cell inputs over at the slow corner (worst 390.4 ps), all key bits into slice 3; 6 at the fast corner (t19: 7, worst 474.7 ps) | t21 with r10q, `make flat-timing` |
-| SLVT share | at most 28% per level | 14.56% (slice), 17.84% (top) | r10q, t21, `scripts/layout_rules.sh` |
+| SLVT share | at most 28% per level | 13.78% (slice), 17.84% (top) | r11, t21, `scripts/layout_rules.sh` |
 | reserved tracks (every fourth M6 track in the slice, M7 at the top) | no wire | 0 on both | r10q, t21, `scripts/layout_rules.sh` |
 | M8 strap and vias over each slice supply pin (the top's grid) | every pin | 312 of 312 | t21, `scripts/layout_rules.sh` |
-| trunk nets on M5 and M6 (slice), M6 and M7 (top) | no wire below | slice 276 segments (r10q; r10p 278, 213 um), top 145 segments (105.5 um; t19 138) | r10q, t21, `scripts/layout_rules.sh` |
+| trunk nets on M5 and M6 (slice), M6 and M7 (top) | no wire below | slice 234 segments (r10q 276), top 145 segments (105.5 um; t19 138) | r11, t21, `scripts/layout_rules.sh` |
 | padding on cells of five or more signal pins | every cell | every such cell (slice and top) | r10q, t21, `scripts/layout_rules.sh` |
 | pins: packets west in and east out, APB north; layers M1 to M6 (slice), M1 to M7 (top) | as stated | as stated, with the pin order of each level in `doc/pins` | r10, t16, `make handoff` |
-| DRC, LVS, routing | clean | both levels clean (the slice's deck ran on 131 of its 651 windows) | r10q and t21, sign-off |
+| DRC, LVS, routing | clean | both levels clean | r11 and t21, sign-off |
 | scan shift through every chain, four-state reset | pass | scan shift passes through every chain of both levels; four-state reset passes on the RTL and gates of both | t21 with r10q, `make own-checks` steps |
 
 ## Open
 
 Each is a row of `signoff/pending`, with its figure, its cause and the attempts made.
 
+- The top is not rebuilt on r11 (t22 started, not ended), so it has no sign-off on the mended RTL.
+- The slice's port registers (r11, sign-off `clocks`): their clock arrivals spread over 54.0 ps
+  at SS around the mean against 47.15 ps. The ECO's leaf copies for late port registers, judged by
+  wire-load models, came out later once routed in each of three rounds.
+- The SRAMs' typical-only views: with views scaled by the kit's SRAM-flavour corner spread, the
+  slice's setup at SS reads -88.9 ps, on the tag SRAM's loop into the miss tracker (`make
+  sram-estimate`); every SRAM-bounded timing figure here is an estimate.
 - The top's electrical check (t21): 39 APB pins over the slew limit, worst 0.627 ns. The APB runs
   between the north edge and the band lost their M7 column over `u_slice2` to the VDD straps at the
   slices' middles and the ECO's blocked tracks, and detour on M2 and M4 (t19 had none over).
@@ -108,11 +119,11 @@ Each is a row of `signoff/pending`, with its figure, its cause and the attempts 
 - Flat insertion delay 433.5 to 656.2 ps and skew 155.4 ps at SS against 600 and 100 ps, and
   100.8 ps of skew at FF (t21 with r10q): each slice spreads over 98 ps, and the spine, balanced at
   FF, brings the near slices' pins about 40 ps after the far slices' at SS.
-- The slice's clock tree (r10q, `scripts/clock_report.sh`): 317 to 416 ps with 98 ps of skew at SS
-  against the plan's 350 ps and about 50 ps; r10q's swaps and leaf copies bring the port registers
-  within their bar, not the tree within the plan's.
-- The slice's margins are thin (setup +5.5 ps, hold +3.7 ps, r10q); flat timing of t21 reads -2.8 ps
-  of setup (`u_slice1`'s scan chain to `scan_out[8]`) and +0.3 ps of hold at SS.
+- The slice's clock tree (r11, `scripts/clock_report.sh`): 304 to 464 ps with 160 ps of skew at SS
+  against the plan's 350 ps and about 50 ps (r10q 317 to 416 ps, 98 ps); the ECO's leaf copies for
+  late port registers widened it.
+- The slice's margins are thin (setup +6.9 ps, hold +2.6 ps, r11); flat timing of t21 on r10q read
+  -2.8 ps of setup (`u_slice1`'s scan chain to `scan_out[8]`) and +0.3 ps of hold at SS.
 - Trunk nets below their layers: 276 short segments in the slice (r10q), 145 at the top (105.5 um,
   t21), the detailed router's short hops between neighbouring clock cells and the APB gates' small
   trees.
@@ -144,5 +155,5 @@ The IR checks read the power of each instance from the top's sign-off run, so th
 
 CI runs `.ci/run`, which calls `make ci`. The flow (four threads) starts first; the two levels'
 benches run beside it at a lower priority, with coverage and mutants. `.ci/run` passed on commit
-72e278b in a clean clone with an empty HOME in 1,158 s (19 minutes, at low priority beside a
-sign-off run).
+e6227a3 in a clean clone with an empty HOME in 979 s (16 minutes, at low priority beside a flow
+run).
