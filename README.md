@@ -22,7 +22,7 @@ The slice is r11, built from synthesis on the key cache's mend (the generation c
 rotation could leave entries of the old generation valid, so a slot rotated back served a retired
 master key's key; `runs/rtl_changes.rst`). Its whole sign-off run ends SIGNOFF OPEN: 27 checks pass, among them slack (setup +6.9 ps at SS, hold +2.6 ps at FF), electrical, IR, DRC, LVS, equivalence, gate simulation and mutants, and only clocks is open, the port registers' clock skew (54.0 ps at SS against 47.15 ps), which the ECO's six rounds left (`runs/r11_slice_key_cache_mend.rst`). The top has not been rebuilt on r11 yet:
 its last build, t21, carries r10q, whose RTL has the fault, and is not a deliverable. t22, the top
-from synthesis on r11's views, was started with this commit and has not ended.
+from synthesis on r11's views with this commit's flow files, was started and has not ended.
 
 t21's own figures stand as a record of the top's flow (`runs/t21_top_grid.rst`). Its grid puts an
 M8 strap over each supply pin of each slice and three VDD M7 straps beside the pins' middle, and
@@ -47,7 +47,8 @@ drives each run with a `BUFx16f` (t18d, `runs/t18d_free_tracks.rst`). r10q
 pins and repeaters for nets that run down a die-edge margin.
 
 The slice's figures come from the whole `signoff run signoff/psp_slice.toml --record` on r11 from
-the working copy of commit c078425 with the round-6 Makefile of the commit that records it, whose flow files are this commit's. The top's figures
+the working copy of commit c078425 with the round-6 Makefile of commit 8f6922c, whose flow files are
+this commit's. The top's figures
 below are t21's on r10q, from its whole run with `--record` (working copy of commit 72e278b), and
 its own checks' on the same build, all before the mend.
 
@@ -142,6 +143,7 @@ a level off.
 | `make ci` | the checks CI runs: model tests, the sign-off target's exit status, testbenches with mutants on both levels, the slice through placement, early sign-off checks and the floorplan check |
 | `make slice`, `make top` | the flow of a level, stage by stage, each ending in an ECO on its routed database (`make slice-eco`, `make top-eco`); a stage is redone only when the content of its inputs changes |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each (the slice's beside the top's flow), then the project's own checks (`make own-checks`); every step runs, and the target fails unless both levels' runs exit 0 and every own check passes (`make check-signoff-status` runs the recipe with stand-in exit statuses) |
+| `make sram-estimate` | the slice's timing with its SRAM views scaled by the kit's SRAM-flavour corner spread, beside the typical views (an estimate, not a check) |
 | `make handoff` | the hand-off views of both levels under `build/handoff`, each read back, with a checksum list |
 | `make pin-orders` | the pin-order files of both levels into `doc/pins`, from the hand-off |
 | `make model` | the protocol models (needs Debian's `rumur`) |
