@@ -113,11 +113,11 @@ top-grt: top-cts
 top-route: top-grt
 
 # The slice's last repairs are an ECO on its routed database, and its views come from the ECO.
-# The build takes five rounds (values by round, the last value for the rounds after; see
-# runs/r10q_slice_vt_swaps.rst and runs/r11_slice_key_cache_mend.rst). The first repairs with
-# the resizer, and output ports more than 100 um from their drivers get repeaters
-# (flow/scripts/eco.tcl): the scan chains' last flops stand 181 to 332 um from their north-edge
-# pins (r10). Rounds 2 to 4, each on the routed and
+# The build takes nine rounds (values by round, the last value for the rounds after; see
+# runs/r10q_slice_vt_swaps.rst, runs/r11_slice_key_cache_mend.rst and
+# runs/r11b_slice_clock_regroup.rst). The first repairs with the resizer, and output ports more
+# than 100 um from their drivers get repeaters (flow/scripts/eco.tcl): the scan chains' last flops
+# stand 181 to 332 um from their north-edge pins (r10). Rounds 2 to 4, each on the routed and
 # extracted result of the one before, make no repair of the resizer's (its second rounds on r10
 # lost setup through cells that it judged by wire-load models, runs/r10_slice_eco_rounds.rst):
 # they split the loads of a buffer's net over the slew limit, swap threshold-voltage flavours,
@@ -125,10 +125,13 @@ top-route: top-grt
 # the nets that they changed. Round 4 reads the parasitics before the constraints, so that the
 # port budgets count from the register that sign-off picks. Round 5 repairs with the resizer again,
 # without gate copies, and repairs hold after the round's swaps and leaf copies, which move clock
-# arrivals.
+# arrivals. Round 6 swaps only. Round 7 takes the earlier rounds' leaf copies off the branch that
+# gathered them onto a copy of that branch and removes the copies left without registers; round
+# 8 lifts a branch whose registers are all late port registers one stage up; round 9 swaps only.
 slice-eco: slice-finish
-	flow/stage.sh psp_slice eco GDS_ALLOW_EMPTY='fakeram.*' ECO_ROUNDS=6 ECO_PORT_REPEATER_UM='100 0' \
-	  ECO_REPAIR='1 0 0 0 1 0' ECO_GATE_CLONING='1 1 1 1 0' ECO_SLEW_SPLIT='0 40' ECO_VT_SWAP='0 1' \
+	flow/stage.sh psp_slice eco GDS_ALLOW_EMPTY='fakeram.*' ECO_ROUNDS=9 ECO_PORT_REPEATER_UM='100 0' \
+	  ECO_REPAIR='1 0 0 0 1 0' ECO_GATE_CLONING='1 1 1 1 0' ECO_SLEW_SPLIT='0 40' ECO_VT_SWAP='0 1 1 1 1 1 0 0 1' \
+	  ECO_CLOCK_REGROUP='0 0 0 0 0 0 1 0' ECO_CLOCK_LIFT='0 0 0 0 0 0 0 1 0' \
 	  ECO_VT_SKEW_PS='0 44' ECO_VT_LEAF_COPIES='1 1 1 1 1 0' ECO_VT_SETUP_MARGIN='0 5' ECO_VT_HOLD_MARGIN='0 3' \
 	  ECO_ROUTE_ALL='1 0' ECO_PARASITICS_FIRST='0 0 0 1'
 

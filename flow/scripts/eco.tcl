@@ -395,6 +395,195 @@ if { $skew_limit > 0 } {
     $moved $mean $skew_limit $copies $early $latest]
 }
 
+# The port registers' clock arrivals at the slow corner on the nets as they stand, each midway
+# between early and late as sign-off takes it: a dict from each register's instance to its arrival,
+# and the mean. Clock gates are no sinks of the tree, and sign-off leaves them out.
+proc eco_port_clock_arrivals {} {
+  sta::worst_slack_cmd max
+  set arrivals [dict create]
+  dict for {name cell} [eco_port_registers] {
+    set inst [sta::sta_to_db_inst $cell]
+    if { $inst eq "NULL" || ![[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]]
+         || [$inst findITerm CLK] eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL" } {
+      continue
+    }
+    set pin [sta::find_pin $name/CLK]
+    dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {
+      if { [dict exists $corners slow] } {
+        dict set arrivals $inst [sta::time_sta_ui [dict get $corners slow]]
+      }
+    }
+  }
+  return [list $arrivals [expr { [tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals] }]]
+}
+
+# Leaf copies regrouped
+# A round's leaf copies for late port registers hang on the net of the leaf driver's parent, so a
+# parent gathers copies round by round, and each one loads it more. In r11 clock_branch_2_26 drove
+# 14 copies of rounds 3 and 4 (four with no register left) beside its six branches, 65 fF, and every
+# register under it came 52 to 55 ps after the mean at the slow corner, 24 ps of that on the wire
+# from it to the copies. With ECO_CLOCK_REGROUP set (one value a round; 0 leaves the tree), on the
+# routed nets and before any other change: every ECO leaf copy that clocks nothing is removed; and
+# where a port register later than the mean by more than ECO_VT_SKEW_PS hangs on an ECO leaf copy,
+# every ECO leaf copy on that copy's parent moves to a new copy of the parent, driven from the
+# parent's input net and placed at their middle, so that the parent keeps only its own branches.
+set regroup [eco_value ECO_CLOCK_REGROUP 0]
+if { $regroup } {
+  set regroup_skew [eco_value ECO_VT_SKEW_PS]
+  lassign [eco_port_clock_arrivals] regroup_arrivals regroup_mean
+  # A copy is an ECO leaf copy by its name (eco_leaf_copies).
+  proc eco_is_leaf_copy { inst } {
+    return [regexp {^eco[0-9]*_skew_[0-9]+$} [$inst getName]]
+  }
+  set parents [dict create]
+  dict for {inst arrival} $regroup_arrivals {
+    if { $arrival <= $regroup_mean + $regroup_skew } {
+      continue
+    }
+    set leaf [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
+    if { [eco_is_leaf_copy $leaf] } {
+      set parent [[[[$leaf findITerm A] getNet] getFirstOutput] getInst]
+      dict set parents [$parent getName] $parent
+    }
+  }
+  set removed 0
+  foreach inst [$block getInsts] {
+    if { ![eco_is_leaf_copy $inst] } {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if { $output ne "NULL" && [llength [$output getITerms]] > 1 } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $inst
+    if { $output ne "NULL" } {
+      odb::dbNet_destroy $output
+    }
+    incr removed
+  }
+  set regrouped 0
+  set parent_copies 0
+  dict for {parent_name parent} $parents {
+    set input_net [[$parent findITerm A] getNet]
+    set copies {}
+    foreach iterm [[[$parent findITerm Y] getNet] getITerms] {
+      if { [$iterm isInputSignal] && [eco_is_leaf_copy [$iterm getInst]] } {
+        lappend copies $iterm
+      }
+    }
+    if { [llength $copies] == 0 } {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $copies {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set name ${eco_prefix}_regroup_$parent_copies
+    set copy [odb::dbInst_create $block [$parent getMaster] $name]
+    set copy_net [odb::dbNet_create $block ${name}_net]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $input_net
+    [$copy findITerm Y] connect $copy_net
+    $copy setLocation [expr { $sum_x / [llength $copies] }] [expr { $sum_y / [llength $copies] }]
+    $copy setPlacementStatus PLACED
+    foreach iterm $copies {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    incr regrouped [llength $copies]
+    incr parent_copies
+    utl::info FLW 926 "$parent_name: [llength $copies] leaf copies moved to $name."
+  }
+  global_connect
+  utl::info FLW 927 [format "Port registers: mean %.1f ps at the slow corner on the routed nets; %d leaf copies without registers removed, %d moved to %d copies of their parents." \
+    $regroup_mean $removed $regrouped $parent_copies]
+  report_eco_timing regroup
+}
+
+# Late branches lifted
+# With ECO_CLOCK_LIFT set (one value a round; 0 leaves the tree), on the routed nets and before any
+# other change: where a port register later than the mean by more than ECO_VT_SKEW_PS hangs on a
+# leaf of the tree's own, and every register below that leaf's parent branch is a port register
+# later than the mean by more than half of ECO_VT_SKEW_PS, the branch moves one stage up, to its
+# parent's input net, and takes its whole subtree with it. In r11's seventh round the latest were
+# the 38 key fill registers below clock_branch_1_154, all port registers, 42 to 48 ps after the
+# mean at the slow corner, two stages below the trunk's longest branch.
+set lift [eco_value ECO_CLOCK_LIFT 0]
+if { $lift } {
+  set lift_skew [eco_value ECO_VT_SKEW_PS]
+  lassign [eco_port_clock_arrivals] lift_arrivals lift_mean
+  # The registers below a clock buffer, through buffers only; "" where a clock gate or another cell
+  # stands below it.
+  proc eco_registers_below { inst } {
+    set found {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if { [string match BUF* $master] } {
+        set below [eco_registers_below $load]
+        if { $below eq "" } {
+          return ""
+        }
+        lappend found {*}$below
+      } elseif { [[$load getMaster] isSequential] && ![string match ICG* $master] } {
+        lappend found $load
+      } else {
+        return ""
+      }
+    }
+    return $found
+  }
+  set branches [dict create]
+  dict for {inst arrival} $lift_arrivals {
+    if { $arrival <= $lift_mean + $lift_skew } {
+      continue
+    }
+    set leaf [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
+    if { ![string match BUF* [[$leaf getMaster] getName]] || [string match eco* [$leaf getName]] } {
+      continue
+    }
+    set branch [[[[$leaf findITerm A] getNet] getFirstOutput] getInst]
+    if { [dict exists $branches [$branch getName]] || ![string match BUF* [[$branch getMaster] getName]] } {
+      continue
+    }
+    set parent_driver [[[$branch findITerm A] getNet] getFirstOutput]
+    if { $parent_driver eq "NULL" || ![string match BUF* [[[$parent_driver getInst] getMaster] getName]] } {
+      continue
+    }
+    set below [eco_registers_below $branch]
+    set all_late [expr { [llength $below] > 0 }]
+    foreach register $below {
+      if { ![dict exists $lift_arrivals $register]
+           || [dict get $lift_arrivals $register] <= $lift_mean + $lift_skew / 2.0 } {
+        set all_late 0
+        break
+      }
+    }
+    if { $all_late } {
+      dict set branches [$branch getName] [list $branch [[[$parent_driver getInst] findITerm A] getNet] [llength $below]]
+    }
+  }
+  dict for {name entry} $branches {
+    lassign $entry branch net count
+    set input [$branch findITerm A]
+    $input disconnect
+    $input connect $net
+    utl::info FLW 958 "$name: moved one stage up to [$net getName] with its $count registers."
+  }
+  utl::info FLW 959 [format "Port registers: mean %.1f ps at the slow corner on the routed nets; %d branches lifted one stage." \
+    $lift_mean [dict size $branches]]
+  report_eco_timing lift
+}
+
 set_dont_use $::env(DONT_USE_CELLS)
 # ECO_REPAIR 0 (one value a round) leaves out the resizer's repairs and the buffers halfway below,
 # for a round of threshold-voltage swaps and load splits alone (see below).
