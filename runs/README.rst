@@ -458,3 +458,23 @@ slice also holds 17,604 um2 of SRAM. A run that decided something has a record b
      - 0 (router)
      - 10,310 (sign-off)
      - `r11 <r11_slice_key_cache_mend.rst>`_
+   * - r11b
+     - ``psp_slice``
+     - r11 with ECO rounds 7 to 9: the leaf copies gathered on one branch moved to a copy of it, a late branch lifted one stage, swaps; routed, GDS, whole sign-off run with ``--record`` (FAIL: port skew 49.3 ps at FF)
+     - +7.5 (sign-off)
+     - 0 (sign-off)
+     - +5.6 (sign-off, fast)
+     - 
+     - 0 (router)
+     - 10,307.5 (sign-off)
+     - `r11b <r11b_slice_clock_regroup.rst>`_
+   * - t23
+     - ``psp_top``
+     - from synthesis on r11b's views with t21's flow; routed (0 violations), ECO (52 hold buffers, 2,266 nets routed again), GDS; whole sign-off run started, not ended in the session
+     - 
+     - 
+     - 
+     - 
+     - 0 (router)
+     - 
+     - `r11b <r11b_slice_clock_regroup.rst>`_

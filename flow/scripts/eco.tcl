@@ -395,10 +395,11 @@ if { $skew_limit > 0 } {
     $moved $mean $skew_limit $copies $early $latest]
 }
 
-# The port registers' clock arrivals at the slow corner on the nets as they stand, each midway
-# between early and late as sign-off takes it: a dict from each register's instance to its arrival,
-# and the mean. Clock gates are no sinks of the tree, and sign-off leaves them out.
-proc eco_port_clock_arrivals {} {
+# The port registers' clock arrivals at a corner (the slow one by default) on the nets as they
+# stand, each midway between early and late as sign-off takes it: a dict from each register's
+# instance to its arrival, and the mean. Clock gates are no sinks of the tree, and sign-off leaves
+# them out.
+proc eco_port_clock_arrivals { { corner slow } } {
   sta::worst_slack_cmd max
   set arrivals [dict create]
   dict for {name cell} [eco_port_registers] {
@@ -409,8 +410,8 @@ proc eco_port_clock_arrivals {} {
     }
     set pin [sta::find_pin $name/CLK]
     dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {
-      if { [dict exists $corners slow] } {
-        dict set arrivals $inst [sta::time_sta_ui [dict get $corners slow]]
+      if { [dict exists $corners $corner] } {
+        dict set arrivals $inst [sta::time_sta_ui [dict get $corners $corner]]
       }
     }
   }
@@ -507,17 +508,24 @@ if { $regroup } {
 }
 
 # Late branches lifted
-# With ECO_CLOCK_LIFT set (one value a round; 0 leaves the tree), on the routed nets and before any
-# other change: where a port register later than the mean by more than ECO_VT_SKEW_PS hangs on a
-# leaf of the tree's own, and every register below that leaf's parent branch is a port register
-# later than the mean by more than half of ECO_VT_SKEW_PS, the branch moves one stage up, to its
-# parent's input net, and takes its whole subtree with it. In r11's seventh round the latest were
-# the 38 key fill registers below clock_branch_1_154, all port registers, 42 to 48 ps after the
-# mean at the slow corner, two stages below the trunk's longest branch.
+# With ECO_CLOCK_LIFT set to a corner, or 1 for the slow one (one value a round; 0 leaves the tree), on the routed nets and
+# before any other change, with the arrivals at that corner: where a port register later than the
+# mean by more than ECO_VT_SKEW_PS hangs on a leaf buffer, and every register below that leaf's
+# parent branch is a port register later than the mean by more than half of ECO_VT_SKEW_PS, the
+# branch moves one stage up, to its parent's input net, and takes its whole subtree with it. In
+# r11's seventh round the latest at the slow corner were the 38 key fill registers below
+# clock_branch_1_154, all port registers, 42 to 48 ps after the mean, two stages below the trunk's
+# longest branch. After the eighth, the latest at the fast corner were the 80 below round 7's
+# eco7_regroup_0, 42 to 48 ps after the mean, where the wires from its leaf copies to their
+# registers weigh more than at the slow corner.
 set lift [eco_value ECO_CLOCK_LIFT 0]
-if { $lift } {
+if { $lift ne "0" } {
+  # 1 names the slow corner.
+  if { $lift eq "1" } {
+    set lift slow
+  }
   set lift_skew [eco_value ECO_VT_SKEW_PS]
-  lassign [eco_port_clock_arrivals] lift_arrivals lift_mean
+  lassign [eco_port_clock_arrivals $lift] lift_arrivals lift_mean
   # The registers below a clock buffer, through buffers only; "" where a clock gate or another cell
   # stands below it.
   proc eco_registers_below { inst } {
@@ -548,7 +556,7 @@ if { $lift } {
       continue
     }
     set leaf [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
-    if { ![string match BUF* [[$leaf getMaster] getName]] || [string match eco* [$leaf getName]] } {
+    if { ![string match BUF* [[$leaf getMaster] getName]] } {
       continue
     }
     set branch [[[[$leaf findITerm A] getNet] getFirstOutput] getInst]
@@ -579,8 +587,8 @@ if { $lift } {
     $input connect $net
     utl::info FLW 958 "$name: moved one stage up to [$net getName] with its $count registers."
   }
-  utl::info FLW 959 [format "Port registers: mean %.1f ps at the slow corner on the routed nets; %d branches lifted one stage." \
-    $lift_mean [dict size $branches]]
+  utl::info FLW 959 [format "Port registers: mean %.1f ps at the %s corner on the routed nets; %d branches lifted one stage." \
+    $lift_mean $lift [dict size $branches]]
   report_eco_timing lift
 }
 
