@@ -509,17 +509,18 @@ Registers
 
 All registers are 32 bits. An access to an address not listed, a write to a read-only register and a
 read of a write-only register, core-domain addresses included, complete at once with ``PSLVERR`` and are
-ignored (a read returns 0). Registers in the APB domain complete without wait states, except an access
-that starts in the first ``apb_pclk`` cycle after ``apb_presetn`` rises, which takes one. Core-domain registers are reached through a handshake
-between the clocks and complete with wait states. While the core domain is in reset, an access to a
-core-domain register completes at once with ``PSLVERR``, and so does one that a core reset cuts.
+ignored (a read returns 0). Registers in the APB domain complete without wait states. Core-domain
+registers are reached through a handshake between the clocks and complete with wait states. While the
+core domain is in reset, an access to a core-domain register completes at once with ``PSLVERR``, and so
+does one that a core reset cuts.
 
 The bus is AMBA 3 APB, without ``PPROT`` or ``PSTRB``, so every write writes the whole register. With
-the clocks at 943 ps and 10 ns an access to a core-domain register takes 4 or 5 wait states, and at
-most 6 with ``core_clk`` at three times the frequency of ``apb_pclk``. An access that ends with
-``PSLVERR`` at once has none. A core-domain access waits for the core without a time limit, so
-``core_clk`` must run while one is in progress. ``apb_pslverr`` is high only in the cycle in which
-``apb_pready`` is high, and ``apb_prdata`` is zero in every cycle but the one in which a read
+the clocks at 943 ps and 10 ns an access to a core-domain register takes 4 or 5 wait states, and at most
+6 with ``core_clk`` at three times the frequency of ``apb_pclk``. An access that ends with ``PSLVERR``
+at once has none. An access that would complete without wait states takes one when it starts in the
+first ``apb_pclk`` cycle after ``apb_presetn`` rises. A core-domain access waits for the core without a
+time limit, so ``core_clk`` must run while one is in progress. ``apb_pslverr`` is high only in the cycle
+in which ``apb_pready`` is high, and ``apb_prdata`` is zero in every cycle but the one in which a read
 completes without error.
 
 .. list-table::
