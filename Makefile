@@ -113,7 +113,7 @@ top-grt: top-cts
 top-route: top-grt
 
 # The slice's last repairs are an ECO on its routed database, and its views come from the ECO.
-# The build takes nine rounds (values by round, the last value for the rounds after; see
+# The build takes ten rounds (values by round, the last value for the rounds after; see
 # runs/r10q_slice_vt_swaps.rst, runs/r11_slice_key_cache_mend.rst and
 # runs/r11b_slice_clock_regroup.rst). The first repairs with the resizer, and output ports more
 # than 100 um from their drivers get repeaters (flow/scripts/eco.tcl): the scan chains' last flops
@@ -128,10 +128,13 @@ top-route: top-grt
 # arrivals. Round 6 swaps only. Round 7 takes the earlier rounds' leaf copies off the branch that
 # gathered them onto a copy of that branch and removes the copies left without registers; round
 # 8 lifts a branch whose registers are all late port registers one stage up; round 9 swaps only.
+# Round 10 lifts a branch by the fast corner's arrivals, where round 7's copy of the branch left its
+# key fill registers late, swaps, and repairs hold alone with the resizer, since the lift moves the
+# fill_key registers' clock against their captures in the key cache.
 slice-eco: slice-finish
-	flow/stage.sh psp_slice eco GDS_ALLOW_EMPTY='fakeram.*' ECO_ROUNDS=9 ECO_PORT_REPEATER_UM='100 0' \
-	  ECO_REPAIR='1 0 0 0 1 0' ECO_GATE_CLONING='1 1 1 1 0' ECO_SLEW_SPLIT='0 40' ECO_VT_SWAP='0 1 1 1 1 1 0 0 1' \
-	  ECO_CLOCK_REGROUP='0 0 0 0 0 0 1 0' ECO_CLOCK_LIFT='0 0 0 0 0 0 0 1 0' \
+	flow/stage.sh psp_slice eco GDS_ALLOW_EMPTY='fakeram.*' ECO_ROUNDS=10 ECO_PORT_REPEATER_UM='100 0' \
+	  ECO_REPAIR='1 0 0 0 1 0 0 0 0 hold' ECO_GATE_CLONING='1 1 1 1 0' ECO_SLEW_SPLIT='0 40' ECO_VT_SWAP='0 1 1 1 1 1 0 0 1 1' \
+	  ECO_CLOCK_REGROUP='0 0 0 0 0 0 1 0' ECO_CLOCK_LIFT='0 0 0 0 0 0 0 1 0 fast' \
 	  ECO_VT_SKEW_PS='0 44' ECO_VT_LEAF_COPIES='1 1 1 1 1 0' ECO_VT_SETUP_MARGIN='0 5' ECO_VT_HOLD_MARGIN='0 3' \
 	  ECO_ROUTE_ALL='1 0' ECO_PARASITICS_FIRST='0 0 0 1'
 

@@ -594,9 +594,14 @@ if { $lift ne "0" } {
 
 set_dont_use $::env(DONT_USE_CELLS)
 # ECO_REPAIR 0 (one value a round) leaves out the resizer's repairs and the buffers halfway below,
-# for a round of threshold-voltage swaps and load splits alone (see below).
+# for a round of threshold-voltage swaps and load splits alone (see below). ECO_REPAIR hold leaves
+# out the same and repairs hold alone, after the round's swaps: the repair of setup and slew would
+# buffer nets that it judges by wire-load models (runs/r10_slice_eco_rounds.rst).
 set eco_repair [eco_value ECO_REPAIR 1]
-if { $eco_repair } {
+if { $eco_repair ni {0 1 hold} } {
+  utl::error FLW 939 "ECO_REPAIR is '$eco_repair' for round $::eco_round; it takes 0, 1 or hold."
+}
+if { $eco_repair eq "1" } {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   report_eco_timing design
   # ECO_GATE_CLONING 0 keeps setup repair from copying gates. A round on the routed result of the
@@ -1467,7 +1472,7 @@ if { $vt_swap } {
   report_checks -path_delay max -corner slow -digits 1
   report_checks -path_delay min -corner fast -digits 1
 
-  if { $eco_repair } {
+  if { $eco_repair ne "0" } {
     repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
     report_eco_timing hold
   }
