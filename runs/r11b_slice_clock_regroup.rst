@@ -137,8 +137,12 @@ On a copy of the build, with the Makefile's arguments ``ECO_ROUNDS=10``, ``ECO_V
 
 In the session, with the two changed nets by wire-load models, the lift read setup -31.1 ps and
 hold -27.2 ps before the swaps. A sign-off run of ``slack``, ``clocks`` and ``electrical`` on the
-trial's routed result was started (3 jobs) and had not ended when this record was written. The
-trial's result is not the build, and the top (t23) is built on round 9's views.
+trial's routed result (``--only slack,clocks,electrical``) passed clocks and electrical and failed
+hold: -13.2 ps at FF and -0.5 ps at TT, ``fill_key[220]_reg`` into
+``u_key_cache/engine_key[220]_reg``, 8 endpoints. The lift brings the fill registers' clock
+earlier against the key cache registers that capture from them, and the round's swaps left hold at
+-19.5 ps in the session's reading. The build's tenth round adds hold repair to this
+(``runs/r11c_slice_fast_lift.rst``).
 
 
 .. image:: psp_slice_route_r11b_clock.png
