@@ -152,10 +152,15 @@ slice-abstract: slice-eco
 # the layer's minimum pitch their coupling gave up to 541 ps of slew at the slices' pins (t18).
 # A net with more than 150 um of wire in a die-edge margin gets repeaters in the margin's rows
 # (key_req_ready[0], 214 um down the west margin, 474.7 ps at u_slice0's pin in t19).
+# A second round repairs with the resizer on the routed and extracted result of the first, with the
+# parasitics read before the constraints, so that the port budgets count from sign-off's reference
+# register, and adds no repeaters: the first round's output repeaters come after its repairs, and
+# its repairs judge their own buffers by wire-load models (t24: scan_in[4] into u_slice0 -34.5 ps
+# and scan_out[10] -14.4 ps at sign-off, runs/t24_top_on_r11c.rst).
 top-eco: top-finish
-	flow/stage.sh psp_top eco GDS_ALLOW_EMPTY='fakeram.*' ECO_MAX_UTILIZATION=99 ECO_PORT_REPEATER_UM=100 \
-	  ECO_MARGIN_REPEATER_UM=150 ECO_CROSSING_MASTERS=psp_slice ECO_CROSSING_LAYER=M7 \
-	  ECO_CROSSING_BUFFER=BUFx16f_ASAP7_75t_L
+	flow/stage.sh psp_top eco GDS_ALLOW_EMPTY='fakeram.*' ECO_ROUNDS=2 ECO_MAX_UTILIZATION=99 \
+	  ECO_PORT_REPEATER_UM='100 0' ECO_MARGIN_REPEATER_UM='150 0' ECO_PARASITICS_FIRST='0 1' \
+	  ECO_CROSSING_MASTERS=psp_slice ECO_CROSSING_LAYER=M7 ECO_CROSSING_BUFFER=BUFx16f_ASAP7_75t_L
 
 top: slice slice-abstract $(addprefix top-,$(STAGES)) top-eco
 
