@@ -470,7 +470,7 @@ slice also holds 17,604 um2 of SRAM. A run that decided something has a record b
      - `r11b <r11b_slice_clock_regroup.rst>`_
    * - t23
      - ``psp_top``
-     - from synthesis on r11b's views with t21's flow; routed (0 violations), ECO (52 hold buffers, 2,266 nets routed again), GDS; whole sign-off run started, not ended in the session
+     - from synthesis on r11b's views with t21's flow; routed (0 violations), ECO (52 hold buffers, 2,266 nets routed again), GDS; whole sign-off run with ``--record`` stopped after ``equiv`` once r11c was ready (slack FAIL: setup -3.6 ps at SS on ``in0_valid``; electrical passed)
      - 
      - 
      - 
@@ -478,3 +478,33 @@ slice also holds 17,604 um2 of SRAM. A run that decided something has a record b
      - 0 (router)
      - 
      - `r11b <r11b_slice_clock_regroup.rst>`_
+   * - r11c
+     - ``psp_slice``
+     - r11b with ECO round 10: round 7's branch copy lifted by the fast corner's arrivals, swaps, hold repair alone (42 buffers); routed, GDS, whole sign-off run with ``--record``: SIGNOFF PASS
+     - +6.1 (sign-off)
+     - 0 (sign-off)
+     - +3.8 (sign-off, fast)
+     - 
+     - 0 (router)
+     - 10,311 (sign-off)
+     - `r11c <r11c_slice_fast_lift.rst>`_
+   * - t24
+     - ``psp_top``
+     - from synthesis on r11c's views with t21's flow; routed, one ECO round (55 hold buffers, 2,264 nets routed again), GDS; whole sign-off run with ``--record``: FAIL on slack alone
+     - -34.5 (sign-off)
+     - -0.050 (sign-off)
+     - +10.2 (sign-off, fast)
+     - 0
+     - 0 (router)
+     - 3,852.7 (sign-off)
+     - `t24 <t24_top_on_r11c.rst>`_
+   * - t24b
+     - ``psp_top``
+     - t24 with a second ECO round (the resizer on the routed result, parasitics first; 8 cells resized, 7 nets routed again); GDS; whole sign-off run with ``--record``: FAIL on slack alone
+     - -15.5 (sign-off)
+     - -0.040 (sign-off)
+     - +10.1 ps at FFTABLE
+     - 0
+     - 0 (router)
+     - 3,852.7 (sign-off)
+     - `t24 <t24_top_on_r11c.rst>`_

@@ -8,9 +8,9 @@ a 16-byte boundary with a 512-bit crypto descriptor beside its first beat. The t
 keys that slices miss, by AES-CMAC from one of two master keys, and holds the registers behind APB. The
 block is built on ASAP7 for 1.06 GHz (943 ps) at SS, 0.63 V, 100 C, under the NIC's manufacturability rules.
 
-![Routed top](runs/psp_top_route_t21_clock.png)
+![Routed top](runs/psp_top_route_t24b_clock.png)
 
-*The routed top (run t21) without fill, north up: `u_slice3` and `u_slice2`, the band with the event
+*The routed top (run t24b) without fill, north up: `u_slice3` and `u_slice2`, the band with the event
 counters (yellow), the key derivation (cyan), the miss arbiter (green), the key manager (magenta), the
 APB registers (red) and the two round-key SRAMs at its east end, then `u_slice1` and `u_slice0`; the
 clock's wires, among them the spine from the band across slices 1 and 2 to the pins of slices 0 and 3
@@ -18,29 +18,27 @@ and the APB clock from the north edge.*
 
 ## Status
 
-The slice is r11b: r11, built from synthesis on the key cache's mend (the generation clear after a
+The slice is r11c: r11, built from synthesis on the key cache's mend (the generation clear after a
 rotation could leave entries of the old generation valid, so a slot rotated back served a retired
-master key's key; `runs/rtl_changes.rst`), with three more ECO rounds that take the earlier rounds'
-leaf copies off the one branch that had gathered them and lift a late branch one stage
-(`runs/r11b_slice_clock_regroup.rst`). Its whole sign-off run ends SIGNOFF FAIL on one item: the
-port registers' clock skew at FF, 49.3 ps against 47.15 ps (row `psp_slice:clocks`; SS 43.5 ps and
-TT 44.5 ps pass, r11 had 54.0, 57.7 and 62.7 ps). The other 27 checks pass, among them slack
-(setup +7.5 ps at SS, hold +5.6 ps at FF), electrical, IR, DRC, LVS, equivalence, gate simulation
-and mutants. The slice is not signed off.
+master key's key; `runs/rtl_changes.rst`), with ten ECO rounds on its routed database. Rounds 7 to
+9 take the earlier rounds' leaf copies off the one branch that had gathered them and lift a late
+branch one stage (`runs/r11b_slice_clock_regroup.rst`); round 10 lifts the regrouped branch by the
+fast corner's arrivals and repairs hold alone (`runs/r11c_slice_fast_lift.rst`). Its whole sign-off
+run ends SIGNOFF PASS psp_slice, 28 checks passed: port skew 43.5, 43.5 and 45.6 ps at SS, TT and
+FF against 47.15 ps, setup +6.1 ps at SS, hold +3.8 ps at FF, IR 0.944%, DRC, LVS, equivalence,
+gate simulation and mutants. The slice is signed off.
 
-The top is t23, built from synthesis on r11b's views with this commit's flow files (`make top`, 8
-threads): 52 hold buffers in its ECO, 2,266 nets routed again with 0 violations. Its whole sign-off
-run had not ended when this commit was made, so the top has no sign-off on the mended RTL, and the
-top's figures below are still t21's, before the mend. t21 carried r10q, whose RTL has the fault,
-and is not a deliverable.
+The top is t24b: t24, built from synthesis on r11c's views (`make top`, 8 threads), with a second
+ECO round that repairs setup with the resizer on the first round's routed and extracted result
+(`runs/t24_top_on_r11c.rst`). Its whole sign-off run ends SIGNOFF FAIL on slack alone: setup at SS
+misses by 15.5 ps on four input paths into the slices (`scan_in[28]` into `u_slice3`, `in3_valid`
+-12.3 ps, `scan_in[4]` into `u_slice0` -9.2 ps, `in0_valid` -3.1 ps); every other check passes (28): electrical with no pin over (worst 0.282 ns), IR 1.79% (VDD) and 1.11% (VSS), hold +10.1 ps at FF, clocks, DRC, LVS, levels, equivalence, gate simulation and mutants.
+The top is not signed off, so the design is not signed off on the mended RTL. t24 (one ECO round)
+missed by 34.5 ps on `scan_in[4]` and 14.4 ps on `scan_out[10]`, and passed every other check.
 
-t21's own figures stand as a record of the top's flow (`runs/t21_top_grid.rst`). Its grid puts an
-M8 strap over each supply pin of each slice and three VDD M7 straps beside the pins' middle, and
-its IR drop passed at sign-off (1.78% on VDD, 1.10% on VSS, against 2.0%). The same straps took
-the M7 column that the APB runs used over `u_slice2`, so 39 APB pins went over the slew limit and
-its whole run ended SIGNOFF FAIL on electrical alone (28 checks passed). Release 1.0 (tag
-`release-1.0`, top t16, slice r10 after its ECO) is described in `runs/release_1.0.rst` and
-`doc/integration.rst`.
+Release 1.0 (tag `release-1.0`, top t16, slice r10 after its ECO) is described in
+`runs/release_1.0.rst` and `doc/integration.rst`. Its RTL, and that of every build before r11, has
+the key cache's fault.
 
 Every SRAM is timed from its only view, typical at 0.7 V and 25 C, with a 10% derate at SS and FF,
 so every timing figure on a path into or out of an SRAM is an estimate, and the slice's setup
@@ -52,18 +50,16 @@ clock tree builder, clock gates in every unit, a spine to the slices' clock pins
 routed database. Flat timing then showed slew far over the limit where nets cross a slice's edge,
 which neither level's sign-off reads. The slice's ECO put repeaters on its long output nets (r10p,
 `runs/t18_boundary_slew.rst`), and the top's ECO frees an M7 track beside every run past a slice and
-drives each run with a `BUFx16f` (t18d, `runs/t18d_free_tracks.rst`). r10q
-(`runs/r10q_slice_vt_swaps.rst`) closed the slice before the mend. t21 adds the grid over the slices'
-pins and repeaters for nets that run down a die-edge margin.
+drives each run with a `BUFx16f` (t18d, `runs/t18d_free_tracks.rst`). t21 (`runs/t21_top_grid.rst`)
+added the grid over the slices' supply pins and repeaters for nets that run down a die-edge margin.
 
-The slice's figures come from the whole `signoff run signoff/psp_slice.toml --record` on r11b from
-commit 8f76f65, whose flow files are this commit's (eco.tcl since changed in comments, message
-numbers and a corner argument of `ECO_CLOCK_LIFT` that rounds 1 to 9 do not use). The top's figures
-below are t21's on r10q, from its whole run with `--record` (working copy of commit 72e278b), and
-its own checks' on the same build, all before the mend.
+The slice's figures come from the whole `signoff run signoff/psp_slice.toml --record` on r11c from
+commit 5a35f65, whose flow files are this commit's. The top's figures come from the whole run with
+`--record` on t24b from commit 159dca7's flow files (working copy with this commit's pending file),
+and its own checks' on the same build.
 
-- The slice, r11b: SIGNOFF FAIL, 27 checks passed; failed: clocks (port skew 49.3 ps at FF against 47.15 ps; 43.5 ps at SS, 44.5 ps at TT). Setup +7.5 ps (SS), hold +5.6 ps (FF), power 99.89 mW, cell area 10,307.5 um2.
-- The top, t21 on r10q: SIGNOFF FAIL on electrical alone (39 APB pins over the slew limit, worst 0.627 ns); 28 checks passed, among them ir (1.78% and 1.10%), slack (setup +5.2 ps, hold +10.2 ps, SRAM paths estimated), clocks, DRC, LVS, levels, power, equivalence, gate simulation and mutants. t23 on r11b is built; its sign-off had not ended at this commit.
+- The slice, r11c: SIGNOFF PASS, 28 checks passed. Setup +6.1 ps (SS), hold +3.8 ps (FF), port skew 45.6 ps at FF, IR 0.944%, power 99.89 mW, cell area 10,311 um2.
+- The top, t24b on r11c: SIGNOFF FAIL on slack alone (setup -15.5 ps at SS on four input paths into the slices; hold +10.1 ps at FF); 28 checks passed, among them electrical (worst 0.282 ns), ir (1.79% and 1.11%), clocks, DRC, LVS, levels, power 413.2 mW, equivalence, gate simulation and mutants.
 - `make handoff` was last run on t19 with r10q, and `signoff run --release` not since release 1.0.
 
 The block holds about 59,000 cells a slice at synthesis, against the requirements' estimate of 27,000,
@@ -76,69 +72,71 @@ review finding or a failing test; the five made since are listed in `runs/rtl_ch
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| line rate per stream, minimum-size packets | at least 400 Gb/s | 421.9 Gb/s (slice, back to back, three quarters 74 bytes and a quarter 82 bytes with the 8-byte cookie, two beats each), 415.7 Gb/s (top, lowest stream, 74 bytes back to back) | release run, bench `test=workload` |
-| hit latency, first beat in to first beat out | at most 13 cycles | 12 (slice), 11 (top) | release run, benches |
-| key derivation rate | a key every 56 cycles | 56 | release run, top bench `test=keys` |
-| line rate at 129 to 164 bytes | at least 400 Gb/s | 479.3 Gb/s (slice), 481.8 Gb/s (top) | release run, bench `test=sizes` |
-| slice setup slack, slow corner (943 ps, 28 ps uncertainty) | 0 | +7.5 ps, an estimate on the SRAMs' typical views (r11: +6.9 ps) | r11b, sign-off |
-| slice hold slack (8 ps uncertainty) | 0 | +5.6 ps at the fast corner (r11: +2.6 ps) | r11b, sign-off |
-| slice slew | Liberty's limit, 0.32 ns | no pin over at any corner | r11b, sign-off |
-| slice clock port skew | at most 47.15 ps | 43.5 (SS), 44.5 (TT), 49.3 ps (FF), FF fails (r11: 54.0, 57.7, 62.7 ps) | r11b, sign-off |
+| line rate per stream, minimum-size packets | at least 400 Gb/s | 421.9 Gb/s (slice, back to back, three quarters 74 bytes and a quarter 82 bytes with the 8-byte cookie, two beats each), 415.7 Gb/s (top, lowest stream, 74 bytes back to back) | sign-off `bench` on r11c and t24b (`test=workload`) |
+| hit latency, first beat in to first beat out | at most 13 cycles | 12 (slice), 11 (top) | sign-off `bench` on r11c and t24b |
+| key derivation rate | a key every 56 cycles | 56 | sign-off `bench` on t24b (`test=keys`) |
+| line rate at 129 to 164 bytes | at least 400 Gb/s | 479.3 Gb/s (slice), 481.8 Gb/s (top) | sign-off `bench` on r11c and t24b (`test=sizes`) |
+| slice setup slack, slow corner (943 ps, 28 ps uncertainty) | 0 | +6.1 ps (`scan_out[2]`), +11.4 ps on register paths; an estimate on the SRAMs' typical views (r11b: +7.5 ps) | r11c, sign-off |
+| slice hold slack (8 ps uncertainty) | 0 | +3.8 ps at the fast corner, into a hold buffer SRAM's `wd_in[84]` (r11b: +5.6 ps) | r11c, sign-off |
+| slice slew | Liberty's limit, 0.32 ns | no pin over at any corner | r11c, sign-off |
+| slice clock port skew | at most 47.15 ps | 43.5 (SS), 43.5 (TT), 45.6 ps (FF) (r11b: 43.5, 44.5, 49.3 ps) | r11c, sign-off |
 | clock gating | every unit with enable groups | every unit of both levels but the slice's miss tracker; top: 32 gates with 94 copies on `core_clk`, 9 on `apb_pclk` | r10q, t21, sign-off `clocks` |
-| slice clock insertion and skew, own tree, slow corner | 350 ps and about 50 ps (the plan's share) | 304 to 451 ps, skew 147 ps (fast: 204 to 324 ps, 120 ps); r11 304 to 464 ps, 160 ps | r11b, `scripts/clock_report.sh` |
-| slice IR drop, per rail | at most 1.0% (the slice's share of 3%) | 0.944% (the worst rail; r10q 0.764%) | r11b, sign-off |
-| slice power, typical corner, bench workload | | 99.89 mW (r11 100.1 mW) | r11b, sign-off |
+| slice clock insertion and skew, own tree, slow corner | 350 ps and about 50 ps (the plan's share) | 304 to 458 ps, skew 154 ps (fast: 204 to 329 ps, 125 ps); r11 before its ECO 300 to 445 ps, 145 ps; r10q 317 to 416 ps, 98 ps | r11c, `scripts/clock_report.sh` |
+| slice IR drop, per rail | at most 1.0% (the slice's share of 3%) | 0.944% (VDD, the worst rail; r10q 0.764%) | r11c, sign-off |
+| slice power, typical corner, bench workload | | 99.89 mW (r11 100.1 mW) | r11c, sign-off |
 | slice outline and utilization | 1.5:1, 48% to start, die at most 61,700 um2 | 303.7 x 203.0 um (61,662 um2), 48.08% routed | r10p, `scripts/layout_rules.sh` |
-| top setup and hold slack | 0 | +5.2 ps (SS) and +10.2 ps (FF) (t19: +15.0 and +10.4 ps) | t21, sign-off |
-| top slew, at cells and at the outputs | 0.32 ns | 39 pins over at SS, worst 0.627 ns, all on APB runs (t19: none over, worst 0.269 ns) | t21, sign-off |
-| top IR drop, per rail | at most 2.0% (the top's share of 3%) | sign-off 1.78% (VDD), 1.10% (VSS) (t19: 4.23% and 2.65%); 0.476% and 0.669% with the slices' current at their vias; 1.691% and 2.141% with the supply points at 50 um | t21, sign-off, own checks `ir-top` and `ir-top-points` |
-| top power, typical corner, bench workload | | 409.9 mW, each slice at 99.07 mW (r10q) | t21, sign-off |
-| top band utilization and outline | 50% to start, die at most 273,300 um2 | band 36.72 um set for 50%, 34.93% routed; die 312.3 x 874.8 um (273,231 um2) | t21, `scripts/layout_rules.sh` |
-| flat insertion delay and skew | at most 600 ps and 100 ps | 433.5 to 656.2 ps, skew 155.4 ps (slow); 309.1 to 456.3 ps, skew 100.8 ps (fast) | t21 with r10q, `make flat-timing` |
-| flat timing across the hierarchy | 0 | setup -2.8 ps (slow, `u_slice1`'s scan chain to `scan_out[8]`); hold +3.7 ps (fast), +0.3 ps (slow) (t19: +1.6, +3.7, +2.2 ps) | t21 with r10q, `make flat-timing` |
-| slew on nets that cross a slice's edge, flat | the cells' 0.32 ns | 7 cell inputs over at the slow corner (worst 390.4 ps), all key bits into slice 3; 6 at the fast corner (t19: 7, worst 474.7 ps) | t21 with r10q, `make flat-timing` |
-| SLVT share | at most 28% per level | 13.77% (slice), 17.84% (top) | r11b, t21, `scripts/layout_rules.sh` |
-| reserved tracks (every fourth M6 track in the slice, M7 at the top) | no wire | 0 on both | r10q, t21, `scripts/layout_rules.sh` |
-| M8 strap and vias over each slice supply pin (the top's grid) | every pin | 312 of 312 | t21, `scripts/layout_rules.sh` |
-| trunk nets on M5 and M6 (slice), M6 and M7 (top) | no wire below | slice 239 segments (r11 234), top 145 segments (105.5 um; t19 138) | r11b, t21, `scripts/layout_rules.sh` |
-| padding on cells of five or more signal pins | every cell | every such cell (slice and top) | r10q, t21, `scripts/layout_rules.sh` |
+| top setup and hold slack | 0 | setup -15.5 ps at SS (`scan_in[28]` into `u_slice3`; 4 endpoints), fails; hold +10.1 ps at FF (t24: -34.5 ps and +10.2 ps; t21 on r10q: +5.2 and +10.2 ps) | t24b, sign-off |
+| top slew, at cells and at the outputs | 0.32 ns | no pin over, worst 0.282 ns at an APB repeater (t21: 39 APB pins over) | t24b, sign-off |
+| top IR drop, per rail | at most 2.0% (the top's share of 3%) | sign-off 1.79% (VDD), 1.11% (VSS); 1.79% (VDD), 1.11% (VSS)OWN | t24b, sign-off, own checks `ir-top` and `ir-top-points` |
+| top power, typical corner, bench workload | | 413.2 mW, each slice at 99.89 mW (r11c) | t24b, sign-off |
+| top band utilization and outline | 50% to start, die at most 273,300 um2 | band 36.94 um set for 50%, 34.93% routed; die 312.3 x 874.8 um (273,231 um2) | t24b, `scripts/layout_rules.sh` |
+| flat insertion delay and skew | at most 600 ps and 100 ps | 426.2 to 698.1 ps, skew 205.4 ps (slow); 305.6 to 491.5 ps, skew 138.9 ps (fast); t21 on r10q: 433.5 to 656.2 ps, 155.4 ps; 100.8 ps | t24b with r11c, `make flat-timing` |
+| flat timing across the hierarchy | 0 | setup -48.3 ps (slow, `u_slice2`'s scan chain to `scan_out[18]`); hold +1.4 ps (slow), -0.4 ps (fast, `in0_data[440]` into `u_slice0`) (t21 on r10q: -2.8, +0.3, +3.7 ps) | t24b with r11c, `make flat-timing` |
+| slew on nets that cross a slice's edge, flat | the cells' 0.32 ns | 4 cell inputs over at the slow corner (worst 328.6 ps), hold buffers at `u_slice3`'s inputs; none at the fast corner (t21 on r10q: 7, worst 390.4 ps) | t24b with r11c, `make flat-timing` |
+| SLVT share | at most 28% per level | 13.76% (slice), 18.04% (top) | r11c, t24b, `scripts/layout_rules.sh` |
+| reserved tracks (every fourth M6 track in the slice, M7 at the top) | no wire | 0 on both | r11c, t24b, `scripts/layout_rules.sh` |
+| M8 strap and vias over each slice supply pin (the top's grid) | every pin | 312 of 312 | t24b, `scripts/layout_rules.sh` |
+| trunk nets on M5 and M6 (slice), M6 and M7 (top) | no wire below | slice 233 segments (175.2 um; r11b 239), top 138 segments (109.5 um; t21 145) | r11c, t24b, `scripts/layout_rules.sh` |
+| padding on cells of five or more signal pins | every cell | every such cell (slice and top) | r11c, t24b, `scripts/layout_rules.sh` |
 | pins: packets west in and east out, APB north; layers M1 to M6 (slice), M1 to M7 (top) | as stated | as stated, with the pin order of each level in `doc/pins` | r10, t16, `make handoff` |
-| DRC, LVS, routing | clean | both levels clean | r11b and t21, sign-off |
-| scan shift through every chain, four-state reset | pass | scan shift passes through every chain of both levels; four-state reset passes on the RTL and gates of both | t21 with r10q; the slice's chains and gates also on r11b, `make own-checks` steps |
+| DRC, LVS, routing | clean | both levels clean | r11c and t24b, sign-off |
+| scan shift through every chain, four-state reset | pass | scan shift passes through every chain of both levels; four-state reset passes on the RTL and gates of both | r11c and t24b, `make own-checks` steps |
 
 ## Open
 
 Each is a row of `signoff/pending`, with its figure, its cause and the attempts made.
 
-- The top on the mended RTL (t23 on r11b) is built, and its whole sign-off had not ended at this
-  commit; its own checks, flat timing and `make handoff` on t23 are not run.
-- The slice's port registers (r11b, sign-off `clocks`): 49.3 ps from the mean at FF against 47.15
-  ps, on the key fill registers below the branch copy of round 7, whose leaf copies' wires weigh
-  more at FF than at SS, where the ECO reads the arrivals. A tenth round that lifts that branch by
-  the fast corner's arrivals was tried beside the build (`runs/r11b_slice_clock_regroup.rst`).
+- The top's setup at SS (t24b, sign-off `slack`, row `psp_top:slack`): -15.5 ps on `scan_in[28]`
+  into `u_slice3`, and -12.3, -9.2 and -3.1 ps on `in3_valid`, `scan_in[4]` and `in0_valid`. The
+  top's input budgets count 380 ps from its registers, clocked 584 to 625 ps down its tree at SS;
+  the tree sets their lead over the slices' clock pins at the fast corner, and at SS the slices
+  capture `in_valid` sooner than that lead allows: the `in*_valid` paths take 27 to 30 ps from port
+  to pin and still miss. `scan_in[28]` and `scan_in[4]` also drive their runs to input buffers
+  beside the slices' pins (28.7 fF at `scan_in[28]`). The ECO's second round repaired t24's two
+  worst paths (-34.5 and -14.4 ps) and could not repair these by sizing. The top is therefore not
+  signed off, and neither is the design.
 - The SRAMs' typical-only views: with views scaled by the kit's SRAM-flavour corner spread, the
   slice's setup at SS reads -88.9 ps, on the tag SRAM's loop into the miss tracker (`make
   sram-estimate`); every SRAM-bounded timing figure here is an estimate.
-- The top's electrical check (t21): 39 APB pins over the slew limit, worst 0.627 ns. The APB runs
-  between the north edge and the band lost their M7 column over `u_slice2` to the VDD straps at the
-  slices' middles and the ECO's blocked tracks, and detour on M2 and M4 (t19 had none over).
+- The slice's clock tree (r11c, `scripts/clock_report.sh`): 304 to 458 ps with 154 ps of skew at SS
+  against the plan's 350 ps and about 50 ps, and wider than r10q's 317 to 416 ps and 98 ps. r11's
+  tree, built by the same scripts on the mended netlist's placement, read 300 to 445 ps and 145 ps
+  before any ECO round; its late end is the key cache's and the miss tracker's key registers.
+- Flat insertion delay 426.2 to 698.1 ps and skew 205.4 ps at SS against 600 and 100 ps, and 138.9
+  ps of skew at FF (t24b with r11c; t21 with r10q: 656.2 ps, 155.4 ps and 100.8 ps): each slice
+  spreads over 154 ps, and the spine, balanced at FF, brings the near slices' pins about 40 ps
+  after the far slices' at SS.
+- Flat timing (t24b with r11c): setup -48.3 ps at SS from `u_slice2`'s scan chain to `scan_out[18]`,
+  hold -0.4 ps at FF on `in0_data[440]` into `u_slice0` (t21 on r10q: -2.8 ps and +3.7 ps).
+- Slew where nets cross a slice's edge (flat, t24b): 4 cell inputs over 320 ps at SS (worst 328.6
+  ps), hold buffers at `u_slice3`'s inputs; none at FF (t21: 7, worst 390.4 ps).
 - The plan's supply points: with the chip's supply points at 50 um a rail, the own check
-  `ir-top-points` reads 2.141% on VSS at the band's east end against 2.0% (sign-off feeds the top
-  over its whole M9 straps). A probe with M9 straps 12.5 um apart read 1.5%; not built.
-- Slew where nets cross a slice's edge (flat): 7 cell inputs over 320 ps at SS (worst 390.4 ps), 6
-  at FF, all key bits into slice 3 at the end of their 210 um over slice 2. `key_req_ready[0]`, the
-  west margin's run, now has a repeater. Two trials that moved the runs' drivers toward their loads
-  (t19b and t19c) made it far worse and are not in the build.
-- Flat insertion delay 433.5 to 656.2 ps and skew 155.4 ps at SS against 600 and 100 ps, and
-  100.8 ps of skew at FF (t21 with r10q): each slice spreads over 98 ps, and the spine, balanced at
-  FF, brings the near slices' pins about 40 ps after the far slices' at SS.
-- The slice's clock tree (r11b, `scripts/clock_report.sh`): 304 to 451 ps with 147 ps of skew at SS
-  against the plan's 350 ps and about 50 ps (r10q 317 to 416 ps, 98 ps); the ECO's leaf copies for
-  late port registers widened it.
-- The slice's margins are thin (setup +7.5 ps, hold +5.6 ps, r11b); flat timing of t21 on r10q read
-  -2.8 ps of setup (`u_slice1`'s scan chain to `scan_out[8]`) and +0.3 ps of hold at SS.
-- Trunk nets below their layers: 239 short segments in the slice (r11b), 145 at the top (105.5 um,
-  t21), the detailed router's short hops between neighbouring clock cells and the APB gates' small
+  `ir-top-points` reads 1.79% (VDD), 1.11% (VSS)POINTS against 2.0% (sign-off feeds the top over its whole M9
+  straps). A probe with M9 straps 12.5 um apart read 1.5% on t19; not built.
+- The slice's margins are thin (setup +6.1 ps, hold +3.8 ps, port skew 45.6 ps against 47.15 ps at
+  FF, r11c).
+- Trunk nets below their layers: 233 short segments in the slice (r11c), 138 at the top (109.5 um,
+  t24b), the detailed router's short hops between neighbouring clock cells and the APB gates' small
   trees.
 - The slice's miss tracker is ungated, for a recorded reason; the gates are inferred by synthesis,
   so the RTL has no clock-gate wrapper.
@@ -168,6 +166,7 @@ with the supply points at 50 um (`scripts/ir_spread.sh`), and their bad inputs (
 The IR checks read the power of each instance from the top's sign-off run, so they run after it.
 
 CI runs `.ci/run`, which calls `make ci`. The flow (four threads) starts first; the two levels'
-benches run beside it at a lower priority, with coverage and mutants. `.ci/run` passed on commit
-e6227a3 in a clean clone with an empty HOME in 979 s (16 minutes, at low priority beside a flow
-run).
+benches run beside it at a lower priority, with coverage and mutants. `.ci/run` ran on commit
+ba9d16f in a clean clone with an empty HOME in about 905 s (15 minutes, at low priority beside a
+flow run) and printed no failure; its exit status was not captured. Later commits change the top's
+ECO arguments, pending rows, records and docs.
