@@ -157,10 +157,19 @@ slice-abstract: slice-eco
 # register, and adds no repeaters: the first round's output repeaters come after its repairs, and
 # its repairs judge their own buffers by wire-load models (t24: scan_in[4] into u_slice0 -34.5 ps
 # and scan_out[10] -14.4 ps at sign-off, runs/t24_top_on_r11c.rst).
+# A third round swaps the chain of delay buffers ahead of the register tree's root to SLVT, one at
+# a time while the slow corner's worst setup slack rises (flow/scripts/eco.tcl, ECO_LEAD_SWAP). The
+# swaps keep every wire. The tree aims the top registers' lead over the slices' clock pins at the
+# fast corner; the input budgets count from those registers, and t24b missed by up to 15.5 ps from
+# the input ports into the slices at the slow corner while the slices' paths to the output ports had
+# 19.3 ps to spare (runs/t25_top_lead_swap.rst). Each swap takes 0.6 ps of hold at the fast corner
+# from the paths from the input ports into the slices (13.2 ps after hold repair), so the step may
+# take the worst hold down to ECO_VT_HOLD_MARGIN.
 top-eco: top-finish
-	flow/stage.sh psp_top eco GDS_ALLOW_EMPTY='fakeram.*' ECO_ROUNDS=2 ECO_MAX_UTILIZATION=99 \
+	flow/stage.sh psp_top eco GDS_ALLOW_EMPTY='fakeram.*' ECO_ROUNDS=3 ECO_MAX_UTILIZATION=99 \
 	  ECO_PORT_REPEATER_UM='100 0' ECO_MARGIN_REPEATER_UM='150 0' ECO_PARASITICS_FIRST='0 1' \
-	  ECO_CROSSING_MASTERS=psp_slice ECO_CROSSING_LAYER=M7 ECO_CROSSING_BUFFER=BUFx16f_ASAP7_75t_L
+	  ECO_CROSSING_MASTERS=psp_slice ECO_CROSSING_LAYER=M7 ECO_CROSSING_BUFFER=BUFx16f_ASAP7_75t_L \
+	  ECO_REPAIR='1 1 0' ECO_LEAD_SWAP='0 0 1' ECO_VT_HOLD_MARGIN=3
 
 top: slice slice-abstract $(addprefix top-,$(STAGES)) top-eco
 

@@ -503,7 +503,7 @@ slice also holds 17,604 um2 of SRAM. A run that decided something has a record b
      - t24 with a second ECO round (the resizer on the routed result, parasitics first; 8 cells resized, 7 nets routed again); GDS; whole sign-off run with ``--record``: FAIL on slack alone
      - -15.5 (sign-off)
      - -0.040 (sign-off)
-     - +10.1 ps at FFTABLE
+     - +10.1 (sign-off, fast)
      - 0
      - 0 (router)
      - 3,852.7 (sign-off)

@@ -1168,6 +1168,87 @@ proc eco_failing_paths { side corner count } {
 }
 set vt_swap [eco_value ECO_VT_SWAP 0]
 set vt_swapped [dict create]
+
+# The registers' lead over the slices
+# The clock tree sets the top registers' lead over the slices' clock pins by a chain of delay
+# buffers ahead of the register tree's root (clock_lead_register_*, flow/scripts/post_cts.tcl),
+# aimed at the fast corner, where the slices' input hold and clock-to-output leave a window. The
+# port budgets count from those registers, so at the slow corner the lead decides how the period
+# is shared between the paths from the input ports into the slices and those from the slices to the
+# output ports (t24b: -15.5 and +19.3 ps). An SLVT buffer in the chain takes about 2.4 ps less than
+# an LVT one at the slow corner and 0.6 ps at the fast one (probe on t24b's sign-off database), and
+# the swap keeps the wires. With ECO_LEAD_SWAP set (one value a round; 0 leaves the chain), the
+# chain's buffers become SLVT one at a time, from its end at the register tree, while each swap
+# raises the worst setup slack at the slow corner and leaves the worst hold slack at the fast corner
+# no lower than where the step found it or ECO_VT_HOLD_MARGIN, whichever is lower. The step runs
+# before the other swaps and again after them, since their setup swaps on the output paths leave
+# room for more.
+# The worst slack of any path group at a corner (find_timing_paths gives one path a group). eco_slack
+# reads the first group only, which at the top is the group of its set_max_delay bounds (506.9 ps
+# where core_clk's worst was -15.2 ps, t24b); the slice has no such group.
+proc eco_worst { side corner } {
+  set worst 1e30
+  foreach path [find_timing_paths -path_delay $side -corner $corner -group_path_count 1 -endpoint_path_count 1] {
+    set worst [expr { min($worst, [get_property $path slack]) }]
+  }
+  return $worst
+}
+proc eco_lead_swap { label } {
+  upvar #0 vt_swapped vt_swapped
+  set block [ord::get_db_block]
+  # The chain from its end at the register tree back to the source
+  set end ""
+  foreach inst [$block getInsts] {
+    if { [string match clock_lead_register_* [$inst getName]] } {
+      set loads {}
+      foreach load [[[$inst findITerm Y] getNet] getITerms] {
+        if { [$load isInputSignal] } {
+          lappend loads [[$load getInst] getName]
+        }
+      }
+      if { [llength [lsearch -all -inline -glob $loads clock_lead_register_*]] == 0 } {
+        set end $inst
+      }
+    }
+  }
+  set chain {}
+  for { set inst $end } { $inst ne "" } {} {
+    if { ![string match *_SL [[$inst getMaster] getName]] } {
+      lappend chain $inst
+    }
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    set inst [expr { $driver ne "NULL" && [string match clock_lead_register_* [[$driver getInst] getName]] ? [$driver getInst] : "" }]
+  }
+  set setup [eco_worst max slow]
+  set hold [eco_worst min fast]
+  set hold_floor [expr { min($hold, [eco_value ECO_VT_HOLD_MARGIN 0]) }]
+  set swapped 0
+  foreach inst $chain {
+    set old [eco_swap $inst SL]
+    if { $old eq "" } {
+      continue
+    }
+    set new_setup [eco_worst max slow]
+    set new_hold [eco_worst min fast]
+    utl::info FLW 918 [format "%s to SLVT: worst setup %.1f ps at the slow corner, worst hold %.1f ps at the fast corner." \
+      [$inst getName] $new_setup $new_hold]
+    if { $new_setup > $setup && $new_hold >= $hold_floor } {
+      dict set vt_swapped [$inst getName] [$old getName]
+      set setup $new_setup
+      set hold $new_hold
+      incr swapped
+    } else {
+      $inst swapMaster $old
+      break
+    }
+  }
+  utl::info FLW 946 [format "Registers' lead, %s: %d chain buffers to SLVT; worst setup %.1f ps at the slow corner, worst hold %.1f ps at the fast corner." \
+    $label $swapped $setup $hold]
+}
+set lead_swap [eco_value ECO_LEAD_SWAP 0]
+if { $lead_swap } {
+  eco_lead_swap "before the other swaps"
+}
 if { $vt_swap } {
   set vt_setup_margin [eco_value ECO_VT_SETUP_MARGIN 0]
   set vt_hold_margin [eco_value ECO_VT_HOLD_MARGIN 0]
@@ -1476,6 +1557,9 @@ if { $vt_swap } {
     repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
     report_eco_timing hold
   }
+}
+if { $lead_swap && $vt_swap } {
+  eco_lead_swap "after the other swaps"
 }
 
 if { [env_var_equals ECO_STOP repair] } {
