@@ -508,3 +508,13 @@ slice also holds 17,604 um2 of SRAM. A run that decided something has a record b
      - 0 (router)
      - 3,852.7 (sign-off)
      - `t24 <t24_top_on_r11c.rst>`_
+   * - t25
+     - ``psp_top``
+     - t24b with a third ECO round: 7 of the 21 buffers of the register lead's chain swapped to SLVT, no net taken off its wires; GDS; whole sign-off run with ``--record``: SIGNOFF PASS
+     - +1.8 (sign-off)
+     - 0 (sign-off)
+     - +9.4 (sign-off, fast)
+     - 0
+     - 0 (router)
+     - 3,852.7 (sign-off)
+     - `t25 <t25_top_lead_swap.rst>`_

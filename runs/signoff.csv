@@ -24,11 +24,11 @@ psp_top,core_area_um2,273232
 psp_top,die_area_um2,273232
 psp_top,excepted_endpoints,1292
 psp_top,exceptions,12
-psp_top,hold_slack_ns,0.010145
+psp_top,hold_slack_ns,0.009439
 psp_top,max_delays_ns,10.943
 psp_top,period_ns,0.943
-psp_top,power_mw,413.178
-psp_top,setup_slack_ns,-0.015503
+psp_top,power_mw,413.188
+psp_top,setup_slack_ns,0.001751
 psp_top,synth_cells,19885
 psp_top,timed_endpoints,26479
-psp_top,wire_length_um,492748
+psp_top,wire_length_um,492746

@@ -103,11 +103,51 @@ Two faults of the ECO script were found on the way and are listed here:
   ports, while the round's own reading gave +12.0 ps. That try was stopped before its routing
   ended, and the top's third round leaves the step off. Why the round's reading differed from the
   probe's was not found.
+- ``flow/stage.sh`` looks for the abstract stage's result among the base variant's results, where
+  it never is, so ``make slice-abstract`` runs again on every call and copies the views anew. The
+  views it wrote were byte for byte the ones already there (compared once, on the slow view and the
+  LEF), so the top's stages that read them stayed up to date.
 
 Sign-off of t25
 ---------------
 
-SIGNOFF_RESULT_PLACEHOLDER
+First whole run (``signoff run signoff/psp_top.toml --record -j 8``, commit 18bc9c4), stopped after
+``rtl``: slack passed every item but its pending one::
+
+   FAIL  slack        42 of 43 items passed, 511 s
+           fail pending/*: nothing fails under the pending row psp_top:slack: remove the row
+
+The row was dropped (commit 01b5d4a), with the rows that waited for the top's sign-off.
+
+Second whole run (``--record -j 8``, commit 01b5d4a): SIGNOFF FAIL psp_top, 28 passed, failed
+``levels`` (``psp_slice: no run of its own has judged this GDS``). A whole run of the slice had been
+started beside it in the same output folder, which a run empties at its start, so the top's run
+found no slice verdict; it then counted no power for the slices (13.6 mW, IR 0.81%). That slice run
+itself ended SIGNOFF PASS psp_slice, 29 passed. Every other check of the top passed: slack with setup
++1.8 ps at SS (the probe's +1.9 ps), hold +9.4 ps at FF, +106.7 and +17.4 ps at TT; electrical,
+clocks (port skew 18.8 ps), DRC, LVS, equivalence, gate simulation and mutants.
+
+Third whole run (``--record -j 8``, commit 01b5d4a, nothing else running in ``build/signoff``):
+SIGNOFF PASS psp_top, 29 passed (65 minutes)::
+
+   PASS  slack        42 of 42 items passed
+   PASS  levels       1 of 1 items passed
+   SIGNOFF PASS psp_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +1.8 ps at SS (``scan_in[28]`` into ``u_slice3/scan_in[4]``; ``u_slice2/scan_out[2]`` to
+``scan_out[18]`` +2.1 ps), +106.7 ps at TT; hold +9.4 ps at FF (``in2_data[463]`` into ``u_slice2``),
++17.4 ps at TT. Electrical: no pin over, worst 0.282 ns at an APB repeater. IR 1.79% (VDD) and 1.11%
+(VSS), port skew 18.8 ps, clock slew 45.8 ps, power 413.2 mW, cell area 3,852.7 um2, DRC (564
+windows), LVS, equivalence, gate simulation and mutants pass. ``runs/signoff.csv`` holds the run's
+figures.
+
+Own checks on t25 (``make own-checks`` steps): flat timing fails (setup -49.7 ps at SS on
+``u_slice2``'s scan chain to ``scan_out[18]``, hold -1.2 ps at FF on ``in0_data[440]`` into
+``u_slice0``, 4 boundary pins over, worst 328.6 ps; insertion 426.2 to 698.1 ps and skew 205.4 ps at
+SS, 138.8 ps at FF; t24b: -48.3 ps, -0.4 ps, the same insertion and 138.9 ps); layout rules fail on
+trunk layers only (135 segments, 110.7 um; t24b 138), SLVT 18.07%; scan shift through the 36 chains
+and four-state reset on the gates pass; ``ir-top`` 0.476% and 0.669% (pass) and ``ir-top-points``
+1.705% and 2.145% (fail on VSS), read from the third run's IR results.
 
 .. image:: psp_top_route_t25_clock.png
 

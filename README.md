@@ -10,7 +10,7 @@ block is built on ASAP7 for 1.06 GHz (943 ps) at SS, 0.63 V, 100 C, under the NI
 
 ![Routed top](runs/psp_top_route_t24b_clock.png)
 
-*The routed top (run t24b) without fill, north up: `u_slice3` and `u_slice2`, the band with the event
+*The routed top (run t24b, whose wires t25 keeps) without fill, north up: `u_slice3` and `u_slice2`, the band with the event
 counters (yellow), the key derivation (cyan), the miss arbiter (green), the key manager (magenta), the
 APB registers (red) and the two round-key SRAMs at its east end, then `u_slice1` and `u_slice0`; the
 clock's wires, among them the spine from the band across slices 1 and 2 to the pins of slices 0 and 3
@@ -28,13 +28,18 @@ run ends SIGNOFF PASS psp_slice, 28 checks passed: port skew 43.5, 43.5 and 45.6
 FF against 47.15 ps, setup +6.1 ps at SS, hold +3.8 ps at FF, IR 0.944%, DRC, LVS, equivalence,
 gate simulation and mutants. The slice is signed off.
 
-The top is t24b: t24, built from synthesis on r11c's views (`make top`, 8 threads), with a second
-ECO round that repairs setup with the resizer on the first round's routed and extracted result
-(`runs/t24_top_on_r11c.rst`). Its whole sign-off run ends SIGNOFF FAIL on slack alone: setup at SS
-misses by 15.5 ps on four input paths into the slices (`scan_in[28]` into `u_slice3`, `in3_valid`
--12.3 ps, `scan_in[4]` into `u_slice0` -9.2 ps, `in0_valid` -3.1 ps); every other check passes (28): electrical with no pin over (worst 0.282 ns), IR 1.79% (VDD) and 1.11% (VSS), hold +10.1 ps at FF, clocks, DRC, LVS, levels, equivalence, gate simulation and mutants.
-The top is not signed off, so the design is not signed off on the mended RTL. t24 (one ECO round)
-missed by 34.5 ps on `scan_in[4]` and 14.4 ps on `scan_out[10]`, and passed every other check.
+The top is t25: t24, built from synthesis on r11c's views (`make top`, 8 threads), with three ECO
+rounds on its routed database. The first repairs and buffers, the second repairs setup with the
+resizer on the first's routed and extracted result (`runs/t24_top_on_r11c.rst`), and the third
+swaps 7 of the 21 buffers of the chain that sets the top registers' lead over the slices' clock
+pins to SLVT, which keeps every wire (`runs/t25_top_lead_swap.rst`): the tree aims that lead at the
+fast corner, and at SS t24b's input budgets into the slices missed by up to 15.5 ps while the
+slices' paths to the output ports had 19.3 ps to spare. Its whole sign-off run ends SIGNOFF PASS psp_top, 29 checks passed: setup +1.8 ps at SS
+(`scan_in[28]` into `u_slice3`; +2.1 ps from `u_slice2` to `scan_out[18]`), hold +9.4 ps at FF,
+electrical with no pin over (worst 0.282 ns), IR 1.79% (VDD) and 1.11% (VSS), port skew 18.8 ps,
+clocks, DRC, LVS, levels, equivalence, gate simulation and mutants.
+Both levels are signed off on the mended RTL, each by a whole `signoff run` of its own; no single
+`make signoff` run has been made.
 
 Release 1.0 (tag `release-1.0`, top t16, slice r10 after its ECO) is described in
 `runs/release_1.0.rst` and `doc/integration.rst`. Its RTL, and that of every build before r11, has
@@ -54,12 +59,13 @@ drives each run with a `BUFx16f` (t18d, `runs/t18d_free_tracks.rst`). t21 (`runs
 added the grid over the slices' supply pins and repeaters for nets that run down a die-edge margin.
 
 The slice's figures come from the whole `signoff run signoff/psp_slice.toml --record` on r11c from
-commit 5a35f65, whose flow files are this commit's. The top's figures come from the whole run with
-`--record` on t24b from commit 159dca7's flow files (working copy with this commit's pending file),
-and its own checks' on the same build.
+commit 5a35f65; a whole run without `--record` on the same build from commit 01b5d4a, whose flow
+files are this commit's, ended SIGNOFF PASS psp_slice again, 29 checks passed. The top's figures
+come from the whole run with `--record` on t25 from commit 01b5d4a, and its own checks' on the same
+build.
 
-- The slice, r11c: SIGNOFF PASS, 28 checks passed. Setup +6.1 ps (SS), hold +3.8 ps (FF), port skew 45.6 ps at FF, IR 0.944%, power 99.89 mW, cell area 10,311 um2.
-- The top, t24b on r11c: SIGNOFF FAIL on slack alone (setup -15.5 ps at SS on four input paths into the slices; hold +10.1 ps at FF); 28 checks passed, among them electrical (worst 0.282 ns), ir (1.79% and 1.11%), clocks, DRC, LVS, levels, power 413.2 mW, equivalence, gate simulation and mutants.
+- The slice, r11c: SIGNOFF PASS, 29 checks passed. Setup +6.1 ps (SS), hold +3.8 ps (FF), port skew 45.6 ps at FF, IR 0.944%, power 99.89 mW, cell area 10,311 um2.
+- The top, t25 on r11c: SIGNOFF PASS, 29 checks passed. Setup +1.8 ps (SS), hold +9.4 ps (FF), port skew 18.8 ps, electrical worst 0.282 ns, IR 1.79% and 1.11%, power 413.2 mW, cell area 3,852.7 um2, DRC, LVS, levels, equivalence, gate simulation and mutants.
 - `make handoff` was last run on t19 with r10q, and `signoff run --release` not since release 1.0.
 
 The block holds about 59,000 cells a slice at synthesis, against the requirements' estimate of 27,000,
@@ -72,10 +78,10 @@ review finding or a failing test; the five made since are listed in `runs/rtl_ch
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| line rate per stream, minimum-size packets | at least 400 Gb/s | 421.9 Gb/s (slice, back to back, three quarters 74 bytes and a quarter 82 bytes with the 8-byte cookie, two beats each), 415.7 Gb/s (top, lowest stream, 74 bytes back to back) | sign-off `bench` on r11c and t24b (`test=workload`) |
-| hit latency, first beat in to first beat out | at most 13 cycles | 12 (slice), 11 (top) | sign-off `bench` on r11c and t24b |
-| key derivation rate | a key every 56 cycles | 56 | sign-off `bench` on t24b (`test=keys`) |
-| line rate at 129 to 164 bytes | at least 400 Gb/s | 479.3 Gb/s (slice), 481.8 Gb/s (top) | sign-off `bench` on r11c and t24b (`test=sizes`) |
+| line rate per stream, minimum-size packets | at least 400 Gb/s | 421.9 Gb/s (slice, back to back, three quarters 74 bytes and a quarter 82 bytes with the 8-byte cookie, two beats each), 415.7 Gb/s (top, lowest stream, 74 bytes back to back) | sign-off `bench` on r11c and t25 (`test=workload`) |
+| hit latency, first beat in to first beat out | at most 13 cycles | 12 (slice), 11 (top) | sign-off `bench` on r11c and t25 |
+| key derivation rate | a key every 56 cycles | 56 | sign-off `bench` on t25 (`test=keys`) |
+| line rate at 129 to 164 bytes | at least 400 Gb/s | 479.3 Gb/s (slice), 481.8 Gb/s (top) | sign-off `bench` on r11c and t25 (`test=sizes`) |
 | slice setup slack, slow corner (943 ps, 28 ps uncertainty) | 0 | +6.1 ps (`scan_out[2]`), +11.4 ps on register paths; an estimate on the SRAMs' typical views (r11b: +7.5 ps) | r11c, sign-off |
 | slice hold slack (8 ps uncertainty) | 0 | +3.8 ps at the fast corner, into a hold buffer SRAM's `wd_in[84]` (r11b: +5.6 ps) | r11c, sign-off |
 | slice slew | Liberty's limit, 0.32 ns | no pin over at any corner | r11c, sign-off |
@@ -85,36 +91,27 @@ review finding or a failing test; the five made since are listed in `runs/rtl_ch
 | slice IR drop, per rail | at most 1.0% (the slice's share of 3%) | 0.944% (VDD, the worst rail; r10q 0.764%) | r11c, sign-off |
 | slice power, typical corner, bench workload | | 99.89 mW (r11 100.1 mW) | r11c, sign-off |
 | slice outline and utilization | 1.5:1, 48% to start, die at most 61,700 um2 | 303.7 x 203.0 um (61,662 um2), 48.08% routed | r10p, `scripts/layout_rules.sh` |
-| top setup and hold slack | 0 | setup -15.5 ps at SS (`scan_in[28]` into `u_slice3`; 4 endpoints), fails; hold +10.1 ps at FF (t24: -34.5 ps and +10.2 ps; t21 on r10q: +5.2 and +10.2 ps) | t24b, sign-off |
-| top slew, at cells and at the outputs | 0.32 ns | no pin over, worst 0.282 ns at an APB repeater (t21: 39 APB pins over) | t24b, sign-off |
-| top IR drop, per rail | at most 2.0% (the top's share of 3%) | sign-off 1.79% (VDD), 1.11% (VSS); 1.79% (VDD), 1.11% (VSS)OWN | t24b, sign-off, own checks `ir-top` and `ir-top-points` |
-| top power, typical corner, bench workload | | 413.2 mW, each slice at 99.89 mW (r11c) | t24b, sign-off |
-| top band utilization and outline | 50% to start, die at most 273,300 um2 | band 36.94 um set for 50%, 34.93% routed; die 312.3 x 874.8 um (273,231 um2) | t24b, `scripts/layout_rules.sh` |
-| flat insertion delay and skew | at most 600 ps and 100 ps | 426.2 to 698.1 ps, skew 205.4 ps (slow); 305.6 to 491.5 ps, skew 138.9 ps (fast); t21 on r10q: 433.5 to 656.2 ps, 155.4 ps; 100.8 ps | t24b with r11c, `make flat-timing` |
-| flat timing across the hierarchy | 0 | setup -48.3 ps (slow, `u_slice2`'s scan chain to `scan_out[18]`); hold +1.4 ps (slow), -0.4 ps (fast, `in0_data[440]` into `u_slice0`) (t21 on r10q: -2.8, +0.3, +3.7 ps) | t24b with r11c, `make flat-timing` |
-| slew on nets that cross a slice's edge, flat | the cells' 0.32 ns | 4 cell inputs over at the slow corner (worst 328.6 ps), hold buffers at `u_slice3`'s inputs; none at the fast corner (t21 on r10q: 7, worst 390.4 ps) | t24b with r11c, `make flat-timing` |
-| SLVT share | at most 28% per level | 13.76% (slice), 18.04% (top) | r11c, t24b, `scripts/layout_rules.sh` |
-| reserved tracks (every fourth M6 track in the slice, M7 at the top) | no wire | 0 on both | r11c, t24b, `scripts/layout_rules.sh` |
-| M8 strap and vias over each slice supply pin (the top's grid) | every pin | 312 of 312 | t24b, `scripts/layout_rules.sh` |
-| trunk nets on M5 and M6 (slice), M6 and M7 (top) | no wire below | slice 233 segments (175.2 um; r11b 239), top 138 segments (109.5 um; t21 145) | r11c, t24b, `scripts/layout_rules.sh` |
-| padding on cells of five or more signal pins | every cell | every such cell (slice and top) | r11c, t24b, `scripts/layout_rules.sh` |
+| top setup and hold slack | 0 | setup +1.8 ps at SS (`scan_in[28]` into `u_slice3`), hold +9.4 ps at FF (`in2_data[463]` into `u_slice2`) (t24b: -15.5 ps and +10.1 ps; t21 on r10q: +5.2 and +10.2 ps) | t25, sign-off |
+| top slew, at cells and at the outputs | 0.32 ns | no pin over, worst 0.282 ns at an APB repeater (t21: 39 APB pins over) | t25, sign-off |
+| top IR drop, per rail | at most 2.0% (the top's share of 3%) | sign-off 1.79% (VDD), 1.11% (VSS); with the slices' current at their vias 0.476% (VDD), 0.669% (VSS); with supply points at 50 um a rail 1.705% (VDD), 2.145% (VSS), fails | t25, sign-off, own checks `ir-top` and `ir-top-points` |
+| top power, typical corner, bench workload | | 413.2 mW, each slice at 99.89 mW (r11c) | t25, sign-off |
+| top band utilization and outline | 50% to start, die at most 273,300 um2 | band 36.94 um set for 50%, 34.93% routed; die 312.3 x 874.8 um (273,231 um2) | t25, `scripts/layout_rules.sh` |
+| flat insertion delay and skew | at most 600 ps and 100 ps | 426.2 to 698.1 ps, skew 205.4 ps (slow); 305.6 to 491.5 ps, skew 138.8 ps (fast); t21 on r10q: 433.5 to 656.2 ps, 155.4 ps; 100.8 ps | t25 with r11c, `make flat-timing` |
+| flat timing across the hierarchy | 0 | setup -49.7 ps (slow, `u_slice2`'s scan chain to `scan_out[18]`); hold +18.5 ps (slow), -1.2 ps (fast, `in0_data[440]` into `u_slice0`) (t24b: -48.3, +1.4, -0.4 ps; t21 on r10q: -2.8, +0.3, +3.7 ps) | t25 with r11c, `make flat-timing` |
+| slew on nets that cross a slice's edge, flat | the cells' 0.32 ns | 4 cell inputs over at the slow corner (worst 328.6 ps), hold buffers at `u_slice3`'s inputs; none at the fast corner (t21 on r10q: 7, worst 390.4 ps) | t25 with r11c, `make flat-timing` |
+| SLVT share | at most 28% per level | 13.76% (slice), 18.07% (top) | r11c, t25, `scripts/layout_rules.sh` |
+| reserved tracks (every fourth M6 track in the slice, M7 at the top) | no wire | 0 on both | r11c, t25, `scripts/layout_rules.sh` |
+| M8 strap and vias over each slice supply pin (the top's grid) | every pin | 312 of 312 | t25, `scripts/layout_rules.sh` |
+| trunk nets on M5 and M6 (slice), M6 and M7 (top) | no wire below | slice 233 segments (175.2 um; r11b 239), top 135 segments (110.7 um; t24b 138) | r11c, t25, `scripts/layout_rules.sh` |
+| padding on cells of five or more signal pins | every cell | every such cell (slice and top) | r11c, t25, `scripts/layout_rules.sh` |
 | pins: packets west in and east out, APB north; layers M1 to M6 (slice), M1 to M7 (top) | as stated | as stated, with the pin order of each level in `doc/pins` | r10, t16, `make handoff` |
-| DRC, LVS, routing | clean | both levels clean | r11c and t24b, sign-off |
-| scan shift through every chain, four-state reset | pass | scan shift passes through every chain of both levels; four-state reset passes on the RTL and gates of both | r11c and t24b, `make own-checks` steps |
+| DRC, LVS, routing | clean | both levels clean | r11c and t25, sign-off |
+| scan shift through every chain, four-state reset | pass | scan shift passes through every chain of both levels; four-state reset passes on the RTL and gates of both | r11c and t25, `make own-checks` steps |
 
 ## Open
 
 Each is a row of `signoff/pending`, with its figure, its cause and the attempts made.
 
-- The top's setup at SS (t24b, sign-off `slack`, row `psp_top:slack`): -15.5 ps on `scan_in[28]`
-  into `u_slice3`, and -12.3, -9.2 and -3.1 ps on `in3_valid`, `scan_in[4]` and `in0_valid`. The
-  top's input budgets count 380 ps from its registers, clocked 584 to 625 ps down its tree at SS;
-  the tree sets their lead over the slices' clock pins at the fast corner, and at SS the slices
-  capture `in_valid` sooner than that lead allows: the `in*_valid` paths take 27 to 30 ps from port
-  to pin and still miss. `scan_in[28]` and `scan_in[4]` also drive their runs to input buffers
-  beside the slices' pins (28.7 fF at `scan_in[28]`). The ECO's second round repaired t24's two
-  worst paths (-34.5 and -14.4 ps) and could not repair these by sizing. The top is therefore not
-  signed off, and neither is the design.
 - The SRAMs' typical-only views: with views scaled by the kit's SRAM-flavour corner spread, the
   slice's setup at SS reads -88.9 ps, on the tag SRAM's loop into the miss tracker (`make
   sram-estimate`); every SRAM-bounded timing figure here is an estimate.
@@ -122,21 +119,24 @@ Each is a row of `signoff/pending`, with its figure, its cause and the attempts 
   against the plan's 350 ps and about 50 ps, and wider than r10q's 317 to 416 ps and 98 ps. r11's
   tree, built by the same scripts on the mended netlist's placement, read 300 to 445 ps and 145 ps
   before any ECO round; its late end is the key cache's and the miss tracker's key registers.
-- Flat insertion delay 426.2 to 698.1 ps and skew 205.4 ps at SS against 600 and 100 ps, and 138.9
-  ps of skew at FF (t24b with r11c; t21 with r10q: 656.2 ps, 155.4 ps and 100.8 ps): each slice
+- Flat insertion delay 426.2 to 698.1 ps and skew 205.4 ps at SS against 600 and 100 ps, and 138.8
+  ps of skew at FF (t25 with r11c; t21 with r10q: 656.2 ps, 155.4 ps and 100.8 ps): each slice
   spreads over 154 ps, and the spine, balanced at FF, brings the near slices' pins about 40 ps
   after the far slices' at SS.
-- Flat timing (t24b with r11c): setup -48.3 ps at SS from `u_slice2`'s scan chain to `scan_out[18]`,
-  hold -0.4 ps at FF on `in0_data[440]` into `u_slice0` (t21 on r10q: -2.8 ps and +3.7 ps).
-- Slew where nets cross a slice's edge (flat, t24b): 4 cell inputs over 320 ps at SS (worst 328.6
+- Flat timing (t25 with r11c): setup -49.7 ps at SS from `u_slice2`'s scan chain to `scan_out[18]`,
+  hold -1.2 ps at FF on `in0_data[440]` into `u_slice0` (t24b: -48.3 and -0.4 ps; t21 on r10q:
+  -2.8 ps and +3.7 ps). The lead swaps that sign-off's budgets needed moved both a little.
+- Slew where nets cross a slice's edge (flat, t25): 4 cell inputs over 320 ps at SS (worst 328.6
   ps), hold buffers at `u_slice3`'s inputs; none at FF (t21: 7, worst 390.4 ps).
 - The plan's supply points: with the chip's supply points at 50 um a rail, the own check
-  `ir-top-points` reads 1.79% (VDD), 1.11% (VSS)POINTS against 2.0% (sign-off feeds the top over its whole M9
-  straps). A probe with M9 straps 12.5 um apart read 1.5% on t19; not built.
-- The slice's margins are thin (setup +6.1 ps, hold +3.8 ps, port skew 45.6 ps against 47.15 ps at
-  FF, r11c).
-- Trunk nets below their layers: 233 short segments in the slice (r11c), 138 at the top (109.5 um,
-  t24b), the detailed router's short hops between neighbouring clock cells and the APB gates' small
+  `ir-top-points` reads 1.705% (VDD) and 2.145% (VSS) on t25 against 2.0% (sign-off feeds the top
+  over its whole M9 straps). A probe with M9 straps 12.5 um apart read 1.5% on t19; not built.
+- The margins are thin: the slice's setup +6.1 ps, hold +3.8 ps and port skew 45.6 ps against
+  47.15 ps at FF (r11c); the top's setup +1.8 ps at SS and hold +9.4 ps at FF (t25), where the
+  lead swaps balanced the input ports' paths into the slices against the slices' paths to the
+  output ports.
+- Trunk nets below their layers: 233 short segments in the slice (r11c), 135 at the top (110.7 um,
+  t25), the detailed router's short hops between neighbouring clock cells and the APB gates' small
   trees.
 - The slice's miss tracker is ungated, for a recorded reason; the gates are inferred by synthesis,
   so the RTL has no clock-gate wrapper.
@@ -167,4 +167,5 @@ The IR checks read the power of each instance from the top's sign-off run, so th
 
 CI runs `.ci/run`, which calls `make ci`. The flow (four threads) starts first; the two levels'
 benches run beside it at a lower priority, with coverage and mutants. `.ci/run` passed on commit
-f05ac59 in a clean clone with an empty HOME in 749 s (12.5 minutes).
+01b5d4a in a clean clone with an empty HOME in 804 s (13.4 minutes); the commits after it change
+documents and run records only.
