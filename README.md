@@ -34,12 +34,14 @@ resizer on the first's routed and extracted result (`runs/t24_top_on_r11c.rst`),
 swaps 7 of the 21 buffers of the chain that sets the top registers' lead over the slices' clock
 pins to SLVT, which keeps every wire (`runs/t25_top_lead_swap.rst`): the tree aims that lead at the
 fast corner, and at SS t24b's input budgets into the slices missed by up to 15.5 ps while the
-slices' paths to the output ports had 19.3 ps to spare. Its whole sign-off run ends SIGNOFF PASS psp_top, 29 checks passed: setup +1.8 ps at SS
-(`scan_in[28]` into `u_slice3`; +2.1 ps from `u_slice2` to `scan_out[18]`), hold +9.4 ps at FF,
+slices' paths to the output ports had 19.3 ps to spare. Its whole sign-off run ends
+SIGNOFF PASS psp_top, 29 checks passed: setup +1.8 ps at SS (`scan_in[28]` into `u_slice3`; +2.1 ps from `u_slice2` to `scan_out[18]`), hold +9.4 ps at FF,
 electrical with no pin over (worst 0.282 ns), IR 1.79% (VDD) and 1.11% (VSS), port skew 18.8 ps,
 clocks, DRC, LVS, levels, equivalence, gate simulation and mutants.
 Both levels are signed off on the mended RTL, each by a whole `signoff run` of its own; no single
-`make signoff` run has been made.
+`make signoff` run has been made. The slice's own clock tree (154 ps of skew at SS) and the flat
+insertion delay and skew (698.1 ps, 205.4 ps) stay worse than before the mend (r10q: 98 ps; t21:
+656.2 ps, 155.4 ps), and the top's margins are thin (see Open).
 
 Release 1.0 (tag `release-1.0`, top t16, slice r10 after its ECO) is described in
 `runs/release_1.0.rst` and `doc/integration.rst`. Its RTL, and that of every build before r11, has
@@ -66,7 +68,7 @@ build.
 
 - The slice, r11c: SIGNOFF PASS, 29 checks passed. Setup +6.1 ps (SS), hold +3.8 ps (FF), port skew 45.6 ps at FF, IR 0.944%, power 99.89 mW, cell area 10,311 um2.
 - The top, t25 on r11c: SIGNOFF PASS, 29 checks passed. Setup +1.8 ps (SS), hold +9.4 ps (FF), port skew 18.8 ps, electrical worst 0.282 ns, IR 1.79% and 1.11%, power 413.2 mW, cell area 3,852.7 um2, DRC, LVS, levels, equivalence, gate simulation and mutants.
-- `make handoff` was last run on t19 with r10q, and `signoff run --release` not since release 1.0.
+- `make handoff` on t25 with r11c (commit f480eb6's build): every view of both levels written and read back (26 files with checksums), pin orders unchanged against `doc/pins`. `signoff run --release` has not been run since release 1.0.
 
 The block holds about 59,000 cells a slice at synthesis, against the requirements' estimate of 27,000,
 because of the 512-bit datapath's scan flops and multiplexers (the plan gives the count by unit);
@@ -104,7 +106,7 @@ review finding or a failing test; the five made since are listed in `runs/rtl_ch
 | M8 strap and vias over each slice supply pin (the top's grid) | every pin | 312 of 312 | t25, `scripts/layout_rules.sh` |
 | trunk nets on M5 and M6 (slice), M6 and M7 (top) | no wire below | slice 233 segments (175.2 um; r11b 239), top 135 segments (110.7 um; t24b 138) | r11c, t25, `scripts/layout_rules.sh` |
 | padding on cells of five or more signal pins | every cell | every such cell (slice and top) | r11c, t25, `scripts/layout_rules.sh` |
-| pins: packets west in and east out, APB north; layers M1 to M6 (slice), M1 to M7 (top) | as stated | as stated, with the pin order of each level in `doc/pins` | r10, t16, `make handoff` |
+| pins: packets west in and east out, APB north; layers M1 to M6 (slice), M1 to M7 (top) | as stated | as stated, with the pin order of each level in `doc/pins` | r11c, t25, `make handoff` |
 | DRC, LVS, routing | clean | both levels clean | r11c and t25, sign-off |
 | scan shift through every chain, four-state reset | pass | scan shift passes through every chain of both levels; four-state reset passes on the RTL and gates of both | r11c and t25, `make own-checks` steps |
 
