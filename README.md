@@ -38,8 +38,11 @@ slices' paths to the output ports had 19.3 ps to spare. Its whole sign-off run e
 SIGNOFF PASS psp_top, 29 checks passed: setup +1.8 ps at SS (`scan_in[28]` into `u_slice3`; +2.1 ps from `u_slice2` to `scan_out[18]`), hold +9.4 ps at FF,
 electrical with no pin over (worst 0.282 ns), IR 1.79% (VDD) and 1.11% (VSS), port skew 18.8 ps,
 clocks, DRC, LVS, levels, equivalence, gate simulation and mutants.
-Both levels are signed off on the mended RTL, each by a whole `signoff run` of its own; no single
-`make signoff` run has been made. The slice's own clock tree (154 ps of skew at SS) and the flat
+Both levels are signed off on the mended RTL. One `make signoff` run over both levels (commit
+55fba22, `make signoff THREADS=7`, 2 h 6 min, every flow stage found up to date) ended SIGNOFF PASS
+psp_slice (29 checks passed) and SIGNOFF PASS psp_top (30 checks passed); its own checks failed
+where the Open list says (layout rules of both levels on trunk layers, the slice's clock report,
+flat timing and the supply-point IR drop), so the target exited non-zero. The slice's own clock tree (154 ps of skew at SS) and the flat
 insertion delay and skew (698.1 ps, 205.4 ps) stay worse than before the mend (r10q: 98 ps; t21:
 656.2 ps, 155.4 ps), and the top's margins are thin (see Open).
 
