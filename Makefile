@@ -113,7 +113,7 @@ top-grt: top-cts
 top-route: top-grt
 
 # The slice's last repairs are an ECO on its routed database, and its views come from the ECO.
-# The build takes ten rounds (values by round, the last value for the rounds after; see
+# The build takes twelve rounds (values by round, the last value for the rounds after; see
 # runs/r10q_slice_vt_swaps.rst, runs/r11_slice_key_cache_mend.rst and
 # runs/r11b_slice_clock_regroup.rst). The first repairs with the resizer, and output ports more
 # than 100 um from their drivers get repeaters (flow/scripts/eco.tcl): the scan chains' last flops
@@ -130,11 +130,20 @@ top-route: top-grt
 # 8 lifts a branch whose registers are all late port registers one stage up; round 9 swaps only.
 # Round 10 lifts a branch by the fast corner's arrivals, where round 7's copy of the branch left its
 # key fill registers late, swaps, and repairs hold alone with the resizer, since the lift moves the
-# fill_key registers' clock against their captures in the key cache.
+# fill_key registers' clock against their captures in the key cache. Round 11 balances the tree on
+# the routed arrivals (flow/scripts/eco.tcl, ECO_CLOCK_BALANCE, and flow/scripts/clock_balance.py):
+# the tree builder balanced it at placement, and routed, the subtrees behind some of its balancing
+# buffers and two branches that double back past their loads came 60 to 100 ps after the mean
+# (runs/r11d_slice_tree_balance.rst). It removes balancing buffers, puts delay buffers ahead of
+# early nodes and moves nodes up to their parent's or grandparent's input net, each edit judged per
+# register against setup and hold (down to -15 ps of hold). Its session reads the edited nets
+# without their wires, so round 12 swaps and repairs hold, as round 10 does, on round 11's routed
+# and extracted result.
 slice-eco: slice-finish
-	flow/stage.sh psp_slice eco GDS_ALLOW_EMPTY='fakeram.*' ECO_ROUNDS=10 ECO_PORT_REPEATER_UM='100 0' \
-	  ECO_REPAIR='1 0 0 0 1 0 0 0 0 hold' ECO_GATE_CLONING='1 1 1 1 0' ECO_SLEW_SPLIT='0 40' ECO_VT_SWAP='0 1 1 1 1 1 0 0 1 1' \
-	  ECO_CLOCK_REGROUP='0 0 0 0 0 0 1 0' ECO_CLOCK_LIFT='0 0 0 0 0 0 0 1 0 fast' \
+	flow/stage.sh psp_slice eco GDS_ALLOW_EMPTY='fakeram.*' ECO_ROUNDS=12 ECO_PORT_REPEATER_UM='100 0' \
+	  ECO_REPAIR='1 0 0 0 1 0 0 0 0 hold 0 hold' ECO_GATE_CLONING='1 1 1 1 0' ECO_SLEW_SPLIT='0 40' ECO_VT_SWAP='0 1 1 1 1 1 0 0 1 1 0 1' \
+	  ECO_CLOCK_REGROUP='0 0 0 0 0 0 1 0' ECO_CLOCK_LIFT='0 0 0 0 0 0 0 1 0 fast 0' ECO_CLOCK_BALANCE='0 0 0 0 0 0 0 0 0 0 1 0' \
+	  ECO_CLOCK_BALANCE_HOLD_PS=15 \
 	  ECO_VT_SKEW_PS='0 44' ECO_VT_LEAF_COPIES='1 1 1 1 1 0' ECO_VT_SETUP_MARGIN='0 5' ECO_VT_HOLD_MARGIN='0 3' \
 	  ECO_ROUTE_ALL='1 0' ECO_PARASITICS_FIRST='0 0 0 1'
 

@@ -50,7 +50,7 @@ case $stage in
              inputs="" ;;
   eco)       targets="run"
              result=../eco/6_final.gds
-             inputs="flow/scripts/eco.tcl flow/scripts/eco_route.tcl" ;;
+             inputs="flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/clock_balance.py" ;;
   abstract)  targets="run"
              result=$level.lef
              inputs="flow/scripts/abstract.tcl constraints/$level.sdc" ;;
@@ -68,6 +68,9 @@ case ${ABSTRACT_SOURCE:-6_final} in
   3_place) source_stage=place ;;
   4_cts)   source_stage=cts ;;
 esac
+
+# An abstract's result lies among its source's variant's results.
+[[ $stage == abstract ]] && results=$work/results/asap7/$level/$variant
 
 previous=""
 if [[ $stage == abstract ]]; then

@@ -592,6 +592,205 @@ if { $lift ne "0" } {
   report_eco_timing lift
 }
 
+# Tree balanced on the routed arrivals
+# The tree builder balances the tree at placement, on the platform's wire estimate (clock_tree.tcl),
+# and the routed tree reads differently: in r11c the subtrees below two of the six top branches
+# came 40 ps after the others at the slow corner with their balancing buffers (clock_delay_4 and
+# clock_delay_1) still in front, and two branches doubled back past their loads (clock_branch_2_26
+# 31 um beyond its load clock_branch_1_130, reached through two more repeaters; clock_branch_1_110
+# 44 um from three of its gates, which stand beside its own driver), so the 20 to 111 registers
+# below each came 60 to 100 ps after the mean. With ECO_CLOCK_BALANCE set (one value a round; 0
+# leaves the tree), on the routed nets and before any other change, flow/scripts/clock_balance.py
+# chooses edits from the arrivals at both corners: a balancing buffer removed, a delay buffer put
+# ahead of an early node, or a node moved to its parent's or grandparent's input net where that
+# net's driver stands no farther from it. Each edit must narrow the spread, and may neither make
+# any corner's latest arrival or skew larger nor take the port registers beyond their starting
+# distance from their mean, nor take a register's setup slack under ECO_VT_SETUP_MARGIN or its hold
+# slack under -ECO_CLOCK_BALANCE_HOLD_PS, each judged per register. The edited nets lose their extracted
+# parasitics in this session, so swaps and hold repair belong to the next round, on the routed
+# result.
+set balance [eco_value ECO_CLOCK_BALANCE 0]
+if { $balance } {
+  set balance_dir $::env(RESULTS_DIR)/../$::env(ECO_VARIANT)/clock_balance
+  file mkdir $balance_dir
+  proc eco_corner_arrival { pin corner } {
+    dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {
+      if { [dict exists $corners $corner] } {
+        return [format %.2f [sta::time_sta_ui [dict get $corners $corner]]]
+      }
+    }
+    utl::error FLW 903 "eco.tcl: no clock arrival at [get_full_name $pin] at the $corner corner."
+  }
+  proc eco_tree_input { inst } {
+    return [$inst findITerm [expr { [string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A" }]]
+  }
+  proc eco_tree_output { inst } {
+    return [$inst findITerm [expr { [string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y" }]]
+  }
+  sta::worst_slack_cmd max
+  # The tree from the clock port down: buffers and clock gates are its nodes, every other clock pin
+  # a sink. The chain of a sink lists its nodes from the root.
+  set tree_nodes {}
+  set tree_sinks {}
+  set clock_net [[$block findBTerm $::env(CLOCK_TREE_PORT)] getNet]
+  set queue [list [list $clock_net {} PORT]]
+  while { [llength $queue] > 0 } {
+    set queue [lassign $queue entry]
+    lassign $entry net chain parent
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [regexp {^(BUF|ICG)} $master] && [$iterm getMTerm] eq [[eco_tree_input $inst] getMTerm] } {
+        set output [eco_tree_output $inst]
+        lappend tree_nodes [list $inst $parent]
+        if { [$output getNet] ne "NULL" } {
+          lappend queue [list [$output getNet] [concat $chain [list [$inst getName]]] [$inst getName]]
+        }
+      } elseif { [regexp {^(DFF|SDF|DHL|DLL|fakeram)} $master] } {
+        lappend tree_sinks [list $iterm $chain]
+      } else {
+        utl::error FLW 904 "eco.tcl: the clock reaches [$inst getName] ($master), neither a buffer, a gate nor a sink."
+      }
+    }
+  }
+  # The port registers by their database names, found as eco_port_registers finds them: it keys
+  # them by the name within their module, so that registers of one name in two modules share a key
+  # there, and the database escapes the brackets in a name that the timer writes plain.
+  set port_names [dict create]
+  foreach port [all_inputs -no_clocks] {
+    if { ![string match scan_* [get_name $port]] } {
+      foreach pin [get_fanout -from $port -endpoints_only -flat] {
+        dict set port_names [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
+      }
+    }
+  }
+  foreach port [all_outputs] {
+    if { ![string match scan_* [get_name $port]] } {
+      foreach pin [get_fanin -to $port -startpoints_only -flat] {
+        dict set port_names [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
+      }
+    }
+  }
+  set table [open $balance_dir/nodes.tsv w]
+  foreach entry $tree_nodes {
+    lassign $entry inst parent
+    set name [$inst getName]
+    set in_pin [sta::find_pin $name/[[[eco_tree_input $inst] getMTerm] getName]]
+    set out_pin [sta::find_pin $name/[[[eco_tree_output $inst] getMTerm] getName]]
+    lassign [[eco_tree_input $inst] getAvgXY] found x y
+    if { !$found } {
+      lassign [$inst getLocation] x y
+    }
+    puts $table [join [list $name [[$inst getMaster] getName] [expr { $x / 1000.0 }] [expr { $y / 1000.0 }] $parent \
+      [eco_corner_arrival $in_pin slow] [eco_corner_arrival $out_pin slow] \
+      [eco_corner_arrival $in_pin fast] [eco_corner_arrival $out_pin fast]] "\t"]
+  }
+  close $table
+  set table [open $balance_dir/sinks.tsv w]
+  foreach entry $tree_sinks {
+    lassign $entry iterm chain
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    set clock_pin [sta::find_pin $name/[[$iterm getMTerm] getName]]
+    set worst [dict create setup_end 1e6 setup_start 1e6 hold_end 1e6 hold_start 1e6]
+    foreach pin [get_pins -of_objects [get_cells $name]] {
+      if { [get_full_name $pin] eq [get_full_name $clock_pin] } {
+        continue
+      }
+      set end [expr { [get_property $pin direction] eq "input" ? "end" : "start" }]
+      foreach {side key} {max setup min hold} {
+        set slack [get_property $pin slack_$side]
+        if { [string is double -strict $slack] && $slack < [dict get $worst ${key}_$end] } {
+          dict set worst ${key}_$end $slack
+        }
+      }
+    }
+    puts $table [join [list [get_full_name $clock_pin] [eco_corner_arrival $clock_pin slow] [eco_corner_arrival $clock_pin fast] \
+      [expr { [dict exists $port_names $name] ? 1 : 0 }] [dict get $worst setup_end] [dict get $worst setup_start] \
+      [dict get $worst hold_end] [dict get $worst hold_start] $chain] "\t"]
+  }
+  close $table
+  set port_sinks 0
+  foreach entry $tree_sinks {
+    if { [dict exists $port_names [[[lindex $entry 0] getInst] getName]] } {
+      incr port_sinks
+    }
+  }
+  utl::info FLW 905 "Clock tree: [llength $tree_nodes] nodes and [llength $tree_sinks] sinks ($port_sinks port registers)\
+    written for the balance."
+  if { $port_sinks == 0 } {
+    utl::error FLW 999 "eco.tcl: no port register among the clock tree's sinks."
+  }
+  if { [catch { exec python3 $::env(FLOW_SCRIPTS)/clock_balance.py $balance_dir [eco_value ECO_VT_SETUP_MARGIN] \
+                  [eco_value ECO_CLOCK_BALANCE_HOLD_PS] [eco_value ECO_CLOCK_BALANCE_EDITS 60] \
+                  [eco_value ECO_CLOCK_BALANCE_BAND_PS 40] 2>@1 } message] } {
+    utl::error FLW 906 "eco.tcl: clock_balance.py failed: $message"
+  }
+  puts $message
+  set balance_master [[ord::get_db] findMaster [eco_value ECO_CLOCK_BALANCE_BUFFER BUFx4f_ASAP7_75t_L]]
+  set balance_count 0
+  set table [open $balance_dir/actions.tsv]
+  foreach line [split [string trim [read $table]] \n] {
+    if { $line eq "" } {
+      continue
+    }
+    lassign [split $line \t] kind name ancestor
+    set inst [$block findInst $name]
+    if { $inst eq "NULL" } {
+      utl::error FLW 907 "eco.tcl: the balance names $name, which is not in the design."
+    }
+    set input [eco_tree_input $inst]
+    switch -- $kind {
+      rm {
+        set in_net [$input getNet]
+        set out_net [[eco_tree_output $inst] getNet]
+        foreach load [$out_net getITerms] {
+          if { [$load isInputSignal] } {
+            $load disconnect
+            $load connect $in_net
+          }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out_net
+      }
+      ins {
+        set buffer_name ${eco_prefix}_balance_$balance_count
+        set buffer [odb::dbInst_create $block $balance_master $buffer_name]
+        set buffer_net [odb::dbNet_create $block ${buffer_name}_net]
+        $buffer_net setSigType CLOCK
+        lassign [$input getAvgXY] found x y
+        if { !$found } {
+          lassign [$inst getLocation] x y
+        }
+        $buffer setLocation [expr { $x - [$balance_master getWidth] / 2 }] [expr { $y - [$balance_master getHeight] / 2 }]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect [$input getNet]
+        $input disconnect
+        $input connect $buffer_net
+        [$buffer findITerm Y] connect $buffer_net
+        incr balance_count
+      }
+      lift {
+        set target [$block findInst $ancestor]
+        if { $target eq "NULL" } {
+          utl::error FLW 908 "eco.tcl: the balance lifts $name to $ancestor, which is not in the design."
+        }
+        $input disconnect
+        $input connect [[eco_tree_input $target] getNet]
+      }
+      default {
+        utl::error FLW 909 "eco.tcl: clock_balance.py wrote an edit of kind '$kind'."
+      }
+    }
+    utl::info FLW 928 "Clock balance: $kind $name $ancestor"
+  }
+  close $table
+  report_eco_timing "clock balance"
+}
+
 set_dont_use $::env(DONT_USE_CELLS)
 # ECO_REPAIR 0 (one value a round) leaves out the resizer's repairs and the buffers halfway below,
 # for a round of threshold-voltage swaps and load splits alone (see below). ECO_REPAIR hold leaves
