@@ -174,11 +174,18 @@ slice-abstract: slice-eco
 # 19.3 ps to spare (runs/t25_top_lead_swap.rst). Each swap takes 0.6 ps of hold at the fast corner
 # from the paths from the input ports into the slices (13.2 ps after hold repair), so the step may
 # take the worst hold down to ECO_VT_HOLD_MARGIN.
+# A fourth round puts a repeater at each input port whose loads lie more than 100 um from it and
+# whose worst path at the slow corner has under 10 ps of setup (ECO_INPUT_REPEATER_UM): the flow's
+# input buffers stand beside the slices' scan pins, so the port drives the wire to them, and after
+# the third round's swaps the input side and the output side of the lead each had about 1 ps
+# (t26: scan_in[28] into u_slice3 -1.1 ps, u_slice1 to scan_out[10] +3.1 ps at the slow corner),
+# where another swap only moves the miss across (runs/t27_top_input_repeater.rst).
 top-eco: top-finish
-	flow/stage.sh psp_top eco GDS_ALLOW_EMPTY='fakeram.*' ECO_ROUNDS=3 ECO_MAX_UTILIZATION=99 \
+	flow/stage.sh psp_top eco GDS_ALLOW_EMPTY='fakeram.*' ECO_ROUNDS=4 ECO_MAX_UTILIZATION=99 \
 	  ECO_PORT_REPEATER_UM='100 0' ECO_MARGIN_REPEATER_UM='150 0' ECO_PARASITICS_FIRST='0 1' \
 	  ECO_CROSSING_MASTERS=psp_slice ECO_CROSSING_LAYER=M7 ECO_CROSSING_BUFFER=BUFx16f_ASAP7_75t_L \
-	  ECO_REPAIR='1 1 0' ECO_LEAD_SWAP='0 0 1' ECO_VT_HOLD_MARGIN=3
+	  ECO_REPAIR='1 1 0' ECO_LEAD_SWAP='0 0 1 0' ECO_VT_HOLD_MARGIN=3 \
+	  ECO_INPUT_REPEATER_UM='0 0 0 100' ECO_INPUT_REPEATER_SLACK_PS=10
 
 top: slice slice-abstract $(addprefix top-,$(STAGES)) top-eco
 

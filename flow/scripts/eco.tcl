@@ -276,6 +276,58 @@ foreach bterm [$block getBTerms] {
     -buffer_name ${eco_prefix}_port_buffer_[regsub -all {[\[\]]} [$bterm getName] _]
 }
 
+# Input ports far from their loads
+# The flow's buffer on an input port stands where placement put it, beside the port's loads, so the
+# port's own drive takes the wire to it: in t26 the scan inputs' buffers stand beside the slices'
+# scan pins, about 135 um from their ports, and scan_in[28] reached u_slice3's scan_in[4] with 84.8
+# ps of slew and 82.4 ps on the port's net at the slow corner, 1.1 ps short of setup (the top's
+# worst path, read with sign-off's constraints; the next input path to a slice had 18.6 ps). With
+# ECO_INPUT_REPEATER_UM set (0 leaves the nets), an input port whose net reaches a load farther
+# than that from it, and whose worst path at the slow corner has less setup slack than
+# ECO_INPUT_REPEATER_SLACK_PS, gets a buffer at the port that drives the net's loads. Only the
+# short ones are buffered, since each repeater also takes the port's paths earlier at the fast
+# corner, where the scan inputs' hold into the top's own chains is 20.7 ps at worst.
+set input_repeater_um [eco_value ECO_INPUT_REPEATER_UM 0]
+if { $input_repeater_um > 0 } {
+  set input_repeaters 0
+  set input_far 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { [$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"
+         || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] } {
+      continue
+    }
+    set box [$bterm getBBox]
+    set far 0.0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        set load [$iterm getBBox]
+        set far [expr { max($far, (abs([$load xCenter] - [$box xCenter]) + abs([$load yCenter] - [$box yCenter])) / 1000.0) }]
+      }
+    }
+    if { $far <= $input_repeater_um } {
+      continue
+    }
+    incr input_far
+    set slack 1e30
+    foreach path [find_timing_paths -from [get_ports [$bterm getName]] -path_delay max -corner slow \
+                    -group_path_count 1 -endpoint_path_count 1] {
+      set slack [expr { min($slack, [get_property $path slack]) }]
+    }
+    if { $slack >= [eco_value ECO_INPUT_REPEATER_SLACK_PS] } {
+      continue
+    }
+    utl::info FLW 929 [format "Input port %s: a load %.1f um away, setup %.1f ps at the slow corner; a repeater at the port." \
+      [$bterm getName] $far $slack]
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $::env(ECO_PORT_BUFFER) \
+      -location [list [expr { [$box xCenter] / 1000.0 }] [expr { [$box yCenter] / 1000.0 }]] \
+      -buffer_name ${eco_prefix}_input_repeater_[regsub -all {[\[\]]} [$bterm getName] _]
+    incr input_repeaters
+  }
+  utl::info FLW 988 "$input_repeaters repeaters at the $input_far input ports farther than $input_repeater_um um from a load."
+  report_eco_timing "input repeaters"
+}
+
 # The registers on the port paths, by the timer's name. Sign-off's functional mode holds scan_en and
 # scan_mode at 0, so the scan ports reach no register.
 proc eco_port_registers {} {
