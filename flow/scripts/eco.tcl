@@ -291,37 +291,37 @@ set input_repeater_um [eco_value ECO_INPUT_REPEATER_UM 0]
 if { $input_repeater_um > 0 } {
   set input_repeaters 0
   set input_far 0
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if { [$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"
-         || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] } {
+  foreach input_bterm [$block getBTerms] {
+    set input_net [$input_bterm getNet]
+    if { [$input_bterm getIoType] ne "INPUT" || [$input_bterm getSigType] ne "SIGNAL" || $input_net eq "NULL"
+         || [$input_net getSigType] ne "SIGNAL" || [$input_net isDoNotTouch] } {
       continue
     }
-    set box [$bterm getBBox]
-    set far 0.0
-    foreach iterm [$net getITerms] {
-      if { [$iterm isInputSignal] } {
-        set load [$iterm getBBox]
-        set far [expr { max($far, (abs([$load xCenter] - [$box xCenter]) + abs([$load yCenter] - [$box yCenter])) / 1000.0) }]
+    set input_box [$input_bterm getBBox]
+    set input_load_um 0.0
+    foreach input_iterm [$input_net getITerms] {
+      if { [$input_iterm isInputSignal] } {
+        set input_load [$input_iterm getBBox]
+        set input_load_um [expr { max($input_load_um, (abs([$input_load xCenter] - [$input_box xCenter]) + abs([$input_load yCenter] - [$input_box yCenter])) / 1000.0) }]
       }
     }
-    if { $far <= $input_repeater_um } {
+    if { $input_load_um <= $input_repeater_um } {
       continue
     }
     incr input_far
-    set slack 1e30
-    foreach path [find_timing_paths -from [get_ports [$bterm getName]] -path_delay max -corner slow \
+    set input_slack 1e30
+    foreach input_path [find_timing_paths -from [get_ports [$input_bterm getName]] -path_delay max -corner slow \
                     -group_path_count 1 -endpoint_path_count 1] {
-      set slack [expr { min($slack, [get_property $path slack]) }]
+      set input_slack [expr { min($input_slack, [get_property $input_path slack]) }]
     }
-    if { $slack >= [eco_value ECO_INPUT_REPEATER_SLACK_PS] } {
+    if { $input_slack >= [eco_value ECO_INPUT_REPEATER_SLACK_PS] } {
       continue
     }
     utl::info FLW 929 [format "Input port %s: a load %.1f um away, setup %.1f ps at the slow corner; a repeater at the port." \
-      [$bterm getName] $far $slack]
-    insert_buffer -net [get_nets [$net getName]] -buffer_cell $::env(ECO_PORT_BUFFER) \
-      -location [list [expr { [$box xCenter] / 1000.0 }] [expr { [$box yCenter] / 1000.0 }]] \
-      -buffer_name ${eco_prefix}_input_repeater_[regsub -all {[\[\]]} [$bterm getName] _]
+      [$input_bterm getName] $input_load_um $input_slack]
+    insert_buffer -net [get_nets [$input_net getName]] -buffer_cell $::env(ECO_PORT_BUFFER) \
+      -location [list [expr { [$input_box xCenter] / 1000.0 }] [expr { [$input_box yCenter] / 1000.0 }]] \
+      -buffer_name ${eco_prefix}_input_repeater_[regsub -all {[\[\]]} [$input_bterm getName] _]
     incr input_repeaters
   }
   utl::info FLW 988 "$input_repeaters repeaters at the $input_far input ports farther than $input_repeater_um um from a load."
