@@ -518,3 +518,33 @@ slice also holds 17,604 um2 of SRAM. A run that decided something has a record b
      - 0 (router)
      - 3,852.7 (sign-off)
      - `t25 <t25_top_lead_swap.rst>`_
+   * - r11d
+     - ``psp_slice``
+     - r11c with ECO rounds 11 and 12: the tree balanced on its routed arrivals (18 edits, 30 nets routed again), then swaps and hold repair alone (58 buffers); routed, GDS; whole sign-off run with ``--record``: SIGNOFF PASS
+     - +11.5 (sign-off)
+     - 0 (sign-off)
+     - +9.7 (sign-off, fast)
+     - 
+     - 0 (router)
+     - 10,316 (sign-off)
+     - `r11d <r11d_slice_tree_balance.rst>`_
+   * - t26
+     - ``psp_top``
+     - from synthesis on r11d's views with t25's flow and three ECO rounds (5 lead buffers to SLVT); GDS; ``make signoff``'s top run stopped after ``lvs`` once slack had failed (setup -1.1 ps at SS on ``scan_in[28]``)
+     - -1.1 (sign-off)
+     - -0.001 (sign-off)
+     - +10.2 (probe, fast)
+     - 0
+     - 0 (router)
+     - 
+     - `t27 <t27_top_input_repeater.rst>`_
+   * - t27
+     - ``psp_top``
+     - t26 with a fourth ECO round: a repeater at ``scan_in[28]``, 2 nets routed again; GDS; ``make signoff``: SIGNOFF PASS on both levels
+     - +1.2 (sign-off)
+     - 0 (sign-off)
+     - +10.2 (sign-off, fast)
+     - 0
+     - 0 (router)
+     - 3,854.5 (sign-off)
+     - `t27 <t27_top_input_repeater.rst>`_

@@ -1,5 +1,5 @@
 r11d: the slice's tree balanced on its routed arrivals
-=====================================================
+======================================================
 
 r11d is r11c (``runs/r11c_slice_fast_lift.rst``) with two more ECO rounds on its routed database;
 rounds 1 to 10 are r11c's. It is the attempt on the slice's own clock tree after the key cache's
@@ -111,8 +111,9 @@ Sign-off
 
 One whole run of the slice's sign-off on r11d (``signoff run signoff/psp_slice.toml --record -j 5``,
 31.9 min) ended ``SIGNOFF PASS psp_slice``: 27 checks passed; the lock and the record were not
-compared in that run, since it ran from a second checkout beside the lock's folder's reach (the
-run over both levels in the README compares them)::
+compared in that run, since it ran from a second checkout where the lock is not found. The one
+``make signoff THREADS=7`` run over both levels on commit 3fee25d's build compared them and ended
+``SIGNOFF PASS psp_slice`` with 29 checks passed (27.9 minutes, the same figures)::
 
    PASS  clocks       10 of 10 items passed, 1177 s
    port_skew/func/SS/core_clk  0.030974 ns (at most 0.04715), 0 of 2298 port registers over
