@@ -19,16 +19,16 @@ psp_top,bench_hit_latency_cycles,11
 psp_top,bench_key_cycles,56
 psp_top,bench_line_gbps,415.7
 psp_top,bench_sizes_gbps,481.8
-psp_top,cell_area_um2,3852.74
+psp_top,cell_area_um2,3854.54
 psp_top,core_area_um2,273232
 psp_top,die_area_um2,273232
 psp_top,excepted_endpoints,1292
 psp_top,exceptions,12
-psp_top,hold_slack_ns,0.009439
+psp_top,hold_slack_ns,0.010227
 psp_top,max_delays_ns,10.943
 psp_top,period_ns,0.943
-psp_top,power_mw,413.188
-psp_top,setup_slack_ns,0.001751
+psp_top,power_mw,413.262
+psp_top,setup_slack_ns,0.001232
 psp_top,synth_cells,19885
 psp_top,timed_endpoints,26479
-psp_top,wire_length_um,492746
+psp_top,wire_length_um,491974

@@ -117,9 +117,11 @@ worst 0.294 ns at an APB output repeater (t25 0.282 ns). IR 1.79% (VDD) and 1.11
 15.2 ps at SS on core_clk (t25 18.8 ps), clock slew 45.7 ps, power 413.3 mW, cell area 3,854.5 um2,
 wire length 491,974 um, DRC (564 windows), LVS, levels, equivalence, gate simulation, coverage and
 mutants (29 of 30 and 19 of 20; survivors ``psp_key_cache.sv`` line 286 in the whole draw and line
-436 in the control draw, the slice's listed survivors) pass. The record compares the figures with
-``runs/signoff.csv``, whose top rows are t25's, and passed within its bounds; the run did not write
-them.
+436 in the control draw, the slice's listed survivors) pass. The record compared the figures with
+``runs/signoff.csv``, whose top rows were then t25's, and passed within its bounds. A whole run with
+``--record`` on t27 (``signoff run signoff/psp_top.toml --record -j 14``, commit 3909e17, 42.6
+minutes) then ended ``SIGNOFF PASS psp_top`` with 29 checks passed (the record not compared) and the
+same figures, and wrote the top's rows of ``runs/signoff.csv``.
 
 Own checks on t27 (the same run's ``make own-checks``):
 

@@ -65,11 +65,10 @@ which neither level's sign-off reads. The slice's ECO put repeaters on its long 
 drives each run with a `BUFx16f` (t18d, `runs/t18d_free_tracks.rst`). t21 (`runs/t21_top_grid.rst`)
 added the grid over the slices' supply pins and repeaters for nets that run down a die-edge margin.
 
-The figures of both levels come from that `make signoff` run and its own checks; the slice's
-`runs/signoff.csv` rows come from a whole `signoff run signoff/psp_slice.toml --record` on the same
-r11d build (commit 8a330db's flow files), and the top's rows are still t25's (commit 01b5d4a), since
-no run with `--record` has been made on t27; the run's record check compared t27's figures with them
-and passed within its bounds.
+The figures of both levels come from that `make signoff` run and its own checks. The rows of
+`runs/signoff.csv` come from whole runs with `--record` on the same builds: the slice's on r11d
+(commit 8a330db's flow files, SIGNOFF PASS), the top's on t27 (commit 3909e17, SIGNOFF PASS psp_top,
+29 checks passed, 42.6 minutes at 14 jobs, the same figures).
 
 - The slice, r11d: SIGNOFF PASS, 29 checks passed. Setup +11.5 ps (SS), hold +9.7 ps (FF), port skew 37.0 ps at FF, IR 0.944%, power 99.91 mW, cell area 10,316 um2.
 - The top, t27 on r11d: SIGNOFF PASS, 30 checks passed. Setup +1.2 ps (SS), hold +10.2 ps (FF), port skew 15.2 ps, electrical worst 0.294 ns, IR 1.79% and 1.11%, power 413.3 mW, cell area 3,854.5 um2, DRC, LVS, levels, equivalence, gate simulation and mutants.
