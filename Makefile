@@ -94,6 +94,11 @@ slice-%:
 top-%:
 	flow/stage.sh psp_top $*
 
+# The slice's tree is balanced again on global-route parasitics, in four passes of at most 80
+# edits toward a band of 25 ps either side of the median (flow/scripts/clock_tree.tcl).
+slice-cts: slice-place
+	flow/stage.sh psp_slice cts CLOCK_TREE_GRT_BALANCE=4 CLOCK_TREE_GRT_EDITS=80 CLOCK_TREE_GRT_BAND_PS=25
+
 # The kit has no layout for the fakeram macros, so the GDS merge leaves them empty.
 slice-finish: slice-route
 	flow/stage.sh psp_slice finish GDS_ALLOW_EMPTY='fakeram.*'
@@ -103,7 +108,6 @@ top-finish: top-route
 
 slice-floorplan: slice-synth
 slice-place: slice-floorplan
-slice-cts: slice-place
 slice-grt: slice-cts
 slice-route: slice-grt
 top-floorplan: top-synth

@@ -360,6 +360,59 @@ set arrivals [clock_sink_arrivals $clock_net]
 utl::info FLW 996 [format "Clock tree: %d delay buffers, %d drivers upsized; %d sinks at %.0f to %.0f ps (slow, placement)." \
   $delays $upsized [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end]]
 
+# Balance on global-route parasitics
+# Routed, the tree reads differently from the placement estimate that it was balanced on: r11's
+# routed tree spread from 300 to 445 ps at the slow corner, where the balance above had closed it at
+# placement, since the subtrees that the estimate read early came late with their balancing buffers
+# in front, and branches whose wires detour came later still. With CLOCK_TREE_GRT_BALANCE set to a
+# number of passes, the design is routed globally, and each pass reads the arrivals at both corners
+# on the global route's parasitics, lets flow/scripts/clock_balance.py choose edits (a balancing
+# buffer removed, a delay buffer put ahead of an early node, a node moved up to its parent's or
+# grandparent's input net), and routes the nets that the edits changed again. Before timing repair
+# slack says nothing, so the balance judges arrivals alone; it keeps the port registers within
+# their starting distance from their mean and never makes a corner's latest arrival or skew larger.
+if { [info exists ::env(CLOCK_TREE_GRT_BALANCE)] && $::env(CLOCK_TREE_GRT_BALANCE) > 0 } {
+  source $::env(FLOW_SCRIPTS)/clock_balance.tcl
+  set ::clock_tree_built 1
+  source $::env(PSP_SDC_FILE)
+  set_propagated_clock [all_clocks]
+  # The platform's layer adjustment, which the global route stage sets from FASTROUTE_TCL
+  set_global_routing_layer_adjustment $::env(MFG_SIGNAL_LAYERS) 0.25
+  pin_access
+  global_route -congestion_iterations 30 -allow_congestion
+  set balance_dir $::env(RESULTS_DIR)/clock_grt_balance
+  for { set pass 1 } { $pass <= $::env(CLOCK_TREE_GRT_BALANCE) } { incr pass } {
+    estimate_parasitics -global_routing
+    clock_balance_write $balance_dir/pass$pass 0
+    clock_balance_choose $balance_dir/pass$pass 0 0 $::env(CLOCK_TREE_GRT_EDITS) $::env(CLOCK_TREE_GRT_BAND_PS)
+    global_route -start_incremental
+    set edits [clock_balance_apply $balance_dir/pass$pass clock_delay_g$pass $delay_master]
+    detailed_placement
+    global_route -end_incremental
+    utl::info FLW 890 "Clock tree balance on the global route, pass $pass: $edits edits."
+    if { $edits == 0 } {
+      break
+    }
+  }
+  estimate_parasitics -global_routing
+  clock_balance_write $balance_dir/final 0
+  set table [open $balance_dir/final/sinks.tsv]
+  set arrivals {{} {}}
+  foreach line [split [string trim [read $table]] \n] {
+    lassign [split $line \t] pin slow fast
+    lset arrivals 0 end+1 $slow
+    lset arrivals 1 end+1 $fast
+  }
+  close $table
+  foreach corner {slow fast} times $arrivals {
+    set times [lsort -real $times]
+    utl::info FLW 891 [format "Clock tree: %d sinks at %.0f to %.0f ps (%s, global route)." \
+      [llength $times] [lindex $times 0] [lindex $times end] $corner]
+  }
+  # The steps that follow judge on the placement estimate, as without this balance.
+  estimate_parasitics -placement
+}
+
 # The gate copies multiply the loads on each enable net (up to 61), which placement's repair did
 # not see, so the design is repaired again.
 repair_design_helper
