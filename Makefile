@@ -95,9 +95,14 @@ top-%:
 	flow/stage.sh psp_top $*
 
 # The slice's tree is balanced again on global-route parasitics, in four passes of at most 80
-# edits toward a band of 25 ps either side of the median (flow/scripts/clock_tree.tcl).
+# edits toward a band of 25 ps either side of the median (flow/scripts/clock_tree.tcl), and in
+# three more on the global route stage's own route after its repairs (flow/scripts/grt_post.tcl).
+CLOCK_GRT_BALANCE := CLOCK_TREE_GRT_EDITS=80 CLOCK_TREE_GRT_BAND_PS=25
 slice-cts: slice-place
-	flow/stage.sh psp_slice cts CLOCK_TREE_GRT_BALANCE=4 CLOCK_TREE_GRT_EDITS=80 CLOCK_TREE_GRT_BAND_PS=25
+	flow/stage.sh psp_slice cts CLOCK_TREE_GRT_BALANCE=4 $(CLOCK_GRT_BALANCE)
+
+slice-grt: slice-cts
+	flow/stage.sh psp_slice grt CLOCK_TREE_GRT_BALANCE_POST=3 $(CLOCK_GRT_BALANCE)
 
 # The kit has no layout for the fakeram macros, so the GDS merge leaves them empty.
 slice-finish: slice-route
@@ -108,7 +113,6 @@ top-finish: top-route
 
 slice-floorplan: slice-synth
 slice-place: slice-floorplan
-slice-grt: slice-cts
 slice-route: slice-grt
 top-floorplan: top-synth
 top-place: top-floorplan
@@ -117,39 +121,24 @@ top-grt: top-cts
 top-route: top-grt
 
 # The slice's last repairs are an ECO on its routed database, and its views come from the ECO.
-# The build takes twelve rounds (values by round, the last value for the rounds after; see
-# runs/r10q_slice_vt_swaps.rst, runs/r11_slice_key_cache_mend.rst and
-# runs/r11b_slice_clock_regroup.rst). The first repairs with the resizer, and output ports more
-# than 100 um from their drivers get repeaters (flow/scripts/eco.tcl): the scan chains' last flops
-# stand 181 to 332 um from their north-edge pins (r10). Rounds 2 to 4, each on the routed and
-# extracted result of the one before, make no repair of the resizer's (its second rounds on r10
-# lost setup through cells that it judged by wire-load models, runs/r10_slice_eco_rounds.rst):
-# they split the loads of a buffer's net over the slew limit, swap threshold-voltage flavours,
-# which keep every wire, for the port registers' clock skew, setup, hold and slew, and route only
-# the nets that they changed. Round 4 reads the parasitics before the constraints, so that the
-# port budgets count from the register that sign-off picks. Round 5 repairs with the resizer again,
-# without gate copies, and repairs hold after the round's swaps and leaf copies, which move clock
-# arrivals. Round 6 swaps only. Round 7 takes the earlier rounds' leaf copies off the branch that
-# gathered them onto a copy of that branch and removes the copies left without registers; round
-# 8 lifts a branch whose registers are all late port registers one stage up; round 9 swaps only.
-# Round 10 lifts a branch by the fast corner's arrivals, where round 7's copy of the branch left its
-# key fill registers late, swaps, and repairs hold alone with the resizer, since the lift moves the
-# fill_key registers' clock against their captures in the key cache. Round 11 balances the tree on
-# the routed arrivals (flow/scripts/eco.tcl, ECO_CLOCK_BALANCE, and flow/scripts/clock_balance.py):
-# the tree builder balanced it at placement, and routed, the subtrees behind some of its balancing
-# buffers and two branches that double back past their loads came 60 to 100 ps after the mean
-# (runs/r11d_slice_tree_balance.rst). It removes balancing buffers, puts delay buffers ahead of
-# early nodes and moves nodes up to their parent's or grandparent's input net, each edit judged per
-# register against setup and hold (down to -15 ps of hold). Its session reads the edited nets
-# without their wires, so round 12 swaps and repairs hold, as round 10 does, on round 11's routed
-# and extracted result.
+# The build takes three rounds (values by round, the last value for the rounds after;
+# flow/scripts/eco.tcl). The first repairs with the resizer, and output ports more than 100 um from
+# their drivers get repeaters: the scan chains' last flops stand 181 to 332 um from their
+# north-edge pins (r10). The second, on the routed and extracted result of the first, makes no
+# repair of the resizer's, which judges its own buffers by wire-load models
+# (runs/r10_slice_eco_rounds.rst): it splits the loads of a buffer's net over the slew limit and
+# swaps threshold-voltage flavours, which keep every wire, for the port registers' clock skew,
+# setup, hold and slew, and routes only the nets that it changed; it reads the parasitics before
+# the constraints, so that the port budgets count from the register that sign-off picks. The
+# third swaps again and repairs hold alone with the resizer. The tree is balanced on global-route
+# parasitics before any repair (make slice-cts), so the port registers' skew needs no leaf copies.
+# The earlier builds' rounds that regroup, lift and balance the tree on its routed arrivals
+# (ECO_CLOCK_REGROUP, ECO_CLOCK_LIFT, ECO_CLOCK_BALANCE) stay in eco.tcl, unused here.
 slice-eco: slice-finish
-	flow/stage.sh psp_slice eco GDS_ALLOW_EMPTY='fakeram.*' ECO_ROUNDS=12 ECO_PORT_REPEATER_UM='100 0' \
-	  ECO_REPAIR='1 0 0 0 1 0 0 0 0 hold 0 hold' ECO_GATE_CLONING='1 1 1 1 0' ECO_SLEW_SPLIT='0 40' ECO_VT_SWAP='0 1 1 1 1 1 0 0 1 1 0 1' \
-	  ECO_CLOCK_REGROUP='0 0 0 0 0 0 1 0' ECO_CLOCK_LIFT='0 0 0 0 0 0 0 1 0 fast 0' ECO_CLOCK_BALANCE='0 0 0 0 0 0 0 0 0 0 1 0' \
-	  ECO_CLOCK_BALANCE_HOLD_PS=15 \
-	  ECO_VT_SKEW_PS='0 44' ECO_VT_LEAF_COPIES='1 1 1 1 1 0' ECO_VT_SETUP_MARGIN='0 5' ECO_VT_HOLD_MARGIN='0 3' \
-	  ECO_ROUTE_ALL='1 0' ECO_PARASITICS_FIRST='0 0 0 1'
+	flow/stage.sh psp_slice eco GDS_ALLOW_EMPTY='fakeram.*' ECO_ROUNDS=3 ECO_PORT_REPEATER_UM='100 0' \
+	  ECO_REPAIR='1 0 hold' ECO_GATE_CLONING=1 ECO_SLEW_SPLIT='0 40' ECO_VT_SWAP='0 1' \
+	  ECO_VT_SKEW_PS='0 44' ECO_VT_LEAF_COPIES=0 ECO_VT_SETUP_MARGIN='0 5' ECO_VT_HOLD_MARGIN='0 3' \
+	  ECO_ROUTE_ALL='1 0' ECO_PARASITICS_FIRST='0 1'
 
 slice: $(addprefix slice-,$(STAGES)) slice-eco
 

@@ -41,7 +41,7 @@ case $stage in
              inputs="flow/scripts/cts_pre.tcl flow/scripts/post_cts.tcl flow/scripts/clock_*.tcl flow/scripts/clock_*.py" ;;
   grt)       targets="do-5_1_grt"
              result=5_1_grt.odb
-             inputs="flow/scripts/grt_blocks.tcl flow/scripts/grt_pre.tcl" ;;
+             inputs="flow/scripts/grt_blocks.tcl flow/scripts/grt_pre.tcl flow/scripts/grt_post.tcl" ;;
   route)     targets="do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
              result=5_route.odb
              inputs="" ;;

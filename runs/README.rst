@@ -548,3 +548,13 @@ slice also holds 17,604 um2 of SRAM. A run that decided something has a record b
      - 0 (router)
      - 3,854.5 (sign-off)
      - `t27 <t27_top_input_repeater.rst>`_
+   * - r12a
+     - ``psp_slice``
+     - from synthesis with the tree balanced on the tree stage's global route (4 passes, 68 edits; 320 to 382 ps at SS there); routed with 0 violations, then stopped in its first ECO round: routed tree 288 to 451 ps, 164 ps at SS
+     - -72.1 (flow's final report)
+     - -1,295.0
+     - 
+     - 0 (global route, nine extra iterations)
+     - 0 (router)
+     - 
+     - `r12 <r12_slice_tree_global_route.rst>`_

@@ -196,3 +196,40 @@ proc clock_balance_apply { dir prefix master } {
   close $table
   return $count
 }
+
+# Passes of the balance on global-route parasitics, in a session whose design is routed globally:
+# each reads the arrivals, chooses and makes edits (an inserted buffer of MASTER is named
+# PREFIX<pass>_<n>) and routes the changed nets again incrementally, until PASSES passes or one
+# with no edit. Before timing repair slack says nothing, and after it the ECO's rounds repair what
+# the edits spend, so the balance judges arrivals alone. The tree as it ends is written to
+# DIR/final, and its spread printed.
+proc clock_balance_passes { dir passes edits band_ps master prefix } {
+  for { set pass 1 } { $pass <= $passes } { incr pass } {
+    estimate_parasitics -global_routing
+    clock_balance_write $dir/pass$pass 0
+    clock_balance_choose $dir/pass$pass 0 0 $edits $band_ps
+    global_route -start_incremental
+    set count [clock_balance_apply $dir/pass$pass $prefix$pass $master]
+    detailed_placement
+    global_route -end_incremental
+    utl::info FLW 890 "Clock tree balance on the global route, pass $pass: $count edits."
+    if { $count == 0 } {
+      break
+    }
+  }
+  estimate_parasitics -global_routing
+  clock_balance_write $dir/final 0
+  set table [open $dir/final/sinks.tsv]
+  set arrivals {{} {}}
+  foreach line [split [string trim [read $table]] \n] {
+    lassign [split $line \t] pin slow fast
+    lset arrivals 0 end+1 $slow
+    lset arrivals 1 end+1 $fast
+  }
+  close $table
+  foreach corner {slow fast} times $arrivals {
+    set times [lsort -real $times]
+    utl::info FLW 891 [format "Clock tree: %d sinks at %.0f to %.0f ps (%s, global route)." \
+      [llength $times] [lindex $times 0] [lindex $times end] $corner]
+  }
+}

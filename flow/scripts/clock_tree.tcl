@@ -371,6 +371,9 @@ utl::info FLW 996 [format "Clock tree: %d delay buffers, %d drivers upsized; %d 
 # grandparent's input net), and routes the nets that the edits changed again. Before timing repair
 # slack says nothing, so the balance judges arrivals alone; it keeps the port registers within
 # their starting distance from their mean and never makes a corner's latest arrival or skew larger.
+# The global route stage routes the design again after its repairs, and its congestion detours
+# other trunk wires (r12: clock_repeater_0_net 111 um for 36 um between its pins), so that stage
+# balances the tree once more on its own route (flow/scripts/grt_post.tcl).
 if { [info exists ::env(CLOCK_TREE_GRT_BALANCE)] && $::env(CLOCK_TREE_GRT_BALANCE) > 0 } {
   source $::env(FLOW_SCRIPTS)/clock_balance.tcl
   set ::clock_tree_built 1
@@ -380,35 +383,8 @@ if { [info exists ::env(CLOCK_TREE_GRT_BALANCE)] && $::env(CLOCK_TREE_GRT_BALANC
   set_global_routing_layer_adjustment $::env(MFG_SIGNAL_LAYERS) 0.25
   pin_access
   global_route -congestion_iterations 30 -allow_congestion
-  set balance_dir $::env(RESULTS_DIR)/clock_grt_balance
-  for { set pass 1 } { $pass <= $::env(CLOCK_TREE_GRT_BALANCE) } { incr pass } {
-    estimate_parasitics -global_routing
-    clock_balance_write $balance_dir/pass$pass 0
-    clock_balance_choose $balance_dir/pass$pass 0 0 $::env(CLOCK_TREE_GRT_EDITS) $::env(CLOCK_TREE_GRT_BAND_PS)
-    global_route -start_incremental
-    set edits [clock_balance_apply $balance_dir/pass$pass clock_delay_g$pass $delay_master]
-    detailed_placement
-    global_route -end_incremental
-    utl::info FLW 890 "Clock tree balance on the global route, pass $pass: $edits edits."
-    if { $edits == 0 } {
-      break
-    }
-  }
-  estimate_parasitics -global_routing
-  clock_balance_write $balance_dir/final 0
-  set table [open $balance_dir/final/sinks.tsv]
-  set arrivals {{} {}}
-  foreach line [split [string trim [read $table]] \n] {
-    lassign [split $line \t] pin slow fast
-    lset arrivals 0 end+1 $slow
-    lset arrivals 1 end+1 $fast
-  }
-  close $table
-  foreach corner {slow fast} times $arrivals {
-    set times [lsort -real $times]
-    utl::info FLW 891 [format "Clock tree: %d sinks at %.0f to %.0f ps (%s, global route)." \
-      [llength $times] [lindex $times 0] [lindex $times end] $corner]
-  }
+  clock_balance_passes $::env(RESULTS_DIR)/clock_grt_balance $::env(CLOCK_TREE_GRT_BALANCE) \
+    $::env(CLOCK_TREE_GRT_EDITS) $::env(CLOCK_TREE_GRT_BAND_PS) $delay_master clock_delay_g
   # The steps that follow judge on the placement estimate, as without this balance.
   estimate_parasitics -placement
 }

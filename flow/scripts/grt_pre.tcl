@@ -10,3 +10,22 @@ source $::env(FLOW_SCRIPTS)/mfg_rules.tcl
 # ECO on the routed database takes what is left.
 set ::env(TNS_END_PERCENT) 5
 set ::env(HOLD_SLACK_MARGIN) 5
+
+# Guides of an earlier global route
+# The tree stage routes globally for its balance (clock_tree.tcl, CLOCK_TREE_GRT_BALANCE) and the
+# database keeps its guides. This stage's route replaces them on every net that it routes, but not
+# on a net left with one pin by the later repairs, and the detailed router stopped on such a net's
+# driver (DRT-0222, ten buffers of placement's repair whose loads were gone). Every guide goes first.
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+  if { [llength [$net getGuides]] > 0 } {
+    $net clearGuides
+    incr cleared
+  }
+}
+utl::info FLW 892 "$cleared nets' guides from an earlier global route cleared."
+
+# The tree balanced again on this stage's own route, after its repairs (flow/scripts/grt_post.tcl)
+if { [info exists ::env(CLOCK_TREE_GRT_BALANCE_POST)] && $::env(CLOCK_TREE_GRT_BALANCE_POST) > 0 } {
+  set ::env(POST_GLOBAL_ROUTE_TCL) $::env(FLOW_SCRIPTS)/grt_post.tcl
+}

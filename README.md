@@ -18,6 +18,16 @@ and the APB clock from the north edge.*
 
 ## Status
 
+The flow at this commit builds a new slice, r12, whose clock tree is balanced on global-route
+parasitics, at the tree stage and again on the global route stage's own route, before a
+three-round ECO (`runs/r12_slice_tree_global_route.rst`). That build had not finished when this
+was written, and no top has been built on it. Its first trial, r12a, balanced at the tree stage
+alone, routed to 288 to 451 ps with 164 ps of skew at SS, worse than any earlier tree, and was
+stopped. Everything below describes the last layout that finished and was signed off, t27 on r11d,
+built by the flow of commit 3fee25d. That commit's Makefile runs the slice's twelve ECO rounds,
+among them the tree's regroup, lift and balance on its routed arrivals, whose steps stay in
+`flow/scripts/eco.tcl` unused by this commit's build.
+
 Both levels are signed off on the mended RTL. One `make signoff THREADS=7` run over both levels on
 commit 3fee25d's build (every flow stage found up to date) ended SIGNOFF PASS psp_slice (29 checks
 passed) and SIGNOFF PASS psp_top (30 checks passed). Its own checks failed where the Open list says
@@ -126,7 +136,10 @@ Each is a row of `signoff/pending`, with its figure, its cause and the attempts 
   ps and 98 ps, the best. The tree builder balances at placement on the wire estimate; on the
   mended netlist's placement the routed tree read 300 to 445 ps and 145 ps before any ECO round,
   and the ECO's lifts and its balance on the routed arrivals (r11b to r11d) took it to 106 ps. The
-  latest sinks left are 18 registers behind three gates whose lift the hold guard refuses.
+  latest sinks left are 18 registers behind three gates whose lift the hold guard refuses. The
+  build at this commit balances the tree on global-route parasitics before any repair (r12, not
+  finished); its trial r12a routed to 288 to 451 ps and 164 ps, since the global route stage's
+  congestion detoured other trunk wires than the tree stage's route had.
 - Flat insertion delay 443.4 to 669.1 ps and skew 157.3 ps at SS against 600 and 100 ps, and 107.1
   ps of skew at FF (t27 with r11d; t21 with r10q, the best: 656.2 ps, 155.4 ps and 100.8 ps): each
   slice spreads over 106 ps, and the spine, balanced at FF, brings the near slices' pins about 40
@@ -178,4 +191,4 @@ The IR checks read the power of each instance from the top's sign-off run, so th
 CI runs `.ci/run`, which calls `make ci`. The flow (four threads) starts first; the two levels'
 benches run beside it at a lower priority, with coverage and mutants. `.ci/run` passed on commit
 3fee25d in a clean clone with an empty HOME in 789 s (13.2 minutes); the commits after it change
-documents and run records only.
+documents, run records and flow stages after the slice's placement, which CI does not run.
