@@ -190,5 +190,6 @@ The IR checks read the power of each instance from the top's sign-off run, so th
 
 CI runs `.ci/run`, which calls `make ci`. The flow (four threads) starts first; the two levels'
 benches run beside it at a lower priority, with coverage and mutants. `.ci/run` passed on commit
-3fee25d in a clean clone with an empty HOME in 789 s (13.2 minutes); the commits after it change
-documents, run records and flow stages after the slice's placement, which CI does not run.
+ff0ac7b in a clean clone with an empty HOME in 1,864 s (31.1 minutes) beside a slice build on eight
+threads; alone, on commit 3fee25d, it took 789 s (13.2 minutes). The commits after ff0ac7b change
+documents only.
